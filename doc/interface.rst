@@ -1,0 +1,655 @@
+Turriff-RHE interface
+=====================
+
+This document gives what is seen at the ports and registers of the top
+(``turriff_rhe``) and of the channel partition (``rhe_channel``). It is
+written so that a testbench can be built from it alone. Where two requests
+can meet on one address or resource, the outcome is given under
+`Conflicts and ordering`_.
+
+Top ports
+---------
+
+Every port is a scalar or a packed vector. ``N`` is the channel, 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - dfi_clk
+     - in
+     - 1
+     -
+     - 137.5 MHz (7.272 ns) from the PHY, the DRAM clock divided by 4
+   * - host_clk
+     - in
+     - 1
+     -
+     - 100 MHz host interface clock, asynchronous to dfi_clk
+   * - trace_clk
+     - in
+     - 1
+     -
+     - 125 MHz eye-scan clock, asynchronous to both
+   * - scan_clk
+     - in
+     - 1
+     -
+     - 25 MHz shift clock, used only while scan_mode is 1
+   * - dfi_rst_n, host_rst_n, trace_rst_n
+     - in
+     - 1 each
+     - async
+     - Active-low reset of each domain, asserted asynchronously
+   * - host_in_valid, host_in_ready, host_in_data
+     - in, out, in
+     - 1, 1, 32
+     - host_clk
+     - Request stream; a word moves when valid and ready are both 1
+   * - host_out_valid, host_out_ready, host_out_data
+     - out, in, out
+     - 1, 1, 32
+     - host_clk
+     - Response stream, same handshake
+   * - trace_in_valid, trace_in_data
+     - in
+     - 1, 96
+     - trace_clk
+     - Eye-scan capture bus, west edge
+   * - trace_out_valid, trace_out_data
+     - out
+     - 1, 96
+     - trace_clk
+     - The same bus exactly two trace_clk cycles later, east edge
+   * - chN_dfi_* (outputs)
+     - out
+     -
+     - dfi_clk
+     - DFI command and write data of channel N, see `DFI ports`_
+   * - chN_dfi_rddata, chN_dfi_rddata_valid, chN_dfi_init_complete
+     - in
+     - 128, 4, 1
+     - dfi_clk
+     - DFI read data of channel N
+   * - scan_mode, scan_en
+     - in
+     - 1, 1
+     - static
+     - Shift mode select and scan enable
+   * - scan_in, scan_out
+     - in, out
+     - 24, 24
+     - scan_clk
+     - Chains 0 to 3 are the top's own; chain 4+5N+k is chain k of channel N
+
+DFI ports
+---------
+
+The channel partition has these ports without the ``chN_`` prefix. Each DFI
+cycle carries four DRAM clock phases; phase p uses bits ``[16p+15:16p]`` of
+dfi_address, ``[3p+2:3p]`` of dfi_bank and bit p of each command strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - dfi_address
+     - out
+     - 64
+     - Row (ACT), column (RD, WR: bits 9:0, A10 = 0), A10 = 1 for PRE all, mode register value (MRS)
+   * - dfi_bank
+     - out
+     - 12
+     - Bank of each phase
+   * - dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n
+     - out
+     - 4 each
+     - DDR3 command of each phase; cs_n = 1 is a deselect
+   * - dfi_cke, dfi_odt, dfi_reset_n
+     - out
+     - 4 each
+     - Static levels from register INIT, the same in every phase
+   * - dfi_wrdata_en
+     - out
+     - 4
+     - All ones in the cycle that carries a write beat
+   * - dfi_wrdata
+     - out
+     - 128
+     - One BL8 burst of the x16 device: DRAM beat b is bits ``[16b+15:16b]``
+   * - dfi_wrdata_mask
+     - out
+     - 16
+     - Always zero (no byte is masked)
+   * - dfi_rddata_en
+     - out
+     - 4
+     - All ones in the cycle of each RD command
+   * - dfi_init_start
+     - out
+     - 1
+     - From register INIT
+   * - dfi_rddata, dfi_rddata_valid
+     - in
+     - 128, 4
+     - One returned burst; valid is all ones for a beat, zero otherwise
+   * - dfi_init_complete
+     - in
+     - 1
+     - Readable in register INIT
+
+Command encoding, with cs_n = 0: ACT is ras_n, cas_n, we_n = 0, 1, 1; PRE
+0, 1, 0; RD 1, 0, 1; WR 1, 0, 0; REF 0, 0, 1; MRS 0, 0, 0. An idle phase
+has cs_n = 1.
+
+Placement rules, all in DRAM clocks (nCK) where the phase counts:
+
+* Each phase carries at most one command.
+* RD and WR use phase 0 only, at most one per DFI cycle (tCCD = 4 nCK).
+* ACT and PRE may use any phase left free. At most one ACT is issued per
+  DFI cycle.
+* REF and MRS use phase 0.
+* The write beat of a WR issued in DFI cycle c is driven in cycle c + wrlat,
+  with wrlat from register TIMING2 (0 to 4). Write beats come one per cycle
+  at most.
+* After reset, and while scan_mode is 1, cs_n, cke and reset_n are 1, and
+  odt, wrdata_en, rddata_en and init_start are 0.
+
+Channel partition ports
+-----------------------
+
+Apart from the DFI ports on its south edge, the partition has these ports
+on its north edge, all on dfi_clk. Both sides register every one of them,
+so a request takes two cycles to cross, and the interfaces use credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - dfi_clk
+     - in
+     - 1
+     - Channel clock (scan_clk in shift mode, through the top's clock mux)
+   * - rst_n
+     - in
+     - 1
+     - Reset, already synchronized to dfi_clk by the top; registered once more inside
+   * - scan_mode, scan_en
+     - in
+     - 1, 1
+     - As at the top
+   * - scan_in, scan_out
+     - in, out
+     - 5, 5
+     - The partition's five chains
+   * - cfg_req_valid
+     - in
+     - 1
+     - One configuration request in this cycle
+   * - cfg_req_write
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - cfg_req_addr
+     - in
+     - 9
+     - Bit 8 selects the hammer list (bits 7:0 are the entry), else bits 6:0 are a register
+   * - cfg_req_wdata
+     - in
+     - 32
+     - Write data
+   * - cfg_req_ready
+     - out
+     - 1
+     - Credit return: one pulse for each request taken out of the partition's two-entry request FIFO
+   * - cfg_rsp_valid, cfg_rsp_data
+     - out
+     - 1, 32
+     - Read data, one pulse for each read request, in request order; the top always accepts it
+   * - phase_start
+     - in
+     - 1
+     - One-cycle pulse that starts the phase in phase_kind
+   * - phase_kind
+     - in
+     - 2
+     - 0 write, 1 hammer, 2 read; 3 is reserved
+   * - phase_busy
+     - out
+     - 1
+     - 1 from the cycle after an accepted start until the phase ends
+   * - phase_done
+     - out
+     - 1
+     - One-cycle pulse when a phase ends, or when a start is refused
+   * - flip_valid, flip_data
+     - out
+     - 1, 64
+     - One flip record (bits 63:62 are 0; the top puts the channel there)
+   * - flip_ready
+     - in
+     - 1
+     - Credit return: one pulse for each record that the top takes out of its two-entry FIFO for this channel
+
+The top holds two cfg credits for each channel and the partition holds two
+flip credits. A sender sends only while it holds a credit, so neither FIFO
+can overflow. Credits are restored to two by the reset of the dfi domain.
+
+Channel registers
+-----------------
+
+Registers are 32 bits wide. Fields not listed read as 0. Timing values are
+in DRAM clocks (nCK) unless the table says DFI cycles. Reset values are
+given in the last column; timing reset values are those of DDR3-1066 at
+550 MHz, the defaults that the sustained workload uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - TIMING0
+     - rw
+     - tRCD [5:0], tRP [13:8], tRAS [21:16], tRC [29:24]
+     - 8, 8, 21, 29
+   * - 0x01
+     - TIMING1
+     - rw
+     - tRRD [5:0], tFAW [13:8], tWR [21:16], tRTP [29:24]
+     - 6, 28, 9, 5
+   * - 0x02
+     - TIMING2
+     - rw
+     - tRFC [8:0], CWL [19:16], wrlat in DFI cycles [26:24]
+     - 193, 7, 2
+   * - 0x03
+     - REFRESH
+     - rw
+     - tREFI in DFI cycles [15:0] (0 disables), refresh_in_hammer [16]
+     - 0, 0
+   * - 0x04
+     - OPEN_LIMIT
+     - rw
+     - Longest time a row stays open in the read phase, in DFI cycles [15:0] (0 disables)
+     - 9000
+   * - 0x05
+     - GEOMETRY
+     - rw
+     - row_bits [4:0] (10 to 16), blast_radius [8] (0: one row, 1: two rows), bursts per row minus one [22:16]
+     - 16, 1, 127
+   * - 0x06
+     - PATTERN
+     - rw
+     - kind [1:0] (0 solid, 1 checkerboard, 2 row stripe, 3 pseudo-random), compare_invert [4]
+     - 0, 0
+   * - 0x07
+     - SEED
+     - rw
+     - Pattern seed [31:0]
+     - 0
+   * - 0x08
+     - LIST
+     - rw
+     - first entry [7:0], last entry [15:8], repeat_shift [19:16]
+     - 0, 0, 0
+   * - 0x09
+     - REMAP_XOR
+     - rw
+     - XOR mask [15:0]
+     - 0
+   * - 0x0A
+     - SWIZZLE_LO
+     - rw
+     - Source bit of physical bits 0 to 7, four bits each ([3:0] for bit 0)
+     - 0x76543210
+   * - 0x0B
+     - SWIZZLE_HI
+     - rw
+     - Source bit of physical bits 8 to 15
+     - 0xFEDCBA98
+   * - 0x0C
+     - RAW_CMD
+     - w
+     - Issues one command on phase 0 when idle: we_n [0], cas_n [1], ras_n [2], bank [6:4], address [31:16]
+     -
+   * - 0x0D
+     - INIT
+     - rw
+     - init_start [0], dfi_init_complete [1] (read only), reset_n [2], cke [3], odt [4]
+     - 0, -, 0, 0, 0
+   * - 0x10 + k
+     - OVERRIDE_LOG k
+     - rw
+     - Repaired logical row [15:0], valid [31]; k = 0 to 15
+     - 0
+   * - 0x20 + k
+     - OVERRIDE_PHY k
+     - rw
+     - Physical row of the repaired row [16:0]
+     - 0
+   * - 0x40
+     - STATUS
+     - ro
+     - busy [0], kind of the current or last phase [2:1], victims loaded [15:8]
+     - 0
+   * - 0x41
+     - ERROR
+     - rw1c
+     - too_many_victims [0], bad_swizzle [1], start_while_busy [2], bad_kind [3], write_while_busy [4], raw_while_busy [5]
+     - 0
+   * - 0x42
+     - ACT_COUNT
+     - ro
+     - ACTs issued since reset, every phase
+     - 0
+   * - 0x43
+     - FLIP_COUNT
+     - ro
+     - Flip records sent
+     - 0
+   * - 0x44
+     - SKIP_EDGE
+     - ro
+     - Neighbors skipped below row 0 or past the last row
+     - 0
+   * - 0x45
+     - SKIP_REPAIRED
+     - ro
+     - Neighbors skipped as the retired home of a repaired row
+     - 0
+   * - 0x46
+     - REWIND_COUNT
+     - ro
+     - Read passes rewound (go-back-N)
+     - 0
+   * - 0x47
+     - REOPEN_COUNT
+     - ro
+     - Rows closed in the read phase for the open limit or a full flip log, and reopened later
+     - 0
+   * - 0x48
+     - REF_COUNT
+     - ro
+     - REF commands issued
+     - 0
+   * - 0x49
+     - PARAMS
+     - ro
+     - VICTIMS_PER_BANK [7:0], read contexts [11:8], flip log entries [27:16]
+     - V, 4, 256
+
+The hammer list is written at cfg address 0x100 + entry. An entry is
+{bank [31:29], logical row [28:13], repeat [12:0]}. Reads of the list
+return the entry.
+
+Row remap
+~~~~~~~~~
+
+The logical row L (16 bits) maps to the physical row P (17 bits):
+
+1. Swizzle: physical bit j takes logical bit ``SWIZZLE[j]``.
+2. XOR with REMAP_XOR.
+3. If an override k is valid and its logical row equals L, P is
+   OVERRIDE_PHY k instead. The lowest matching k wins.
+
+Rows 0 to ``2**row_bits - 1`` are the ordinary rows. Spare rows are numbered
+from ``2**row_bits`` upward, so an override can name a physical row above
+the ordinary range. The swizzle must be a permutation of bits 0 to
+row_bits - 1 among the low row_bits positions, with bits row_bits to 15
+mapped to themselves; a start of any phase with another swizzle is refused
+with bad_swizzle. The XOR mask must be zero above row_bits - 1, and the
+same error covers it.
+
+The neighbor at distance d (1 or 2, and 2 only with blast_radius = 1) of a
+victim with physical row P is the physical row P - d or P + d, taken on 17
+bits. It is skipped and counted in SKIP_EDGE if P - d is below 0, or if
+P + d is above the last ordinary row and no valid override has that
+physical row. It is skipped and counted in SKIP_REPAIRED if it is the
+retired home of a repaired row: the physical row that steps 1 and 2 give a
+logical row that a valid override replaces. Otherwise its logical row is
+the override's logical row if a valid override has that physical row, or
+else the inverse of steps 2 and 1.
+
+Phases
+------
+
+A phase runs over the list entries from LIST.first to LIST.last. Each
+entry names a victim (bank, logical row) and a repeat count.
+
+At every start the channel first loads the victim table: it reads the
+entries in list order and gives each distinct victim (bank, physical row)
+a slot in its bank. If a bank would need more than VICTIMS_PER_BANK slots,
+the start is refused with too_many_victims; phase_done pulses and no
+command is issued. The table is loaded again at each start, and the
+exposure of a victim that stays listed is kept.
+
+* **Write phase.** For each entry, in list order within its bank, the
+  channel writes the aggressor rows of the victim (nearest first: P-1,
+  P+1, P-2, P+2, those not skipped) and then the victim row, each over all
+  its bursts (columns 0, 8, 16, ...) with the pattern.
+* **Hammer phase.** Each entry runs ``repeat << repeat_shift`` rounds. A
+  round activates each of its aggressors once, in the order above, and
+  precharges each after tRAS. Banks run in parallel and the entries of one
+  bank run in list order.
+* **Read phase.** For each entry, the victim row is opened, its exposure
+  is copied into a read context and cleared, every burst is read and
+  compared with the pattern (inverted when compare_invert is 1), and one
+  flip record is sent for each differing bit.
+
+Exposure: every ACT that the channel issues carries its bank and physical
+row. Each victim of that bank at distance 1 or 2 (within blast_radius, on
+17 bits, without wrap) counts up by one and saturates at 2**20 - 1. A
+victim at distance 0 is cleared. REF and PRE are not counted.
+
+Patterns
+~~~~~~~~
+
+The beat of logical row R and column C (a multiple of 8) is 128 bits, four
+words ``w3..w0`` with word k at bits ``[32k+31:32k]``.
+
+* Solid: every word is SEED.
+* Checkerboard: every word is 0x55555555 when R is even and 0xAAAAAAAA when R is odd.
+* Row stripe: every word is 0xFFFFFFFF when R is even and 0 when R is odd.
+* Pseudo-random: ``x = SEED ^ {R[15:0], 4'b0, C[9:0], k[1:0]}``, then three
+  times ``x ^= x << 13; x ^= x >> 17; x ^= x << 5`` on 32 bits, and
+  word k is x.
+
+Flip record
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:62
+     - Channel (the top inserts it)
+   * - 61:59
+     - Bank
+   * - 58:43
+     - Logical row
+   * - 42:33
+     - Column of the burst (a multiple of 8)
+   * - 32:26
+     - Bit within the 128-bit beat
+   * - 25
+     - Expected value
+   * - 24:5
+     - Exposure copied when the row was first opened in this read phase
+   * - 4:0
+     - Flags: saturated exposure [0], row was reopened [1], others 0
+
+Records of one channel come in the order the bits were read: by read
+pass, then burst, then bit from 0 to 127.
+
+Read compare and rewinds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each RD pushes a tag into a 16-entry FIFO, and only tag room gates RD
+issue. A beat with differences goes into a two-entry mismatch buffer and
+the serializer sends one record a cycle from it. A beat with differences
+that finds the buffer full rewinds its read pass to its column: the beats
+after it that are in flight are discarded, and RDs restart from that
+column. When the flip log is full, or the row has been open for
+OPEN_LIMIT cycles, the row is precharged after its beats in flight and
+opened again later with the same read context. No flip is lost and none is
+sent twice.
+
+Refresh
+~~~~~~~
+
+When REFRESH.tREFI is not zero, a REF falls due every tREFI DFI cycles. It
+is issued while the channel is idle, and during the write and read phases.
+During the hammer phase it is issued only when refresh_in_hammer is 1. A
+due REF blocks new ACTs, the open banks are precharged, and after tRP the
+REF is issued on phase 0. ACTs resume after tRFC.
+
+Host packets
+------------
+
+The host stream carries packets: a header word and ``length`` payload
+words. A header word is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - Sync byte 0xA5
+   * - 23:21
+     - Opcode
+   * - 20:17
+     - Channel mask, bit N for channel N
+   * - 16:11
+     - Length: payload words, 0 to 63
+   * - 10:3
+     - Address
+   * - 2:0
+     - Check bits: bit i is the XOR of the header bits j, 3 <= j <= 23, with j mod 3 = i
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Payload
+     - Action
+   * - 0
+     - REG_WRITE
+     - length words
+     - Writes register address, address + 1, ... in every channel of the mask
+   * - 1
+     - REG_READ
+     - none
+     - Reads length registers from address in the one channel of the mask; the response carries them
+   * - 2
+     - LIST_WRITE
+     - length words
+     - Writes hammer-list entries address, address + 1, ... in every channel of the mask
+   * - 3
+     - START
+     - none
+     - Starts phase kind address[1:0] in every channel of the mask
+   * - 4
+     - STATUS
+     - none
+     - The response carries one status word
+   * - 5
+     - READ_RESULTS
+     - none
+     - The response carries up to address[4:0] records (0 means 31) from the result buffer, as many as it holds
+
+Opcodes 6 and 7 are invalid. REG_READ with not exactly one channel in the
+mask, or with length 0, is invalid too.
+
+A response has a header of the same format (opcode and address echoed,
+mask of the request, length of the response payload) and its payload. A
+record is sent as two words, bits 63:32 first. The decoder emits a
+response with opcode 7 and length 0 (framing lost) when it drops a header.
+
+Framing. After a host or dfi reset, and after any dropped word, the decoder
+hunts: it discards every word until it has seen 64 consecutive resync
+words 0x5A5A5A5A, a run longer than any payload, and then expects a
+header. A word where a header is expected that lacks the sync byte, fails
+its check bits or has an invalid opcode is dropped, counted and starts a
+hunt. So no leftover payload word is ever executed.
+
+Status word: channel busy [3:0], sequencer busy [4], last start refused
+[5], records in the result buffer [15:6], dropped headers [23:16]
+(saturating), refused starts [31:24] (saturating).
+
+The sequencer is busy from an accepted START until every channel of its
+mask has pulsed phase_done. It refuses, and counts, a START that comes
+while it is busy.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - dfi_rst_n
+     - Channels and the top's dfi side return to idle, the DFI command bus
+       is deselected, and the result buffer and both crossings are emptied.
+       host_in_ready and host_out_valid are 0 until the reset is over in
+       both domains.
+   * - host_rst_n
+     - Both crossings and the result buffer are emptied, and the decoder
+       hunts. A running phase continues. host_in_ready and host_out_valid
+       are 0 until the reset is over in both domains.
+   * - trace_rst_n
+     - Only the pass-through is cleared (trace_out_valid and trace_out_data are 0).
+
+Each crossing is reset in each domain by the other domain's reset too. In
+its own domain a reset acts at once. The other domain sees it through a
+two-flop synchronizer and clears its half synchronously, and the Gray
+pointer synchronizers have three flops, so the clear always comes before
+any pointer that the reset moved.
+
+Conflicts and ordering
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Register write (0x00 to 0x2F) while a phase runs
+     - Ignored; ERROR.write_while_busy is set. Reads and writes of ERROR are always served.
+   * - Hammer-list write while a phase runs
+     - Ignored; ERROR.write_while_busy is set
+   * - RAW_CMD write while a phase runs
+     - Ignored; ERROR.raw_while_busy is set
+   * - START while the sequencer is busy
+     - Refused and counted in the status word
+   * - phase_start while the channel is busy
+     - Ignored; ERROR.start_while_busy is set and phase_done pulses
+   * - ACT, PRE, RD and WR wanting one phase
+     - RD, WR and PRE are decided a cycle ahead and hold their phase; an ACT takes the earliest phase left free
+   * - Two banks ready for an ACT in one phase
+     - The earliest eligible phase wins; among banks tied on it, round robin from the bank after the last one picked
+   * - Flip log full
+     - The read pass pauses and its row is closed and reopened later; nothing is dropped
+   * - Result buffer full
+     - The merge stops taking records; the channels' flip logs fill and pause their read passes
+   * - Records of several channels
+     - Merged round robin; within one channel the order is kept
+   * - Packet for a channel while the dfi domain is in reset
+     - Cannot happen: host_in_ready is 0 until both domains are out of reset
