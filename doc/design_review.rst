@@ -1,0 +1,198 @@
+Turriff-RHE design review
+=========================
+
+The plan was reviewed from the requirements alone, by reviewers who had no
+part in writing it, and then changed as the table says. R1 to R15 come
+from the first review of the plan. S1 to S5 come from a second review of
+the changed plan, and their outcome is settled in *Turriff-RHE interface*.
+
+Each row names the bench run or flow check that covers it. A run marked
+"planned" does not exist yet. The two protocol models run with ``make
+model`` (see *Turriff-RHE specification*, section *Protocol models*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In the read phase an RD holds phase 0 every cycle, and a bank whose
+       tRC and tFAW have run out is also picked for phase 0, so two
+       commands share one slot. PREs were never arbitrated against the
+       loop.
+     - serious
+     - Column commands and PREs are decided a cycle ahead, and the loop
+       masks the phases they hold. The rate holds because tFAW is a whole
+       number of DFI cycles.
+     - workload, flips (planned); device model fails on two commands in
+       one slot; act_pipeline model
+   * - R2
+     - RD issue waited for mismatch-buffer room for every beat in flight,
+       so with two entries and a 5 to 8 cycle round trip the compare ran
+       at 0.25 to 0.4 beats per cycle. A fully inverted 2 KB row also
+       stayed open for 119 us, over the 70 us tRAS maximum.
+     - serious
+     - Only tag room holds RDs back. A beat that cannot be logged rewinds
+       its pass to its column (go-back-N), and a read row is closed at a
+       programmable open limit and reopened with the same read context.
+     - workload, inverted_row (planned); ddr3_protocol model
+   * - R3
+     - A four-beat write data FIFO held each beat from WR issue to wrlat
+       4, five cycles, so only four WRs fitted in five cycles.
+     - serious
+     - Only addresses are queued. A fixed-depth generator ends in the port
+       register and is aligned to wrlat 0 to 4. This also saves about 500
+       flops.
+     - wrlat (planned)
+   * - R4
+     - The flip log and result buffer hold 384 records per channel, and at
+       V = 8 with more than six flips per victim records were dropped in
+       an ordinary round.
+     - serious
+     - Nothing is dropped. A full flip log closes the row and pauses the
+       read pass, which resumes with the same read context.
+     - full_buffers (planned)
+   * - R5
+     - flip_* and cfg_* are registered on both sides of the partition
+       boundary, so a valid/ready handshake loses up to three records when
+       ready drops, or repeats one.
+     - serious
+     - Credit interfaces, with a receiver FIFO of one entry per credit.
+     - full_buffers (planned)
+   * - R6
+     - A reset of one domain alone moved the host-side write pointer of
+       the command crossing to 0 before the dfi side saw the reset, and
+       the dfi side replayed stale entries, a stale start among them. The
+       result buffer failed the same way in reverse.
+     - serious
+     - Both halves of every crossing are reset when either domain is, and
+       host_in_ready and host_out_valid stay low until both domains are out
+       of reset.
+     - reset_host, reset_dfi, reset_trace (planned)
+   * - R7
+     - A victim at physical row 0 with blast radius 2 had neighbors that
+       wrapped to 0xFFFF and 0xFFFE, so the far edge was hammered and
+       counted.
+     - serious
+     - Neighbor and distance arithmetic is done on 17 bits, and a borrow
+       or carry skips the neighbor.
+     - remap_edges (planned)
+   * - R8
+     - In shift the DFI control outputs are scan flops, so one chain load
+       sends about 250 random MRS commands and reset_n toggles to the
+       DRAM.
+     - serious
+     - scan_mode clamps the DFI controls after their registers, and a dfi
+       reset follows every shift.
+     - scan shift script (planned); shift-mode timing of the clamp
+   * - R9
+     - A 950 x 1,430 um partition was already at 53.15% before the clock
+       tree (about 700 buffers) and hold repair.
+     - serious
+     - The core is sized for about 505,000 um2 of cells, about 970 x 1,455
+       um, and the die is about 4,080 x 1,875 um. The outline is fixed at
+       RTL freeze from the measured area.
+     - utilization script (planned)
+   * - R10
+     - The flop estimate left out the 512-flop write FIFO, so V = 6 gave
+       over 5,000 flops, more than five chains of 1,000 hold.
+     - serious
+     - Flops are estimated as 3,600 + 296 V, and V is set at the first
+       synthesis within 4,900 flops.
+     - chain script (planned)
+   * - R11
+     - Partition registers clock at about 4 ns of dfi_clk latency and the
+       top's own dfi sinks at about 2 ns, a skew of 2 ns against 0.8 ns and
+       a hold miss of about 1.95 ns on every top-to-partition bit.
+     - serious
+     - The top tree delays its own dfi sinks to the partition registers'
+       latency, taken from the partition's timing view.
+     - skew and insertion script, flat timing (planned)
+   * - R12
+     - With every top chain kept inside one domain, the 194 trace flops
+       took a whole chain and left 3,000 flops for host and dfi instead of
+       3,900.
+     - minor
+     - Top chains may change domain through lockup latches.
+     - chain script, scan shift script (planned)
+   * - R13
+     - A bank opens again only every tRAS + tRP = 29 nCK, so four busy
+       banks give 552 ACTs per 1,000 cycles, under 571.
+     - minor
+     - The sustained workload runs on all eight banks, and the
+       specification states that five or more are needed.
+     - workload (planned)
+   * - R14
+     - After a header with a wrong length, a hammer-list word whose top
+       byte is 0xA5 was decoded as a header.
+     - minor
+     - Check bits in the header beside the sync byte. S5 replaces this
+       with a resynchronization run.
+     - packet_errors (planned)
+   * - R15
+     - While the read phase waited for the host, the DRAM was not
+       refreshed for as long as the host took.
+     - serious
+     - REF every tREFI while idle or waiting, and optionally during the
+       hammer phase.
+     - refresh (planned)
+   * - S1
+     - dfi_rst_n alone falls just before a host_clk edge. The AND of the
+       resets clears the host half of the crossings at once, and
+       host_in_ready falls inside the setup window, so the host can count
+       a word as sent that the decoder never takes. A host reset alone
+       likewise changes the flags under the sequencer and the merge
+       asynchronously. Simulation and static timing both miss it.
+     - serious
+     - The other domain's reset reaches a crossing half as a request
+       through a two-flop synchronizer, held until acknowledged, and
+       clears it on its own clock. The pointer synchronizers have three
+       flops, so the clear comes before any pointer jump.
+     - reset_dfi, reset_host (planned), with the reset placed next to the
+       other clock's edge; crossing check at sign-off
+   * - S2
+     - Repaired rows had no physical address of their own. A spare above
+       the last row lost its neighbors, and a spare inside the range
+       shared its address with an ordinary row, so opening that row
+       cleared the victim and the wrong aggressors were hammered. A
+       reference model written from the plan made the same error.
+     - serious
+     - Physical rows are 17 bits, with spares numbered above the ordinary
+       rows. A neighbor above the last ordinary row is skipped only when
+       no override maps to it.
+     - remap_edges (planned), with row_bits 14 and 16 and spares next to
+       ordinary rows
+   * - S3
+     - With V = 4 the table tracks 32 victims but the list holds 256
+       entries. Five victims of one bank all need a counter in the same
+       phase, and the plan said nothing about the fifth, so its flips
+       were logged with a zero or stale exposure.
+     - serious
+     - The table is loaded from the list at every start, a start with more
+       than V victims in one bank is refused with too_many_victims, and V
+       is readable in PARAMS.
+     - flips (planned), with V + 1 victims in one bank
+   * - S4
+     - With REF allowed in the hammer phase and all eight banks at full
+       rate, some bank is always open, and a REF that waits for all banks
+       to close never goes out. Retention errors were then logged as
+       disturbance flips.
+     - serious
+     - A due and allowed REF blocks new ACTs, the open banks are
+       precharged, and after tRP the REF goes out. ACTs resume after tRFC.
+     - refresh (planned), with refresh_in_hammer = 1 on eight banks;
+       ddr3_protocol model
+   * - S5
+     - A host reset in the middle of a hammer-list write leaves the rest of
+       the entries to be read as headers. Entries for bank 5, rows 0x2800
+       to 0x2FFF, begin with 0xA5, and about half pass a single check bit,
+       so one can start a phase or write a register.
+     - serious
+     - After a reset or a dropped word the decoder discards all words
+       until 64 consecutive resynchronization words have arrived, more
+       than the longest payload, and only then accepts a header.
+     - packet_errors (planned), with host_rst_n during a LIST_WRITE

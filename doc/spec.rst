@@ -1,0 +1,774 @@
+Turriff-RHE specification
+=========================
+
+Turriff-RHE is the row-hammer and disturbance test engine of the DRAM
+characterization chip. It drives four x16 DDR3 devices at 1,100 MT/s, one
+per channel, each through a DFI 1:4 interface to a PHY hard macro outside
+the block. A channel hammers chosen victim rows as fast as tFAW allows,
+counts every activation of a victim's neighbors, reads the victim back and
+logs every flipped bit together with that count. The host loads lists and
+registers and starts phases through an in-band packet stream, and reads the
+merged flip records back from a result buffer.
+
+We build it in IHP SG13G2 as one channel partition (``rhe_channel``),
+hardened once and placed four times, under a top (``turriff_rhe``) that
+holds the host interface, the phase sequencer, the flip-log merge, the
+result buffer and the trace pass-through. What is seen at the ports and
+registers is specified in *Turriff-RHE interface*. This document covers
+how the design works inside, how it is floorplanned and clocked, and where
+its sizes and margins come from.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Planned cells
+     - SRAMs
+   * - Partition
+     - ``rhe_channel``
+     - 17,000
+     - Hammer list (1P 256x32), flip log (two 2P 256x32)
+   * - Top
+     - ``turriff_rhe``
+     - 13,000 of its own
+     - Result buffer (four 2P 256x32)
+
+The SRAMs are the kit's RM_IHPSG13_1P_256x32_c2_bm_bist (416.64 x 118.78
+um) and RM_IHPSG13_2P_256x32_c2_bm_bist (702.83 x 136.97 um), sixteen in
+all, each behind a wrapper (``rhe_sram_1p_256x32``, ``rhe_sram_2p_256x32``)
+that ties off the BIST pins and sets A_DLY and B_DLY to 1. All their signal
+pins are on the bottom edge in Metal2. Read data arrives 5.25 ns after the
+clock at the slow corner, which leaves about 1.8 ns of a 7.272 ns cycle, so
+every SRAM output goes straight into a flop.
+
+The design is sized by ``VICTIMS_PER_BANK`` (V), the number of victims the
+exposure table tracks per bank. The requirement plans 8 and accepts 4 to
+12. The flop budget binds first (see `Flop budget`_), so V is set at the
+first synthesis.
+
+
+Channel
+-------
+
+A channel is built around a per-bank scheduler for eight banks and a
+one-cycle activate loop that places ACTs on the four DFI phases. Timing
+parameters are kept in DRAM clocks (nCK), a quarter of a DFI cycle, and
+every command is placed on one phase. The placement rules seen at the DFI
+port are listed under *Turriff-RHE interface*, section *DFI ports*.
+
+.. list-table:: Channel units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Configuration
+     - ``rhe_ch_regs``
+     - Registers behind the cfg port, status counters
+   * - Hammer list
+     - ``rhe_hammer_list``
+     - 256 entries in the 1P SRAM, written through cfg and read by the walker
+   * - Row remap
+     - ``rhe_row_remap``
+     - Logical to physical row and back (swizzle, XOR, 16 overrides)
+   * - Neighbor finder
+     - ``rhe_neighbor``
+     - Aggressor rows at distance 1 and 2 of a victim, each mapped back to a logical row
+   * - Victim table
+     - ``rhe_victim_table``
+     - V victims per bank, each with valid, 17-bit physical row and a 20-bit exposure
+   * - Bank schedulers
+     - ``rhe_bank_sched`` (eight)
+     - One bank's entry, aggressor order, repeat count, tRAS, tRP and tRC timers, next ACT
+   * - Activate loop
+     - ``rhe_act_arbiter``
+     - Eligibility, tRRD and tFAW window, eight-bank pick with its phase
+   * - Command encoder
+     - ``rhe_dfi_cmd``
+     - Four-phase DFI command word, registered at the port
+   * - Write path
+     - ``rhe_pattern_gen``, ``rhe_wr_data``
+     - One 128-bit beat per cycle, aligned to wrlat
+   * - Read path
+     - ``rhe_rd_tag``, ``rhe_compare``, ``rhe_flip_serializer``
+     - Tags each RD, compares each beat, emits one flip record per cycle, rewinds
+   * - Flip log
+     - ``rhe_flip_log``
+     - 256 x 64-bit FIFO in the two 2P SRAMs, drained to the top
+   * - Phase control
+     - ``rhe_ch_ctrl``
+     - Victim table load, write, hammer and read phases, refresh, raw commands, errors
+
+Pipeline
+~~~~~~~~
+
+The walker reads the hammer list a few entries ahead of the schedulers.
+For each entry the neighbor finder maps the victim to its physical row P,
+forms the aggressors at P-1, P+1, P-2 and P+2 (the last two only with blast
+radius 2) and maps each back to a logical row. It is one shared pipelined
+unit, which is enough because a bank asks for its next aggressor once per
+tRC. Each bank scheduler keeps its next ACT (bank, logical row, physical
+row) registered, so the activate loop sees only registers. Column commands
+and PREs are decided a cycle ahead of the cycle they go out in. The ACT
+picked in a cycle goes to the command encoder and, with its physical row,
+into the exposure update pipeline.
+
+Physical rows are 17 bits everywhere. The ordinary rows run from 0 to
+``2**row_bits - 1`` and spare rows are numbered above them, so an override
+can give a repaired row an address that no ordinary row shares. A neighbor
+above the last ordinary row is skipped only when no override maps to it.
+For example, with row_bits = 14 and logical row 0x0100 repaired to spare
+0x4001, the victim's neighbors 0x4000 and 0x4002 are hammered if overrides
+place rows there, and skipped otherwise. The full mapping and the skip
+rules are in *Turriff-RHE interface*, section *Row remap*.
+
+Activate loop
+~~~~~~~~~~~~~
+
+The loop is the one path that must close in a single cycle, because each
+ACT changes the eligibility of the next. In each cycle, for every bank with
+a pending ACT, the arbiter finds the earliest phase of the cycle at which
+that bank's tRC and tRP have run out. It limits this by the earliest phase
+that tRRD (from the last ACT) and tFAW (from the fourth-last ACT) allow and
+by the phases that column commands and PREs already hold. It then picks the
+bank with the earliest phase, round robin among banks tied on it, and in
+the same cycle updates the four-entry window of ACT times and the picked
+bank's timers. At most one ACT goes out per cycle, since tRRD is at least
+4 nCK.
+
+An ACT that a column command pushes one phase later shifts the whole
+pattern by one clock but keeps the rate, because tFAW is a whole number of
+DFI cycles at the default timing. The arithmetic is under `Throughput`_.
+
+Exposure
+~~~~~~~~
+
+We count disturbance per victim, as in *Rowhammer Vulnerability Counter
+(RVC): A Victim-Centric Paradigm for RowHammer Mitigation*, section *RVC
+Operation*: an activation of a row clears that row's counter and counts up
+every row within the blast radius. Our channel only counts. It does not
+refresh victims.
+
+Every ACT that the channel issues, in any phase, carries its bank and
+physical row into the victim table. A victim of that bank at distance 1 or
+2 (within blast_radius, on 17 bits and never wrapped) counts up by one and
+saturates at 2**20 - 1, and a victim at distance 0 is cleared. REF and PRE
+are not counted. The update is a three-stage pipeline behind the loop
+that reads the bank's entries, counts and writes them back, and nothing is
+bypassed. When the read phase opens a victim for the first time, the
+pipeline copies its count into the read context before clearing it, so
+each logged flip carries the exposure seen before read-out.
+
+The pipeline is safe because two ACTs of one bank are never in it
+together. A bank's PRE is decided in the cycle after its ACT at the
+earliest, and so goes out two cycles after the ACT or later. The next ACT
+follows the PRE by tRP and the first ACT by tRC. It therefore lands three
+cycles or more after the first ACT when tRP is at least 4 nCK or tRC at
+least 12 nCK. The registers accept smaller values, so the loop takes tRC as
+at least 12 nCK. The rule costs nothing in use, since every DDR3 speed
+grade is well above it. The protocol models found this case (see
+`Protocol models`_).
+
+At every start the channel loads the victim table before any command. It
+reads the entries from LIST.first to LIST.last and gives each distinct
+victim (bank, physical row) a slot in its bank. A victim that was already
+in the table keeps its exposure, and a new one starts at 0. If any bank
+needs more than V slots, the start is refused with ERROR.too_many_victims
+and no command is issued. V is readable in PARAMS, so the host can check a
+list before it starts. The load starts only when the update pipeline is
+empty, so a write-back never lands on a reloaded slot.
+
+Write data
+~~~~~~~~~~
+
+The write address sequence runs ahead of the commands, and only addresses
+are queued. The pattern generator is a fixed-depth pipeline of G cycles
+that ends in the wrdata port register. A WR takes its phase-0 slot when its
+beat enters the generator, and the two are offset so that the beat is
+driven exactly wrlat cycles after its command. For wrlat of G or more, the
+beat starts wrlat - G cycles after the WR. For a smaller wrlat the WR goes
+out G - wrlat cycles after the beat starts. With G = 3, for example, wrlat
+= 4 starts the beat one cycle after its WR, and wrlat = 0 sends the WR three
+cycles after its beat has started. The offset is constant, so one WR per
+cycle is sustained for every wrlat from 0 to 4. The generator computes every
+pattern from seed, row and column, so the compare can regenerate any beat
+from its address.
+
+Read compare and go-back-N
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each RD pushes a tag {read context, column} into a 16-entry tag FIFO, and
+only room in that FIFO holds RDs back. A read context holds the bank, the
+row, the exposure copied at the row's first ACT in the read phase and a
+resume column. Each returning beat pops its tag and is compared with the
+beat regenerated from its address. A beat with differences goes into a
+two-entry mismatch buffer, and the serializer writes one 64-bit record per
+flipped bit into the flip log, one record per cycle.
+
+A beat with differences that finds the mismatch buffer full rewinds its
+read pass. Its column becomes the resume column, the later beats of the
+same context that are in flight are marked and discarded as they return,
+and RDs restart from the resume column. Reading a row again is safe
+because the flipped cells keep their values. Beats of other contexts in
+flight are kept.
+
+A row is closed in the read phase when the flip log is full, when it has
+been open for OPEN_LIMIT cycles, or when a REF is due. It stops issuing
+RDs, waits until every beat of its context in flight has been compared,
+and is then precharged. It is opened again later with the same read
+context, so the exposure it logs is still the one copied at the first ACT.
+The wait matters: if the row closed with beats in flight, the resume column
+would be taken before those beats were compared, and some columns would be
+logged twice.
+
+Flip log
+~~~~~~~~
+
+The flip log is a 256-entry FIFO of 64-bit records built from the two 2P
+SRAMs, one for each half of the record. It drains to the top over the
+flip_* credit interface. The partition holds two flip credits. Records
+keep their order, and none is dropped, because a full log closes the row as
+described above.
+
+Refresh
+~~~~~~~
+
+A REF falls due every tREFI DFI cycles when REFRESH.tREFI is not zero. It
+is issued while the channel is idle or waiting for the host, in the write
+and read phases, and in the hammer phase only when refresh_in_hammer is 1.
+A due REF that is allowed blocks new ACTs at once. The open rows are closed
+(a read row waits for its beats in flight, a write row stops at a burst
+boundary), and after tRP the REF goes out on phase 0. ACTs resume after
+tRFC, and an interrupted row is opened again and continues where it
+stopped. Blocking ACTs first is what lets the REF through: with eight banks
+at full rate (ACTs at 0, 6, 12, 18, 28, 34 ... nCK and each row open for at
+least tRAS = 21 nCK), some bank is always open, so a REF that only waited
+for all banks to close would never go out.
+
+
+Top
+---
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+   * - Host receive and packet decoder
+     - ``rhe_host_rx``, ``rhe_packet_decoder``
+     - host_clk
+   * - Host transmit
+     - ``rhe_host_tx``
+     - host_clk
+   * - Command crossing, host to dfi, 8 entries
+     - ``rhe_cdc_fifo``
+     - both
+   * - Response crossing, dfi to host, 4 entries
+     - ``rhe_cdc_fifo``
+     - both
+   * - Channel fan-out and phase sequencer
+     - ``rhe_sequencer``
+     - dfi_clk
+   * - Flip-log merge, round robin over four channels
+     - ``rhe_merge``
+     - dfi_clk
+   * - Result buffer, 512 x 64, Gray-coded pointers
+     - ``rhe_result_buffer``
+     - write dfi_clk, read host_clk
+   * - Pass-through, two 97-bit register stages
+     - ``rhe_trace_pipe``
+     - trace_clk
+   * - Clock muxes, reset synchronizers, synchronizers
+     - ``rhe_clock_mux``, ``rhe_reset_sync``, ``rhe_sync``
+     - each root
+
+The four channels are instantiated as ``u_channel0`` to ``u_channel3``,
+without a generate loop, so that sign-off can name each one.
+
+The host stream carries packets of one header word and up to 63 payload
+words. The decoder turns register writes, hammer-list writes and starts
+into requests that cross to the dfi domain and fan out to the channels of
+the mask. The sequencer reports a phase done when every channel of the mask
+has pulsed phase_done. The merge takes flip records round robin from the
+four channels, puts the channel number into bits 63:62 and writes them into
+the result buffer, which the host drains with READ_RESULTS. Formats,
+opcodes and responses are in *Turriff-RHE interface*, section *Host
+packets*.
+
+Framing is recovered by a resynchronization run, never by the header
+alone. After a host or dfi reset, and after any dropped word, the decoder
+discards every word until it has seen 64 consecutive words 0x5A5A5A5A, a
+run longer than the longest payload, and only then accepts a header. The
+header's check bits alone cannot protect it, because the payload is
+arbitrary. A hammer-list entry for bank 5 and rows 0x2800 to 0x2FFF begins
+with 0xA5, and about half of such entries would pass three check bits.
+
+The pass-through bus enters on the west edge, passes exactly two register
+stages on trace_clk and leaves on the east edge. The first stage sits at
+the west end of the top band and the second at the east end.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Clocks
+   * - dfi_clk
+     - PHY, DRAM clock divided by 4
+     - 7.272 ns
+     - 0.218 ns
+     - Channels, sequencer, merge, result buffer write port
+   * - host_clk
+     - Host interface block
+     - 10.0 ns
+     - 0.30 ns
+     - Decoder, response stream, result buffer read port
+   * - trace_clk
+     - Eye-scan unit
+     - 8.0 ns
+     - 0.24 ns
+     - Pass-through
+   * - scan_clk
+     - Test pad
+     - 40.0 ns
+     - 1.20 ns
+     - Every register, in shift only
+
+The three functional clocks are asynchronous to each other. Setup
+uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% early
+and late derates on cells and nets. Setup is timed at slow_1p08V_125C and
+hold at slow_1p08V_125C and fast_1p32V_m40C. Power and IR drop use
+typ_1p20V_25C.
+
+The modes are ``func`` and ``shift``. In shift, scan_mode switches each
+functional clock root to scan_clk through a clock mux at the top
+(``rhe_clock_mux``), scan_en selects the scan inputs, and scan_mode holds
+every reset inactive. scan_mode also clamps the partition's DFI control
+outputs after their registers (cs_n, cke and reset_n high, odt, wrdata_en,
+rddata_en and init_start low), so a shift never sends a command to the
+DRAM. A dfi reset must follow every shift. The partition has one clock
+port, dfi_clk, and its shift-mode constraints call the clock on that port
+scan_clk.
+
+Each domain has its own reset (dfi_rst_n, host_rst_n, trace_rst_n),
+asserted asynchronously and released through a reset synchronizer
+(``rhe_reset_sync``) in that domain. The partition gets a reset that the top
+has already synchronized to dfi_clk and registers it once more. What a
+reset of one domain alone does at the ports is listed in *Turriff-RHE
+interface*, section *Resets*.
+
+The crossings need care when only one domain is reset, because the other
+domain keeps sampling them. Each half of a crossing is reset at once by its
+own domain's reset. The other domain's reset reaches it only as a request
+through a two-flop synchronizer, and the half is then cleared on its own
+clock. The request is held until the surviving domain acknowledges it, so a
+reset pulse shorter than two cycles of the other clock is not lost. The
+Gray pointer synchronizers have three flops, one more than the reset path,
+so the clear always comes before any pointer that the reset moved. For
+example, if dfi_rst_n alone falls just before a host_clk edge, host_in_ready
+falls on a host_clk edge two cycles later, and the decoder and the host
+both see the same last word taken. A running phase is not disturbed by a
+host reset, because the flags under the sequencer and the merge change only
+on dfi_clk.
+
+
+Floorplan and clocking
+----------------------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition core is a rectangle 1.5 times as tall as it is wide, sized
+for 53% utilization (see `Partition outline`_). The DFI band lies along the
+south edge, where the PHY abuts: DFI ports, command encoder, write path,
+read capture and compare. Above it sit the bank schedulers, the activate
+loop, the victim table and the neighbor finder. The three SRAMs are stacked
+against the west edge in the upper half at R0, pins facing south toward the
+logic, with channels of at least 40 um between them. The stack is 702.83 um
+wide and 118.78 + 2 x 136.97 + 2 x 40 = 473 um tall. A corridor of about
+200 um on the east side carries routing and the flip-log drain north to a
+band of top-interface logic along the north edge, which holds the cfg_*,
+phase_* and flip_* ports and their registers.
+
+Signals use Metal1 to Metal5. The partition's power grid uses Metal5 and
+TopMetal1, so the top's grid on TopMetal1 and TopMetal2 can pass over it.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The four partitions sit at R0 in a row along the south edge, 40 um apart,
+with their DFI pins on the die edge. The band above them holds the four
+result buffer SRAMs in a row along the north edge at R0, pins facing south,
+with the host interface and the host and scan ports in the gap at the
+middle. The merge, sequencer and channel fan-out sit in the band just above
+the partitions, near the north edges that carry the cfg_* and flip_* ports.
+
+Clock trees
+~~~~~~~~~~~
+
+dfi_clk enters at the south edge under the middle of the row. The top tree
+brings it to the four partition clock pins in about 2 ns, and each
+partition tree brings it to its registers and SRAM clock pins in about
+2 ns more. The top's own dfi sinks (its port registers, the merge and the
+result buffer write clock) are delayed to the latency of the partition
+registers, about 4 ns, taken from the partition's timing view. host_clk and
+trace_clk have their own trees, each within 3.0 ns, and trace_clk spans the
+whole die width to reach both pass-through stages.
+
+In shift, the dfi_clk tree still reaches the partition flops up to 2 ns
+after the host and trace sinks. A top chain that changes domain does so
+through a lockup latch (sg13g2_dllrq_1), and no chain ends on the first
+stage of a synchronizer.
+
+
+Sizes and margins
+-----------------
+
+Flop budget
+~~~~~~~~~~~
+
+Every flop is a scan flop, and each partition has five chains of at most
+1,000 flops. The partition is kept at or below 4,900 flops, 100 under
+what five chains hold. The estimate by unit is:
+
+.. list-table:: Partition flops, estimate
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+   * - Victim table, 37 per victim (valid, 16-bit row, 20-bit exposure), 8 banks
+     - 296 V
+   * - Row remap tables
+     - 610
+   * - Read path with contexts and mismatch buffer
+     - 900
+   * - Bank schedulers
+     - 470
+   * - Write path
+     - 300
+   * - DFI registers
+     - 250
+   * - Configuration and status
+     - 330
+   * - Other
+     - 740
+   * - Total
+     - 3,600 + 296 V
+
+With V = 4 this gives 3,600 + 1,184 = 4,784 flops, 116 under the budget.
+With V = 5 it gives 5,080, which is over both the budget and the chains'
+capacity, so V = 5 is possible only if the fixed part comes in at or below
+4,900 - 1,480 = 3,420 flops, 5% under the estimate. V is therefore planned
+at 4 and raised to 5 only on the measured count. The top keeps at or below
+3,900 flops in four chains, with the 194 trace flops sharing a chain with
+host flops.
+
+The measured counts will be entered here after the first synthesis.
+
+.. list-table:: Measured at the first synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - VICTIMS_PER_BANK chosen
+     - Entered after the first synthesis.
+   * - Partition cells
+     - Entered after the first synthesis.
+   * - Partition flops
+     - Entered after the first synthesis.
+   * - Top cells and flops of its own
+     - Entered after the first synthesis.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The cell area starts from the flop estimate. At V = 4 the partition has
+about 4,784 scan flops of 63.5 um2 and about 12,200 other cells of 9.5 um2
+on average, which is 303,800 + 116,000, about 420,000 um2 at synthesis.
+The clock tree at fanout 8 adds about 700 buffers and 10,000 um2. Hold
+repair may take up to 10% of the final cell area (about 50,500 um2), and
+setup repair, resizing and taps about 24,500 um2 more, which brings the
+cells to about 505,000 um2.
+
+The SRAMs add 49,490 + 2 x 96,270 = 242,000 um2. Utilization counts
+standard cells (with taps, tree and repair buffers, without fill) and SRAMs
+over the core area, so at 53% the core needs
+
+  (505,000 + 242,000) / 0.53 = 1,409,400 um2.
+
+With a height of 1.5 times the width, W x 1.5 W = 1,409,400 gives W = 969
+um and a height of 1,454 um. We round to a core of 970 x 1,455 um
+(1,411,350 um2, 52.9% utilization). The outline is fixed at RTL freeze
+from the measured area.
+
+The measured outline will be entered here when it is fixed at RTL freeze.
+
+Top die
+~~~~~~~
+
+Four partitions 970 um wide with three 40 um channels take 4 x 970 + 3 x
+40 = 4,000 um, and a 40 um margin at each end gives a die width of 4,080
+um. The height is the partition's 1,455 um, a band of about 400 um above
+it and about 20 um at the north edge, 1,875 um in all. The band is set by
+the four result buffer SRAMs (137 um tall and 4 x 703 = 2,811 um long in
+total) and the logic below them. It has about 4,080 x 400 = 1,632,000 um2
+for 385,000 um2 of SRAMs and about 400,000 um2 of the top's own cells after
+tree and repair, about 48% in use.
+
+dfi_clk insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The PHY captures our launches only if dfi_clk reaches every sink, SRAM
+clock pins included, within 5.1 ns. We split it as about 2 ns in the top
+tree to the partition pins and about 2 ns in the partition tree, which puts
+the partition registers near 4 ns and leaves 1.1 ns for on-chip variation
+(5% of 4 ns is 0.2 ns) and for the spread between corners.
+
+Skew is 0.6 ns within a partition and 0.8 ns across the hierarchy. If every
+partition spends its 0.6 ns, the four partition pins must be reached within
+0.8 - 0.6 = 0.2 ns of each other, and the top's own dfi sinks must sit
+inside the same window. Without the delay on the top's own sinks they would
+clock at about 2 ns against 4 ns in the partitions, a skew of 2 ns and a
+hold miss of about 1.95 ns on every top-to-partition bit. host_clk and
+trace_clk are held to 0.5 ns of skew and 3.0 ns of insertion.
+
+Hold-repair budget
+~~~~~~~~~~~~~~~~~~
+
+Hold-repair cells may take at most 10% of the standard-cell area at each
+level, about 50,500 um2 in the partition and about 40,000 um2 at the top.
+A sg13g2_dlygate4sd3_1 is 16.3 um2, so the partition can afford about 3,100
+such cells. The budget has to cover the SRAM inputs at the fast corner, the
+top-to-partition ports, the pass-through flops and the scan paths between
+domains in shift, where the partition flops clock up to 2 ns after the
+host and trace sinks. The measured area per level is reported with each
+layout run.
+
+IR drop
+~~~~~~~
+
+Static IR drop may be at most 2.5% per rail. The partition's rails are fed
+from the top grid, so the two drops add, and we share the limit as 1.0% in
+the partition and 1.5% at the top, 1.0 + 1.5 = 2.5%. At 1.20 V that is 12
+mV and 18 mV, 30 mV together.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The DFI ports on the south edge keep the budgets of the top's DFI ports
+(3.3 ns out, 2.9 ns in). Every top-facing port on the north edge is
+registered on both sides, so each crossing path runs from a top flop to a
+partition flop, or back, through one boundary. Most of the path is outside
+the partition, where it crosses the band from the sequencer or the merge,
+while inside it is only the hop from the pin to the port register in the
+north band. We give 60% of the period to the outside:
+
+  input and output delay = 0.6 x 7.272 = 4.36 ns
+
+  left inside = 7.272 - 4.36 - 0.218 (setup uncertainty) = 2.69 ns
+
+Both delays are taken against a clock with the partition registers'
+latency, which the top tree matches (see `dfi_clk insertion and skew`_).
+Flat timing across the hierarchy checks the whole path once, with hold at
+both corners.
+
+Throughput
+~~~~~~~~~~
+
+At the default DDR3-1066 timing with the DRAM clock at 550 MHz (tRRD 6,
+tFAW 28, tRAS 21, tRP 8 nCK), ACTs go out at 0, 6, 12 and 18 nCK, and the
+fifth waits for tFAW at 28. That is 4 ACTs per 28 nCK, or 16 ACTs per 112
+nCK = 28 DFI cycles, 571 per 1,000 DFI cycles. The sustained workload must
+reach this figure.
+
+Phase resolution is required. With tRRD rounded up to whole DFI cycles (8
+nCK), ACTs would go out at 0, 8, 16 and 24 nCK, and the next at 32. That is
+16 ACTs in 32 DFI cycles, 500 per 1,000.
+
+A bank opens again only every tRAS + tRP = 29 nCK, while the channel must
+issue one ACT every 7 nCK on average, so it needs at least 29 / 7 = 4.1
+busy banks. Four banks give 4 ACTs per 29 nCK, 552 per 1,000 DFI cycles, so
+the full rate needs work in five banks or more. The sustained workload runs
+on all eight.
+
+Tag FIFO and read contexts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RDs go out at most one per DFI cycle, so the tags in flight equal the read
+round trip in cycles. The 16-entry tag FIFO keeps RDs flowing for a round
+trip of up to 16 cycles, twice the 5 to 8 cycles we expect from the port
+registers and the PHY, and leaves room for a longer programmed read
+latency.
+
+Only one row is read at a time, because RDs share phase 0. Four read
+contexts allow one row being read, the next victim opened ahead of it so
+that its RDs follow without a gap, one context still waiting for its last
+beats after its row has been read, and one row closed for the open limit,
+a full flip log or a REF.
+
+Flip and cfg credits
+~~~~~~~~~~~~~~~~~~~~
+
+A credit returns about four cycles after its transfer leaves, since the
+transfer and its credit each pass a register on both sides. With two
+credits a channel sends up to half a flip record per cycle, 68.75 million
+a second. The host reads at most one 32-bit word per host_clk cycle, and a
+record takes two words, so it takes at most 50 million records a second.
+Two flip credits per channel therefore never hold the host back.
+
+The cfg path also carries half a request per cycle. A LIST_WRITE payload
+arrives at up to 100 million words a second, so long list loads are paced
+by the credits: 256 entries take about 512 DFI cycles (3.7 us), which is
+negligible beside a hammer phase.
+
+
+Protocol models
+---------------
+
+Two Murphi models check the channel's command protocol and its activate
+loop before the scheduler RTL is final. ``make model`` builds and runs
+both with one thread and fails on any error or after five minutes. They
+are not run in CI.
+
+.. list-table:: Model results
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ddr3_protocol
+     - 698,848
+     - 974,841
+     - 5 s
+     - No error
+   * - act_pipeline
+     - 315,930
+     - 1,878,830
+     - 47 s
+     - No error
+
+Command protocol (ddr3_protocol)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This model has two banks, each with a scheduler on the channel side and a
+bank state machine on the device side, and advances one DRAM clock per
+step. Commands are messages from the channel to the device, and the device
+treats any command that its bank state does not expect as an error: ACT to
+an open bank, RD or WR to a closed bank, PRE to a closed bank or before
+tRAS, tRTP or tWR, REF with a bank open or before tRP, and any breach of
+tRCD, tRC, tRP, tRRD, tFAW or tRFC. Column commands and REF must be on
+phase 0. Read beats are messages back to the channel after a fixed round
+trip, and each one must match the tag at the head of the tag FIFO (order)
+and be compared exactly once in column order (data). A watchdog fails the
+run if no command goes out for more than 12 clocks while work is
+pending, or if an allowed REF waits more than 20 clocks, which would be a deadlock or a
+starved refresh.
+
+The surroundings choose freely among two phase starts of any kind, with
+one list entry in either bank or both and refresh_in_hammer set or not,
+two REFs falling due at any time, one close of a read row (open limit or
+full flip log) and two rewinds of a beat that finds the mismatch buffer
+full.
+
+It leaves out the activate loop's phase placement (modelled in the other
+model), write data alignment, tCCD beyond one column command per DFI cycle,
+turnarounds between reads and writes (phases do not mix them), MRS and
+RAW_CMD, exposure, and the flip log itself. Timing values are small (tRCD
+2, tRP 2, tRAS 3, tRC 5, tRRD 4, tFAW 18, tRTP 2, WR to PRE 5, tRFC 4 nCK,
+read round trip 10 nCK) and a row has two bursts. The tag FIFO has two
+entries, fewer than the round trip needs, so that its room gates RDs.
+
+Decisions taken while writing it:
+
+* A row closed in the read phase is precharged only after every beat of
+  its context in flight has been compared, and its resume column is taken
+  then.
+* A due REF closes open rows in the write and read phases as the open
+  limit does. A write row stops at a burst boundary and continues at the
+  next burst after the REF, and a read row keeps its read context.
+* Column commands and PREs take their slot before an ACT, and REF comes
+  first of all once every bank is closed.
+
+What it found:
+
+* With the earlier refresh rule, where a REF waited for every bank to
+  close but did not block ACTs, an allowed REF was held off past the
+  watchdog while ACTs went on, which is the failure described under
+  `Refresh`_. With ACTs blocked the model passes.
+* If a read row is closed with beats in flight and resumes from the
+  columns compared so far, the resumed pass reads columns that are still
+  in flight, and they are compared twice. This is why the read row waits
+  for its beats before its PRE.
+* Without the tag-room gate, an RD is issued with no tag free as soon as
+  the round trip exceeds the FIFO.
+
+To be sure each check can fail, we also ran it with faults put in on
+purpose: rewinds that do not discard later beats, a REF that does not wait
+for tRP, and no tag-room gate. Each gave an error trace.
+
+Activate loop and exposure (act_pipeline)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This model advances one DFI cycle per step with four phases per cycle and
+holds the loop's own tables: each bank's timers, the four-entry ACT window,
+the phases taken by a column command and by the PREs decided a cycle
+ahead, and the victim table with its three-stage update pipeline and the
+read-context copy. It has two banks, and both victims are in bank 0 at
+physical rows 1 and 2, so that rows 0 to 3 reach each of them at distance
+0, 1 and 2. Bank 1 has no victims, and its ACTs compete for phases and pass
+through the pipeline without touching the table. Timing is tRRD 5, tRAS 7,
+tRP 5, tRC 12 and tFAW 26 nCK, so tRRD is not a whole number of cycles and
+tFAW binds with two banks. Exposure saturates at 2.
+
+Each step the surroundings choose the row of the cycle's ACT (if the loop
+picks one), whether that ACT is a victim's first open in the read phase,
+whether a column command takes phase 0 in the next cycle, and which open
+banks keep their row another cycle. The model checks one command per
+phase, at most one ACT per cycle, tRAS, tRP, tRC, tRRD and tFAW, that two
+ACTs of one bank are never in the update pipeline together, that the count
+copied into a read context equals the number of neighbor ACTs since the
+victim was last opened, and that the table equals that count whenever its
+bank has no update in flight. A closed bank that waits eight cycles for its
+ACT fails the run, which covers deadlock and starvation.
+
+It leaves out the column commands' own rules and the read pass (covered by
+the other model), the walker and neighbor finder, the victim table load at
+a start, the saturation at 2**20 - 1, and banks three to seven.
+
+Decisions taken while writing it:
+
+* The PRE unit decides from the state registered at the start of a
+  cycle, so it does not see an ACT of the same cycle. It places each PRE
+  on the earliest phase that tRAS allows and that neither the next
+  cycle's column command nor another PRE holds.
+* The table is read in stage 1 and written in stage 3, the longest
+  window that an update without bypass can have. A design that reads in
+  stage 2 has a shorter window and is covered by the same rule.
+* The ACT of a read-phase victim's first open copies the count read in
+  stage 1, and a later reopen of the same row clears without copying.
+
+What it found: with tRP = 3, tRAS = 5 and tRC = 8 nCK, a bank opened,
+precharged at phase 0 two cycles later and opened again at phase 3 of that
+cycle. Its two ACTs were then in the pipeline together, stage 1 of the
+second read the count before the first had written it, and one neighbor
+ACT was lost. The condition is tRP below 4 and tRC below 12 nCK, which the
+registers accept, hence the rule under `Exposure`_. With the model's own
+timing, and with any tRC of 12 or more, it passes. We also checked that it
+fails with tFAW left out of the loop and with the column command's phase
+not masked.
+
+Each counterexample is a bench case: REF spacing during a full-rate hammer
+with refresh_in_hammer = 1 (refresh), a read row closed for the open limit
+and for a full flip log with beats in flight and no record logged twice
+(inverted_row, full_buffers), and a hammer with tRP = 3 and tRC = 8 nCK in
+which the logged exposure equals the ACTs counted by the bench (flips).
