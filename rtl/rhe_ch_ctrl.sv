@@ -1,0 +1,693 @@
+// Phase control. A start is checked, the neighbor finder prepares its
+// override homes, and the victim table is loaded in two passes over the list
+// (mark the victims it already holds, drop the rest, then give the new ones a
+// slot). The banks then run the phase. Here we also share the hammer list and
+// the neighbor finder among the banks, keep the four read contexts, decide the
+// column command, PRE, REF or raw command of each cycle two cycles ahead, and
+// close read rows for the open limit, a full flip log or a due REF.
+module rhe_ch_ctrl (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Phase port
+  input  logic         start_valid,
+  input  logic [1:0]   start_kind,
+  output logic         phase_busy,
+  output logic         phase_done,
+
+  // Configuration
+  input  logic [7:0]   list_first,
+  input  logic [7:0]   list_last,
+  input  logic [15:0]  t_refi,
+  input  logic         refresh_in_hammer,
+  input  logic [15:0]  open_limit,
+  input  logic [6:0]   last_burst,
+  input  logic [5:0]   t_wr,
+  input  logic [5:0]   t_rtp,
+  input  logic [3:0]   cwl,
+  input  logic         swizzle_ok,
+
+  // Status
+  output logic         busy,
+  output logic [1:0]   kind,
+  output logic         set_too_many_victims,
+  output logic         set_bad_swizzle,
+  output logic         set_start_while_busy,
+  output logic         set_bad_kind,
+  output logic         count_ref,
+  output logic         count_reopen,
+
+  // Raw command
+  input  logic         raw_request,
+  output logic         raw_issue,
+
+  // Hammer list
+  output logic         walk_valid,
+  output logic [7:0]   walk_index,
+  input  logic         walk_ready,
+  input  logic         walk_rdata_valid,
+  input  logic [31:0]  walk_rdata,
+
+  // Neighbor finder
+  output logic         nb_prepare,
+  input  logic         nb_prepare_done,
+  output logic         nb_req_valid,
+  output logic [3:0]   nb_req_tag,
+  output logic [15:0]  nb_req_row,
+  output logic [2:0]   nb_req_which,
+  input  logic         nb_rsp_valid,
+  input  logic [3:0]   nb_rsp_tag,
+  input  logic [16:0]  nb_rsp_physical,
+
+  // Victim table load
+  output logic         vt_load_begin,
+  output logic         vt_load_valid,
+  output logic         vt_load_allocate,
+  output logic [2:0]   vt_load_bank,
+  output logic [16:0]  vt_load_row,
+  output logic         vt_load_prune,
+  input  logic         vt_load_overflow,
+
+  // Banks
+  output logic         bank_start,
+  output logic         bank_run,
+  input  logic [7:0]   bank_list_request,
+  input  logic [63:0]  bank_list_index,
+  output logic [7:0]   bank_list_grant,
+  output logic [7:0]   bank_list_rsp_valid,
+  input  logic [7:0]   bank_nb_request,
+  input  logic [127:0] bank_nb_row,
+  input  logic [23:0]  bank_nb_which,
+  output logic [7:0]   bank_nb_grant,
+  output logic [7:0]   bank_nb_rsp_valid,
+  input  logic [7:0]   bank_context_request,
+  output logic [7:0]   bank_context_grant,
+  output logic [1:0]   context_id,
+  input  logic [127:0] bank_job_logical,
+  input  logic [15:0]  bank_job_context,
+  input  logic [7:0]   bank_write_request,
+  input  logic [79:0]  bank_write_column,
+  input  logic [7:0]   bank_read_open,
+  input  logic [7:0]   bank_pre_request,
+  input  logic [15:0]  bank_pre_phase,
+  input  logic [7:0]   bank_ref_ready,
+  input  logic [7:0]   bank_idle,
+  output logic [7:0]   bank_col_grant,
+  output logic [7:0]   bank_pre_grant,
+  output logic [6:0]   col_pre_wait,
+  output logic         col_pause,
+  output logic [7:0]   read_close_ok,
+  output logic [7:0]   read_done,
+  output logic [7:0]   act_block,
+  input  logic [7:0]   act_grant,
+
+  // Decisions
+  output logic         col_valid,
+  output logic         col_write,
+  output logic [2:0]   col_bank,
+  output logic [9:0]   col_column,
+  output logic [15:0]  col_row,
+  output logic         pre_valid,
+  output logic [2:0]   pre_bank,
+  output logic [1:0]   pre_phase,
+  output logic         ref_valid,
+
+  // Read path
+  output logic         rd_push_valid,
+  output logic [1:0]   rd_push_context,
+  output logic [6:0]   rd_push_burst,
+  input  logic         rd_room,
+  input  logic         rd_discarding,
+  output logic [63:0]  context_rows,
+  input  logic         accept_valid,
+  input  logic [1:0]   accept_context,
+  input  logic [6:0]   accept_burst,
+  input  logic         resume_valid,
+  input  logic [1:0]   resume_context,
+  input  logic [6:0]   resume_burst,
+  input  logic [3:0]   context_idle,
+  input  logic         read_idle,
+  input  logic [1:0]   result_context,
+  output logic [2:0]   result_bank,
+  output logic [19:0]  result_exposure,
+  output logic [4:0]   result_flags,
+  input  logic         copy_valid,
+  input  logic [1:0]   copy_context,
+  input  logic [19:0]  copy_exposure,
+  input  logic         flip_log_full,
+  input  logic [8:0]   flip_log_count,
+  input  logic         serializer_empty,
+  input  logic         write_busy
+);
+
+  localparam logic [1:0] KIND_WRITE = 2'd0;
+  localparam logic [1:0] KIND_HAMMER = 2'd1;
+  localparam logic [1:0] KIND_READ = 2'd2;
+
+  localparam logic [2:0] STATE_IDLE = 3'd0;
+  localparam logic [2:0] STATE_PREPARE = 3'd1;
+  localparam logic [2:0] STATE_MARK = 3'd2;
+  localparam logic [2:0] STATE_PRUNE = 3'd3;
+  localparam logic [2:0] STATE_ALLOCATE = 3'd4;
+  localparam logic [2:0] STATE_RUN = 3'd5;
+
+  localparam logic [19:0] EXPOSURE_MAX = 20'hFFFFF;
+
+  // The log drains to half before paused read rows open again, to avoid closing them per record
+  localparam logic [8:0] RESUME_LEVEL = 9'd128;
+
+  function automatic logic [7:0] lowest(input logic [7:0] request);
+    logic [7:0] result;
+    logic       seen;
+    seen = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      result[b] = request[b] && !seen;
+      seen = seen || request[b];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [7:0] onehot);
+    logic [2:0] result;
+    result = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (onehot[b]) begin
+        result = result | 3'(b);
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] above(input logic [7:0] onehot);
+    logic [7:0] result;
+    for (int b = 0; b < 8; b++) begin
+      result[b] = |(onehot & ((8'd1 << b) - 8'd1));
+    end
+    return result;
+  endfunction
+
+  // Phase state
+  logic [2:0] state;
+  logic       load_pass;
+  logic       pass_complete;
+  logic       run_complete;
+  logic       start_accept;
+  logic       start_refuse;
+  logic       load_refuse;
+
+  assign busy = state != STATE_IDLE;
+  assign bank_run = state == STATE_RUN;
+  assign load_pass = state == STATE_MARK || state == STATE_ALLOCATE;
+
+  assign start_accept = start_valid && !busy && start_kind != 2'd3 && swizzle_ok;
+  assign start_refuse = start_valid && !start_accept;
+  assign set_start_while_busy = start_valid && busy;
+  assign set_bad_kind = start_valid && !busy && start_kind == 2'd3;
+  assign set_bad_swizzle = start_valid && !busy && start_kind != 2'd3 && !swizzle_ok;
+
+  assign nb_prepare = start_accept;
+  assign vt_load_begin = state == STATE_PREPARE && nb_prepare_done;
+  assign vt_load_prune = state == STATE_PRUNE;
+  assign load_refuse = state == STATE_ALLOCATE && pass_complete && vt_load_overflow;
+  assign set_too_many_victims = load_refuse;
+  assign bank_start = state == STATE_ALLOCATE && pass_complete && !vt_load_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= STATE_IDLE;
+      kind <= KIND_WRITE;
+      phase_busy <= 1'b0;
+      phase_done <= 1'b0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (start_accept) begin
+            state <= STATE_PREPARE;
+            kind <= start_kind;
+          end
+        end
+        STATE_PREPARE: begin
+          if (nb_prepare_done) begin
+            state <= STATE_MARK;
+          end
+        end
+        STATE_MARK: begin
+          if (pass_complete) begin
+            state <= STATE_PRUNE;
+          end
+        end
+        STATE_PRUNE: begin
+          state <= STATE_ALLOCATE;
+        end
+        STATE_ALLOCATE: begin
+          if (pass_complete) begin
+            state <= vt_load_overflow ? STATE_IDLE : STATE_RUN;
+          end
+        end
+        default: begin
+          if (run_complete) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+      phase_busy <= start_accept || (busy && !load_refuse && !run_complete);
+      phase_done <= start_refuse || load_refuse || run_complete;
+    end
+  end
+
+  // Victim load: list entry, victim's physical row, table
+  logic [7:0] load_index;
+  logic       load_issue_done;
+  logic [8:0] load_in_flight;
+  logic       load_walk;
+  logic       load_back;
+
+  assign load_walk = load_pass && !load_issue_done && walk_ready;
+  assign load_back = nb_rsp_valid && nb_rsp_tag[3];
+  assign pass_complete = load_pass && load_issue_done && load_in_flight == 9'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_index <= '0;
+      load_issue_done <= 1'b1;
+      load_in_flight <= '0;
+    end else begin
+      if (vt_load_begin || vt_load_prune) begin
+        load_index <= list_first;
+        load_issue_done <= list_first > list_last;
+      end else if (load_walk) begin
+        load_index <= load_index + 8'd1;
+        load_issue_done <= load_index == list_last;
+      end
+      load_in_flight <= load_in_flight + {8'd0, load_walk} - {8'd0, load_back};
+    end
+  end
+
+  // The loader needs only the bank and row of an entry
+  logic [12:0] unused_walk_repeat;
+
+  assign unused_walk_repeat = walk_rdata[12:0];
+  assign vt_load_valid = load_back;
+  assign vt_load_allocate = state == STATE_ALLOCATE;
+  assign vt_load_bank = nb_rsp_tag[2:0];
+  assign vt_load_row = nb_rsp_physical;
+
+  // Hammer list walk: the loader, or the banks' scans in turn
+  logic [7:0] list_pick;
+  logic [7:0] list_above;
+  logic [2:0] list_pick_index;
+  logic       walk_sent_valid [2];
+  logic       walk_sent_loader [2];
+  logic [2:0] walk_sent_bank [2];
+
+  always_comb begin
+    if (|(bank_list_request & list_above)) begin
+      list_pick = lowest(bank_list_request & list_above);
+    end else begin
+      list_pick = lowest(bank_list_request);
+    end
+  end
+
+  assign list_pick_index = index_of(list_pick);
+  assign walk_valid = load_pass ? !load_issue_done : (bank_run && |bank_list_request);
+  assign walk_index = load_pass ? load_index : bank_list_index[8*list_pick_index +: 8];
+  assign bank_list_grant = (bank_run && walk_ready) ? list_pick : 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_above <= 8'hFE;
+      for (int i = 0; i < 2; i++) begin
+        walk_sent_valid[i] <= 1'b0;
+        walk_sent_loader[i] <= 1'b0;
+        walk_sent_bank[i] <= '0;
+      end
+    end else begin
+      if (|bank_list_grant) begin
+        list_above <= above(bank_list_grant);
+      end
+      walk_sent_valid[0] <= walk_valid && walk_ready;
+      walk_sent_loader[0] <= load_pass;
+      walk_sent_bank[0] <= list_pick_index;
+      walk_sent_valid[1] <= walk_sent_valid[0];
+      walk_sent_loader[1] <= walk_sent_loader[0];
+      walk_sent_bank[1] <= walk_sent_bank[0];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_list_rsp_valid[b] = walk_rdata_valid && !walk_sent_loader[1] && walk_sent_bank[1] == 3'(b);
+    end
+  end
+
+  // Neighbor requests, registered in front of the finder
+  logic [7:0] nb_pick;
+  logic [7:0] nb_above;
+  logic [2:0] nb_pick_index;
+  logic       loader_request;
+
+  always_comb begin
+    if (|(bank_nb_request & nb_above)) begin
+      nb_pick = lowest(bank_nb_request & nb_above);
+    end else begin
+      nb_pick = lowest(bank_nb_request);
+    end
+  end
+
+  assign nb_pick_index = index_of(nb_pick);
+  assign loader_request = walk_rdata_valid && walk_sent_loader[1];
+  assign bank_nb_grant = loader_request ? 8'd0 : nb_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nb_above <= 8'hFE;
+      nb_req_valid <= 1'b0;
+      nb_req_tag <= '0;
+      nb_req_row <= '0;
+      nb_req_which <= '0;
+    end else begin
+      if (loader_request) begin
+        nb_req_valid <= 1'b1;
+        nb_req_tag <= {1'b1, walk_rdata[31:29]};
+        nb_req_row <= walk_rdata[28:13];
+        nb_req_which <= 3'd0;
+      end else begin
+        nb_req_valid <= |bank_nb_request;
+        nb_req_tag <= {1'b0, nb_pick_index};
+        nb_req_row <= bank_nb_row[16*nb_pick_index +: 16];
+        nb_req_which <= bank_nb_which[3*nb_pick_index +: 3];
+      end
+      if (|bank_nb_grant) begin
+        nb_above <= above(bank_nb_grant);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_nb_rsp_valid[b] = nb_rsp_valid && !nb_rsp_tag[3] && nb_rsp_tag[2:0] == 3'(b);
+    end
+  end
+
+  // Refresh
+  logic        raw_pending;
+  logic [15:0] refresh_timer;
+  logic        refresh_due;
+  logic        refresh_allowed;
+  logic [1:0]  refresh_state;
+  logic        all_ref_ready;
+
+  localparam logic [1:0] REFRESH_IDLE = 2'd0;
+  localparam logic [1:0] REFRESH_HOLD = 2'd1;
+  localparam logic [1:0] REFRESH_SENT = 2'd2;
+  localparam logic [1:0] REFRESH_LAST = 2'd3;
+
+  assign refresh_allowed = !(bank_run && kind == KIND_HAMMER && !refresh_in_hammer);
+  assign all_ref_ready = &bank_ref_ready;
+  assign ref_valid = refresh_state == REFRESH_HOLD && all_ref_ready;
+  assign count_ref = ref_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refresh_timer <= '0;
+      refresh_due <= 1'b0;
+      refresh_state <= REFRESH_IDLE;
+    end else begin
+      if (t_refi == 16'd0) begin
+        refresh_timer <= '0;
+        refresh_due <= 1'b0;
+      end else if (refresh_timer >= t_refi - 16'd1) begin
+        refresh_timer <= '0;
+        refresh_due <= 1'b1;
+      end else begin
+        refresh_timer <= refresh_timer + 16'd1;
+        if (ref_valid) begin
+          refresh_due <= 1'b0;
+        end
+      end
+      case (refresh_state)
+        REFRESH_IDLE: begin
+          if (refresh_due && refresh_allowed && !raw_pending) begin
+            refresh_state <= REFRESH_HOLD;
+          end
+        end
+        REFRESH_HOLD: begin
+          if (ref_valid) begin
+            refresh_state <= REFRESH_SENT;
+          end
+        end
+        REFRESH_SENT: begin
+          refresh_state <= REFRESH_LAST;
+        end
+        default: begin
+          refresh_state <= REFRESH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ACTs stay blocked from the first due cycle until the loop sees the REF and starts tRFC
+  assign col_pause = refresh_state != REFRESH_IDLE;
+
+  // Raw commands go out only while the channel is idle and no REF is under way
+  assign raw_issue = raw_pending && !busy && refresh_state == REFRESH_IDLE;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_pending <= 1'b0;
+    end else if (raw_request) begin
+      raw_pending <= 1'b1;
+    end else if (raw_issue) begin
+      raw_pending <= 1'b0;
+    end
+  end
+
+  // Read contexts
+  logic [3:0]  context_active;
+  logic [2:0]  context_bank [4];
+  logic [15:0] context_row [4];
+  logic [19:0] context_exposure [4];
+  logic [6:0]  context_next [4];
+  logic [3:0]  context_issue_done;
+  logic [3:0]  context_done;
+  logic [3:0]  context_reopened;
+  logic [3:0]  context_open;
+  logic [3:0]  context_limit;
+  logic [15:0] context_timer [4];
+  logic        full_pause;
+  logic [3:0]  context_paused;
+  logic [3:0]  context_free;
+  logic [1:0]  free_index;
+  logic        context_available;
+  logic [7:0]  context_pick;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      context_paused[c] = context_limit[c] || full_pause || col_pause;
+      context_rows[16*c +: 16] = context_row[c];
+    end
+  end
+
+  assign context_free = ~context_active;
+  assign context_available = |context_free;
+
+  always_comb begin
+    free_index = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (context_free[c]) begin
+        free_index = 2'(c);
+      end
+    end
+  end
+
+  assign context_pick = context_available ? lowest(bank_context_request) : 8'd0;
+  assign bank_context_grant = context_pick;
+  assign context_id = free_index;
+
+  // Per bank view of its context
+  logic [1:0] bank_context [8];
+  logic [7:0] bank_read_can_issue;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_context[b] = bank_job_context[2*b +: 2];
+      read_done[b] = context_done[bank_context[b]];
+      read_close_ok[b] = context_done[bank_context[b]] || (context_paused[bank_context[b]] && context_idle[bank_context[b]]);
+      bank_read_can_issue[b] = bank_read_open[b] && !context_issue_done[bank_context[b]] && !context_paused[bank_context[b]] && rd_room && !rd_discarding;
+      act_block[b] = !bank_run || col_pause || (kind == KIND_READ && full_pause);
+    end
+  end
+
+  // Column command: stay with one bank while it has work, then round robin
+  logic [7:0] col_candidate;
+  logic [7:0] col_pick;
+  logic [2:0] col_owner;
+  logic [7:0] col_owner_above;
+  logic [1:0] col_context;
+  logic       read_issue;
+
+  assign col_candidate = (kind == KIND_WRITE) ? bank_write_request : bank_read_can_issue;
+
+  always_comb begin
+    if (col_candidate[col_owner]) begin
+      col_pick = 8'd1 << col_owner;
+    end else if (|(col_candidate & col_owner_above)) begin
+      col_pick = lowest(col_candidate & col_owner_above);
+    end else begin
+      col_pick = lowest(col_candidate);
+    end
+  end
+
+  assign col_valid = bank_run && |col_candidate;
+  assign col_write = kind == KIND_WRITE;
+  assign col_bank = index_of(col_pick);
+  assign col_context = bank_context[col_bank];
+  assign col_column = col_write ? bank_write_column[10*col_bank +: 10] : {context_next[col_context], 3'b000};
+  assign col_row = bank_job_logical[16*col_bank +: 16];
+  assign bank_col_grant = col_valid ? col_pick : 8'd0;
+  assign col_pre_wait = col_write ? 7'd8 + {3'd0, cwl} + {1'b0, t_wr} : 7'd4 + {1'b0, t_rtp};
+  assign read_issue = col_valid && !col_write;
+
+  assign rd_push_valid = read_issue;
+  assign rd_push_context = col_context;
+  assign rd_push_burst = context_next[col_context];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      col_owner <= '0;
+      col_owner_above <= 8'hFE;
+    end else if (col_valid) begin
+      col_owner <= col_bank;
+      col_owner_above <= above(col_pick);
+    end
+  end
+
+  // PRE: one a cycle, round robin
+  logic [7:0] pre_pick;
+  logic [7:0] pre_above;
+
+  always_comb begin
+    if (|(bank_pre_request & pre_above)) begin
+      pre_pick = lowest(bank_pre_request & pre_above);
+    end else begin
+      pre_pick = lowest(bank_pre_request);
+    end
+  end
+
+  assign pre_valid = |bank_pre_request;
+  assign pre_bank = index_of(pre_pick);
+  assign pre_phase = bank_pre_phase[2*pre_bank +: 2];
+  assign bank_pre_grant = pre_pick;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_above <= 8'hFE;
+    end else if (pre_valid) begin
+      pre_above <= above(pre_pick);
+    end
+  end
+
+  // Context state
+  logic [1:0] act_context;
+  logic       act_read;
+  logic [1:0] pre_context;
+  logic       pre_read;
+  logic       pre_unfinished;
+
+  assign act_context = bank_context[index_of(act_grant)];
+  assign act_read = kind == KIND_READ && |act_grant;
+  assign pre_context = bank_context[pre_bank];
+  assign pre_read = kind == KIND_READ && pre_valid;
+  assign pre_unfinished = pre_read && !context_done[pre_context];
+  assign count_reopen = pre_unfinished && (context_limit[pre_context] || full_pause);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_pause <= 1'b0;
+    end else if (flip_log_full) begin
+      full_pause <= 1'b1;
+    end else if (flip_log_count < RESUME_LEVEL) begin
+      full_pause <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_active <= '0;
+      context_issue_done <= '0;
+      context_done <= '0;
+      context_reopened <= '0;
+      context_open <= '0;
+      context_limit <= '0;
+      for (int c = 0; c < 4; c++) begin
+        context_bank[c] <= '0;
+        context_row[c] <= '0;
+        context_exposure[c] <= '0;
+        context_next[c] <= '0;
+        context_timer[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (context_available && |context_pick && free_index == 2'(c)) begin
+          context_active[c] <= 1'b1;
+          context_bank[c] <= index_of(context_pick);
+          context_row[c] <= bank_job_logical[16*index_of(context_pick) +: 16];
+          context_exposure[c] <= '0;
+          context_next[c] <= '0;
+          context_issue_done[c] <= 1'b0;
+          context_done[c] <= 1'b0;
+          context_reopened[c] <= 1'b0;
+          context_open[c] <= 1'b0;
+          context_limit[c] <= 1'b0;
+        end
+        if (act_read && act_context == 2'(c)) begin
+          context_open[c] <= 1'b1;
+          context_timer[c] <= '0;
+        end else if (context_open[c] && context_timer[c] != 16'hFFFF) begin
+          context_timer[c] <= context_timer[c] + 16'd1;
+          if (open_limit != 16'd0 && context_timer[c] + 16'd1 >= open_limit) begin
+            context_limit[c] <= 1'b1;
+          end
+        end
+        if (pre_read && pre_context == 2'(c)) begin
+          context_open[c] <= 1'b0;
+          context_limit[c] <= 1'b0;
+          if (context_done[c]) begin
+            context_active[c] <= 1'b0;
+          end else begin
+            context_reopened[c] <= 1'b1;
+          end
+        end
+        if (copy_valid && copy_context == 2'(c)) begin
+          context_exposure[c] <= copy_exposure;
+        end
+        if (resume_valid && resume_context == 2'(c)) begin
+          context_next[c] <= resume_burst;
+          context_issue_done[c] <= 1'b0;
+        end else if (read_issue && col_context == 2'(c)) begin
+          context_next[c] <= context_next[c] + 7'd1;
+          if (context_next[c] == last_burst) begin
+            context_issue_done[c] <= 1'b1;
+          end
+        end
+        if (accept_valid && accept_context == 2'(c) && accept_burst == last_burst) begin
+          context_done[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Record fields of a compared beat
+  assign result_bank = context_bank[result_context];
+  assign result_exposure = context_exposure[result_context];
+  assign result_flags = {3'd0, context_reopened[result_context], context_exposure[result_context] == EXPOSURE_MAX};
+
+  // End of the phase
+  assign run_complete = bank_run && &bank_idle && read_idle && serializer_empty && !write_busy && context_active == 4'd0;
+
+  // Checks
+  a_walk_response: assert property (@(posedge clk) disable iff (!rst_n) walk_rdata_valid |-> walk_sent_valid[1]);
+  a_one_first: assert property (@(posedge clk) disable iff (!rst_n) !(ref_valid && (col_valid || raw_issue)));
+  a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n) load_pass |-> bank_nb_request == 8'd0);
+
+endmodule

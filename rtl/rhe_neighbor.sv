@@ -1,0 +1,286 @@
+// Neighbor finder. A request names a victim's logical row and which of its
+// neighbors is wanted, and the answer comes three cycles later: stage 1 maps
+// the victim to its physical row, stage 2 steps to the neighbor on 17 bits,
+// and stage 3 classifies it (edge, retired home, override or ordinary row)
+// and maps it back to a logical row. The retired homes of the 16 overrides
+// are worked out one per cycle after each prepare pulse and kept in flops.
+module rhe_neighbor #(
+  parameter int TAG_WIDTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic [4:0]           row_bits,
+  input  logic                 blast_radius,
+  input  logic [63:0]          swizzle,
+  input  logic [15:0]          xor_mask,
+  input  logic [15:0]          override_valid,
+  input  logic [255:0]         override_logical,
+  input  logic [271:0]         override_physical,
+
+  input  logic                 prepare,
+  output logic                 prepare_done,
+
+  input  logic                 req_valid,
+  input  logic [TAG_WIDTH-1:0] req_tag,
+  input  logic [15:0]          req_row,
+  input  logic [2:0]           req_which,
+
+  output logic                 rsp_valid,
+  output logic [TAG_WIDTH-1:0] rsp_tag,
+  output logic [16:0]          rsp_victim_physical,
+  output logic [16:0]          rsp_physical,
+  output logic [15:0]          rsp_logical,
+  output logic                 rsp_skip_edge,
+  output logic                 rsp_skip_repaired
+);
+
+  logic [15:0] override_row [16];
+  logic [16:0] override_phy [16];
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      override_row[k] = override_logical[16*k +: 16];
+      override_phy[k] = override_physical[17*k +: 17];
+    end
+  end
+
+  // Retired homes
+  logic        preparing;
+  logic        homes_valid;
+  logic [3:0]  home_index;
+  logic [15:0] home [16];
+  logic [15:0] home_logical;
+  logic [15:0] home_physical;
+  logic [15:0] unused_home_inverse;
+  logic        unused_home_swizzle_ok;
+
+  assign home_logical = override_row[home_index];
+
+  rhe_row_remap u_remap_home (
+    .row_bits     (row_bits),
+    .swizzle      (swizzle),
+    .xor_mask     (xor_mask),
+    .fwd_logical  (home_logical),
+    .fwd_physical (home_physical),
+    .inv_physical (16'd0),
+    .inv_logical  (unused_home_inverse),
+    .swizzle_ok   (unused_home_swizzle_ok)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      preparing <= 1'b0;
+      homes_valid <= 1'b0;
+      home_index <= '0;
+    end else if (prepare) begin
+      preparing <= 1'b1;
+      homes_valid <= 1'b0;
+      home_index <= '0;
+    end else if (preparing) begin
+      home_index <= home_index + 4'd1;
+      if (home_index == 4'd15) begin
+        preparing <= 1'b0;
+        homes_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) begin
+        home[k] <= '0;
+      end
+    end else if (preparing && !prepare) begin
+      home[home_index] <= home_physical;
+    end
+  end
+
+  // Low in the prepare cycle itself, so a caller that waits on it never sees stale homes
+  assign prepare_done = homes_valid && !prepare;
+
+  // Stage 1: victim physical row
+  logic [15:0] victim_ordinary;
+  logic [15:0] neighbor_inverse;
+  logic        unused_request_swizzle_ok;
+  logic [15:0] logical_hit;
+  logic [15:0] logical_first;
+  logic [16:0] victim_physical;
+
+  logic                 s1_valid;
+  logic [TAG_WIDTH-1:0] s1_tag;
+  logic [2:0]           s1_which;
+  logic [15:0]          s1_row;
+  logic [16:0]          s1_victim;
+
+  logic                 s2_valid;
+  logic [TAG_WIDTH-1:0] s2_tag;
+  logic [2:0]           s2_which;
+  logic [15:0]          s2_row;
+  logic [16:0]          s2_victim;
+  logic [17:0]          s2_neighbor;
+
+  rhe_row_remap u_remap_request (
+    .row_bits     (row_bits),
+    .swizzle      (swizzle),
+    .xor_mask     (xor_mask),
+    .fwd_logical  (req_row),
+    .fwd_physical (victim_ordinary),
+    .inv_physical (s2_neighbor[15:0]),
+    .inv_logical  (neighbor_inverse),
+    .swizzle_ok   (unused_request_swizzle_ok)
+  );
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      logical_hit[k] = override_valid[k] && override_row[k] == req_row;
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      logical_first[k] = logical_hit[k] && !seen;
+      seen = seen || logical_hit[k];
+    end
+  end
+
+  always_comb begin
+    victim_physical = '0;
+    for (int k = 0; k < 16; k++) begin
+      victim_physical = victim_physical | ({17{logical_first[k]}} & override_phy[k]);
+    end
+    if (!(|logical_hit)) begin
+      victim_physical = {1'b0, victim_ordinary};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_tag <= '0;
+      s1_which <= '0;
+      s1_row <= '0;
+      s1_victim <= '0;
+    end else begin
+      s1_valid <= req_valid;
+      s1_tag <= req_tag;
+      s1_which <= req_which;
+      s1_row <= req_row;
+      s1_victim <= victim_physical;
+    end
+  end
+
+  // Stage 2: step to the neighbor
+  // Bit 17 of the sum is set when the step leaves the 17-bit row space in either direction.
+  logic [17:0] step;
+
+  always_comb begin
+    case (s1_which)
+      3'd1:    step = 18'h3FFFF;
+      3'd2:    step = 18'h00001;
+      3'd3:    step = 18'h3FFFE;
+      3'd4:    step = 18'h00002;
+      default: step = 18'h00000;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_tag <= '0;
+      s2_which <= '0;
+      s2_row <= '0;
+      s2_victim <= '0;
+      s2_neighbor <= '0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_tag <= s1_tag;
+      s2_which <= s1_which;
+      s2_row <= s1_row;
+      s2_victim <= s1_victim;
+      s2_neighbor <= {1'b0, s1_victim} + step;
+    end
+  end
+
+  // Stage 3: classify and map back
+  logic [15:0] physical_hit;
+  logic [15:0] physical_first;
+  logic [15:0] home_hit;
+  logic [16:0] above_mask;
+  logic        above_last;
+  logic        edge_skip;
+  logic        repaired_skip;
+  logic        is_neighbor;
+  logic        radius_ok;
+  logic [15:0] override_source;
+  logic [15:0] neighbor_logical;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      physical_hit[k] = override_valid[k] && override_phy[k] == s2_neighbor[16:0];
+      home_hit[k] = override_valid[k] && {1'b0, home[k]} == s2_neighbor[16:0];
+    end
+  end
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      physical_first[k] = physical_hit[k] && !seen;
+      seen = seen || physical_hit[k];
+    end
+  end
+
+  always_comb begin
+    override_source = '0;
+    for (int k = 0; k < 16; k++) begin
+      override_source = override_source | ({16{physical_first[k]}} & override_row[k]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 17; i++) begin
+      above_mask[i] = 5'(i) >= row_bits;
+    end
+  end
+
+  assign above_last = |(s2_neighbor[16:0] & above_mask);
+  assign edge_skip = s2_neighbor[17] || (above_last && !(|physical_hit));
+  assign repaired_skip = !edge_skip && |home_hit;
+
+  assign is_neighbor = s2_which >= 3'd1 && s2_which <= 3'd4;
+  assign radius_ok = blast_radius || s2_which <= 3'd2;
+
+  always_comb begin
+    if (!is_neighbor) begin
+      neighbor_logical = s2_row;
+    end else if (|physical_hit) begin
+      neighbor_logical = override_source;
+    end else begin
+      neighbor_logical = neighbor_inverse;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_tag <= '0;
+      rsp_victim_physical <= '0;
+      rsp_physical <= '0;
+      rsp_logical <= '0;
+      rsp_skip_edge <= 1'b0;
+      rsp_skip_repaired <= 1'b0;
+    end else begin
+      rsp_valid <= s2_valid;
+      rsp_tag <= s2_tag;
+      rsp_victim_physical <= s2_victim;
+      rsp_physical <= s2_neighbor[16:0];
+      rsp_logical <= neighbor_logical;
+      rsp_skip_edge <= is_neighbor && radius_ok && edge_skip;
+      rsp_skip_repaired <= is_neighbor && radius_ok && repaired_skip;
+    end
+  end
+
+endmodule

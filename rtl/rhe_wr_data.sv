@@ -1,0 +1,136 @@
+// Write data. Each WR's row and column enter an address queue when the WR is
+// decided and leave it wrlat cycles later into the pattern generator, whose
+// output register is the dfi_wrdata port register. With the command two plan
+// cycles and the port register behind its decision, every beat lands exactly
+// wrlat DFI cycles after its WR. Only addresses are queued, never beats.
+module rhe_wr_data (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         write_phase,
+  input  logic [2:0]   wrlat,
+  input  logic [1:0]   pattern_kind,
+  input  logic [31:0]  seed,
+
+  input  logic         wr_valid,
+  input  logic [15:0]  wr_row,
+  input  logic [9:0]   wr_col,
+
+  output logic         wrdata_valid,
+  output logic [127:0] wrdata,
+  output logic         busy
+);
+
+  localparam int QUEUE_DEPTH = 5;
+  localparam int DRAIN_DEPTH = QUEUE_DEPTH + 3;
+
+  // Clock gate, held open until the last beat has left
+  logic [DRAIN_DEPTH-1:0] drain;
+  logic                   gate_enable;
+  logic                   data_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else begin
+      drain <= {drain[DRAIN_DEPTH-2:0], wr_valid};
+    end
+  end
+
+  assign busy = |drain;
+  assign gate_enable = write_phase || busy;
+
+  rhe_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Address queue
+  logic        queue_valid [QUEUE_DEPTH];
+  logic [15:0] queue_row [QUEUE_DEPTH];
+  logic [9:0]  queue_col [QUEUE_DEPTH];
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) begin
+        queue_valid[i] <= 1'b0;
+        queue_row[i] <= '0;
+        queue_col[i] <= '0;
+      end
+    end else begin
+      queue_valid[0] <= wr_valid;
+      queue_row[0] <= wr_row;
+      queue_col[0] <= wr_col;
+      for (int i = 1; i < QUEUE_DEPTH; i++) begin
+        queue_valid[i] <= queue_valid[i-1];
+        queue_row[i] <= queue_row[i-1];
+        queue_col[i] <= queue_col[i-1];
+      end
+    end
+  end
+
+  // Tap at wrlat; values above 4 act as 4
+  logic [2:0]  tap;
+  logic        tap_valid;
+  logic [15:0] tap_row;
+  logic [9:0]  tap_col;
+
+  assign tap = (wrlat > 3'd4) ? 3'd4 : wrlat;
+
+  always_comb begin
+    case (tap)
+      3'd0: begin
+        tap_valid = queue_valid[0];
+        tap_row = queue_row[0];
+        tap_col = queue_col[0];
+      end
+      3'd1: begin
+        tap_valid = queue_valid[1];
+        tap_row = queue_row[1];
+        tap_col = queue_col[1];
+      end
+      3'd2: begin
+        tap_valid = queue_valid[2];
+        tap_row = queue_row[2];
+        tap_col = queue_col[2];
+      end
+      3'd3: begin
+        tap_valid = queue_valid[3];
+        tap_row = queue_row[3];
+        tap_col = queue_col[3];
+      end
+      default: begin
+        tap_valid = queue_valid[4];
+        tap_row = queue_row[4];
+        tap_col = queue_col[4];
+      end
+    endcase
+  end
+
+  // Pattern generator ending in the port register
+  logic unused_tag;
+
+  rhe_pattern_gen #(
+    .TAG_WIDTH (1)
+  ) u_pattern (
+    .clk       (data_clk),
+    .rst_n     (rst_n),
+    .kind      (pattern_kind),
+    .seed      (seed),
+    .invert    (1'b0),
+    .in_valid  (tap_valid),
+    .in_tag    (1'b0),
+    .in_row    (tap_row),
+    .in_col    (tap_col),
+    .out_valid (wrdata_valid),
+    .out_tag   (unused_tag),
+    .out_beat  (wrdata)
+  );
+
+  // Checks
+  a_drained: assert property (@(posedge clk) disable iff (!rst_n) !gate_enable |-> !wrdata_valid);
+
+endmodule
