@@ -153,9 +153,9 @@ Placement rules, all in DRAM clocks (nCK) where the phase counts:
 
 * Each phase carries at most one command.
 * RD and WR use phase 0 only, at most one per DFI cycle (tCCD = 4 nCK).
-* ACT and PRE may use any phase left free. At most one ACT is issued per
-  DFI cycle.
-* REF and MRS use phase 0.
+* ACT may use any phase left free, PRE any of phases 1 to 3 left free. At
+  most one ACT is issued per DFI cycle.
+* REF and commands from RAW_CMD use phase 0.
 * The write beat of a WR issued in DFI cycle c is driven in cycle c + wrlat,
   with wrlat from register TIMING2 (0 to 4). Write beats come one per cycle
   at most.
@@ -211,7 +211,7 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - cfg_req_ready
      - out
      - 1
-     - Credit return: one pulse for each request taken out of the partition's two-entry request FIFO
+     - Credit return: one pulse for each request served (the partition serves a request in the cycle after it registers it)
    * - cfg_rsp_valid, cfg_rsp_data
      - out
      - 1, 32
@@ -242,7 +242,8 @@ so a request takes two cycles to cross, and the interfaces use credits.
      - Credit return: one pulse for each record that the top takes out of its two-entry FIFO for this channel
 
 The top holds two cfg credits for each channel and the partition holds two
-flip credits. A sender sends only while it holds a credit, so neither FIFO
+flip credits. The top sends phase_start only when both cfg credits of that
+channel are back, so every earlier register write has taken effect. A sender sends only while it holds a credit, so neither FIFO
 can overflow. Credits are restored to two by the reset of the dfi domain.
 
 Channel registers
@@ -330,7 +331,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
      - INIT
      - rw
      - init_start [0], dfi_init_complete [1] (read only), reset_n [2], cke [3], odt [4]
-     - 0, -, 0, 0, 0
+     - 0, -, 1, 1, 0
    * - 0x10 + k
      - OVERRIDE_LOG k
      - rw
@@ -392,6 +393,9 @@ given in the last column; timing reset values are those of DDR3-1066 at
      - VICTIMS_PER_BANK [7:0], read contexts [11:8], flip log entries [27:16]
      - V, 4, 256
 
+The counters wrap at 2**32 and are cleared by a dfi reset only. A wrlat
+above 4 acts as 4.
+
 The hammer list is written at cfg address 0x100 + entry. An entry is
 {bank [31:29], logical row [28:13], repeat [12:0]}. Reads of the list
 return the entry.
@@ -416,11 +420,14 @@ same error covers it.
 
 The neighbor at distance d (1 or 2, and 2 only with blast_radius = 1) of a
 victim with physical row P is the physical row P - d or P + d, taken on 17
-bits. It is skipped and counted in SKIP_EDGE if P - d is below 0, or if
-P + d is above the last ordinary row and no valid override has that
-physical row. It is skipped and counted in SKIP_REPAIRED if it is the
+bits. It is skipped and counted in SKIP_EDGE if P - d is below 0, if it
+lies past 17 bits, or if it is above the last ordinary row and no valid
+override has that physical row (this applies to P - d of a victim in a
+spare row too). It is skipped and counted in SKIP_REPAIRED if it is the
 retired home of a repaired row: the physical row that steps 1 and 2 give a
-logical row that a valid override replaces. Otherwise its logical row is
+logical row that a valid override replaces. A neighbor that is both is
+counted as an edge. Each skipped neighbor is counted once for each entry in
+a phase (in the write phase, and in the first round of the hammer phase). Otherwise its logical row is
 the override's logical row if a valid override has that physical row, or
 else the inverse of steps 2 and 1.
 
@@ -434,8 +441,13 @@ At every start the channel first loads the victim table: it reads the
 entries in list order and gives each distinct victim (bank, physical row)
 a slot in its bank. If a bank would need more than VICTIMS_PER_BANK slots,
 the start is refused with too_many_victims; phase_done pulses and no
-command is issued. The table is loaded again at each start, and the
-exposure of a victim that stays listed is kept.
+command is issued (phase_busy is 1 for the length of the load). The table
+is loaded again at each start, and the exposure of a victim that stays
+listed is kept; a victim new to the table starts at 0. A start with
+bad_kind or bad_swizzle is refused at once. LIST.first above LIST.last is
+an empty list, and an entry whose ``repeat << repeat_shift`` is 0 is not
+hammered. A phase ends when every bank is closed, every returned beat is
+compared and every record has left for the flip log.
 
 * **Write phase.** For each entry, in list order within its bank, the
   channel writes the aggressor rows of the victim (nearest first: P-1,
@@ -450,8 +462,8 @@ exposure of a victim that stays listed is kept.
   compared with the pattern (inverted when compare_invert is 1), and one
   flip record is sent for each differing bit.
 
-Exposure: every ACT that the channel issues carries its bank and physical
-row. Each victim of that bank at distance 1 or 2 (within blast_radius, on
+Exposure: every ACT that the activate loop issues carries its bank and
+physical row (commands from RAW_CMD are not counted). Each victim of that bank at distance 1 or 2 (within blast_radius, on
 17 bits, without wrap) counts up by one and saturates at 2**20 - 1. A
 victim at distance 0 is cleared. REF and PRE are not counted.
 
@@ -506,8 +518,9 @@ that finds the buffer full rewinds its read pass to its column: the beats
 after it that are in flight are discarded, and RDs restart from that
 column. When the flip log is full, or the row has been open for
 OPEN_LIMIT cycles, the row is precharged after its beats in flight and
-opened again later with the same read context. No flip is lost and none is
-sent twice.
+opened again later with the same read context. A row paused for a full
+flip log reopens once the log holds fewer than 128 records. No flip is lost
+and none is sent twice.
 
 Refresh
 ~~~~~~~
@@ -515,8 +528,17 @@ Refresh
 When REFRESH.tREFI is not zero, a REF falls due every tREFI DFI cycles. It
 is issued while the channel is idle, and during the write and read phases.
 During the hammer phase it is issued only when refresh_in_hammer is 1. A
-due REF blocks new ACTs, the open banks are precharged, and after tRP the
-REF is issued on phase 0. ACTs resume after tRFC.
+due REF blocks new ACTs, the open banks are precharged (a write row after
+its current burst, a read row after its beats in flight), and once tRP and
+tRC are met in every bank the REF is issued on phase 0. ACTs resume after
+tRFC, and the interrupted rows reopen at the burst or read context where
+they stopped. At most one due REF is held; one held back in the hammer
+phase is issued when the phase ends. tRC values below 12 nCK are taken as
+12, so that two ACTs to one bank are never in the exposure update together.
+
+RAW_CMD issues its command only while the channel is idle (after any REF
+in progress). Its timing is the host's responsibility, and it changes no
+bank state, timer or exposure.
 
 Host packets
 ------------
@@ -575,19 +597,23 @@ words. A header word is:
      - The response carries up to address[4:0] records (0 means 31) from the result buffer, as many as it holds
 
 Opcodes 6 and 7 are invalid. REG_READ with not exactly one channel in the
-mask, or with length 0, is invalid too.
+mask, or with length 0, is invalid too. Payload words of START, STATUS and
+READ_RESULTS are read and ignored. Addresses step by one and wrap at 256.
+Packets are carried out one at a time and answered in order; REG_WRITE,
+LIST_WRITE and START have no response. A START with mask 0 does nothing.
 
 A response has a header of the same format (opcode and address echoed,
 mask of the request, length of the response payload) and its payload. A
 record is sent as two words, bits 63:32 first. The decoder emits a
-response with opcode 7 and length 0 (framing lost) when it drops a header.
+response with opcode 7, mask 0, address 0 and length 0 (framing lost) when
+it drops a header.
 
 Framing. After a host or dfi reset, and after any dropped word, the decoder
 hunts: it discards every word until it has seen 64 consecutive resync
 words 0x5A5A5A5A, a run longer than any payload, and then expects a
 header. A word where a header is expected that lacks the sync byte, fails
-its check bits or has an invalid opcode is dropped, counted and starts a
-hunt. So no leftover payload word is ever executed.
+its check bits or has an invalid opcode (a resync word too) is dropped,
+counted and starts a hunt. The count is cleared by a host reset only. So no leftover payload word is ever executed.
 
 Status word: channel busy [3:0], sequencer busy [4], last start refused
 [5], records in the result buffer [15:6], dropped headers [23:16]
@@ -617,7 +643,8 @@ Resets
    * - trace_rst_n
      - Only the pass-through is cleared (trace_out_valid and trace_out_data are 0).
 
-Each crossing is reset in each domain by the other domain's reset too. In
+Each reset must stay low for at least four cycles of every functional
+clock. Each crossing is reset in each domain by the other domain's reset too. In
 its own domain a reset acts at once. The other domain sees it through a
 two-flop synchronizer and clears its half synchronously, and the Gray
 pointer synchronizers have three flops, so the clear always comes before
