@@ -265,7 +265,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x00
      - TIMING0
      - rw
-     - tRCD [5:0], tRP [13:8], tRAS [21:16], tRC [29:24]
+     - tRCD [5:0], tRP [13:8], tRAS [21:16], tRC [29:24] (below 12 acts as 12)
      - 8, 8, 21, 29
    * - 0x01
      - TIMING1
@@ -365,27 +365,27 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x44
      - SKIP_EDGE
      - ro
-     - Neighbors skipped below row 0 or past the last row
+     - Neighbors skipped below row 0 or past the last row [15:0], saturating at 0xFFFF
      - 0
    * - 0x45
      - SKIP_REPAIRED
      - ro
-     - Neighbors skipped as the retired home of a repaired row
+     - Neighbors skipped as the retired home of a repaired row [15:0], saturating at 0xFFFF
      - 0
    * - 0x46
      - REWIND_COUNT
      - ro
-     - Read passes rewound (go-back-N)
+     - Read passes rewound (go-back-N) [15:0], saturating at 0xFFFF
      - 0
    * - 0x47
      - REOPEN_COUNT
      - ro
-     - Rows closed in the read phase for the open limit or a full flip log, and reopened later
+     - Rows closed in the read phase for the open limit or a full flip log, and reopened later [15:0], saturating at 0xFFFF
      - 0
    * - 0x48
      - REF_COUNT
      - ro
-     - REF commands issued
+     - REF commands issued [15:0], saturating at 0xFFFF
      - 0
    * - 0x49
      - PARAMS
@@ -393,7 +393,8 @@ given in the last column; timing reset values are those of DDR3-1066 at
      - VICTIMS_PER_BANK [7:0], read contexts [11:8], flip log entries [27:16]
      - V, 4, 256
 
-The counters wrap at 2**32 and are cleared by a dfi reset only. A wrlat
+ACT_COUNT and FLIP_COUNT wrap at 2**32. Every counter is cleared by a dfi
+reset only. A wrlat
 above 4 acts as 4.
 
 The hammer list is written at cfg address 0x100 + entry. An entry is

@@ -154,11 +154,16 @@ Every ACT that the channel issues, in any phase, carries its bank and
 physical row into the victim table. A victim of that bank at distance 1 or
 2 (within blast_radius, on 17 bits and never wrapped) counts up by one and
 saturates at 2**20 - 1, and a victim at distance 0 is cleared. REF and PRE
-are not counted. The update is a three-stage pipeline behind the loop
-that reads the bank's entries, counts and writes them back, and nothing is
-bypassed. When the read phase opens a victim for the first time, the
-pipeline copies its count into the read context before clearing it, so
-each logged flip carries the exposure seen before read-out.
+are not counted. The update is a three-stage pipeline behind the loop, and
+nothing is bypassed. Stage 1 registers the ACT's bank and logical row,
+stage 2 maps the row to its physical row and compares it with the bank's
+victims (the neighbor distances are taken on the victims' side, so only
+equality compares follow the remap), and stage 3 counts and writes back.
+When the read phase opens a victim for the first time, stage 3 hands the
+count to the read context in the same cycle as it clears it, so each
+logged flip carries the exposure seen before read-out. With two valid
+overrides for one logical row, the lowest-numbered one gives the physical
+row, which is the row the device opens.
 
 The pipeline is safe because two ACTs of one bank are never in it
 together. A bank's PRE is decided in the cycle after its ACT at the
@@ -198,13 +203,19 @@ from its address.
 Read compare and go-back-N
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each RD pushes a tag {read context, column} into a 16-entry tag FIFO, and
-only room in that FIFO holds RDs back. A read context holds the bank, the
-row, the exposure copied at the row's first ACT in the read phase and a
-resume column. Each returning beat pops its tag and is compared with the
-beat regenerated from its address. A beat with differences goes into a
-two-entry mismatch buffer, and the serializer writes one 64-bit record per
-flipped bit into the flip log, one record per cycle.
+Each RD pushes its read context into a 16-entry tag FIFO, and only room in
+that FIFO holds RDs back. Between rewinds a context's RDs go out in burst
+order, so the column of the oldest tag of a context is its next column
+less its tags in flight. A read context holds the exposure copied at the
+row's first ACT in the read phase, a resume column and its next column;
+its bank and row are those of the bank's current job. The tag at the head
+of the FIFO registers its burst and the pseudo-random word ahead of its
+beat, so each returning beat is compared with the regenerated beat in the
+cycle it arrives. A beat with differences goes into a two-entry mismatch
+buffer, which holds the differences (128 bits) and the beat's context, row
+and burst, and regenerates the expected value of the entry at its head. The
+serializer writes one 64-bit record per flipped bit straight into the flip
+log, one record per cycle.
 
 A beat with differences that finds the mismatch buffer full rewinds its
 read pass. Its column becomes the resume column, the later beats of the

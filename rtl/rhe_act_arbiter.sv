@@ -136,9 +136,15 @@ module rhe_act_arbiter (
   logic [6:0] ras_after [4];
   logic [6:0] rcd_after [4];
 
+  // tRC below 12 nCK is taken as 12. Two ACTs to one bank are then three
+  // cycles apart or more, so they never meet in the exposure update pipeline.
+  logic [5:0] rc_spacing;
+
+  assign rc_spacing = (t_rc < 6'd12) ? 6'd12 : t_rc;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      rc_after[p] = after_act(t_rc, 2'(p));
+      rc_after[p] = after_act(rc_spacing, 2'(p));
       ras_after[p] = after_act(t_ras, 2'(p));
       rcd_after[p] = after_act(t_rcd, 2'(p));
     end

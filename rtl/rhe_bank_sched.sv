@@ -38,7 +38,6 @@ module rhe_bank_sched #(
   output logic [2:0]  nb_which,
   input  logic        nb_grant,
   input  logic        nb_rsp_valid,
-  input  logic [16:0] nb_rsp_physical,
   input  logic [15:0] nb_rsp_logical,
   input  logic        nb_rsp_skip_edge,
   input  logic        nb_rsp_skip_repaired,
@@ -55,7 +54,6 @@ module rhe_bank_sched #(
   output logic [1:0]  act_earliest,
   output logic        job_valid,
   output logic [15:0] job_logical,
-  output logic [16:0] job_physical,
   output logic        job_first_open,
   output logic [1:0]  job_context,
   input  logic        act_grant,
@@ -296,7 +294,6 @@ module rhe_bank_sched #(
     if (!rst_n) begin
       job_valid <= 1'b0;
       job_logical <= '0;
-      job_physical <= '0;
       job_burst <= '0;
       job_columns_done <= 1'b0;
       job_first_open <= 1'b0;
@@ -307,8 +304,7 @@ module rhe_bank_sched #(
     end else begin
       if (job_load) begin
         job_valid <= 1'b1;
-        job_logical <= nb_rsp_logical;
-        job_physical <= nb_rsp_physical;
+        job_logical <= (step == STEP_VICTIM) ? victim_row : nb_rsp_logical;
         job_burst <= '0;
         job_columns_done <= 1'b0;
         job_first_open <= 1'b1;

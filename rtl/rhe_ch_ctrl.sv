@@ -1,5 +1,4 @@
-// Phase control. A start is checked, the neighbor finder prepares its
-// override homes, and the victim table is loaded in two passes over the list
+// Phase control. A start is checked, and the victim table is loaded in two passes over the list
 // (mark the victims it already holds, drop the rest, then give the new ones a
 // slot). The banks then run the phase. Here we also share the hammer list and
 // the neighbor finder among the banks, keep the four read contexts, decide the
@@ -49,8 +48,6 @@ module rhe_ch_ctrl (
   input  logic [31:0]  walk_rdata,
 
   // Neighbor finder
-  output logic         nb_prepare,
-  input  logic         nb_prepare_done,
   output logic         nb_req_valid,
   output logic [3:0]   nb_req_tag,
   output logic [15:0]  nb_req_row,
@@ -61,11 +58,11 @@ module rhe_ch_ctrl (
 
   // Victim table load
   output logic         vt_load_begin,
+  output logic         vt_load_prune,
   output logic         vt_load_valid,
   output logic         vt_load_allocate,
   output logic [2:0]   vt_load_bank,
   output logic [16:0]  vt_load_row,
-  output logic         vt_load_prune,
   input  logic         vt_load_overflow,
 
   // Banks
@@ -115,10 +112,10 @@ module rhe_ch_ctrl (
   // Read path
   output logic         rd_push_valid,
   output logic [1:0]   rd_push_context,
-  output logic [6:0]   rd_push_burst,
   input  logic         rd_room,
   input  logic         rd_discarding,
   output logic [63:0]  context_rows,
+  output logic [27:0]  context_bursts,
   input  logic         accept_valid,
   input  logic [1:0]   accept_context,
   input  logic [6:0]   accept_burst,
@@ -127,10 +124,13 @@ module rhe_ch_ctrl (
   input  logic [6:0]   resume_burst,
   input  logic [3:0]   context_idle,
   input  logic         read_idle,
-  input  logic [1:0]   result_context,
-  output logic [2:0]   result_bank,
-  output logic [19:0]  result_exposure,
-  output logic [4:0]   result_flags,
+  input  logic [1:0]   beat_context,
+  output logic         beat_reopened,
+  input  logic [1:0]   record_context,
+  output logic [2:0]   record_bank,
+  output logic [19:0]  record_exposure,
+  output logic         record_saturated,
+  input  logic [3:0]   record_contexts,
   input  logic         copy_valid,
   input  logic [1:0]   copy_context,
   input  logic [19:0]  copy_exposure,
@@ -145,7 +145,7 @@ module rhe_ch_ctrl (
   localparam logic [1:0] KIND_READ = 2'd2;
 
   localparam logic [2:0] STATE_IDLE = 3'd0;
-  localparam logic [2:0] STATE_PREPARE = 3'd1;
+  localparam logic [2:0] STATE_BEGIN = 3'd1;
   localparam logic [2:0] STATE_MARK = 3'd2;
   localparam logic [2:0] STATE_PRUNE = 3'd3;
   localparam logic [2:0] STATE_ALLOCATE = 3'd4;
@@ -205,8 +205,7 @@ module rhe_ch_ctrl (
   assign set_bad_kind = start_valid && !busy && start_kind == 2'd3;
   assign set_bad_swizzle = start_valid && !busy && start_kind != 2'd3 && !swizzle_ok;
 
-  assign nb_prepare = start_accept;
-  assign vt_load_begin = state == STATE_PREPARE && nb_prepare_done;
+  assign vt_load_begin = state == STATE_BEGIN;
   assign vt_load_prune = state == STATE_PRUNE;
   assign load_refuse = state == STATE_ALLOCATE && pass_complete && vt_load_overflow;
   assign set_too_many_victims = load_refuse;
@@ -222,14 +221,12 @@ module rhe_ch_ctrl (
       case (state)
         STATE_IDLE: begin
           if (start_accept) begin
-            state <= STATE_PREPARE;
+            state <= STATE_BEGIN;
             kind <= start_kind;
           end
         end
-        STATE_PREPARE: begin
-          if (nb_prepare_done) begin
-            state <= STATE_MARK;
-          end
+        STATE_BEGIN: begin
+          state <= STATE_MARK;
         end
         STATE_MARK: begin
           if (pass_complete) begin
@@ -258,13 +255,13 @@ module rhe_ch_ctrl (
   // Victim load: list entry, victim's physical row, table
   logic [7:0] load_index;
   logic       load_issue_done;
-  logic [8:0] load_in_flight;
+  logic [3:0] load_in_flight;
   logic       load_walk;
   logic       load_back;
 
   assign load_walk = load_pass && !load_issue_done && walk_ready;
   assign load_back = nb_rsp_valid && nb_rsp_tag[3];
-  assign pass_complete = load_pass && load_issue_done && load_in_flight == 9'd0;
+  assign pass_complete = load_pass && load_issue_done && load_in_flight == 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,7 +276,7 @@ module rhe_ch_ctrl (
         load_index <= load_index + 8'd1;
         load_issue_done <= load_index == list_last;
       end
-      load_in_flight <= load_in_flight + {8'd0, load_walk} - {8'd0, load_back};
+      load_in_flight <= load_in_flight + {3'd0, load_walk} - {3'd0, load_back};
     end
   end
 
@@ -294,6 +291,7 @@ module rhe_ch_ctrl (
 
   // Hammer list walk: the loader, or the banks' scans in turn
   logic [7:0] list_pick;
+  logic [2:0] list_last_pick;
   logic [7:0] list_above;
   logic [2:0] list_pick_index;
   logic       walk_sent_valid [2];
@@ -309,13 +307,14 @@ module rhe_ch_ctrl (
   end
 
   assign list_pick_index = index_of(list_pick);
+  assign list_above = above(8'd1 << list_last_pick);
   assign walk_valid = load_pass ? !load_issue_done : (bank_run && |bank_list_request);
   assign walk_index = load_pass ? load_index : bank_list_index[8*list_pick_index +: 8];
   assign bank_list_grant = (bank_run && walk_ready) ? list_pick : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      list_above <= 8'hFE;
+      list_last_pick <= '0;
       for (int i = 0; i < 2; i++) begin
         walk_sent_valid[i] <= 1'b0;
         walk_sent_loader[i] <= 1'b0;
@@ -323,7 +322,7 @@ module rhe_ch_ctrl (
       end
     end else begin
       if (|bank_list_grant) begin
-        list_above <= above(bank_list_grant);
+        list_last_pick <= list_pick_index;
       end
       walk_sent_valid[0] <= walk_valid && walk_ready;
       walk_sent_loader[0] <= load_pass;
@@ -342,6 +341,7 @@ module rhe_ch_ctrl (
 
   // Neighbor requests, registered in front of the finder
   logic [7:0] nb_pick;
+  logic [2:0] nb_last_pick;
   logic [7:0] nb_above;
   logic [2:0] nb_pick_index;
   logic       loader_request;
@@ -355,12 +355,13 @@ module rhe_ch_ctrl (
   end
 
   assign nb_pick_index = index_of(nb_pick);
+  assign nb_above = above(8'd1 << nb_last_pick);
   assign loader_request = walk_rdata_valid && walk_sent_loader[1];
   assign bank_nb_grant = loader_request ? 8'd0 : nb_pick;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      nb_above <= 8'hFE;
+      nb_last_pick <= '0;
       nb_req_valid <= 1'b0;
       nb_req_tag <= '0;
       nb_req_row <= '0;
@@ -378,7 +379,7 @@ module rhe_ch_ctrl (
         nb_req_which <= bank_nb_which[3*nb_pick_index +: 3];
       end
       if (|bank_nb_grant) begin
-        nb_above <= above(bank_nb_grant);
+        nb_last_pick <= nb_pick_index;
       end
     end
   end
@@ -462,10 +463,10 @@ module rhe_ch_ctrl (
     end
   end
 
-  // Read contexts
+  // Read contexts. A context's row is its bank's current job, which stays
+  // loaded until every beat of the context has been compared.
   logic [3:0]  context_active;
   logic [2:0]  context_bank [4];
-  logic [15:0] context_row [4];
   logic [19:0] context_exposure [4];
   logic [6:0]  context_next [4];
   logic [3:0]  context_issue_done;
@@ -484,11 +485,13 @@ module rhe_ch_ctrl (
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       context_paused[c] = context_limit[c] || full_pause || col_pause;
-      context_rows[16*c +: 16] = context_row[c];
+      context_rows[16*c +: 16] = bank_job_logical[16*context_bank[c] +: 16];
+      context_bursts[7*c +: 7] = context_next[c];
     end
   end
 
-  assign context_free = ~context_active;
+  // A context is given out again only when no buffered beat still names it
+  assign context_free = ~context_active & ~record_contexts;
   assign context_available = |context_free;
 
   always_comb begin
@@ -527,6 +530,7 @@ module rhe_ch_ctrl (
   logic       read_issue;
 
   assign col_candidate = (kind == KIND_WRITE) ? bank_write_request : bank_read_can_issue;
+  assign col_owner_above = above(8'd1 << col_owner);
 
   always_comb begin
     if (col_candidate[col_owner]) begin
@@ -550,20 +554,18 @@ module rhe_ch_ctrl (
 
   assign rd_push_valid = read_issue;
   assign rd_push_context = col_context;
-  assign rd_push_burst = context_next[col_context];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       col_owner <= '0;
-      col_owner_above <= 8'hFE;
     end else if (col_valid) begin
       col_owner <= col_bank;
-      col_owner_above <= above(col_pick);
     end
   end
 
   // PRE: one a cycle, round robin
   logic [7:0] pre_pick;
+  logic [2:0] pre_last_pick;
   logic [7:0] pre_above;
 
   always_comb begin
@@ -574,6 +576,7 @@ module rhe_ch_ctrl (
     end
   end
 
+  assign pre_above = above(8'd1 << pre_last_pick);
   assign pre_valid = |bank_pre_request;
   assign pre_bank = index_of(pre_pick);
   assign pre_phase = bank_pre_phase[2*pre_bank +: 2];
@@ -581,9 +584,9 @@ module rhe_ch_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pre_above <= 8'hFE;
+      pre_last_pick <= '0;
     end else if (pre_valid) begin
-      pre_above <= above(pre_pick);
+      pre_last_pick <= pre_bank;
     end
   end
 
@@ -621,7 +624,6 @@ module rhe_ch_ctrl (
       context_limit <= '0;
       for (int c = 0; c < 4; c++) begin
         context_bank[c] <= '0;
-        context_row[c] <= '0;
         context_exposure[c] <= '0;
         context_next[c] <= '0;
         context_timer[c] <= '0;
@@ -631,7 +633,6 @@ module rhe_ch_ctrl (
         if (context_available && |context_pick && free_index == 2'(c)) begin
           context_active[c] <= 1'b1;
           context_bank[c] <= index_of(context_pick);
-          context_row[c] <= bank_job_logical[16*index_of(context_pick) +: 16];
           context_exposure[c] <= '0;
           context_next[c] <= '0;
           context_issue_done[c] <= 1'b0;
@@ -677,10 +678,11 @@ module rhe_ch_ctrl (
     end
   end
 
-  // Record fields of a compared beat
-  assign result_bank = context_bank[result_context];
-  assign result_exposure = context_exposure[result_context];
-  assign result_flags = {3'd0, context_reopened[result_context], context_exposure[result_context] == EXPOSURE_MAX};
+  // Record fields: reopened when the beat is compared, the rest when its records go out
+  assign beat_reopened = context_reopened[beat_context];
+  assign record_bank = context_bank[record_context];
+  assign record_exposure = context_exposure[record_context];
+  assign record_saturated = context_exposure[record_context] == EXPOSURE_MAX;
 
   // End of the phase
   assign run_complete = bank_run && &bank_idle && read_idle && serializer_empty && !write_busy && context_active == 4'd0;

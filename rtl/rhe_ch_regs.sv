@@ -385,16 +385,21 @@ module rhe_ch_regs #(
     end
   end
 
-  // Status counters
+  // Status counters. ACT_COUNT and FLIP_COUNT wrap at 32 bits, the event
+  // counters saturate at 16 bits.
   logic [31:0] act_count;
   logic [31:0] flip_count;
-  logic [31:0] skip_edge_count;
-  logic [31:0] skip_repaired_count;
-  logic [31:0] rewind_count;
-  logic [31:0] reopen_count;
-  logic [31:0] ref_count;
+  logic [15:0] skip_edge_count;
+  logic [15:0] skip_repaired_count;
+  logic [15:0] rewind_count;
+  logic [15:0] reopen_count;
+  logic [15:0] ref_count;
   logic        counter_enable;
   logic        counter_clk;
+
+  function automatic logic [15:0] saturating(input logic [15:0] count, input logic event_seen);
+    return (event_seen && count != 16'hFFFF) ? count + 16'd1 : count;
+  endfunction
 
   assign counter_enable = count_act || count_flip || count_skip_edge || count_skip_repaired || count_rewind || count_reopen || count_ref;
 
@@ -417,15 +422,17 @@ module rhe_ch_regs #(
     end else begin
       act_count <= act_count + {31'd0, count_act};
       flip_count <= flip_count + {31'd0, count_flip};
-      skip_edge_count <= skip_edge_count + {31'd0, count_skip_edge};
-      skip_repaired_count <= skip_repaired_count + {31'd0, count_skip_repaired};
-      rewind_count <= rewind_count + {31'd0, count_rewind};
-      reopen_count <= reopen_count + {31'd0, count_reopen};
-      ref_count <= ref_count + {31'd0, count_ref};
+      skip_edge_count <= saturating(skip_edge_count, count_skip_edge);
+      skip_repaired_count <= saturating(skip_repaired_count, count_skip_repaired);
+      rewind_count <= saturating(rewind_count, count_rewind);
+      reopen_count <= saturating(reopen_count, count_reopen);
+      ref_count <= saturating(ref_count, count_ref);
     end
   end
 
   // Read data
+  logic        answer_read;
+  logic [6:0]  answer_addr;
   logic [31:0] read_data;
   logic [31:0] params;
 
@@ -433,12 +440,12 @@ module rhe_ch_regs #(
 
   always_comb begin
     read_data = '0;
-    if (reg_addr[6:4] == 3'd1) begin
-      read_data = {override_log[reg_addr[3:0]][16], 15'd0, override_log[reg_addr[3:0]][15:0]};
-    end else if (reg_addr[6:4] == 3'd2) begin
-      read_data = {15'd0, override_phy[reg_addr[3:0]]};
+    if (answer_addr[6:4] == 3'd1) begin
+      read_data = {override_log[answer_addr[3:0]][16], 15'd0, override_log[answer_addr[3:0]][15:0]};
+    end else if (answer_addr[6:4] == 3'd2) begin
+      read_data = {15'd0, override_phy[answer_addr[3:0]]};
     end else begin
-      case (reg_addr)
+      case (answer_addr)
         ADDR_TIMING0:       read_data = {2'd0, t_rc, 2'd0, t_ras, 2'd0, t_rp, 2'd0, t_rcd};
         ADDR_TIMING1:       read_data = {2'd0, t_rtp, 2'd0, t_wr, 2'd0, t_faw, 2'd0, t_rrd};
         ADDR_TIMING2:       read_data = {5'd0, wrlat, 4'd0, cwl, 7'd0, t_rfc};
@@ -456,40 +463,45 @@ module rhe_ch_regs #(
         ADDR_ERROR:         read_data = {26'd0, error};
         ADDR_ACT_COUNT:     read_data = act_count;
         ADDR_FLIP_COUNT:    read_data = flip_count;
-        ADDR_SKIP_EDGE:     read_data = skip_edge_count;
-        ADDR_SKIP_REPAIRED: read_data = skip_repaired_count;
-        ADDR_REWIND_COUNT:  read_data = rewind_count;
-        ADDR_REOPEN_COUNT:  read_data = reopen_count;
-        ADDR_REF_COUNT:     read_data = ref_count;
+        ADDR_SKIP_EDGE:     read_data = {16'd0, skip_edge_count};
+        ADDR_SKIP_REPAIRED: read_data = {16'd0, skip_repaired_count};
+        ADDR_REWIND_COUNT:  read_data = {16'd0, rewind_count};
+        ADDR_REOPEN_COUNT:  read_data = {16'd0, reopen_count};
+        ADDR_REF_COUNT:     read_data = {16'd0, ref_count};
         ADDR_PARAMS:        read_data = params;
         default:            read_data = '0;
       endcase
     end
   end
 
-  // Answer pipeline, matched to the hammer-list read latency
+  // Answer pipeline, matched to the hammer-list read latency. A register
+  // read is looked up in the cycle after it is served, which still comes
+  // before any later write takes effect, so only its address is held.
   logic        answer_valid [2];
   logic        answer_list [2];
-  logic [31:0] answer_data [2];
+  logic [31:0] answer_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         answer_valid[i] <= 1'b0;
         answer_list[i] <= 1'b0;
-        answer_data[i] <= '0;
       end
+      answer_read <= 1'b0;
+      answer_addr <= '0;
+      answer_data <= '0;
       rsp_valid <= 1'b0;
       rsp_data <= '0;
     end else begin
       answer_valid[0] <= head_valid && !head_write;
       answer_list[0] <= is_list;
-      answer_data[0] <= reg_read ? read_data : 32'd0;
+      answer_read <= reg_read;
+      answer_addr <= reg_addr;
+      answer_data <= answer_read ? read_data : 32'd0;
       answer_valid[1] <= answer_valid[0];
       answer_list[1] <= answer_list[0];
-      answer_data[1] <= answer_data[0];
       rsp_valid <= answer_valid[1];
-      rsp_data <= answer_list[1] ? list_rdata : answer_data[1];
+      rsp_data <= answer_list[1] ? list_rdata : answer_data;
     end
   end
 

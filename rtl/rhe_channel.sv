@@ -286,8 +286,6 @@ module rhe_channel #(
   );
 
   // Neighbor finder
-  logic        nb_prepare;
-  logic        nb_prepare_done;
   logic        nb_req_valid;
   logic [3:0]  nb_req_tag;
   logic [15:0] nb_req_row;
@@ -298,7 +296,6 @@ module rhe_channel #(
   logic [15:0] nb_rsp_logical;
   logic        nb_rsp_skip_edge;
   logic        nb_rsp_skip_repaired;
-  logic [16:0] unused_victim_physical;
 
   rhe_neighbor #(
     .TAG_WIDTH (4)
@@ -312,15 +309,12 @@ module rhe_channel #(
     .override_valid      (override_valid),
     .override_logical    (override_logical),
     .override_physical   (override_physical),
-    .prepare             (nb_prepare),
-    .prepare_done        (nb_prepare_done),
     .req_valid           (nb_req_valid),
     .req_tag             (nb_req_tag),
     .req_row             (nb_req_row),
     .req_which           (nb_req_which),
     .rsp_valid           (nb_rsp_valid),
     .rsp_tag             (nb_rsp_tag),
-    .rsp_victim_physical (unused_victim_physical),
     .rsp_physical        (nb_rsp_physical),
     .rsp_logical         (nb_rsp_logical),
     .rsp_skip_edge       (nb_rsp_skip_edge),
@@ -329,18 +323,17 @@ module rhe_channel #(
 
   // Victim table
   logic        vt_load_begin;
+  logic        vt_load_prune;
   logic        vt_load_valid;
   logic        vt_load_allocate;
   logic [2:0]  vt_load_bank;
   logic [16:0] vt_load_row;
-  logic        vt_load_prune;
   logic        vt_load_overflow;
   logic        act_valid;
   logic [7:0]  act_grant;
   logic [1:0]  act_phase;
   logic [2:0]  act_bank;
   logic [15:0] act_row;
-  logic [16:0] act_physical;
   logic        act_copy;
   logic [1:0]  act_context;
   logic        copy_valid;
@@ -353,18 +346,24 @@ module rhe_channel #(
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .blast_radius  (blast_radius),
+    .blast_radius      (blast_radius),
+    .row_bits          (row_bits),
+    .swizzle           (swizzle),
+    .xor_mask          (xor_mask),
+    .override_valid    (override_valid),
+    .override_logical  (override_logical),
+    .override_physical (override_physical),
     .load_begin    (vt_load_begin),
+    .load_prune    (vt_load_prune),
     .load_valid    (vt_load_valid),
     .load_allocate (vt_load_allocate),
     .load_bank     (vt_load_bank),
     .load_row      (vt_load_row),
-    .load_prune    (vt_load_prune),
     .load_overflow (vt_load_overflow),
     .loaded_count  (victims_loaded),
     .act_valid     (act_valid),
     .act_bank      (act_bank),
-    .act_row       (act_physical),
+    .act_row       (act_row),
     .act_copy      (act_copy),
     .act_context   (act_context),
     .copy_valid    (copy_valid),
@@ -393,7 +392,6 @@ module rhe_channel #(
   logic [15:0]  bank_act_earliest;
   logic [7:0]   unused_job_valid;
   logic [127:0] bank_job_logical;
-  logic [135:0] bank_job_physical;
   logic [7:0]   bank_job_first_open;
   logic [15:0]  bank_job_context;
   logic [6:0]   act_rc_wait;
@@ -445,7 +443,6 @@ module rhe_channel #(
       .nb_which             (bank_nb_which[3*b +: 3]),
       .nb_grant             (bank_nb_grant[b]),
       .nb_rsp_valid         (bank_nb_rsp_valid[b]),
-      .nb_rsp_physical      (nb_rsp_physical),
       .nb_rsp_logical       (nb_rsp_logical),
       .nb_rsp_skip_edge     (nb_rsp_skip_edge),
       .nb_rsp_skip_repaired (nb_rsp_skip_repaired),
@@ -458,7 +455,6 @@ module rhe_channel #(
       .act_earliest         (bank_act_earliest[2*b +: 2]),
       .job_valid            (unused_job_valid[b]),
       .job_logical          (bank_job_logical[16*b +: 16]),
-      .job_physical         (bank_job_physical[17*b +: 17]),
       .job_first_open       (bank_job_first_open[b]),
       .job_context          (bank_job_context[2*b +: 2]),
       .act_grant            (act_grant[b]),
@@ -516,14 +512,12 @@ module rhe_channel #(
   always_comb begin
     act_bank = '0;
     act_row = '0;
-    act_physical = '0;
     act_copy = 1'b0;
     act_context = '0;
     for (int b = 0; b < 8; b++) begin
       if (act_grant[b]) begin
         act_bank = act_bank | 3'(b);
         act_row = act_row | bank_job_logical[16*b +: 16];
-        act_physical = act_physical | bank_job_physical[17*b +: 17];
         act_copy = act_copy | bank_job_first_open[b];
         act_context = act_context | bank_job_context[2*b +: 2];
       end
@@ -531,7 +525,14 @@ module rhe_channel #(
     act_copy = act_copy && kind == KIND_READ;
   end
 
-  assign count_act = act_valid;
+  // Counted a cycle late to keep the counter's carry off the activate loop
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      count_act <= 1'b0;
+    end else begin
+      count_act <= act_valid;
+    end
+  end
 
   // Phase control
   logic         col_valid;
@@ -546,10 +547,10 @@ module rhe_channel #(
   logic         raw_issue;
   logic         rd_push_valid;
   logic [1:0]   rd_push_context;
-  logic [6:0]   rd_push_burst;
   logic         rd_room;
   logic         rd_discarding;
   logic [63:0]  context_rows;
+  logic [27:0]  context_bursts;
   logic         accept_valid;
   logic [1:0]   accept_context;
   logic [6:0]   accept_burst;
@@ -558,10 +559,13 @@ module rhe_channel #(
   logic [6:0]   resume_burst;
   logic [3:0]   context_idle;
   logic         read_idle;
-  logic [1:0]   result_context;
-  logic [2:0]   result_bank;
-  logic [19:0]  result_exposure;
-  logic [4:0]   result_flags;
+  logic [1:0]   beat_context;
+  logic         beat_reopened;
+  logic [1:0]   record_context;
+  logic [2:0]   record_bank;
+  logic [19:0]  record_exposure;
+  logic         record_saturated;
+  logic [3:0]   record_contexts;
   logic         flip_log_full;
   logic [8:0]   flip_log_count;
   logic         serializer_empty;
@@ -599,8 +603,6 @@ module rhe_channel #(
     .walk_ready           (walk_ready),
     .walk_rdata_valid     (walk_rdata_valid),
     .walk_rdata           (walk_rdata),
-    .nb_prepare           (nb_prepare),
-    .nb_prepare_done      (nb_prepare_done),
     .nb_req_valid         (nb_req_valid),
     .nb_req_tag           (nb_req_tag),
     .nb_req_row           (nb_req_row),
@@ -609,11 +611,11 @@ module rhe_channel #(
     .nb_rsp_tag           (nb_rsp_tag),
     .nb_rsp_physical      (nb_rsp_physical),
     .vt_load_begin        (vt_load_begin),
+    .vt_load_prune        (vt_load_prune),
     .vt_load_valid        (vt_load_valid),
     .vt_load_allocate     (vt_load_allocate),
     .vt_load_bank         (vt_load_bank),
     .vt_load_row          (vt_load_row),
-    .vt_load_prune        (vt_load_prune),
     .vt_load_overflow     (vt_load_overflow),
     .bank_start           (bank_start),
     .bank_run             (bank_run),
@@ -657,10 +659,10 @@ module rhe_channel #(
     .ref_valid            (ref_valid),
     .rd_push_valid        (rd_push_valid),
     .rd_push_context      (rd_push_context),
-    .rd_push_burst        (rd_push_burst),
     .rd_room              (rd_room),
     .rd_discarding        (rd_discarding),
     .context_rows         (context_rows),
+    .context_bursts       (context_bursts),
     .accept_valid         (accept_valid),
     .accept_context       (accept_context),
     .accept_burst         (accept_burst),
@@ -669,10 +671,13 @@ module rhe_channel #(
     .resume_burst         (resume_burst),
     .context_idle         (context_idle),
     .read_idle            (read_idle),
-    .result_context       (result_context),
-    .result_bank          (result_bank),
-    .result_exposure      (result_exposure),
-    .result_flags         (result_flags),
+    .beat_context         (beat_context),
+    .beat_reopened        (beat_reopened),
+    .record_context       (record_context),
+    .record_bank          (record_bank),
+    .record_exposure      (record_exposure),
+    .record_saturated     (record_saturated),
+    .record_contexts      (record_contexts),
     .copy_valid           (copy_valid),
     .copy_context         (copy_context),
     .copy_exposure        (copy_exposure),
@@ -750,102 +755,79 @@ module rhe_channel #(
   );
 
   // Read tags
-  logic        beat_accepted;
-  logic [1:0]  beat_context;
-  logic [15:0] beat_row;
-  logic [9:0]  beat_col;
-  logic        result_valid;
-  logic [15:0] result_row;
-  logic [9:0]  result_col;
-  logic [127:0] result_diff;
-  logic [127:0] result_expected;
-  logic        result_mismatch;
-  logic        log_valid;
-  logic        log_taken;
+  logic [15:0]  beat_row;
+  logic         beat_row_odd;
+  logic [9:0]   beat_col;
+  logic [31:0]  beat_random;
+  logic [127:0] beat_diff;
+  logic         beat_mismatch;
+  logic         log_valid;
+  logic         log_taken;
 
   rhe_rd_tag u_rd_tag (
-    .clk             (clk),
-    .rst_n           (reset_n),
-    .push_valid      (rd_push_valid),
-    .push_context    (rd_push_context),
-    .push_burst      (rd_push_burst),
-    .room            (rd_room),
-    .context_rows    (context_rows),
-    .beat_valid      (rddata_valid_q),
-    .beat_accepted   (beat_accepted),
-    .beat_context    (beat_context),
-    .beat_row        (beat_row),
-    .beat_col        (beat_col),
-    .result_valid    (result_valid),
-    .result_context  (result_context),
-    .result_col      (result_col),
-    .result_mismatch (result_mismatch),
-    .log_valid       (log_valid),
-    .log_taken       (log_taken),
-    .accept_valid    (accept_valid),
-    .accept_context  (accept_context),
-    .accept_burst    (accept_burst),
-    .resume_valid    (resume_valid),
-    .resume_context  (resume_context),
-    .resume_burst    (resume_burst),
-    .rewind          (count_rewind),
-    .discarding      (rd_discarding),
-    .context_idle    (context_idle),
-    .all_idle        (read_idle)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .push_valid     (rd_push_valid),
+    .push_context   (rd_push_context),
+    .room           (rd_room),
+    .context_rows   (context_rows),
+    .context_bursts (context_bursts),
+    .seed           (seed),
+    .beat_valid     (rddata_valid_q),
+    .beat_context   (beat_context),
+    .beat_row       (beat_row),
+    .beat_row_odd   (beat_row_odd),
+    .beat_col       (beat_col),
+    .beat_random    (beat_random),
+    .beat_mismatch  (beat_mismatch),
+    .log_valid      (log_valid),
+    .log_taken      (log_taken),
+    .accept_valid   (accept_valid),
+    .accept_context (accept_context),
+    .accept_burst   (accept_burst),
+    .resume_valid   (resume_valid),
+    .resume_context (resume_context),
+    .resume_burst   (resume_burst),
+    .rewind         (count_rewind),
+    .discarding     (rd_discarding),
+    .context_idle   (context_idle),
+    .all_idle       (read_idle)
   );
 
-  // Compare, clocked only in the read phase and while beats are in flight
-  logic read_gate_enable;
-  logic compare_clk;
-
-  assign read_gate_enable = (busy && kind == KIND_READ) || !read_idle;
-
-  rhe_clock_gate u_compare_gate (
-    .clk         (clk),
-    .enable      (read_gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (compare_clk)
+  // Compare
+  rhe_compare u_compare (
+    .kind     (pattern_kind),
+    .seed     (seed),
+    .invert   (compare_invert),
+    .row_odd  (beat_row_odd),
+    .random   (beat_random),
+    .data     (rddata_q),
+    .diff     (beat_diff),
+    .mismatch (beat_mismatch)
   );
 
-  rhe_compare #(
-    .TAG_WIDTH (2)
-  ) u_compare (
-    .clk          (compare_clk),
-    .rst_n        (reset_n),
-    .kind         (pattern_kind),
-    .seed         (seed),
-    .invert       (compare_invert),
-    .in_valid     (beat_accepted),
-    .in_tag       (beat_context),
-    .in_row       (beat_row),
-    .in_col       (beat_col),
-    .in_data      (rddata_q),
-    .out_valid    (result_valid),
-    .out_tag      (result_context),
-    .out_row      (result_row),
-    .out_col      (result_col),
-    .out_diff     (result_diff),
-    .out_expected (result_expected),
-    .out_mismatch (result_mismatch)
-  );
-
-  // Flip records
+  // Mismatch buffer and flip records
   logic        record_valid;
   logic [63:0] record_data;
 
   rhe_flip_serializer u_serializer (
     .clk         (clk),
     .rst_n       (reset_n),
-    .flush       (1'b0),
+    .kind        (pattern_kind),
+    .seed        (seed),
+    .invert      (compare_invert),
     .in_valid    (log_valid),
-    .in_diff     (result_diff),
-    .in_expected (result_expected),
-    .in_bank     (result_bank),
-    .in_row      (result_row),
-    .in_col      (result_col),
-    .in_exposure (result_exposure),
-    .in_flags    (result_flags),
-    .in_taken    (log_taken),
+    .in_diff     (beat_diff),
+    .in_context     (beat_context),
+    .in_row         (beat_row),
+    .in_col         (beat_col),
+    .in_reopened    (beat_reopened),
+    .in_taken       (log_taken),
+    .head_context   (record_context),
+    .head_bank      (record_bank),
+    .head_exposure  (record_exposure),
+    .head_saturated (record_saturated),
+    .held_contexts  (record_contexts),
     .rec_valid   (record_valid),
     .rec_data    (record_data),
     .rec_ready   (!flip_log_full),

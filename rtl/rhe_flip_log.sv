@@ -16,69 +16,55 @@ module rhe_flip_log (
   input  logic        flip_ready
 );
 
-  logic [7:0]  write_pointer;
-  logic [7:0]  read_pointer;
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
   logic [1:0]  credits;
   logic        credit_return;
   logic        read_issued;
   logic        push;
   logic        send;
-  logic        grow;
-  logic        shrink;
   logic [31:0] read_low;
   logic [31:0] read_high;
 
   assign push = push_valid && !full;
   assign send = credits != 2'd0 && count != 9'd0;
-  assign grow = push && !send;
-  assign shrink = send && !push;
+  assign count = write_pointer - read_pointer;
+  assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
 
   // Storage
   rhe_sram_2p_256x32 u_sram_low (
     .write_clk     (clk),
     .write_enable  (push),
-    .write_address (write_pointer),
+    .write_address (write_pointer[7:0]),
     .write_data    (push_data[31:0]),
     .read_clk      (clk),
     .read_enable   (send),
-    .read_address  (read_pointer),
+    .read_address  (read_pointer[7:0]),
     .read_data     (read_low)
   );
 
   rhe_sram_2p_256x32 u_sram_high (
     .write_clk     (clk),
     .write_enable  (push),
-    .write_address (write_pointer),
+    .write_address (write_pointer[7:0]),
     .write_data    (push_data[63:32]),
     .read_clk      (clk),
     .read_enable   (send),
-    .read_address  (read_pointer),
+    .read_address  (read_pointer[7:0]),
     .read_data     (read_high)
   );
 
-  // Pointers and fill level
+  // Pointers, with a wrap bit for the fill level
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
-      full <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 8'd1;
+        write_pointer <= write_pointer + 9'd1;
       end
       if (send) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
-      if (grow) begin
-        count <= count + 9'd1;
-      end else if (shrink) begin
-        count <= count - 9'd1;
-      end
-      if (full) begin
-        full <= !shrink;
-      end else begin
-        full <= grow && count == 9'd255;
+        read_pointer <= read_pointer + 9'd1;
       end
     end
   end

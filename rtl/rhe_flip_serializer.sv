@@ -1,22 +1,32 @@
 // Mismatch buffer and flip record serializer. Beats with differences are
-// held in a two-entry buffer, the head entry in slot 0. Each cycle that the
-// record register is free, the lowest remaining differing bit of the head
-// becomes one record and is cleared, and the head is dropped with its last
-// bit. A beat without differences is taken and dropped at once.
+// held in a two-entry buffer, the head entry in slot 0, as their differing
+// bits and the beat's identity. Bank and exposure are looked up in the
+// beat's read context, which phase control keeps while an entry names it. Each cycle that the flip log has room, the
+// lowest remaining bit of the head becomes one record and is cleared, and
+// the head is dropped with its last bit. The record's expected bit comes
+// from the head's beat, regenerated here from its row and column. A beat
+// without differences is taken and dropped at once.
 module rhe_flip_serializer (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         flush,
+
+  input  logic [1:0]   kind,
+  input  logic [31:0]  seed,
+  input  logic         invert,
 
   input  logic         in_valid,
   input  logic [127:0] in_diff,
-  input  logic [127:0] in_expected,
-  input  logic [2:0]   in_bank,
+  input  logic [1:0]   in_context,
   input  logic [15:0]  in_row,
   input  logic [9:0]   in_col,
-  input  logic [19:0]  in_exposure,
-  input  logic [4:0]   in_flags,
+  input  logic         in_reopened,
   output logic         in_taken,
+
+  output logic [1:0]   head_context,
+  input  logic [2:0]   head_bank,
+  input  logic [19:0]  head_exposure,
+  input  logic         head_saturated,
+  output logic [3:0]   held_contexts,
 
   output logic         rec_valid,
   output logic [63:0]  rec_data,
@@ -27,12 +37,10 @@ module rhe_flip_serializer (
 
   typedef struct packed {
     logic [127:0] remaining;
-    logic [127:0] expected;
-    logic [2:0]   bank;
+    logic [1:0]   read_context;
     logic [15:0]  row;
-    logic [9:0]   col;
-    logic [19:0]  exposure;
-    logic [4:0]   flags;
+    logic [6:0]   burst;
+    logic         reopened;
   } entry_t;
 
   entry_t     slot [2];
@@ -41,31 +49,29 @@ module rhe_flip_serializer (
   entry_t     head;
 
   // Accept
-  logic has_bits;
-  logic store;
+  logic       has_bits;
+  logic       store;
+  logic [2:0] unused_in_col;
 
   assign incoming = '{
     remaining: in_diff,
-    expected:  in_expected,
-    bank:      in_bank,
+    read_context: in_context,
     row:       in_row,
-    col:       in_col,
-    exposure:  in_exposure,
-    flags:     in_flags
+    burst:     in_col[9:3],
+    reopened:  in_reopened
   };
 
+  assign unused_in_col = in_col[2:0];
   assign has_bits = |in_diff;
-  assign in_taken = in_valid && !flush && (!slot_valid[1] || !has_bits);
-  assign store = in_valid && !flush && !slot_valid[1] && has_bits;
+  assign in_taken = in_valid && (!slot_valid[1] || !has_bits);
+  assign store = in_valid && !slot_valid[1] && has_bits;
 
   // Lowest remaining bit of the head
   logic [127:0] below;
   logic [127:0] first;
   logic [127:0] later;
   logic [6:0]   bit_index;
-  logic         expected_bit;
   logic         last_bit;
-  logic         advance;
   logic         emit;
   logic         pop;
 
@@ -90,12 +96,32 @@ module rhe_flip_serializer (
     end
   end
 
-  assign expected_bit = |(first & head.expected);
   assign last_bit = !(|later);
-
-  assign advance = !rec_valid || rec_ready;
-  assign emit = slot_valid[0] && advance;
+  assign emit = slot_valid[0] && rec_ready;
   assign pop = emit && last_bit;
+
+  // Expected value of the head's beat
+  logic [31:0]  head_random;
+  logic [127:0] head_expected;
+  logic         expected_bit;
+
+  rhe_pattern_random u_random (
+    .seed   (seed),
+    .row    (head.row),
+    .burst  (head.burst),
+    .random (head_random)
+  );
+
+  rhe_pattern_gen u_pattern (
+    .kind    (kind),
+    .seed    (seed),
+    .invert  (invert),
+    .row_odd (head.row[0]),
+    .random  (head_random),
+    .beat    (head_expected)
+  );
+
+  assign expected_bit = |(first & head_expected);
 
   // Buffer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -103,8 +129,6 @@ module rhe_flip_serializer (
       slot_valid <= '0;
       slot[0] <= '0;
       slot[1] <= '0;
-    end else if (flush) begin
-      slot_valid <= '0;
     end else if (pop) begin
       if (slot_valid[1]) begin
         slot[0] <= slot[1];
@@ -127,19 +151,16 @@ module rhe_flip_serializer (
     end
   end
 
-  // Record register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_valid <= 1'b0;
-      rec_data <= '0;
-    end else if (flush) begin
-      rec_valid <= 1'b0;
-    end else if (advance) begin
-      rec_valid <= slot_valid[0];
-      rec_data <= {2'b00, head.bank, head.row, head.col, bit_index, expected_bit, head.exposure, head.flags};
+  // The record goes straight into the flip log's write port
+  assign rec_valid = emit;
+  assign head_context = head.read_context;
+  assign rec_data = {2'b00, head_bank, head.row, head.burst, 3'b000, bit_index, expected_bit, head_exposure, 3'b000, head.reopened, head_saturated};
+  assign empty = !slot_valid[0];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      held_contexts[c] = (slot_valid[0] && slot[0].read_context == 2'(c)) || (slot_valid[1] && slot[1].read_context == 2'(c));
     end
   end
-
-  assign empty = !slot_valid[0] && !rec_valid;
 
 endmodule

@@ -1,9 +1,11 @@
 // Neighbor finder. A request names a victim's logical row and which of its
-// neighbors is wanted, and the answer comes three cycles later: stage 1 maps
+// neighbors is wanted, and the answer comes two cycles later: stage 1 maps
 // the victim to its physical row, stage 2 steps to the neighbor on 17 bits,
 // and stage 3 classifies it (edge, retired home, override or ordinary row)
-// and maps it back to a logical row. The retired homes of the 16 overrides
-// are worked out one per cycle after each prepare pulse and kept in flops.
+// and maps it back to a logical row. A row in the 16-bit range is the
+// retired home of a valid override exactly when its inverse image is that
+// override's logical row, so no table of homes is kept. The victim's own
+// logical row is not returned, because the asker already holds it.
 module rhe_neighbor #(
   parameter int TAG_WIDTH = 4
 ) (
@@ -18,9 +20,6 @@ module rhe_neighbor #(
   input  logic [255:0]         override_logical,
   input  logic [271:0]         override_physical,
 
-  input  logic                 prepare,
-  output logic                 prepare_done,
-
   input  logic                 req_valid,
   input  logic [TAG_WIDTH-1:0] req_tag,
   input  logic [15:0]          req_row,
@@ -28,7 +27,6 @@ module rhe_neighbor #(
 
   output logic                 rsp_valid,
   output logic [TAG_WIDTH-1:0] rsp_tag,
-  output logic [16:0]          rsp_victim_physical,
   output logic [16:0]          rsp_physical,
   output logic [15:0]          rsp_logical,
   output logic                 rsp_skip_edge,
@@ -45,60 +43,6 @@ module rhe_neighbor #(
     end
   end
 
-  // Retired homes
-  logic        preparing;
-  logic        homes_valid;
-  logic [3:0]  home_index;
-  logic [15:0] home [16];
-  logic [15:0] home_logical;
-  logic [15:0] home_physical;
-  logic [15:0] unused_home_inverse;
-  logic        unused_home_swizzle_ok;
-
-  assign home_logical = override_row[home_index];
-
-  rhe_row_remap u_remap_home (
-    .row_bits     (row_bits),
-    .swizzle      (swizzle),
-    .xor_mask     (xor_mask),
-    .fwd_logical  (home_logical),
-    .fwd_physical (home_physical),
-    .inv_physical (16'd0),
-    .inv_logical  (unused_home_inverse),
-    .swizzle_ok   (unused_home_swizzle_ok)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      preparing <= 1'b0;
-      homes_valid <= 1'b0;
-      home_index <= '0;
-    end else if (prepare) begin
-      preparing <= 1'b1;
-      homes_valid <= 1'b0;
-      home_index <= '0;
-    end else if (preparing) begin
-      home_index <= home_index + 4'd1;
-      if (home_index == 4'd15) begin
-        preparing <= 1'b0;
-        homes_valid <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 16; k++) begin
-        home[k] <= '0;
-      end
-    end else if (preparing && !prepare) begin
-      home[home_index] <= home_physical;
-    end
-  end
-
-  // Low in the prepare cycle itself, so a caller that waits on it never sees stale homes
-  assign prepare_done = homes_valid && !prepare;
-
   // Stage 1: victim physical row
   logic [15:0] victim_ordinary;
   logic [15:0] neighbor_inverse;
@@ -110,14 +54,11 @@ module rhe_neighbor #(
   logic                 s1_valid;
   logic [TAG_WIDTH-1:0] s1_tag;
   logic [2:0]           s1_which;
-  logic [15:0]          s1_row;
   logic [16:0]          s1_victim;
 
   logic                 s2_valid;
   logic [TAG_WIDTH-1:0] s2_tag;
   logic [2:0]           s2_which;
-  logic [15:0]          s2_row;
-  logic [16:0]          s2_victim;
   logic [17:0]          s2_neighbor;
 
   rhe_row_remap u_remap_request (
@@ -161,13 +102,11 @@ module rhe_neighbor #(
       s1_valid <= 1'b0;
       s1_tag <= '0;
       s1_which <= '0;
-      s1_row <= '0;
       s1_victim <= '0;
     end else begin
       s1_valid <= req_valid;
       s1_tag <= req_tag;
       s1_which <= req_which;
-      s1_row <= req_row;
       s1_victim <= victim_physical;
     end
   end
@@ -191,15 +130,11 @@ module rhe_neighbor #(
       s2_valid <= 1'b0;
       s2_tag <= '0;
       s2_which <= '0;
-      s2_row <= '0;
-      s2_victim <= '0;
       s2_neighbor <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_tag <= s1_tag;
       s2_which <= s1_which;
-      s2_row <= s1_row;
-      s2_victim <= s1_victim;
       s2_neighbor <= {1'b0, s1_victim} + step;
     end
   end
@@ -220,7 +155,7 @@ module rhe_neighbor #(
   always_comb begin
     for (int k = 0; k < 16; k++) begin
       physical_hit[k] = override_valid[k] && override_phy[k] == s2_neighbor[16:0];
-      home_hit[k] = override_valid[k] && {1'b0, home[k]} == s2_neighbor[16:0];
+      home_hit[k] = override_valid[k] && !s2_neighbor[16] && neighbor_inverse == override_row[k];
     end
   end
 
@@ -254,33 +189,19 @@ module rhe_neighbor #(
   assign radius_ok = blast_radius || s2_which <= 3'd2;
 
   always_comb begin
-    if (!is_neighbor) begin
-      neighbor_logical = s2_row;
-    end else if (|physical_hit) begin
+    if (|physical_hit) begin
       neighbor_logical = override_source;
     end else begin
       neighbor_logical = neighbor_inverse;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
-      rsp_tag <= '0;
-      rsp_victim_physical <= '0;
-      rsp_physical <= '0;
-      rsp_logical <= '0;
-      rsp_skip_edge <= 1'b0;
-      rsp_skip_repaired <= 1'b0;
-    end else begin
-      rsp_valid <= s2_valid;
-      rsp_tag <= s2_tag;
-      rsp_victim_physical <= s2_victim;
-      rsp_physical <= s2_neighbor[16:0];
-      rsp_logical <= neighbor_logical;
-      rsp_skip_edge <= is_neighbor && radius_ok && edge_skip;
-      rsp_skip_repaired <= is_neighbor && radius_ok && repaired_skip;
-    end
-  end
+  // The answer leaves stage 3 without a register; the asker registers it
+  assign rsp_valid = s2_valid;
+  assign rsp_tag = s2_tag;
+  assign rsp_physical = s2_neighbor[16:0];
+  assign rsp_logical = neighbor_logical;
+  assign rsp_skip_edge = is_neighbor && radius_ok && edge_skip;
+  assign rsp_skip_repaired = is_neighbor && radius_ok && repaired_skip;
 
 endmodule

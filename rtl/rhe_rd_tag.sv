@@ -1,9 +1,12 @@
-// Read tags and go-back-N. Each RD pushes {read context, burst} when it is
-// decided, and the tag at the head, with its context's row looked up ahead in
-// a register, goes with the next returned beat into the compare. A beat with
-// differences that the mismatch buffer cannot take rewinds its context to its
-// burst, and every later beat in flight is discarded until none is left. The
-// first discarded beat of each other context sets where that context resumes.
+// Read tags and go-back-N. Each RD pushes its read context when it is
+// decided. Between rewinds the RDs of a context go out in burst order, so
+// the burst of the oldest tag of a context is that context's next burst less
+// its tags in flight, and only the context is stored. When a tag reaches the
+// registered head we also register its burst and the random word of its
+// beat, so the returned beat is compared in the cycle it arrives. A beat with differences that the mismatch buffer cannot take
+// rewinds its context to its burst, and every later beat in flight is
+// discarded until none is left. The first discarded beat of each other
+// context sets where that context resumes.
 module rhe_rd_tag (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,22 +14,19 @@ module rhe_rd_tag (
   // RD decisions
   input  logic        push_valid,
   input  logic [1:0]  push_context,
-  input  logic [6:0]  push_burst,
   output logic        room,
   input  logic [63:0] context_rows,
+  input  logic [27:0] context_bursts,
+  input  logic [31:0] seed,
 
-  // Returned beats
+  // Returned beats and their compare
   input  logic        beat_valid,
-  output logic        beat_accepted,
   output logic [1:0]  beat_context,
   output logic [15:0] beat_row,
+  output logic        beat_row_odd,
   output logic [9:0]  beat_col,
-
-  // Compare results
-  input  logic        result_valid,
-  input  logic [1:0]  result_context,
-  input  logic [9:0]  result_col,
-  input  logic        result_mismatch,
+  output logic [31:0] beat_random,
+  input  logic        beat_mismatch,
   output logic        log_valid,
   input  logic        log_taken,
 
@@ -45,33 +45,50 @@ module rhe_rd_tag (
 
   localparam int DEPTH = 16;
 
+  logic [4:0] in_flight [4];
+
   // Tag storage behind a registered head
-  logic [8:0] memory [DEPTH];
+  logic [1:0] memory [DEPTH];
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
   logic [4:0] memory_count;
   logic       head_valid;
   logic [1:0] head_context;
   logic [6:0] head_burst;
-  logic [15:0] head_row;
+  logic [31:0] head_random;
+  logic       head_row_odd;
+  logic [31:0] source_random;
 
   logic       pop;
   logic       head_free;
   logic       load_memory;
-  logic       load_push;
-  logic       write_memory;
-  logic [8:0] head_source;
+  logic [1:0] source_context;
+  logic [6:0] source_burst;
+  logic [4:0] source_ahead;
+  logic       source_row_odd;
   logic [4:0] memory_count_next;
   logic       head_valid_next;
 
   assign pop = beat_valid && head_valid;
   assign head_free = !head_valid || pop;
+  // Every tag passes through the storage, so the head's random word is
+  // worked out from registers only
   assign load_memory = head_free && memory_count != 5'd0;
-  assign load_push = head_free && memory_count == 5'd0 && push_valid;
-  assign write_memory = push_valid && !load_push;
-  assign head_source = load_memory ? memory[read_pointer] : {push_context, push_burst};
-  assign memory_count_next = memory_count + {4'd0, write_memory} - {4'd0, load_memory};
-  assign head_valid_next = head_free ? (load_memory || load_push) : 1'b1;
+  assign source_context = memory[read_pointer];
+  assign memory_count_next = memory_count + {4'd0, push_valid} - {4'd0, load_memory};
+  assign head_valid_next = head_free ? load_memory : 1'b1;
+
+  // Tags of the source's context still queued, the source itself included
+  assign source_ahead = in_flight[source_context] - {4'd0, head_valid && head_context == source_context};
+  assign source_burst = context_bursts[7*source_context +: 7] - {2'b00, source_ahead};
+  assign source_row_odd = context_rows[16*source_context];
+
+  rhe_pattern_random u_random (
+    .seed   (seed),
+    .row    (context_rows[16*source_context +: 16]),
+    .burst  (source_burst),
+    .random (source_random)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,45 +101,48 @@ module rhe_rd_tag (
       head_valid <= 1'b0;
       head_context <= '0;
       head_burst <= '0;
-      head_row <= '0;
-      room <= 1'b1;
+      head_random <= '0;
+      head_row_odd <= 1'b0;
     end else begin
-      if (write_memory) begin
-        memory[write_pointer] <= {push_context, push_burst};
+      if (push_valid) begin
+        memory[write_pointer] <= push_context;
         write_pointer <= write_pointer + 4'd1;
       end
       if (load_memory) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      if (load_memory || load_push) begin
-        head_context <= head_source[8:7];
-        head_burst <= head_source[6:0];
-        head_row <= context_rows[16*head_source[8:7] +: 16];
+      if (load_memory) begin
+        head_context <= source_context;
+        head_burst <= source_burst;
+        head_random <= source_random;
+        head_row_odd <= source_row_odd;
       end
       memory_count <= memory_count_next;
       head_valid <= head_valid_next;
-      room <= ({1'b0, memory_count_next} + {5'd0, head_valid_next}) < 6'(DEPTH);
     end
   end
 
-  assign beat_accepted = pop;
+  // A context's row stays put while it has beats in flight
   assign beat_context = head_context;
-  assign beat_row = head_row;
+  assign beat_row = context_rows[16*head_context +: 16];
+  assign beat_row_odd = head_row_odd;
+  assign room = ({1'b0, memory_count} + {5'd0, head_valid}) < 6'(DEPTH);
   assign beat_col = {head_burst, 3'b000};
+  assign beat_random = head_random;
 
-  // Go-back-N
+  // Go-back-N, decided in the cycle the beat is compared
+  logic       result_valid;
+  logic [1:0] result_context;
   logic [6:0] result_burst;
   logic       discard_beat;
   logic [3:0] pending;
-  logic [4:0] in_flight [4];
   logic [4:0] in_flight_next [4];
   logic       idle_next;
 
-  logic [2:0] unused_result_col;
-
-  assign result_burst = result_col[9:3];
-  assign unused_result_col = result_col[2:0];
-  assign log_valid = result_valid && result_mismatch && !discarding;
+  assign result_valid = pop;
+  assign result_context = head_context;
+  assign result_burst = head_burst;
+  assign log_valid = result_valid && beat_mismatch && !discarding;
   assign rewind = log_valid && !log_taken;
   assign discard_beat = result_valid && discarding;
 
@@ -148,6 +168,14 @@ module rhe_rd_tag (
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      context_idle[c] = in_flight[c] == 5'd0;
+    end
+  end
+
+  assign all_idle = &context_idle;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) begin
@@ -155,14 +183,10 @@ module rhe_rd_tag (
       end
       pending <= '0;
       discarding <= 1'b0;
-      context_idle <= 4'hF;
-      all_idle <= 1'b1;
     end else begin
       for (int c = 0; c < 4; c++) begin
         in_flight[c] <= in_flight_next[c];
-        context_idle[c] <= in_flight_next[c] == 5'd0;
       end
-      all_idle <= idle_next;
       if (rewind) begin
         pending <= ~(4'd1 << result_context);
       end else if (discard_beat) begin

@@ -1,8 +1,8 @@
 // Victim table: VICTIMS slots per bank, each a physical row and its exposure.
 // Every ACT runs through a three-stage pipeline behind the activate loop:
-// register the ACT, compare it with the bank's victims (distance 0 clears,
-// distance 1, and 2 with the wider blast radius, counts), then write the
-// bank. An ACT that opens a victim for reading copies the old count out
+// register the ACT's logical row, map it to its physical row and compare
+// that with the bank's victims (distance 0 clears, distance 1, and 2 with
+// the wider blast radius, counts), then write the bank. An ACT that opens a victim for reading copies the old count out
 // before it is cleared. Each bank's slots sit behind their own clock gate.
 module rhe_victim_table #(
   parameter int VICTIMS = 4
@@ -11,22 +11,28 @@ module rhe_victim_table #(
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic        blast_radius,
+  input  logic         blast_radius,
+  input  logic [4:0]   row_bits,
+  input  logic [63:0]  swizzle,
+  input  logic [15:0]  xor_mask,
+  input  logic [15:0]  override_valid,
+  input  logic [255:0] override_logical,
+  input  logic [271:0] override_physical,
 
   // Load at a phase start
   input  logic        load_begin,
   input  logic        load_valid,
+  input  logic        load_prune,
   input  logic        load_allocate,
   input  logic [2:0]  load_bank,
   input  logic [16:0] load_row,
-  input  logic        load_prune,
   output logic        load_overflow,
   output logic [7:0]  loaded_count,
 
   // ACTs from the loop
   input  logic        act_valid,
   input  logic [2:0]  act_bank,
-  input  logic [16:0] act_row,
+  input  logic [15:0] act_row,
   input  logic        act_copy,
   input  logic [1:0]  act_context,
 
@@ -45,7 +51,7 @@ module rhe_victim_table #(
   // Stage 1: the ACT
   logic        s1_valid;
   logic [2:0]  s1_bank;
-  logic [17:0] s1_row;
+  logic [15:0] s1_logical;
   logic        s1_copy;
   logic [1:0]  s1_context;
 
@@ -53,31 +59,63 @@ module rhe_victim_table #(
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_bank <= '0;
-      s1_row <= '0;
+      s1_logical <= '0;
       s1_copy <= 1'b0;
       s1_context <= '0;
     end else begin
       s1_valid <= act_valid;
       s1_bank <= act_bank;
-      s1_row <= {1'b0, act_row};
+      s1_logical <= act_row;
       s1_copy <= act_valid && act_copy;
       s1_context <= act_context;
     end
   end
 
-  // Stage 2: distance to each victim of the bank, on 18 bits so nothing wraps
-  logic [17:0]        row_minus_1;
-  logic [17:0]        row_plus_1;
-  logic [17:0]        row_minus_2;
-  logic [17:0]        row_plus_2;
+  // Physical row of the ACT: swizzle and XOR, or the lowest matching override
+  logic [15:0] ordinary;
+  logic [15:0] unused_inverse;
+  logic        unused_swizzle_ok;
+  logic [15:0] override_hit;
+  logic [15:0] override_first;
+  logic [17:0] s1_row;
+
+  rhe_row_remap u_remap (
+    .row_bits     (row_bits),
+    .swizzle      (swizzle),
+    .xor_mask     (xor_mask),
+    .fwd_logical  (s1_logical),
+    .fwd_physical (ordinary),
+    .inv_physical (16'd0),
+    .inv_logical  (unused_inverse),
+    .swizzle_ok   (unused_swizzle_ok)
+  );
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      override_hit[k] = override_valid[k] && override_logical[16*k +: 16] == s1_logical;
+      override_first[k] = override_hit[k] && !seen;
+      seen = seen || override_hit[k];
+    end
+  end
+
+  always_comb begin
+    s1_row = '0;
+    for (int k = 0; k < 16; k++) begin
+      s1_row = s1_row | {1'b0, {17{override_first[k]}} & override_physical[17*k +: 17]};
+    end
+    if (!(|override_hit)) begin
+      s1_row = {2'b00, ordinary};
+    end
+  end
+
+  // Stage 2: distance to each victim of the bank, on 18 bits so nothing wraps.
+  // The steps are taken from the victims, which are registers, so that only
+  // the equality compares follow the remap.
   logic [VICTIMS-1:0] hit_clear;
   logic [VICTIMS-1:0] hit_count;
   logic [17:0]        victim [VICTIMS];
-
-  assign row_minus_1 = s1_row - 18'd1;
-  assign row_plus_1 = s1_row + 18'd1;
-  assign row_minus_2 = s1_row - 18'd2;
-  assign row_plus_2 = s1_row + 18'd2;
 
   // Loads and ACTs never meet, so they share one read of a bank's rows
   logic [2:0]         lookup_bank;
@@ -90,7 +128,7 @@ module rhe_victim_table #(
     for (int v = 0; v < VICTIMS; v++) begin
       victim[v] = {1'b0, slot_row[lookup_bank][v]};
       hit_clear[v] = lookup_valid[v] && victim[v] == s1_row;
-      hit_count[v] = lookup_valid[v] && (victim[v] == row_minus_1 || victim[v] == row_plus_1 || (blast_radius && (victim[v] == row_minus_2 || victim[v] == row_plus_2)));
+      hit_count[v] = lookup_valid[v] && (victim[v] + 18'd1 == s1_row || victim[v] - 18'd1 == s1_row || (blast_radius && (victim[v] + 18'd2 == s1_row || victim[v] - 18'd2 == s1_row)));
     end
   end
 
@@ -139,17 +177,10 @@ module rhe_victim_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      copy_valid <= 1'b0;
-      copy_context <= '0;
-      copy_exposure <= '0;
-    end else begin
-      copy_valid <= s2_copy;
-      copy_context <= s2_context;
-      copy_exposure <= cleared_exposure;
-    end
-  end
+  assign copy_valid = s2_copy;
+  assign copy_context = s2_context;
+  assign copy_exposure = cleared_exposure;
+
 
   // Load: look the row up in its bank
   logic [VICTIMS-1:0] load_match;
@@ -260,15 +291,12 @@ module rhe_victim_table #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      loaded_count <= '0;
-    end else begin
-      loaded_count <= valid_total;
-    end
-  end
+  assign loaded_count = valid_total;
+
 
   // Checks
+  // tRC is taken as at least 12 nCK, so ACTs to one bank are three cycles apart or more
+  a_one_act_per_bank: assert property (@(posedge clk) disable iff (!rst_n) act_valid |-> !(s1_valid && s1_bank == act_bank) && !(s2_valid && s2_bank == act_bank));
   a_no_update_during_load: assert property (@(posedge clk) disable iff (!rst_n) !(s2_valid && (load_valid || load_begin || load_prune)));
   a_one_clear: assert property (@(posedge clk) disable iff (!rst_n) (s2_clear & (s2_clear - 1'b1)) == '0);
 
