@@ -1,0 +1,273 @@
+# turriff_rhe floorplan: outline, partitions, SRAMs, pins, pass-through regions and power grid
+
+source [file dirname [info script]]/settings.tcl
+
+read_kit
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {double($value) / $dbu}
+}
+
+proc on_grid {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+foreach lib [$db getLibs] {
+  if {[set found [$lib findSite $site]] ne "NULL"} {
+    set site_width [microns [$found getWidth]]
+    set row_height [microns [$found getHeight]]
+  }
+}
+
+# Outline from the partition's own size
+set partition [$db findMaster $partition_master]
+set partition_width [microns [$partition getWidth]]
+set partition_height [microns [$partition getHeight]]
+set partitions [instances_of $partition_master]
+set count [llength $partitions]
+set die_width [expr {$count * $partition_width + ($count + 1) * $partition_channel}]
+set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+set die_height [expr {ceil(($partition_height + $band_height) / $row_height - 1e-6) * $row_height}]
+puts [format "outline: %d partitions of %.2f x %.2f um, die %.2f x %.2f um" \
+  $count $partition_width $partition_height $die_width $die_height]
+
+# The core is the whole die, because the partitions and SRAMs stand on its edges.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+
+# Tracks on the cells' own grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Partitions
+# In channel order from west to east, flush with the south edge so that their DFI pins lie on it.
+set margin [expr {($die_width - $count * $partition_width - ($count - 1) * $partition_channel) / 2}]
+set index 0
+foreach inst $partitions {
+  set x [on_grid [expr {$margin + $index * ($partition_width + $partition_channel)}] $site_width]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setPlacementStatus FIRM
+  puts [format "partition %s at %.2f 0.00" [$inst getName] $x]
+  incr index
+}
+
+# SRAMs
+# Two on each side of a gap in the middle of the north edge, which holds the host interface. At R0 their
+# pins are on their south side, facing the logic in the band.
+set sram [$db findMaster $sram_master]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set srams [instances_of $sram_master]
+set middle [expr {$die_width / 2}]
+set sram_y [expr {$die_height - $sram_height}]
+set half [expr {[llength $srams] / 2}]
+set index 0
+foreach inst $srams {
+  if {$index < $half} {
+    set x [expr {$middle - $sram_gap / 2 - ($half - $index) * $sram_width - ($half - 1 - $index) * $sram_channel}]
+  } else {
+    set x [expr {$middle + $sram_gap / 2 + ($index - $half) * ($sram_width + $sram_channel)}]
+  }
+  set x [on_grid $x $site_width]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "SRAM %s at %.2f %.2f" [$inst getName] $x $sram_y]
+  incr index
+}
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Plain channels
+# The channels and end margins beside the partitions carry only wires to the band.
+set channel_left 0.0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] 0 [$box xMin] [$box yMax]
+  set channel_left [microns [$box xMax]]
+}
+odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] 0 [expr {round($die_width * $dbu)}] \
+  [expr {round($partition_height * $dbu)}]
+# Soft blockages keep logic out of the channels between SRAMs, whose mouths would otherwise congest.
+set sram_boxes [lmap inst $srams { $inst getBBox }]
+foreach left [lrange $sram_boxes 0 end-1] right [lrange $sram_boxes 1 end] {
+  if {[$right xMin] - [$left xMax] < round($sram_gap * $dbu)} {
+    set blockage [odb::dbBlockage_create $block [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    $blockage setSoft
+  }
+}
+
+# DFI pins
+# Each chN_dfi_* port lies on the die edge right under the pin of partition N that it joins, on the same
+# layer and with the same width, so that the PHY abuts both.
+set placed 0
+foreach inst $partitions {
+  set origin_x [microns [[$inst getBBox] xMin]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box yMin] != 0} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        set x [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set width [microns [expr {[$box xMax] - [$box xMin]}]]
+        set height [microns [expr {[$box yMax] - [$box yMin]}]]
+        foreach bterm [$net getBTerms] {
+          place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$height / 2}]] \
+            -pin_size [list $width $height]
+          incr placed
+        }
+      }
+    }
+  }
+}
+puts "DFI pins: $placed"
+
+# Other pins
+# dfi_clk enters from the south in the middle channel, the host stream, resets and test ports come from
+# the north in the gap between the SRAMs, and the pass-through bus runs from west to east through the band.
+set channel_box [list [[lindex $partitions [expr {$count / 2 - 1}]] getBBox] [[lindex $partitions [expr {$count / 2}]] getBBox]]
+set channel_from [expr {[microns [[lindex $channel_box 0] xMax]] + 2}]
+set channel_to [expr {[microns [[lindex $channel_box 1] xMin]] - 2}]
+set_io_pin_constraint -pin_names {dfi_clk} -region bottom:$channel_from-$channel_to
+set north_from [expr {$middle - $sram_gap / 2 + 10}]
+set north_to [expr {$middle + $sram_gap / 2 - 10}]
+set_io_pin_constraint -pin_names [get_ports {host_* *_rst_n host_clk scan_*}] -region top:$north_from-$north_to
+set band_from [expr {$partition_height + 10}]
+set band_to [expr {$die_height - 10}]
+set_io_pin_constraint -pin_names [get_ports {trace_in_* trace_clk}] -region left:$band_from-$band_to
+set_io_pin_constraint -pin_names [get_ports {trace_out_*}] -region right:$band_from-$band_to
+place_pins -hor_layers Metal3 -ver_layers $pin_layer
+
+# Pass-through stages
+# The first stage is the flops loaded by trace_in_*, the second those that drive trace_out_*. Each is
+# held to one end of the band so that the bus crosses the die between the stages and not at either port.
+proc buffered_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set out [$inst findITerm X]
+      if {[$out getNet] ne "NULL"} {
+        lappend found {*}[buffered_loads [$out getNet]]
+      }
+    } else {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc buffered_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        return [buffered_driver [[$inst findITerm A] getNet]]
+      }
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  string match sg13g2_*df* [[$inst getMaster] getName]
+}
+
+set first_stage {}
+set second_stage {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[string match trace_in_* [$bterm getName]]} {
+    foreach inst [buffered_loads $net] {
+      if {[is_flop $inst] && $inst ni $first_stage} {
+        lappend first_stage $inst
+      }
+    }
+  } elseif {[string match trace_out_* [$bterm getName]]} {
+    set inst [buffered_driver $net]
+    if {$inst ne "" && [is_flop $inst] && $inst ni $second_stage} {
+      lappend second_stage $inst
+    }
+  }
+}
+puts "pass-through stages: [llength $first_stage] and [llength $second_stage] flops"
+
+set west [list 0 $partition_height $trace_region_width $die_height]
+set east [list [expr {$die_width - $trace_region_width}] $partition_height $die_width $die_height]
+foreach name {trace_first_stage trace_second_stage} members [list $first_stage $second_stage] box [list $west $east] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+# Power grid
+# Cell rails on Metal1 rise straight to TopMetal1, and TopMetal2 crosses the whole die. Over a partition the
+# top's TopMetal1 gives way to the partition's own, which TopMetal2 joins. The SRAMs' Metal4 supply pins are
+# crossed by Metal5 straps, which TopMetal1 picks up.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top_grid -voltage_domains CORE -pins {TopMetal2}
+add_pdn_stripe -grid top_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_pitch / 4}]
+add_pdn_stripe -grid top_grid -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_pitch / 4}]
+add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name partition_grid -macro -cells $partition_master -grid_over_boundary
+add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name sram_grid -macro -cells $sram_master -grid_over_boundary -halo $sram_halo
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+  -offset [expr {$sram_strap_pitch / 2}]
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+pdngen
+
+write_db $build_dir/floorplan.odb
