@@ -1,0 +1,37 @@
+# Turriff-RHE: RTL to GDS for the channel partition and the top
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+BUILD := build
+THREADS ?= 4
+
+include tools/tools.mk
+include flow/channel.mk
+include flow/top.mk
+include flow/checks.mk
+include model/model.mk
+
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff clean
+
+all: channel-place top-place
+
+# CI: function checks at both levels, the partition through global placement,
+# its equivalence proof, early constraint checks and the floorplan rules
+ci: ci-function ci-flow ci-early ci-floorplan
+
+ci-function:
+	signoff run signoff/turriff_rhe.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/turriff_rhe.function
+	signoff run signoff/rhe_channel.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/rhe_channel.function
+
+ci-flow: channel-gpl channel-eqcheck
+
+ci-early: channel-gpl top-synth
+	signoff run signoff/rhe_channel.toml -j $(THREADS) --early $(BUILD)/rhe_channel/scan_stitch.def --out $(BUILD)/ci/rhe_channel.early
+	signoff run signoff/turriff_rhe.toml -j $(THREADS) --early $(BUILD)/turriff_rhe/1_synth.v --out $(BUILD)/ci/turriff_rhe.early
+
+ci-floorplan: channel-gpl
+	python3 flow/check_floorplan.py --level rhe_channel --build $(BUILD)/rhe_channel --settings flow/channel/settings.tcl
+
+clean:
+	rm -rf $(BUILD)/*
