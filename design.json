@@ -77,17 +77,31 @@
   "bench": {
     "top": "turriff_rhe_tb",
     "files": [
+      "tb/rhe_tb_pkg.sv",
+      "tb/rhe_tb_clock.sv",
+      "tb/rhe_tb_dram.sv",
+      "tb/rhe_tb_host.sv",
+      "tb/rhe_tb_trace.sv",
+      "tb/rhe_tb_scoreboard.sv",
       "tb/turriff_rhe_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases/*.hex"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flips",
+      "+test=invert",
+      "+test=remap",
+      "+test=packet",
+      "+test=reset_dfi",
+      "+test=reset_host",
+      "+test=trace",
+      "+test=refresh",
+      "+test=wrlat",
+      "+test=victims"
     ]
   },
   "spec": "doc/spec.rst",

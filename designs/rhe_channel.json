@@ -50,18 +50,32 @@
       "rtl/rhe_result_buffer.sv",
       "rtl/rhe_trace_pipe.sv",
       "rtl/turriff_rhe.sv",
+      "tb/rhe_tb_pkg.sv",
+      "tb/rhe_tb_clock.sv",
+      "tb/rhe_tb_dram.sv",
+      "tb/rhe_tb_host.sv",
+      "tb/rhe_tb_trace.sv",
+      "tb/rhe_tb_scoreboard.sv",
       "tb/turriff_rhe_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
-      "tests/cases/*"
+      "tests/cases/*.hex"
     ],
     "instance": "dut.u_channel0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=flips",
+      "+test=invert",
+      "+test=remap",
+      "+test=packet",
+      "+test=reset_dfi",
+      "+test=reset_host",
+      "+test=trace",
+      "+test=refresh",
+      "+test=wrlat",
+      "+test=victims"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,438 @@
+#!/usr/bin/env python3
+"""Write the testbench's case files (tests/cases/*.hex) from the reference model.
+
+Each file is a list of 32-bit words that the testbench reads with $readmemh and
+runs in order. The opcode is in bits 31:24 of the first word of each step.
+"""
+
+import argparse
+import pathlib
+
+import rhe_model as m
+
+OP_REG = 0x01
+OP_FLIP = 0x02
+OP_THRESHOLD = 0x03
+OP_START = 0x04
+OP_RECORDS = 0x05
+OP_EXPECT_REG = 0x06
+OP_EXPECT_ACTS = 0x07
+OP_CLEAR_ACTS = 0x08
+OP_HOST = 0x09
+OP_PAUSE = 0x0A
+OP_ROUND_TRIP = 0x0B
+OP_EXPECT_ROWS = 0x0C
+OP_EXPECT_NONZERO = 0x0D
+OP_FLIP_ROW = 0x0E
+OP_HOST_RESET = 0x0F
+OP_END = 0xFF
+
+ALL = 0xF
+
+
+def geometry(row_bits=16, blast_radius=1, bursts=128):
+    return ((bursts - 1) << 16) | (blast_radius << 8) | row_bits
+
+
+def swizzle_words(sources):
+    value = 0
+    for j, source in enumerate(sources):
+        value |= source << (4 * j)
+    return value & 0xFFFFFFFF, value >> 32
+
+
+def channels_of(mask):
+    return [ch for ch in range(4) if (mask >> ch) & 1]
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.words = []
+        self.channels = [m.Channel(ch) for ch in range(4)]
+        self.victims = [set() for _ in range(4)]
+
+    def op(self, code, low=0, *extra):
+        self.words.append((code << 24) | low)
+        self.words.extend(extra)
+
+    def reg(self, mask, address, value):
+        self.op(OP_REG, (mask << 20) | address, value)
+        for ch in channels_of(mask):
+            self.channels[ch].write(address, value)
+
+    def swizzle(self, mask, sources):
+        low, high = swizzle_words(sources)
+        self.reg(mask, m.SWIZZLE_LO, low)
+        self.reg(mask, m.SWIZZLE_HI, high)
+
+    def override(self, mask, index, logical, physical):
+        self.reg(mask, m.OVERRIDE_LOG + index, (1 << 31) | logical)
+        self.reg(mask, m.OVERRIDE_PHY + index, physical)
+
+    def hammer_list(self, mask, entries, repeat_shift=0):
+        for index, (bank, row, repeat) in enumerate(entries):
+            self.reg(mask, m.LIST_BASE + index, m.list_entry(bank, row, repeat))
+        self.reg(mask, m.LIST, (repeat_shift << 16) | ((len(entries) - 1) << 8))
+        for ch in channels_of(mask):
+            self.victims[ch] = {(bank, row) for bank, row, _ in entries}
+
+    def threshold(self, value):
+        self.op(OP_THRESHOLD, value)
+        for channel in self.channels:
+            channel.threshold = value
+
+    def flip(self, ch, bank, row, column, bit):
+        self.op(OP_FLIP, (ch << 20) | (bank << 16) | row, (column << 7) | bit)
+        self.channels[ch].device_flips.setdefault((bank, row), []).append((column, bit))
+
+    def flip_row(self, ch, bank, row):
+        self.op(OP_FLIP_ROW, (ch << 20) | (bank << 16) | row)
+        self.channels[ch].device_flips.setdefault((bank, row), [])
+        self.channels[ch].device_whole_row.add((bank, row))
+
+    def start(self, mask, kind, measure_acts=False, measure_writes=False, measure_reads=False):
+        refused = 0
+        records = []
+        for ch in channels_of(mask):
+            channel = self.channels[ch]
+            before = len(channel.records)
+            if not channel.start(kind):
+                refused |= 1 << ch
+            records.extend(channel.records[before:])
+        if records:
+            self.op(OP_RECORDS, len(records))
+            for record in records:
+                self.words.extend((record >> 32, record & 0xFFFFFFFF))
+        flags = (refused << 12) | (measure_reads << 11) | (measure_writes << 10) | (measure_acts << 9)
+        self.op(OP_START, (mask << 20) | flags | kind)
+        return len(records)
+
+    def expect_reg(self, ch, address, value, mask=0xFFFFFFFF):
+        self.op(OP_EXPECT_REG, (ch << 20) | address, value, mask)
+
+    def expect_error(self, ch):
+        self.expect_reg(ch, m.ERROR, self.channels[ch].error, 0x3F)
+
+    def clear_error(self, mask):
+        self.reg(mask, m.ERROR, 0x3F)
+
+    def expect_nonzero(self, ch, address, nonzero=True):
+        self.op(OP_EXPECT_NONZERO, (ch << 20) | address, int(nonzero))
+
+    def expect_skips(self, mask):
+        for ch in channels_of(mask):
+            self.expect_nonzero(ch, m.SKIP_EDGE, self.channels[ch].skip_edge > 0)
+            self.expect_nonzero(ch, m.SKIP_REPAIRED, self.channels[ch].skip_repaired > 0)
+
+    def clear_acts(self):
+        self.op(OP_CLEAR_ACTS)
+        for channel in self.channels:
+            channel.acts = {}
+
+    # Victim rows can be reopened in the read phase, so only other rows get exact counts.
+    def expect_acts(self, mask):
+        for ch in channels_of(mask):
+            channel = self.channels[ch]
+            for (bank, row), count in sorted(channel.acts.items()):
+                if (bank, row) not in self.victims[ch]:
+                    self.op(OP_EXPECT_ACTS, (ch << 20) | (bank << 16) | row, count)
+            self.op(OP_EXPECT_ROWS, ch << 20, len(channel.acts))
+
+    def host(self, ready_percent, read_gap):
+        self.op(OP_HOST, (read_gap << 8) | ready_percent)
+
+    def pause(self, delay, length):
+        self.op(OP_PAUSE, 0, delay, length)
+
+    def round_trip(self, cycles):
+        value = 0
+        for ch, trip in enumerate(cycles):
+            value |= trip << (4 * ch)
+        self.op(OP_ROUND_TRIP, value)
+
+    def host_reset_in_next_phase(self):
+        self.op(OP_HOST_RESET)
+
+    def write(self, folder):
+        self.op(OP_END)
+        path = folder / f"{self.name}.hex"
+        lines = [f"// Generated by model/gen_cases.py (case {self.name}); do not edit."]
+        lines += [f"{word:08x}" for word in self.words]
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+
+def common(case, mask, row_bits=16, blast_radius=1, bursts=16, kind=3, seed=0):
+    case.reg(mask, m.GEOMETRY, geometry(row_bits, blast_radius, bursts))
+    case.reg(mask, m.PATTERN, kind)
+    case.reg(mask, m.SEED, seed)
+
+
+def rotate_sources(shift, bits=16):
+    return [(j + shift) % bits for j in range(bits)]
+
+
+def case_workload():
+    """Sustained hammer on all eight banks of all four channels, DDR3-1066 timing."""
+    case = Case("workload")
+    case.round_trip([5, 6, 7, 8])
+    case.host(100, 4)
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, bursts=32, seed=0x9E3779B9 + ch)
+        case.swizzle(mask, rotate_sources(3))
+        case.reg(mask, m.REMAP_XOR, 0x5A5A)
+        entries = [(bank, 0x1000 * bank + 0x123 + 7 * ch, 128) for bank in range(8)]
+        case.hammer_list(mask, entries)
+        for bank, row, _ in entries:
+            case.flip(ch, bank, row, 8 * ((bank + ch) % 32), (37 * bank + ch) % 128)
+    case.threshold(300)
+    case.start(ALL, m.WRITE, measure_writes=True)
+    case.start(ALL, m.HAMMER, measure_acts=True)
+    case.start(ALL, m.READ, measure_reads=True)
+    case.expect_acts(ALL)
+    return case
+
+
+def case_flips():
+    """Flip clusters that force go-back-N rewinds, and a host pause that backs up the flip logs."""
+    case = Case("flips")
+    case.round_trip([8, 5, 6, 7])
+    case.host(60, 8)
+
+    common(case, 0x1, row_bits=16, blast_radius=1, kind=3, seed=0xC0FFEE00)
+    case.swizzle(0x1, list(reversed(range(16))))
+    case.reg(0x1, m.REMAP_XOR, 0x00FF)
+    case.hammer_list(0x1, [(0, 0x0400, 40), (0, 0x3000, 40), (2, 0x0555, 20), (5, 0x7777, 40)])
+    for burst in range(2, 6):
+        for bit in range(0, 128, 21):
+            case.flip(0, 0, 0x0400, 8 * burst, bit)
+    case.flip(0, 0, 0x3000, 120, 0)
+    case.flip(0, 0, 0x3000, 120, 127)
+    case.flip(0, 2, 0x0555, 64, 77)
+    for burst in range(16):
+        for bit in range(burst % 3, 128, 2)[:48]:
+            case.flip(0, 5, 0x7777, 8 * burst, bit)
+
+    common(case, 0x2, row_bits=15, blast_radius=0, kind=1)
+    case.reg(0x2, m.REMAP_XOR, 0x1234)
+    case.hammer_list(0x2, [(1, 0x0101, 100), (7, 0x4000, 30)])
+    for burst in range(8):
+        for bit in range(burst, 128, 16):
+            case.flip(1, 1, 0x0101, 8 * burst, bit)
+    case.flip(1, 7, 0x4000, 0, 5)
+
+    common(case, 0x4, row_bits=16, blast_radius=1, kind=2)
+    case.hammer_list(0x4, [(3, 0x1111, 10), (6, 0x2468, 40)])
+    case.flip(2, 3, 0x1111, 0, 1)
+    for bit in range(0, 128, 9):
+        case.flip(2, 6, 0x2468, 0, bit)
+
+    common(case, 0x8, row_bits=16, blast_radius=1, kind=0, seed=0xA5A50F0F)
+    case.hammer_list(0x8, [(4, 0xFFF0, 40)])
+    for bit in range(10):
+        case.flip(3, 4, 0xFFF0, 8 * (bit % 16), 12 * bit)
+
+    case.threshold(150)
+    case.start(ALL, m.WRITE)
+    case.clear_acts()
+    case.start(ALL, m.HAMMER)
+    case.start(ALL, m.HAMMER)
+    case.expect_acts(ALL)
+    case.pause(50, 1500)
+    case.start(ALL, m.READ)
+    case.expect_nonzero(0, m.REWIND_COUNT)
+    case.expect_nonzero(1, m.REWIND_COUNT)
+    case.expect_nonzero(0, m.REOPEN_COUNT)
+    return case
+
+
+def case_invert():
+    """Every bit of a row read back inverted, with a short open-row limit and a slow host."""
+    case = Case("invert")
+    case.round_trip([6, 7, 8, 5])
+    case.host(50, 30)
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, bursts=4, kind=(3 - ch), seed=0x13579BDF * (ch + 1) & 0xFFFFFFFF)
+        case.reg(mask, m.OPEN_LIMIT, 40)
+        case.hammer_list(mask, [(2 * ch, 0x0F0F + ch, 25)])
+    case.start(ALL, m.WRITE)
+    case.start(ALL, m.HAMMER)
+    for ch in range(4):
+        case.reg(1 << ch, m.PATTERN, (3 - ch) | 0x10)
+    case.start(ALL, m.READ)
+    for ch in range(4):
+        case.expect_nonzero(ch, m.REOPEN_COUNT)
+        case.expect_nonzero(ch, m.REWIND_COUNT)
+    return case
+
+
+def case_remap():
+    """Victims at row 0, at the last row for row_bits 14 and 16, and beside overrides and spare rows."""
+    case = Case("remap")
+    case.round_trip([7, 7, 6, 6])
+
+    common(case, 0x1, row_bits=16, blast_radius=1, bursts=2)
+    case.override(0x1, 0, 0x0100, 0x10000)
+    case.override(0x1, 1, 0x0200, 0x10001)
+    ch0 = [(0, 0x0000, 3), (1, 0xFFFF, 3), (2, 0x0100, 3), (3, 0x0101, 3), (4, 0x0001, 3)]
+    case.hammer_list(0x1, ch0)
+
+    common(case, 0x2, row_bits=14, blast_radius=1, bursts=2)
+    case.swizzle(0x2, [(5 * j) % 14 for j in range(14)] + [14, 15])
+    case.reg(0x2, m.REMAP_XOR, 0x2A5A)
+    case.override(0x2, 0, 0x0100, 0x4001)
+    case.override(0x2, 1, 0x0200, 0x4000)
+    case.override(0x2, 2, 0x0300, 0x4002)
+    remap = case.channels[1].remap()
+    ch1 = [(0, 0x0100, 3), (1, remap.home_inverse(0), 3), (2, remap.home_inverse(0x3FFF), 3)]
+    case.hammer_list(0x2, ch1)
+
+    common(case, 0x4, row_bits=14, blast_radius=0, bursts=2)
+    case.override(0x4, 0, 0x0005, 0x4000)
+    case.override(0x4, 3, 0x0005, 0x4005)
+    ch2 = [(0, 0x3FFF, 3), (1, 0x0006, 3), (2, 0x0005, 3)]
+    case.hammer_list(0x4, ch2)
+
+    # channel 3 starts with a swizzle that is not a permutation, then an XOR mask above row_bits
+    common(case, 0x8, row_bits=14, blast_radius=1, bursts=2)
+    bad = list(range(16))
+    bad[13], bad[14] = 14, 13
+    case.swizzle(0x8, bad)
+    ch3 = [(7, 0x3FFE, 3), (6, 0x0000, 3)]
+    case.hammer_list(0x8, ch3)
+
+    for ch, entries in enumerate((ch0, ch1, ch2, ch3)):
+        for bank, row, _ in entries:
+            case.flip(ch, bank, row, 8, (bank * 29 + ch) % 128)
+    case.threshold(1)
+
+    case.start(ALL, m.WRITE)
+    case.expect_error(3)
+    case.clear_error(0x8)
+    case.swizzle(0x8, list(range(16)))
+    case.reg(0x8, m.REMAP_XOR, 0x4000)
+    case.clear_acts()
+    case.start(ALL, m.HAMMER)
+    case.expect_error(3)
+    case.clear_error(0x8)
+    case.expect_acts(0x7)
+    case.start(ALL, m.READ)
+    case.expect_skips(0x7)
+
+    case.reg(0x8, m.REMAP_XOR, 0x0000)
+    case.start(0x8, m.WRITE)
+    case.clear_acts()
+    case.start(0x8, m.HAMMER)
+    case.expect_acts(0x8)
+    case.start(0x8, m.READ)
+    case.expect_skips(0x8)
+    for ch in range(4):
+        case.expect_error(ch)
+    return case
+
+
+def case_refresh():
+    """REF spacing while the read phase waits for the host, and REF during full-rate hammer."""
+    case = Case("refresh")
+    case.round_trip([5, 8, 6, 7])
+    case.host(100, 4)
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, bursts=8, seed=0x2468ACE0 + ch)
+        case.reg(mask, m.REFRESH, (1 << 16 if ch < 2 else 0) | 300)
+        entries = [(bank, 0x0800 * bank + 0x40 + ch, 40) for bank in range(8)]
+        case.hammer_list(mask, entries)
+        case.flip(ch, 3, entries[3][1], 16, 100 + ch)
+    case.flip_row(0, 0, 0x0040)
+    case.threshold(100)
+    case.start(ALL, m.WRITE)
+    case.start(ALL, m.HAMMER)
+    case.pause(50, 5000)
+    case.start(ALL, m.READ)
+    case.expect_nonzero(0, m.REOPEN_COUNT)
+    return case
+
+
+def case_wrlat():
+    """Write latency 0 to 4: one WR per cycle, each beat exactly wrlat cycles after its WR."""
+    case = Case("wrlat")
+    case.round_trip([6, 6, 6, 6])
+    first = (0, 4, 1, 3)
+    second = (4, 0, 2, 0)
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, blast_radius=0, bursts=64, seed=0x0F1E2D3C + ch)
+        case.reg(mask, m.TIMING2, (first[ch] << 24) | (7 << 16) | 193)
+        case.hammer_list(mask, [(ch + 1, 0x1357 + ch, 50)])
+        case.flip(ch, ch + 1, 0x1357 + ch, 8 * 63, 127)
+        case.flip(ch, ch + 1, 0x1357 + ch, 0, 0)
+    case.threshold(50)
+    case.start(ALL, m.WRITE, measure_writes=True)
+    for ch in range(4):
+        case.reg(1 << ch, m.TIMING2, (second[ch] << 24) | (7 << 16) | 193)
+    case.start(ALL, m.WRITE, measure_writes=True)
+    case.start(ALL, m.HAMMER)
+    case.start(ALL, m.READ)
+    return case
+
+
+def small(name, host_reset=False, whole_rows=False):
+    case = Case(name)
+    case.round_trip([5, 6, 7, 8])
+    case.host(70, 6)
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, bursts=8, seed=0x12345678 + ch)
+        victim = (ch, 0x1000 + 3 * ch)
+        case.hammer_list(mask, [(victim[0], victim[1], 30), (3 if ch != 3 else 4, 0x2222, 30), (6, 0x7FF0, 10)])
+        case.flip(ch, victim[0], victim[1], 8, 3)
+        case.flip(ch, victim[0], victim[1], 8, 64)
+        case.flip(ch, victim[0], victim[1], 16, 127)
+        case.flip(ch, 6, 0x7FF0, 0, 9)
+        if whole_rows and ch < 2:
+            case.flip_row(ch, 3, 0x2222)
+        else:
+            case.flip(ch, 3 if ch != 3 else 4, 0x2222, 0, 31)
+    case.threshold(100)
+    case.start(ALL, m.WRITE)
+    case.clear_acts()
+    case.start(ALL, m.HAMMER)
+    case.expect_acts(ALL)
+    if host_reset:
+        case.host(40, 20)
+        case.host_reset_in_next_phase()
+    case.start(ALL, m.READ)
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "flips": case_flips,
+    "invert": case_invert,
+    "remap": case_remap,
+    "refresh": case_refresh,
+    "wrlat": case_wrlat,
+    "small": lambda: small("small"),
+    "hostreset": lambda: small("hostreset", host_reset=True, whole_rows=True),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    folder = pathlib.Path(args.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in args.names:
+        case = CASES[name]()
+        path = case.write(folder)
+        records = sum(len(channel.records) for channel in case.channels)
+        print(f"{path}: {len(case.words)} words, {records} records")
+
+
+if __name__ == "__main__":
+    main()
