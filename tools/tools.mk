@@ -26,6 +26,13 @@ PNR_SCRIPT=$(1) laypnr --no-guess -threads $(CHANNEL_THREADS) -no_splash -exit t
 tail -1 $(2)
 endef
 
+# Timing view of one corner, in a session of its own: $(call channel_view,SCRIPT,CORNER,LOG)
+define channel_view
+VIEW_CORNER=$(2) PNR_SCRIPT=$(1) laypnr --no-guess -threads $(CHANNEL_THREADS) -no_splash -exit tools/pnr_stage.tcl > $(3) 2>&1 \
+  || { tail -30 $(3); exit 1; }
+tail -1 $(3)
+endef
+
 # Equivalence of the stitched netlist and the RTL: $(call channel_equivalence,BUILD_DIR,RTL_FILES)
 # eqcheck refuses symbolic links in its paths and inputs in its working folder, so it runs in
 # the real folder with its inputs one folder below. Only exit 0 is a proof.
