@@ -1,4 +1,5 @@
-# Channel partition rhe_channel: synthesis, floorplan, placement, checks and equivalence.
+# Channel partition rhe_channel: synthesis, floorplan, placement, clock tree, routing, GDS, views,
+# checks and equivalence.
 # Each stage reruns when the checksum of one of its inputs changes (flow/stamp.py).
 
 include tools/tools.mk
@@ -6,14 +7,25 @@ include tools/tools.mk
 CHANNEL_BUILD ?= build/rhe_channel
 CHANNEL_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHANNEL_SDC := constraints/rhe_channel.func.sdc
+CHANNEL_SHIFT_SDC := constraints/rhe_channel.shift.sdc
 CHANNEL_NETLIST := $(CHANNEL_BUILD)/synth/rhe_channel.v
-CHANNEL_SETTINGS := flow/channel/settings.tcl
-CHANNEL_PICTURE := runs/rhe_channel_place.png
+CHANNEL_FLOW ?= flow/channel
+CHANNEL_SETTINGS := $(CHANNEL_FLOW)/settings.tcl
+CHANNEL_PICTURE ?= runs/rhe_channel_place.png
+CHANNEL_ROUTE_PICTURE ?= runs/rhe_channel_route.png
+CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
+CHANNEL_CORNERS := slow typ fast
 STAMP := python3 flow/stamp.py
+
+# Partition shares of the dfi_clk targets (specification, dfi_clk insertion and skew), and the hold repair budget
+CHANNEL_INSERTION_NS := 2.0
+CHANNEL_SKEW_NS := 0.6
+CHANNEL_HOLD_SHARE := 0.10
 
 export CHANNEL_BUILD CHANNEL_NETLIST CHANNEL_SDC
 
-.PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-eqcheck channel-picture channel-stamps
+.PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-eqcheck channel-picture channel-stamps \
+  channel-cts channel-route channel-final channel-views channel-targets
 
 channel-synth: $(CHANNEL_NETLIST)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
@@ -21,6 +33,10 @@ channel-gpl: $(CHANNEL_BUILD)/scan_stitch.odb
 channel-place: $(CHANNEL_BUILD)/place.odb
 channel-eqcheck: $(CHANNEL_BUILD)/equivalence/pass
 channel-picture: $(CHANNEL_PICTURE)
+channel-cts: $(CHANNEL_BUILD)/cts.odb
+channel-route: $(CHANNEL_BUILD)/route.odb
+channel-final: $(CHANNEL_BUILD)/final.gds $(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/reports/shift_summary.rpt $(CHANNEL_ROUTE_PICTURE)
+channel-views: $(CHANNEL_VIEWS)/rhe_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_VIEWS)/rhe_channel_$(corner).lib)
 
 # Floorplan and scan targets, on the latest placement that exists
 channel-check: $(CHANNEL_BUILD)/scan_stitch.odb
@@ -35,20 +51,60 @@ $(CHANNEL_BUILD)/synth.sums: channel-stamps
 $(CHANNEL_NETLIST): $(CHANNEL_BUILD)/synth.sums
 	$(call channel_synthesize,$(@D),$(CHANNEL_SDC),$(CHANNEL_RTL))
 
-# Layout stages: name, the database or netlist that the stage starts from
+# Layout stages: name, the database or netlist that the stage starts from, the database that it saves
 define channel_stage
 $(CHANNEL_BUILD)/$(1).sums: $(2) channel-stamps
-	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) flow/channel/$(1).tcl tools/pnr_stage.tcl tools/tools.mk
+	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl tools/pnr_stage.tcl tools/tools.mk
 
-$(CHANNEL_BUILD)/$(1).odb: $(CHANNEL_BUILD)/$(1).sums
-	$$(call channel_layout_stage,flow/channel/$(1).tcl,$(CHANNEL_BUILD)/$(1).log)
+$(CHANNEL_BUILD)/$(3).odb: $(CHANNEL_BUILD)/$(1).sums
+	$$(call channel_layout_stage,$(CHANNEL_FLOW)/$(1).tcl,$(CHANNEL_BUILD)/$(1).log)
 endef
 
-$(eval $(call channel_stage,floorplan,$(CHANNEL_NETLIST)))
-$(eval $(call channel_stage,scan_swap,$(CHANNEL_BUILD)/floorplan.odb))
-$(eval $(call channel_stage,global_place,$(CHANNEL_BUILD)/scan_swap.odb))
-$(eval $(call channel_stage,scan_stitch,$(CHANNEL_BUILD)/global_place.odb))
-$(eval $(call channel_stage,place,$(CHANNEL_BUILD)/scan_stitch.odb))
+$(eval $(call channel_stage,floorplan,$(CHANNEL_NETLIST),floorplan))
+$(eval $(call channel_stage,scan_swap,$(CHANNEL_BUILD)/floorplan.odb,scan_swap))
+$(eval $(call channel_stage,global_place,$(CHANNEL_BUILD)/scan_swap.odb,global_place))
+$(eval $(call channel_stage,scan_stitch,$(CHANNEL_BUILD)/global_place.odb,scan_stitch))
+$(eval $(call channel_stage,place,$(CHANNEL_BUILD)/scan_stitch.odb,place))
+$(eval $(call channel_stage,cts,$(CHANNEL_BUILD)/place.odb,cts))
+$(eval $(call channel_stage,route,$(CHANNEL_BUILD)/cts.odb,route))
+$(eval $(call channel_stage,finish,$(CHANNEL_BUILD)/route.odb,final))
+
+# The finish stage writes these beside final.odb
+$(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/final.v $(CHANNEL_BUILD)/final.spef $(CHANNEL_BUILD)/reports/clock_sinks.tsv: $(CHANNEL_BUILD)/final.odb
+	@test -f $@
+
+# Timing of the final layout in scan shift
+$(CHANNEL_BUILD)/shift.sums: $(CHANNEL_BUILD)/final.odb channel-stamps
+	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_SHIFT_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/shift.tcl tools/pnr_stage.tcl tools/tools.mk
+
+$(CHANNEL_BUILD)/reports/shift_summary.rpt: $(CHANNEL_BUILD)/shift.sums
+	CHANNEL_SDC=$(CHANNEL_SHIFT_SDC) $(call channel_layout_stage,$(CHANNEL_FLOW)/shift.tcl,$(CHANNEL_BUILD)/shift.log)
+
+# GDS: the final DEF streamed with the kit's layer map, cells and SRAMs merged in
+$(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.def $(CHANNEL_FLOW)/stream.py
+	klayout -zz -r $(CHANNEL_FLOW)/stream.py -rd input=$(CHANNEL_BUILD)/final.def -rd output=$@ \
+	  > $(CHANNEL_BUILD)/stream.log 2>&1 || { tail -20 $(CHANNEL_BUILD)/stream.log; exit 1; }
+	tail -1 $(CHANNEL_BUILD)/stream.log
+
+# Views for the top, one corner a session; the slow session also writes the abstract
+$(CHANNEL_BUILD)/views.sums: $(CHANNEL_BUILD)/final.odb channel-stamps
+	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
+
+define channel_view_rule
+$(CHANNEL_VIEWS)/rhe_channel_$(1).lib: $(CHANNEL_BUILD)/views.sums
+	@mkdir -p $(CHANNEL_VIEWS)
+	$$(call channel_view,$(CHANNEL_FLOW)/views.tcl,$(1),$(CHANNEL_VIEWS)/views_$(1).log)
+endef
+$(foreach corner,$(CHANNEL_CORNERS),$(eval $(call channel_view_rule,$(corner))))
+
+$(CHANNEL_VIEWS)/rhe_channel.lef: $(CHANNEL_VIEWS)/rhe_channel_slow.lib
+	test -s $@
+
+# Clock insertion and skew, and the hold repair area, against the partition's targets
+channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks.tsv $(CHANNEL_BUILD)/final.def
+	python3 flow/report_clock.py --insertion $(CHANNEL_INSERTION_NS) --skew $(CHANNEL_SKEW_NS) $(CHANNEL_BUILD)/reports/clock_sinks.tsv
+	python3 flow/report_hold_area.py --share $(CHANNEL_HOLD_SHARE) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(CHANNEL_BUILD)/final.def
 
 # Equivalence of the netlist at the end of global placement, scan stitched, with the RTL
 $(CHANNEL_BUILD)/equivalence.sums: $(CHANNEL_BUILD)/scan_stitch.odb channel-stamps
@@ -59,9 +115,15 @@ $(CHANNEL_BUILD)/equivalence/pass: $(CHANNEL_BUILD)/equivalence.sums
 	$(call channel_equivalence,$(CHANNEL_BUILD),$(CHANNEL_RTL))
 	touch $@
 
-# Picture
-$(CHANNEL_PICTURE): $(CHANNEL_BUILD)/place.odb flow/channel/picture.tcl
+# Pictures
+$(CHANNEL_PICTURE): $(CHANNEL_BUILD)/place.odb $(CHANNEL_FLOW)/picture.tcl
 	PICTURE_DEF=$(CHANNEL_BUILD)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -threads 4 -exit flow/channel/picture.tcl > $(CHANNEL_BUILD)/picture.log 2>&1 \
+	  openroad -no_splash -threads 4 -exit $(CHANNEL_FLOW)/picture.tcl > $(CHANNEL_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(CHANNEL_BUILD)/picture.log; exit 1; }
+	test $$(stat -c %s $@) -lt 300000
+
+$(CHANNEL_ROUTE_PICTURE): $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.def $(CHANNEL_FLOW)/picture.tcl
+	PICTURE_DEF=$(CHANNEL_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads 4 -exit $(CHANNEL_FLOW)/picture.tcl > $(CHANNEL_BUILD)/picture_route.log 2>&1 \
+	  || { tail -20 $(CHANNEL_BUILD)/picture_route.log; exit 1; }
 	test $$(stat -c %s $@) -lt 300000

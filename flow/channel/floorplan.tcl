@@ -85,7 +85,10 @@ foreach name $srams {
     [expr {$core_x0 + $width + $sram_halo}] [expr {min($core_y1, $y + $height + $sram_halo)}]]
   set y_top [expr {$y - $sram_halo}]
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+
+# Rows stop short of the SRAMs, so no Metal1 rail runs along an SRAM edge or ends on it, and no
+# cell's NWell comes within the well spacing of the SRAMs' NWell and buried layer (3.2 um)
+cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_row_gap
 
 # Pins
 # South: the DFI, in the order of the data flow from west to east. Read data enters next to the
@@ -154,7 +157,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_s
   -offset [expr {$top_strap_pitch / 4}] -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE -halo $sram_row_gap
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset [expr {$sram_strap_pitch / 4}]
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -9,9 +9,16 @@ foreach lef [glob $sram_dir/lef/RM_IHPSG13_*P_256x32_c2_bm_bist.lef] {
 }
 read_def $env(PICTURE_DEF)
 
-save_image -width 360 \
-  -display_option {Layers/Metal1 false} -display_option {Layers/Metal2 false} \
-  -display_option {Layers/Metal3 false} -display_option {Layers/Metal4 false} \
-  -display_option {Layers/Metal5 false} -display_option {Layers/TopMetal1 false} \
-  -display_option {Layers/TopMetal2 false} -display_option {Misc/Instances/Names false} \
-  $env(PICTURE_PNG)
+# The routed picture shows the signal layers, the placed one cells alone.
+# Wires make the picture noisy, so it is drawn smaller to stay under 300 KB
+set hidden {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set width 360
+if {[info exists env(PICTURE_WIRES)]} {
+  set hidden {Metal1 TopMetal1 TopMetal2}
+  set width 300
+}
+set options {}
+foreach layer $hidden {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width $width {*}$options -display_option {Misc/Instances/Names false} $env(PICTURE_PNG)

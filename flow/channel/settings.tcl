@@ -12,8 +12,12 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $sram_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  lappend typ_libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 set site CoreSite
 set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_*}
@@ -27,6 +31,7 @@ set core_margin_x 4.80
 set core_margin_y 3.78
 set sram_halo 40.0
 set sram_halo_density 30
+set sram_row_gap 4.0
 set north_band 80.0
 set pin_layer Metal4
 set pin_pitch_min 0.96
@@ -58,27 +63,170 @@ set place_density 0.62
 set sram_pin_buffer sg13g2_buf_4
 set setup_margin 0.0
 
-proc read_kit {} {
-  global tech_lef cell_lef sram_dir sram_masters slow_libs
+# Clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so no cluster is larger.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.30
+
+# Reset and scan enable trees
+set fanout_tree_buffer sg13g2_buf_4
+set fanout_tree_size 8
+
+# Post-tree repair
+# Hold repair into the SRAMs keeps 0.1 ns more in hand than elsewhere, which IHP SRAM inputs are
+# known to need at sign-off.
+set post_tree_setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.10
+
+# Routing
+# Signals may use Metal1 to Metal5, but the router starts at Metal2 and leaves Metal1 to the cells'
+# pins and rails. The capacity held back is small, since the channel mouths east of the flip log
+# overflowed on global routes with more held back.
+set route_layers Metal2-Metal5
+array set route_adjustment {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows get plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Reads the kit with the Liberty of one corner, or of several as named corners
+proc read_kit {{corners slow}} {
+  global tech_lef cell_lef sram_dir sram_masters
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
   }
-  foreach lib $slow_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    global ${corner}_libs
+    foreach lib [set ${corner}_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
-# Opens the database of an earlier stage with its libraries and constraints
-proc open_stage {stage} {
+# Extracts the routed wires and hands them to the timer through a SPEF file
+proc extract_stage {name} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# Opens the database of an earlier stage with its libraries and constraints.
+# Behind the clock tree the port budgets count from the registers' mean clock arrival, so the
+# wires are estimated or extracted before the constraints are read.
+proc open_stage {stage {corners slow}} {
   global build_dir sdc_file platform dont_use signal_layers
-  read_kit
+  read_kit $corners
   read_db $build_dir/$stage.odb
-  read_sdc $sdc_file
   source $platform/setRC.tcl
+  if {$stage in {route final}} {
+    set ::clock_tree_built 1
+    extract_stage $stage
+  } elseif {$stage ni {floorplan scan_swap global_place scan_stitch place}} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+  }
+  read_sdc $sdc_file
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers
+}
+
+# Flow margins behind the tree
+# Shift paths through SCD are hold paths too, so scan_en is left free in the flow and the scan
+# chains get their hold repair together with the functional paths. Its own setup belongs to
+# shift, with a 40 ns period, and is cut here, or repair would rebuild its tree for the
+# functional port budget. The SRAM clock pins get more hold uncertainty, which is the extra
+# margin of hold repair into the SRAMs.
+proc set_flow_margins {} {
+  global sram_hold_margin sdc_file
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  set channel [open $sdc_file]
+  regexp {set_clock_uncertainty -hold ([0-9.]+)} [read $channel] -> hold_uncertainty
+  close $channel
+  set hold_uncertainty [expr {$hold_uncertainty + $sram_hold_margin}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} {
+          set_clock_uncertainty -hold $hold_uncertainty [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+}
+
+# Worst setup and hold slack of each corner, appended to a summary; returns the misses
+proc report_corner_slacks {summary} {
+  set misses {}
+  set channel [open $summary a]
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -format end -group_path_count 1]
+      set slacks [lmap {match slack} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {set slack}]
+      if {![llength $slacks]} {
+        continue
+      }
+      set worst [tcl::mathfunc::min {*}$slacks]
+      puts $channel [format "%s %s worst slack %.3f" $corner [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+      if {$worst < 0} {
+        lappend misses "$corner [expr {$side eq "max" ? "setup" : "hold"}] $worst"
+      }
+    }
+  }
+  close $channel
+  return $misses
+}
+
+# Hold repair cells are renamed hold_repair_N, so that their count and area can be read off
+# any later netlist
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc name_hold_cells {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold_repair_([0-9]+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      $inst rename hold_repair_$index
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr index
+      incr count
+    }
+  }
+  puts [format "hold repair: %d cells, %.0f um2" $count $area]
 }
 
 # Stops the flow on an unconstrained endpoint, a constraint gap, an SRAM off its place or a loose supply pin.

@@ -1,0 +1,41 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,util_pct,note
+top_place_abstract,top,synth,0.28,,,,,,,"synthesis estimate; 8120 cells, 2423 flops; partition abstract"
+top_place_abstract,top,global_place,1.515,0.000,-0.351,0.096,,220032,14.5,"ideal clocks; partition abstract"
+top_place_abstract,top,scan_stitch,-0.845,-0.845,-0.283,,,220076,14.5,"4 chains of 606 max, 2 lockup latches; trace bus unrepaired"
+top_place_abstract,top,detail_place,1.993,0.000,-0.346,,,227562,15.0,"ideal clocks; hold at SRAM write port left to CTS"
+channel_first_place_standin,rhe_channel,synth,0.07,,,,,595164,,"synthesis estimate; 34755 cells, 33233 logic, 6835 flops; stand-in hammer list"
+channel_first_place_standin,rhe_channel,global_place,0.29,0.000,,0.100,,720937,47,"ideal clocks; chains over 1000 (1367)"
+channel_first_place_standin,rhe_channel,place,0.97,0.000,-0.49,,,731283,48,"ideal clocks, before hold repair; 159 SRAM pin buffers"
+channel_first_place_standin,rhe_channel,place,0.34,0.000,-0.50,,,726293,48,"comparison: rows cut from the halo, no SRAM pin buffers; 20 cap and 2 slew misses"
+channel_first_place,rhe_channel,synth,0.02,,,,,595165,,"synthesis estimate; 34846 cells, 33361 logic, 6835 flops"
+channel_first_place,rhe_channel,global_place,-0.02,-0.02,,0.099,,721478,47,"ideal clocks; chains over 1000 (1367), stitch stops"
+channel_first_place,rhe_channel,place,0.81,0.000,-0.50,,,731506,48,"ideal clocks, before hold repair; chain limit raised to 1400 in a scratch copy"
+channel_route_scratch,rhe_channel,route,0.48,0.000,0.07,233,36,773444,50,"6835-flop RTL in scratch; Metal2-5 held back 65/50/15/15%; 34 shorts and 2 spacing faults of Metal1 rails against the SRAMs"
+channel_route_v1,rhe_channel,cts,0.24,0.000,0.05,,,624398,50,"4861 flops; scan_en setup timed in the flow: 4877 endpoints repaired, 9001 cells resized"
+channel_route_v1,rhe_channel,route,0.31,0.000,0.04,0,0,627241,51,"adjustments 20/10/5/0%; rows 1 um off the SRAMs"
+channel_route_v1,rhe_channel,final,0.31,0.000,0.06,0,0,627241,51,"sign-off subset passed: setup +0.153, hold +0.051; 213 hold cells 1958 um2"
+channel_route_v2,rhe_channel,place,0.74,0.000,-0.34,,,593884,49,"ideal clocks; 4861 flops, 154 SRAM pin buffers"
+channel_route_v2,rhe_channel,cts,0.68,0.000,0.05,,,618119,50,"scan_en setup cut in the flow; insertion 1.32-1.65 ns at slow by the tree builder; 117 hold cells"
+channel_route_v2,rhe_channel,route,0.60,0.000,0.04,0,0,620069,50,"extracted; 7 diodes, 100 jumpers; 133 hold cells"
+channel_route_v2,rhe_channel,final,0.60,0.000,0.07,0,0,620069,50,"DRC: 101 well-spacing markers at the SRAM east edges (NW.b1, NBL.c, NBL.d), rows 1 um off; LVS passed; sign-off setup +0.512, hold +0.060; insertion 1.671 ns, skew 0.172 (0.383 with SRAM pins) at slow; 250 hold cells 2201 um2 (0.35%)"
+channel_route_v2,rhe_channel,shift,13.12,0.000,0.07,,,620069,50,"scan shift on the final layout"
+top_place_views,top,synth,0.10,,,,,,,"synthesis estimate; 8101 cells, 2423 flops; partition views from final.odb"
+top_place_views,top,global_place,2.771,0.000,-0.455,0.096,,228186,13.2,"ideal top clocks; die 4524.00 x 2037.42"
+top_place_views,top,scan_stitch,1.393,0.000,-0.368,,,228230,13.2,"4 chains of 606 max, 2 lockup latches"
+top_place_views,top,detail_place,2.408,0.000,-0.411,,,236805,13.7,"worst per clock: dfi 2.677, host 2.766, trace 2.690; hold left to CTS"
+channel_route,rhe_channel,place,0.68,0.000,-0.33,,,595595,49,"ideal clocks; rows 4 um off the SRAMs"
+channel_route,rhe_channel,cts,0.61,0.000,0.05,,,625463,50,"8 levels, 1444 clock buffers; 62 hold cells"
+channel_route,rhe_channel,route,0.43,0.000,0.06,0,0,626352,50,"extracted; 5 diodes, 91 jumpers; 39 hold cells"
+channel_route,rhe_channel,final,0.43,0.000,0.07,0,0,626352,50,"insertion 1.558 ns, skew 0.151 (0.323 with SRAM pins) at slow; 101 hold cells 1045 um2 (0.17%); sign-off subset passed (setup +0.329, hold +0.057), DRC and LVS passed"
+channel_route,rhe_channel,shift,13.03,0.000,0.07,,,626352,50,"scan shift on the final layout"
+top_route_first,top,cts,0.54,0.000,-0.04,,,,,"earlier partition views; DFI outputs short of hold at fast (no cell possible on those nets); 321 hold cells"
+top_route_first,top,route,0.42,0.000,-0.05,0,0,253122,14.8,"extracted, after the edge rows were removed (an earlier route left 4 Metal4 shorts of north pins to VDD); DFI outputs -0.05 slow, scan_in -0.04 shift"
+top_route_first,top,final,0.42,0.000,-0.05,0,0,253122,14.8,"finish stopped on hold; partition rebuilt by make during the pass"
+top_route,top,synth,0.06,,,,,,,"synthesis estimate; 8133 cells, 2423 flops; current partition views"
+top_route,top,global_place,2.188,0.000,-0.443,0.099,,227063,13.2,"ideal clocks"
+top_route,top,scan_stitch,1.467,0.000,-0.420,,,227107,13.2,"4 chains, 2 lockup latches"
+top_route,top,detail_place,2.485,0.000,-0.422,,,233221,13.6,"ideal clocks; hold left to the tree stage"
+top_route,top,cts,0.10,0.000,-0.05,,,247651,14.4,"both modes at both corners; 421 hold cells 6062 um2; DFI outputs -0.05 at fast on estimates"
+top_route,top,route,0.43,0.000,0.02,0,0,256088,14.9,"extracted; 636 partition diodes; 212 + 7 hold cells on routes and extracted wires"
+top_route,top,final,0.43,0.000,0.02,0,0,256088,14.9,"640 hold cells 8421 um2 (3.29%); dfi insertion 2.99 skew 0.21 (0.38 with SRAMs) over the hierarchy"
+top_route,top,signoff,0.336,,0.019,,0,,,"slack, clocks, routing, antenna pass; electrical fails port_buffers (1664 ports, 1560 of them DFI)"
