@@ -33,5 +33,11 @@ ci-early: channel-gpl top-synth
 ci-floorplan: channel-gpl
 	python3 flow/check_floorplan.py --level rhe_channel --build $(BUILD)/rhe_channel --settings flow/channel/settings.tcl
 
+# Every level to GDS, the sign-off command on both, and the own checks
+signoff: channel-final channel-views top-final
+	signoff run signoff/rhe_channel.toml -j $(THREADS)
+	signoff run signoff/turriff_rhe.toml -j $(THREADS)
+	$(MAKE) scan-shift reset-xcheck flat-timing
+
 clean:
 	rm -rf $(BUILD)/*
