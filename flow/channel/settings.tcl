@@ -23,10 +23,10 @@ set site CoreSite
 set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_*}
 
 # Floorplan
-# Cells grow by about a fifth from synthesis to a repaired clock tree (505,000 against 420,000 um2).
+# Cells grow by 12% from synthesis to the routed layout (626,352 against 558,628 um2 in run channel_route).
 set utilization 0.53
 set aspect 1.5
-set growth 1.20
+set growth 1.12
 set core_margin_x 4.80
 set core_margin_y 3.78
 set sram_halo 40.0
@@ -59,7 +59,9 @@ array set scan_twin {
 }
 
 # Placement
-set place_density 0.62
+# At 53% utilization a target of 0.62 left two congested gcell edges in the middle of the
+# logic at global route; 0.56 spreads the cells over the free rows.
+set place_density 0.56
 set sram_pin_buffer sg13g2_buf_4
 set setup_margin 0.0
 
@@ -87,7 +89,7 @@ set sram_hold_margin 0.10
 # pins and rails. The capacity held back is small, since the channel mouths east of the flip log
 # overflowed on global routes with more held back.
 set route_layers Metal2-Metal5
-array set route_adjustment {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+array set route_adjustment {Metal2 0.15 Metal3 0.10 Metal4 0.05 Metal5 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
