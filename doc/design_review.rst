@@ -6,13 +6,18 @@ part in writing it, and then changed as the table says. R1 to R15 come
 from the first review of the plan. S1 to S5 come from a second review of
 the changed plan, and their outcome is settled in *Turriff-RHE interface*.
 
-Each row names the bench run or flow check that covers it. A run marked
-"planned" does not exist yet. The two protocol models run with ``make
-model`` (see *Turriff-RHE specification*, section *Protocol models*).
+Each row names the checks that cover it. Bench runs are those of
+*Turriff-RHE testbench*, section *Runs*, and all eleven pass in the
+simulator as sign-off runs them. The device models and the host port
+checks of the testbench are active in every run. The two protocol models
+run with ``make model`` (see *Turriff-RHE specification*, section
+*Protocol models*). Layout runs are named as in the run records under
+``runs/``. "Planned" marks a case that no check covers yet, and a row says
+so where a run covers only part of its case.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 27 30
 
    * - ID
      - Failing case
@@ -28,8 +33,8 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - Column commands and PREs are decided a cycle ahead, and the loop
        masks the phases they hold. The rate holds because tFAW is a whole
        number of DFI cycles.
-     - workload, flips (planned); device model fails on two commands in
-       one slot; act_pipeline model
+     - workload and flips, with the device model failing any two commands
+       in one slot, and the act_pipeline model
    * - R2
      - RD issue waited for mismatch-buffer room for every beat in flight,
        so with two entries and a 5 to 8 cycle round trip the compare ran
@@ -39,7 +44,9 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - Only tag room holds RDs back. A beat that cannot be logged rewinds
        its pass to its column (go-back-N), and a read row is closed at a
        programmable open limit and reopened with the same read context.
-     - workload, inverted_row (planned); ddr3_protocol model
+     - workload (reads_per_kcycle at least 900), flips (go-back-N rewinds),
+       invert (a fully inverted row closed at an OPEN_LIMIT of 40 cycles and
+       reopened), and the ddr3_protocol model
    * - R3
      - A four-beat write data FIFO held each beat from WR issue to wrlat
        4, five cycles, so only four WRs fitted in five cycles.
@@ -47,7 +54,8 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - Only addresses are queued. A fixed-depth generator ends in the port
        register and is aligned to wrlat 0 to 4. This also saves about 500
        flops.
-     - wrlat (planned)
+     - wrlat (wrlat 0 to 4, one WR per cycle, each beat exactly wrlat cycles
+       after its WR)
    * - R4
      - The flip log and result buffer hold 384 records per channel, and at
        V = 8 with more than six flips per victim records were dropped in
@@ -55,14 +63,17 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - serious
      - Nothing is dropped. A full flip log closes the row and pauses the
        read pass, which resumes with the same read context.
-     - full_buffers (planned)
+     - flips (768 flips in one row with a host pause), invert (a slow host
+       fills the result buffer and the flip logs of all four channels). The
+       scoreboard fails on any expected record left over.
    * - R5
      - flip_* and cfg_* are registered on both sides of the partition
        boundary, so a valid/ready handshake loses up to three records when
        ready drops, or repeats one.
      - serious
      - Credit interfaces, with a receiver FIFO of one entry per credit.
-     - full_buffers (planned)
+     - flips and invert, with full buffers and a slow host. The scoreboard
+       fails on a lost or repeated record.
    * - R6
      - A reset of one domain alone moved the host-side write pointer of
        the command crossing to 0 before the dfi side saw the reset, and
@@ -72,7 +83,8 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - Both halves of every crossing are reset when either domain is, and
        host_in_ready and host_out_valid stay low until both domains are out
        of reset.
-     - reset_host, reset_dfi, reset_trace (planned)
+     - reset_dfi, reset_host and trace (trace_rst_n alone), with the host
+       port checks of every run
    * - R7
      - A victim at physical row 0 with blast radius 2 had neighbors that
        wrapped to 0xFFFF and 0xFFFE, so the far edge was hammered and
@@ -80,7 +92,8 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - serious
      - Neighbor and distance arithmetic is done on 17 bits, and a borrow
        or carry skips the neighbor.
-     - remap_edges (planned)
+     - remap (victims at row 0 and at the last row for row_bits 14 and 16,
+       ACT counts of every aggressor)
    * - R8
      - In shift the DFI control outputs are scan flops, so one chain load
        sends about 250 random MRS commands and reset_n toggles to the
@@ -88,7 +101,9 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - serious
      - scan_mode clamps the DFI controls after their registers, and a dfi
        reset follows every shift.
-     - scan shift script (planned); shift-mode timing of the clamp
+     - ``make scan-shift`` on the routed partition and the placed top (every
+       chain, DFI clamp watched on both scan_clk edges), and shift-mode
+       timing in runs channel_route and top_route
    * - R9
      - A 950 x 1,430 um partition was already at 53.15% before the clock
        tree (about 700 buffers) and hold repair.
@@ -96,14 +111,16 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - The core is sized for about 505,000 um2 of cells, about 970 x 1,455
        um, and the die is about 4,080 x 1,875 um. The outline is fixed at
        RTL freeze from the measured area.
-     - utilization script (planned)
+     - ``flow/check_floorplan.py`` (utilization), with the outline sized
+       from the growth measured in run channel_route
    * - R10
      - The flop estimate left out the 512-flop write FIFO, so V = 6 gave
        over 5,000 flops, more than five chains of 1,000 hold.
      - serious
      - Flops are estimated as 3,600 + 296 V, and V is set at the first
        synthesis within 4,900 flops.
-     - chain script (planned)
+     - ``flow/check_floorplan.py`` (chain count and length, every flop on a
+       chain), 4,861 flops at V = 4
    * - R11
      - Partition registers clock at about 4 ns of dfi_clk latency and the
        top's own dfi sinks at about 2 ns, a skew of 2 ns against 0.8 ns and
@@ -111,35 +128,42 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - serious
      - The top tree delays its own dfi sinks to the partition registers'
        latency, taken from the partition's timing view.
-     - skew and insertion script, flat timing (planned)
+     - Top tree balanced to the partition registers and held by
+       ``flow/report_clock.py`` (run top_route: dfi_clk insertion 2.99 ns,
+       skew 0.21 ns over the hierarchy at the slow corner, hold met at
+       sign-off). Flat timing across the hierarchy (``make flat-timing``)
+       has no recorded pass, so that part is still open.
    * - R12
      - With every top chain kept inside one domain, the 194 trace flops
        took a whole chain and left 3,000 flops for host and dfi instead of
        3,900.
      - minor
      - Top chains may change domain through lockup latches.
-     - chain script, scan shift script (planned)
+     - Top scan stitch (four chains, two lockup latches, runs
+       top_place_views and top_route) and ``make scan-shift`` through every
+       top chain
    * - R13
      - A bank opens again only every tRAS + tRP = 29 nCK, so four busy
        banks give 552 ACTs per 1,000 cycles, under 571.
      - minor
      - The sustained workload runs on all eight banks, and the
        specification states that five or more are needed.
-     - workload (planned)
+     - workload (eight banks, activates_per_kcycle at least 571)
    * - R14
      - After a header with a wrong length, a hammer-list word whose top
        byte is 0xA5 was decoded as a header.
      - minor
      - Check bits in the header beside the sync byte. S5 replaces this
        with a resynchronization run.
-     - packet_errors (planned)
+     - packet (bad check bits, a short packet followed by a payload word
+       that is a valid header)
    * - R15
      - While the read phase waited for the host, the DRAM was not
        refreshed for as long as the host took.
      - serious
      - REF every tREFI while idle or waiting, and optionally during the
        hammer phase.
-     - refresh (planned)
+     - refresh (REF spacing while the read phase waits 50 us for the host)
    * - S1
      - dfi_rst_n alone falls just before a host_clk edge. The AND of the
        resets clears the host half of the crossings at once, and
@@ -152,8 +176,13 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
        through a two-flop synchronizer, held until acknowledged, and
        clears it on its own clock. The pointer synchronizers have three
        flops, so the clear comes before any pointer jump.
-     - reset_dfi, reset_host (planned), with the reset placed next to the
-       other clock's edge; crossing check at sign-off
+     - reset_dfi (dfi_rst_n alone 0.2 ns before a host_clk edge) and
+       reset_host, with the host port checks of every run. They check the
+       function only: host-side outputs move only on host_clk edges, the
+       ports are closed during resets, and traffic recovers. The timing of
+       the clear against the setup window and the pointer synchronizers is
+       not simulated, and no run of sign-off's crossing check is recorded
+       yet.
    * - S2
      - Repaired rows had no physical address of their own. A spare above
        the last row lost its neighbors, and a spare inside the range
@@ -164,8 +193,10 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - Physical rows are 17 bits, with spares numbered above the ordinary
        rows. A neighbor above the last ordinary row is skipped only when
        no override maps to it.
-     - remap_edges (planned), with row_bits 14 and 16 and spares next to
-       ordinary rows
+     - remap (row_bits 14 and 16, spare rows above the ordinary rows,
+       victims beside overrides and beside the retired home of a repaired
+       row). An override onto a physical row inside the ordinary range is
+       not covered (planned).
    * - S3
      - With V = 4 the table tracks 32 victims but the list holds 256
        entries. Five victims of one bank all need a counter in the same
@@ -175,7 +206,12 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - The table is loaded from the list at every start, a start with more
        than V victims in one bank is refused with too_many_victims, and V
        is readable in PARAMS.
-     - flips (planned), with V + 1 victims in one bank
+     - victims (PARAMS, V + 1 victims in one bank refused with
+       too_many_victims and no command, exactly V with a repeated entry),
+       flips (exposure kept over two hammer phases). No run covers the
+       exposure saturating at 2**20 - 1 (planned). The channel's
+       start_while_busy error is not covered either. The host cannot reach
+       it, because the sequencer refuses every START while it is busy.
    * - S4
      - With REF allowed in the hammer phase and all eight banks at full
        rate, some bank is always open, and a REF that waits for all banks
@@ -184,8 +220,9 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - serious
      - A due and allowed REF blocks new ACTs, the open banks are
        precharged, and after tRP the REF goes out. ACTs resume after tRFC.
-     - refresh (planned), with refresh_in_hammer = 1 on eight banks;
-       ddr3_protocol model
+     - refresh (REF during a full-rate hammer on eight banks with
+       refresh_in_hammer = 1 in channels 0 and 1, none in channels 2 and
+       3), and the ddr3_protocol model
    * - S5
      - A host reset in the middle of a hammer-list write leaves the rest of
        the entries to be read as headers. Entries for bank 5, rows 0x2800
@@ -195,4 +232,6 @@ model`` (see *Turriff-RHE specification*, section *Protocol models*).
      - After a reset or a dropped word the decoder discards all words
        until 64 consecutive resynchronization words have arrived, more
        than the longest payload, and only then accepts a header.
-     - packet_errors (planned), with host_rst_n during a LIST_WRITE
+     - reset_host (host_rst_n inside a hammer-list write whose remaining
+       entries are valid headers), packet (a resync run of 63 words, a
+       65th resync word)

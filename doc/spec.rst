@@ -482,21 +482,53 @@ at 4 and raised to 5 only on the measured count. The top keeps at or below
 3,900 flops in four chains, with the 194 trace flops sharing a chain with
 host flops.
 
-The measured counts will be entered here after the first synthesis.
+The first synthesis (run channel_first_place) came well over this budget
+at V = 4, and the chains did not fit. We restructured the RTL without
+cutting any function:
 
-.. list-table:: Measured at the first synthesis
+* The compare and the mismatch buffer regenerate the expected beat
+  instead of storing it.
+* The neighbor finder checks retired homes against the inverse image of
+  the remap instead of storing them.
+* The pattern generator is combinational.
+* Five event counters became 16-bit saturating counters.
+
+.. list-table:: Measured at synthesis
    :header-rows: 1
 
    * - Figure
      - Value
+     - Run
+   * - Partition flops, first synthesis
+     - 6,835
+     - channel_first_place
+   * - Partition cells, first synthesis
+     - 34,846
+     - channel_first_place
+   * - Partition flops, restructured
+     - 4,861
+     - flow synthesis with every register kept, commit "Channel within
+       the scan budget"
+   * - Partition cells, restructured
+     - 31,745
+     - as above
    * - VICTIMS_PER_BANK chosen
-     - Entered after the first synthesis.
-   * - Partition cells
-     - Entered after the first synthesis.
-   * - Partition flops
-     - Entered after the first synthesis.
+     - 4
+     -
    * - Top cells and flops of its own
-     - Entered after the first synthesis.
+     - 8,101 and 2,423
+     - top_place_views
+
+V = 4 is the only value that fits. The 4,861 flops leave 39 under the
+budget, while each further victim per bank adds 8 x 38 = 304 flops (valid,
+17-bit physical row and 20-bit exposure, one bit more than the estimate
+above counts). V = 5 would need 5,165 flops, more than five chains hold.
+
+The cell counts are far from the plan. The partition has about 31,700
+cells against the planned 17,000. It stays under its locked ceiling of
+34,000 cells, and synthesis may reach 1.5 times the ceiling, but it is
+nearly twice the plan. The top has about 8,100 cells of its own against
+the planned 13,000.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -520,7 +552,33 @@ um and a height of 1,454 um. We round to a core of 970 x 1,455 um
 (1,411,350 um2, 52.9% utilization). The outline is fixed at RTL freeze
 from the measured area.
 
-The measured outline will be entered here when it is fixed at RTL freeze.
+The outline was then fixed from the measured growth of the cell area.
+After the scan swap the synthesized cells came to 558,628 um2 by the
+flow's estimate, and the routed layout of run channel_route had 626,352
+um2, 12% more. Sized in the same way for 53% with that growth,
+
+  (558,628 x 1.12 + 242,022) / 0.53 = 1,637,100 um2,
+
+and snapped to the site and row grid, the core is 1,044.48 x 1,564.92 um.
+
+.. list-table:: Partition outline, measured
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after the scan swap, synthesis estimate (channel_route)
+     - 558,628 um2
+   * - Cells in the routed layout (channel_route)
+     - 626,352 um2
+   * - Growth from synthesis to the routed layout
+     - 12%
+   * - Core
+     - 1,044.48 x 1,564.92 um, ratio 1.498
+   * - Utilization at the routed cell area, with the SRAMs
+     - 53%
+
+Run channel_route itself was laid out on the earlier core of 1,071.36 x
+1,606.50 um, at 50.5%.
 
 Top die
 ~~~~~~~
@@ -533,6 +591,12 @@ the four result buffer SRAMs (137 um tall and 4 x 703 = 2,811 um long in
 total) and the logic below them. It has about 4,080 x 400 = 1,632,000 um2
 for 385,000 um2 of SRAMs and about 400,000 um2 of the top's own cells after
 tree and repair, about 48% in use.
+
+Run top_place_views placed the top around the partition's views and took
+every size from them. The die came to 4,524.00 x 2,037.42 um, with the
+partitions 39.84 um apart. Those views are of the partition at its earlier
+outline (1,080.96 x 1,614.06 um), so the die narrows once the top is
+placed on the 53% core.
 
 dfi_clk insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
