@@ -188,17 +188,15 @@ Write data
 ~~~~~~~~~~
 
 The write address sequence runs ahead of the commands, and only addresses
-are queued. The pattern generator is a fixed-depth pipeline of G cycles
-that ends in the wrdata port register. A WR takes its phase-0 slot when its
-beat enters the generator, and the two are offset so that the beat is
-driven exactly wrlat cycles after its command. For wrlat of G or more, the
-beat starts wrlat - G cycles after the WR. For a smaller wrlat the WR goes
-out G - wrlat cycles after the beat starts. With G = 3, for example, wrlat
-= 4 starts the beat one cycle after its WR, and wrlat = 0 sends the WR three
-cycles after its beat has started. The offset is constant, so one WR per
-cycle is sustained for every wrlat from 0 to 4. The generator computes every
-pattern from seed, row and column, so the compare can regenerate any beat
-from its address.
+are queued. A WR is decided two cycles before it reaches the DFI command
+port register. Its row and column enter a five-entry address queue at that
+decision and leave it wrlat cycles later into the pattern generator, which
+is combinational and feeds the wrdata port register directly. Because the
+command and the beat each pass two plan cycles and one port register, the
+beat is driven exactly wrlat cycles after its command. The offset is
+constant, so one WR per cycle is sustained for every wrlat from 0 to 4. The
+generator computes every pattern from seed, row and column, so the compare
+can regenerate any beat from its address.
 
 Read compare and go-back-N
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -842,8 +840,13 @@ timing, and with any tRC of 12 or more, it passes. We also checked that it
 fails with tFAW left out of the loop and with the column command's phase
 not masked.
 
-Each counterexample is a bench case: REF spacing during a full-rate hammer
-with refresh_in_hammer = 1 (refresh), a read row closed for the open limit
-and for a full flip log with beats in flight and no record logged twice
-(inverted_row, full_buffers), and a hammer with tRP = 3 and tRC = 8 nCK in
-which the logged exposure equals the ACTs counted by the bench (flips).
+The counterexamples map to the bench as follows. REF spacing during a
+full-rate hammer with refresh_in_hammer = 1 is the refresh run. A read row
+closed for the open limit and for a full flip log with beats in flight,
+with no record logged twice, is covered by the invert run (OPEN_LIMIT of 40
+cycles, slow host) and the flips run (768 flips in one row, flip log full).
+The case of tRP = 3 and tRC = 8 nCK is now removed by the rule that tRC
+below 12 acts as 12; the assertion a_one_act_per_bank in the victim table
+checks in every run that two ACTs of one bank never meet in the update.
+No bench run programs such a short tRC, so the rule itself is not
+exercised by a test.
