@@ -38,4 +38,5 @@ top_route,top,detail_place,2.485,0.000,-0.422,,,233221,13.6,"ideal clocks; hold 
 top_route,top,cts,0.10,0.000,-0.05,,,247651,14.4,"both modes at both corners; 421 hold cells 6062 um2; DFI outputs -0.05 at fast on estimates"
 top_route,top,route,0.43,0.000,0.02,0,0,256088,14.9,"extracted; 636 partition diodes; 212 + 7 hold cells on routes and extracted wires"
 top_route,top,final,0.43,0.000,0.02,0,0,256088,14.9,"640 hold cells 8421 um2 (3.29%); dfi insertion 2.99 skew 0.21 (0.38 with SRAMs) over the hierarchy"
-top_route,top,signoff,0.336,,0.019,,0,,,"slack, clocks, routing, antenna pass; electrical fails port_buffers (1664 ports, 1560 of them DFI)"
+top_route,top,signoff,0.336,,0.019,,0,,,"slack, clocks, routing, antenna, placement, macros, grid, corners, sdc, constrained, exceptions pass; port_buffers (1664 ports, 1560 DFI) and parasitics (1560 DFI nets without wire) fail"
+channel_route_u53,rhe_channel,final,0.73,0.000,0.06,0,0,632199,53,"core 1044.48 x 1564.92; density 0.56, Metal2 adjustment 0.15; insertion 1.625 ns, skew 0.370 with SRAM pins; 136 hold cells 1344 um2 (0.21%)"
