@@ -14,19 +14,15 @@ gatesyn --run-record $(dir $(1))synth/run.json tools/synth_top.tcl $(1) $(2) $(3
 grep -h "FLOW-040\|FLOW-046" $(dir $(1))synth/synth.log
 endef
 
-# Layout stage: $(call top_layout_stage,SCRIPT,LOG)
+# Layout stage: $(call top_layout_stage,SCRIPT,LOG,STAMP)
 # --no-guess stops the stage at a constraint that matches nothing or anything else that laypnr
 # would drop or guess; tools/pnr_stage_top.tcl names the checks by which each stage ends.
+# A stage that fails may have saved its database for a look, so it drops its stamp, and the next
+# call runs it again.
 define top_layout_stage
 PNR_SCRIPT=$(1) laypnr --no-guess -threads $(TOP_THREADS) -no_splash -exit tools/pnr_stage_top.tcl > $(2) 2>&1 \
-  || { tail -30 $(2); exit 1; }
+  || { rm -f $(3); tail -30 $(2); exit 1; }
 tail -1 $(2)
-endef
-
-# Views of the placed partition, one corner a session: $(call top_partition_views,DATABASE,CORNER,LOG)
-define top_partition_views
-PARTITION_DB=$(1) VIEW_CORNER=$(2) laypnr -threads $(TOP_THREADS) -no_splash -exit flow/top/partition_views.tcl \
-  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
 endif
