@@ -1,31 +1,47 @@
-# Top level turriff_rhe: synthesis around the hardened partition, floorplan, scan and placement.
+# Top level turriff_rhe: synthesis around the hardened partition, floorplan, scan, placement, clock
+# trees, routing and GDS.
 # Each stage reruns when the checksum of one of its inputs changes (flow/stamp.py).
 
 include tools/top.mk
 
 TOP_BUILD ?= build/turriff_rhe
 TOP_SDC := constraints/turriff_rhe.func.sdc
+TOP_SHIFT_SDC := constraints/turriff_rhe.shift.sdc
 TOP_NETLIST := $(TOP_BUILD)/1_synth.v
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_PICTURE := runs/turriff_rhe_place.png
+TOP_ROUTE_PICTURE := runs/turriff_rhe_route.png
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_STAMP := python3 flow/stamp.py
 
-# The partition's views come from its placed database. A run can point TOP_PARTITION_VIEWS at other
-# views of the same outline and pins, such as an abstract made before the partition is placed.
+# The partition's views and GDS are made by the partition's own flow (flow/channel.mk, channel-views and
+# channel-final). A run can point TOP_PARTITION_VIEWS at other views of the same outline and pins, such
+# as an abstract made before the partition is placed, and make then only checks that they exist.
 TOP_PARTITION_VIEWS ?= build/rhe_channel/views
-TOP_PARTITION_DB ?= $(firstword $(wildcard $(addprefix build/rhe_channel/,final.odb route.odb cts.odb place.odb)))
+TOP_PARTITION_GDS ?= build/rhe_channel/final.gds
+TOP_PARTITION_SINKS ?= build/rhe_channel/reports/clock_sinks.tsv
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/rhe_channel.lef $(foreach corner,slow fast typ,$(TOP_PARTITION_VIEWS)/rhe_channel_$(corner).lib)
 
-export TOP_BUILD TOP_NETLIST TOP_SDC TOP_PARTITION_VIEWS
+# Top shares of the targets (specification, dfi_clk insertion and skew, and the hold repair budget).
+# dfi_clk is held to them over the whole hierarchy, partition registers included.
+TOP_DFI_INSERTION_NS := 5.1
+TOP_DFI_SKEW_NS := 0.8
+TOP_INSERTION_NS := 3.0
+TOP_SKEW_NS := 0.5
+TOP_HOLD_SHARE := 0.10
 
-.PHONY: top-synth top-floorplan top-place top-views top-picture top-stamps
+export TOP_BUILD TOP_NETLIST TOP_SDC TOP_PARTITION_VIEWS TOP_PARTITION_SINKS
+
+.PHONY: top-synth top-floorplan top-place top-views top-picture top-stamps top-cts top-route top-final top-targets
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/detail_place.odb
 top-views: $(TOP_VIEWS)
 top-picture: $(TOP_PICTURE)
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_ROUTE_PICTURE)
 
 top-stamps:
 
@@ -36,38 +52,54 @@ $(TOP_BUILD)/synth.sums: $(TOP_VIEWS) top-stamps
 $(TOP_NETLIST): $(TOP_BUILD)/synth.sums
 	$(call top_synthesize,$@,$(TOP_SDC),$(TOP_PARTITION_VIEWS),$(TOP_RTL))
 
-# Layout stages: name, the database or netlist that the stage starts from
+# Layout stages: name, the database or netlist that the stage starts from, the database that it
+# saves, and inputs of its own
 define top_stage
-$(TOP_BUILD)/$(1).sums: $(2) top-stamps
-	@$$(TOP_STAMP) $$@ $(2) $(TOP_SDC) $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/$(1).tcl tools/pnr_stage_top.tcl tools/top.mk
+$(TOP_BUILD)/$(1).sums: $(2) $(4) top-stamps
+	@$$(TOP_STAMP) $$@ $(2) $(TOP_SDC) $(4) $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/$(1).tcl tools/pnr_stage_top.tcl tools/top.mk
 
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sums
-	$$(call top_layout_stage,flow/top/$(1).tcl,$(TOP_BUILD)/$(1).log)
+$(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/$(1).sums
+	$$(call top_layout_stage,flow/top/$(1).tcl,$(TOP_BUILD)/$(1).log,$(TOP_BUILD)/$(1).sums)
 endef
 
-$(eval $(call top_stage,floorplan,$(TOP_NETLIST)))
-$(eval $(call top_stage,scan_swap,$(TOP_BUILD)/floorplan.odb))
-$(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb))
-$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb))
-$(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb))
+$(eval $(call top_stage,floorplan,$(TOP_NETLIST),floorplan))
+$(eval $(call top_stage,scan_swap,$(TOP_BUILD)/floorplan.odb,scan_swap))
+$(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb,global_place))
+$(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb,scan_stitch))
+$(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb,detail_place))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/detail_place.odb,cts,$(TOP_SHIFT_SDC)))
+$(eval $(call top_stage,route,$(TOP_BUILD)/cts.odb,route,$(TOP_SHIFT_SDC)))
+$(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb,final,$(TOP_SHIFT_SDC) $(TOP_PARTITION_SINKS)))
 
-# Picture, drawn by OpenROAD from the DEF
+# The finish stage writes these beside final.odb
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+$(TOP_BUILD)/reports/clock_sinks_dfi.tsv $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv: $(TOP_BUILD)/final.odb
+	@test -f $@
+
+# GDS: the final DEF streamed with the kit's layer map, with the cells', the SRAMs' and the
+# partition's own layouts merged in
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_PARTITION_GDS) flow/top/stream.py
+	klayout -zz -r flow/top/stream.py -rd input=$(TOP_BUILD)/final.def -rd partition_gds=$(TOP_PARTITION_GDS) -rd output=$@ \
+	  > $(TOP_BUILD)/stream.log 2>&1 || { tail -20 $(TOP_BUILD)/stream.log; exit 1; }
+	tail -1 $(TOP_BUILD)/stream.log
+
+# Clock insertion and skew, dfi_clk over the hierarchy and the other clocks at the top, and the
+# top's hold repair area
+top-targets: $(TOP_BUILD)/reports/clock_sinks_dfi.tsv $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv $(TOP_BUILD)/final.def
+	python3 flow/report_clock.py --insertion $(TOP_DFI_INSERTION_NS) --skew $(TOP_DFI_SKEW_NS) $(TOP_BUILD)/reports/clock_sinks_dfi.tsv
+	python3 flow/report_clock.py --insertion $(TOP_INSERTION_NS) --skew $(TOP_SKEW_NS) $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv
+	python3 flow/report_hold_area.py --share $(TOP_HOLD_SHARE) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(TOP_BUILD)/final.def
+
+# Pictures, drawn by OpenROAD from the DEF
 $(TOP_PICTURE): $(TOP_BUILD)/detail_place.odb flow/top/picture.tcl
-	PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/picture.tcl \
-	  > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	PICTURE_DEF=$(TOP_BUILD)/detail_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
 	test $$(stat -c %s $@) -lt 300000
 
-# Partition views, one corner a session; the slow session also writes the abstract. They are made
-# only into their own folder, never over views given from elsewhere, and only where the partition's
-# own flow (flow/channel.mk, which writes the same files) is not loaded.
-ifeq ($(TOP_PARTITION_VIEWS)$(CHANNEL_VIEWS),build/rhe_channel/views)
-$(TOP_PARTITION_VIEWS)/views.sums: $(TOP_PARTITION_DB) top-stamps
-	@$(TOP_STAMP) $@ $(TOP_PARTITION_DB) $(wildcard $(basename $(TOP_PARTITION_DB)).spef) \
-	  constraints/rhe_channel.func.sdc flow/top/partition_views.tcl tools/top.mk
-
-$(TOP_PARTITION_VIEWS)/rhe_channel_%.lib: $(TOP_PARTITION_VIEWS)/views.sums
-	@test -n "$(TOP_PARTITION_DB)" || { echo "no placed rhe_channel database in build/rhe_channel"; exit 1; }
-	$(call top_partition_views,$(TOP_PARTITION_DB),$*,$(TOP_PARTITION_VIEWS)/views_$*.log)
-
-$(TOP_PARTITION_VIEWS)/rhe_channel.lef: $(TOP_PARTITION_VIEWS)/rhe_channel_slow.lib
-endif
+$(TOP_ROUTE_PICTURE): $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def flow/top/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/top/picture.tcl > $(TOP_BUILD)/picture_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture_route.log; exit 1; }
+	test $$(stat -c %s $@) -lt 300000

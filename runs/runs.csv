@@ -40,3 +40,15 @@ top_route,top,route,0.43,0.000,0.02,0,0,256088,14.9,"extracted; 636 partition di
 top_route,top,final,0.43,0.000,0.02,0,0,256088,14.9,"640 hold cells 8421 um2 (3.29%); dfi insertion 2.99 skew 0.21 (0.38 with SRAMs) over the hierarchy"
 top_route,top,signoff,0.336,,0.019,,0,,,"slack, clocks, routing, antenna, placement, macros, grid, corners, sdc, constrained, exceptions pass; port_buffers (1664 ports, 1560 DFI) and parasitics (1560 DFI nets without wire) fail"
 channel_route_u53,rhe_channel,final,0.73,0.000,0.06,0,0,632199,53,"core 1044.48 x 1564.92; density 0.56, Metal2 adjustment 0.15; insertion 1.625 ns, skew 0.370 with SRAM pins; 136 hold cells 1344 um2 (0.21%)"
+top_route_53,top,synth,0.15,,,,,,,"synthesis estimate; 8097 cells, 2423 flops; partition at 53% utilization, die 4416.48 x 1995.84"
+top_route_53,top,detail_place,2.751,0.000,-0.498,,,233996,14.0,"ideal clocks"
+top_route_53,top,cts,1.84,0.000,-0.09,,,252002,15.1,"267 hold cells 3685 um2; DFI inputs short of hold at fast on estimates"
+top_route_53,top,route,2.13,0.000,-0.06,0,0,256694,15.4,"extracted; 411 hold cells 5006 um2 (1.95%)"
+top_route_53,top,final,2.13,0.000,-0.06,0,0,256694,15.4,"finish stopped: DFI inputs -0.06 at fast (top dfi registers 0.08 ns before the partition registers' mean); GDS streamed by hand, no sign-off"
+top_route_53_trim,top,cts,0.86,0.000,-0.04,,,,,"one clock_trim buffer: partition registers 0.075 -> 0.017 ns after the top's at fast"
+top_route_53_trim,top,route,1.25,0.000,-0.01,0,0,257890,15.4,"extracted; 472 hold cells 5877 um2 (2.28%)"
+top_route_53_trim,top,final,1.25,0.000,-0.01,0,0,257890,15.4,"finish stopped: DFI inputs of u_channel0 and u_channel3 -0.006 at fast (TNS -0.02); dfi insertion 2.77 skew 0.23 (0.42)"
+top_route_53_windows,top,cts,0.42,0.000,0.01,,,252857,15.1,"DFI windows centred at fast: 2 clock_trim steps on the top's branches, 1 on the pins of u_channel1 and u_channel2; 315 hold cells"
+top_route_53_windows,top,route,0.74,0.000,0.02,0,0,258634,15.5,"extracted; 567 hold cells 6877 um2 (2.66%)"
+top_route_53_windows,top,final,0.74,0.000,0.02,0,0,258634,15.5,"all scenes met; DFI hold fast 0.017 out / 0.016 in, slow 0.021 out; dfi insertion 2.90 skew 0.31 (0.50 with SRAMs)"
+top_route_53_windows,top,signoff,0.687,,0.042,,0,,,"slack 45/45, clocks, routing, antenna, placement, grid, macros, corners, exceptions, constrained, sdc pass; port_buffers (1667 ports, 1560 DFI) and parasitics (1560 DFI nets) fail"

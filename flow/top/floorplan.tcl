@@ -53,6 +53,16 @@ puts [format "outline: %d partitions of %.2f x %.2f um, die %.2f x %.2f um" \
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 
+# The rails of a row on the south or north edge, and the via stacks where the straps land on them,
+# would stand past the edge and short the north pins, so the first and last rows are taken out.
+set die_top [[$block getDieArea] yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $die_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Tracks on the cells' own grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y

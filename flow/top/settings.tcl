@@ -15,6 +15,8 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set partition_master rhe_channel
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib $views_dir/${partition_master}_slow.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib $views_dir/${partition_master}_fast.lib]
 set site CoreSite
 set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_*}
 
@@ -40,7 +42,7 @@ set top_strap_pitch 75.6
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
-# Routing
+# Signal layers of placement and repair estimates
 set signal_layers Metal2-Metal5
 
 # Scan
@@ -59,26 +61,266 @@ set scan_domains {dfi_clk host_clk trace_clk}
 # Placement
 set place_density 0.55
 
-proc read_kit {} {
-  global tech_lef cell_lef sram_dir sram_master views_dir partition_master slow_libs
+# Reset and scan enable trees
+set fanout_tree_buffer sg13g2_buf_4
+set fanout_tree_size 8
+set fanout_tree_least 16
+
+# Clock trees
+# The Liberty fanout limit of 8 holds on clock nets too, so no cluster is larger. The partitions'
+# dfi_clk pins carry the partition tree in their timing views, and the tree builder balances the
+# top's own dfi sinks against the partition registers behind those pins.
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_max_skew 0.30
+# The DFI windows are centred on the clocks in steps of one buffer, about 0.055 ns at the fast corner.
+set clock_trim_buffer sg13g2_buf_4
+set clock_trim_step 0.055
+set clock_trim_steps 6
+
+# Post-tree repair
+# Hold repair into the SRAMs keeps 0.1 ns more in hand than elsewhere, which IHP SRAM inputs are
+# known to need at sign-off.
+set post_tree_setup_margin 0.05
+set route_setup_margin 0.0
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set shift_sdc_file constraints/turriff_rhe.shift.sdc
+# The DFI ports run straight from a partition pin to the die edge right below it, where the partition
+# leaves no room for a cell and no way for a wire, so repair puts no cell on these nets.
+set partition_port_nets {ch*_dfi_*}
+
+# Routing
+# Signals may use Metal1 to Metal5, but the router starts at Metal2 and leaves Metal1 to the
+# cells' pins and rails.
+set route_layers Metal2-Metal5
+array set route_adjustment {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# Finish
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows get plain fill only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Reads the kit with the Liberty of one corner, or of several as named corners
+proc read_kit {{corners slow}} {
+  global tech_lef cell_lef sram_dir sram_master views_dir partition_master
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
   read_lef $tech_lef
   read_lef $cell_lef
   read_lef $sram_dir/lef/$sram_master.lef
   read_lef $views_dir/$partition_master.lef
-  foreach lib $slow_libs {
-    read_liberty $lib
+  foreach corner $corners {
+    global ${corner}_libs
+    foreach lib [set ${corner}_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
   }
 }
 
-# Opens the database of an earlier stage with its libraries and constraints
-proc open_stage {stage} {
+# Extracts the routed wires and hands them to the timer through a SPEF file
+proc extract_stage {name} {
+  global build_dir platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# Opens the database of an earlier stage with its libraries and constraints.
+# Behind the clock tree the port budgets count from the registers' mean clock arrival, so the
+# wires are estimated or extracted before the constraints are read, and both modes are timed.
+proc open_stage {stage {corners slow}} {
   global build_dir sdc_file platform dont_use signal_layers
-  read_kit
+  read_kit $corners
   read_db $build_dir/$stage.odb
-  read_sdc $sdc_file
   source $platform/setRC.tcl
+  if {$stage in {floorplan scan_swap global_place scan_stitch detail_place}} {
+    read_sdc $sdc_file
+  } else {
+    set ::clock_tree_built 1
+    define_modes $corners
+    if {$stage in {route final}} {
+      extract_stage $stage
+    } else {
+      estimate_parasitics -placement
+    }
+    read_modes
+  }
   set_dont_use $dont_use
   set_routing_layers -signal $signal_layers -clock $signal_layers
+}
+
+# Modes behind the tree: func on the loaded corners, and shift on scenes of its own (shift_slow,
+# shift_fast). The scenes must exist before the wires are estimated or extracted, or shift is
+# timed without wires at all. Commands that name no scene go to func, and repairs see every scene.
+proc define_modes {corners} {
+  set_mode func
+  set_mode shift
+  foreach corner $corners {
+    global ${corner}_libs
+    if {"shift_$corner" ni [lmap scene [sta::scenes] { $scene name }]} {
+      define_scene shift_$corner -mode shift -liberty [set ${corner}_libs]
+    }
+  }
+  set_mode func
+}
+
+proc read_modes {} {
+  global sdc_file shift_sdc_file
+  set_mode func
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_sdc $shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+# Flow margins behind the tree
+# The SRAM clock pins get more hold uncertainty in both modes, which is the extra margin of hold
+# repair into the SRAMs.
+#
+# In shift the scan ports' budgets count from one scan_clk register near the mean arrival, and the
+# registers of scan_clk spread over more than a nanosecond there (host and trace sinks early, dfi
+# sinks and partitions late), so the choice of that register sets the hold of every chain input and
+# output. The router's version of at_mean_arrival and sign-off's pick different ones, 0.67 ns
+# apart at the slow corner, so the flow times scan_in against the earliest scan_clk register and
+# scan_out against the latest, which covers either choice.
+#
+# Neither margin is in the sign-off constraints.
+proc set_flow_margins {} {
+  global sram_hold_margin sdc_file
+  set channel [open $sdc_file]
+  regexp {set_clock_uncertainty -hold ([0-9.]+)} [read $channel] -> hold_uncertainty
+  close $channel
+  set hold_uncertainty [expr {$hold_uncertainty + $sram_hold_margin}]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match u_channel* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} {
+          lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  foreach mode {shift func} {
+    set_mode $mode
+    set_clock_uncertainty -hold $hold_uncertainty [get_pins $pins]
+  }
+
+  set_mode shift
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks scan_clk] -edge_triggered -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene shift_slow -digits 4 $pin]
+    if {[regexp {\(scan_clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      lappend arrivals [list [expr {($early + $late) / 2}] $pin]
+    }
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set earliest [lindex $arrivals 0 1]
+  set latest [lindex $arrivals end 1]
+  set_input_delay -clock scan_clk -reference_pin $earliest -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay -clock scan_clk -reference_pin $latest -min 0.0 [get_ports {scan_out[*]}]
+  puts [format "scan port hold against %s (%.3f ns) and %s (%.3f ns)" [get_full_name $earliest] \
+    [lindex $arrivals 0 0] [get_full_name $latest] [lindex $arrivals end 0]]
+  set_mode func
+}
+
+# Worst setup and hold slack of every scene, and of every clock in it, appended to a summary.
+# Returns the misses.
+proc report_scene_slacks {summary} {
+  set misses {}
+  set channel [open $summary a]
+  foreach scene {slow fast shift_slow shift_fast} {
+    foreach side {max min} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -format end \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+      set worst {}
+      set total {}
+      set group ""
+      foreach line [split $text \n] {
+        if {[regexp {group (\S+)$} $line -> group]} {
+          continue
+        }
+        if {[regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> slack] && $group ne ""} {
+          if {![dict exists $worst $group] || $slack < [dict get $worst $group]} {
+            dict set worst $group $slack
+          }
+          dict set total $group [expr {[dict exists $total $group] ? [dict get $total $group] + $slack : $slack}]
+        }
+      }
+      with_output_to_variable text [list report_checks -path_delay $side -scenes $scene -format end -group_path_count 1]
+      foreach line [split $text \n] {
+        if {[regexp {group (\S+)$} $line -> group]} {
+          continue
+        }
+        if {[regexp {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> slack] && ![dict exists $worst $group]} {
+          dict set worst $group $slack
+        }
+      }
+      if {![dict size $worst]} {
+        continue
+      }
+      set all [tcl::mathfunc::min {*}[dict values $worst]]
+      puts $channel [format "%s %s worst slack %.3f" $scene $check $all]
+      dict for {group slack} $worst {
+        set tns [expr {[dict exists $total $group] ? [dict get $total $group] : 0.0}]
+        puts $channel [format "  %s %s %s wns %.3f tns %.3f" $scene $check $group $slack $tns]
+      }
+      if {$all < 0} {
+        lappend misses "$scene $check $all"
+      }
+    }
+  }
+  close $channel
+  return $misses
+}
+
+# Hold repair cells are renamed hold_repair_N, so that their count and area can be read off
+# any later netlist
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc name_hold_cells {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold_repair_([0-9]+)$} [$inst getName] -> number]} {
+      set index [expr {max($index, $number + 1)}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      $inst rename hold_repair_$index
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+      incr index
+      incr count
+    }
+  }
+  puts [format "hold repair: %d cells, %.0f um2" $count $area]
 }
 
 # Worst setup slack of each functional clock, and the design's worst hold slack
