@@ -66,3 +66,13 @@ input_ns = [0.0, 4.363]
 output_ns = [0.0, 4.363]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["dfi_wrdata_mask"]
+reason = "no byte is ever masked: the write mask is zero by specification (interface, DFI ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["dfi_rddata_valid[1]", "dfi_rddata_valid[2]", "dfi_rddata_valid[3]"]
+reason = "the PHY raises all four valid bits together for a whole beat, so the channel reads bit 0 only (interface, DFI ports)"
