@@ -52,3 +52,10 @@ top_route_53_windows,top,cts,0.42,0.000,0.01,,,252857,15.1,"DFI windows centred 
 top_route_53_windows,top,route,0.74,0.000,0.02,0,0,258634,15.5,"extracted; 567 hold cells 6877 um2 (2.66%)"
 top_route_53_windows,top,final,0.74,0.000,0.02,0,0,258634,15.5,"all scenes met; DFI hold fast 0.017 out / 0.016 in, slow 0.021 out; dfi insertion 2.90 skew 0.31 (0.50 with SRAMs)"
 top_route_53_windows,top,signoff,0.687,,0.042,,0,,,"slack 45/45, clocks, routing, antenna, placement, grid, macros, corners, exceptions, constrained, sdc pass; port_buffers (1667 ports, 1560 DFI) and parasitics (1560 DFI nets) fail"
+top_port_band_4rows,top,final,2.12,0.000,0.04,0,0,269896,,"port band of 4 rows: 1560 DFI buffers under the partition pins, 315 other port buffers; 478 hold cells 4997 um2 (1.85%); dfi insertion 2.83 skew 0.28 (0.47)"
+top_port_band_4rows,top,signoff,1.648,,0.071,,0,,,"slack, clocks, electrical, parasitics, routing, antenna, placement, grid, macros pass"
+top_port_band_2rows,top,final,1.80,0.000,0.03,0,0,,,"trial band of 2 rows; routed clean; 557 hold cells"
+top_port_band,top,cts,0.51,0.000,0.02,,,,,"port band of 1 row; DFI windows centred at fast: 2 clock_trim buffers at u_channel1, 1 at u_channel0 and u_channel2; 336 hold cells"
+top_port_band,top,route,1.19,0.000,0.05,0,0,,,"extracted; 396 hold cells 4837 um2 (1.80%)"
+top_port_band,top,final,1.19,0.000,0.05,0,0,268816,,"all scenes met; DFI hold fast 0.047 out / 0.051 in, slow 0.066 out; dfi insertion 3.12 skew 0.34 (0.53 with SRAMs)"
+top_port_band,top,signoff,1.051,,0.056,,0,,,"slack, clocks, electrical (port_buffers), parasitics, routing, antenna, placement, grid, macros pass"

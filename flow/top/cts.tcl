@@ -25,8 +25,10 @@ proc repeater_output {inst} {
   [$inst findITerm [expr {[inverter $inst] ? "Y" : "X"}]] getNet
 }
 
+# Stops at a port buffer, which stays
 proc fanout_root {net} {
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [repeater [$driver getInst]]} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [repeater [$driver getInst]]
+         && ![llength [[[[$driver getInst] findITerm A] getNet] getBTerms]]} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return $net
@@ -139,9 +141,11 @@ proc rebuild_fanout {root prefix} {
     $prefix [$root getName] [llength $loads] [llength [lsort -unique $repeaters]] $depth]
 }
 
-# The roots are scan_en and the nets behind which the reset pins of many flops lie: the three
-# domain resets and the crossings' joint resets.
-set roots [list [[$block findBTerm scan_en] getNet]]
+# The roots are the net behind the scan_en port buffer and the nets behind which the reset pins of many
+# flops lie: the three domain resets and the crossings' joint resets.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set port_buffer_cell [[lindex [$scan_enable getITerms] 0] getInst]
+set roots [list [repeater_output $port_buffer_cell]]
 set reset_loads {}
 foreach inst [$block getInsts] {
   set pin [$inst findITerm RESET_B]

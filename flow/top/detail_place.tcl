@@ -6,6 +6,37 @@ open_stage scan_stitch
 estimate_parasitics -placement
 report_stage scan_stitch
 
+# Port buffers
+# buffer_ports leaves out the clock inputs and the ports that case analysis holds (scan_en, scan_mode,
+# scan_in), so all but the clocks get theirs by hand. The DFI ports have theirs from the floorplan and
+# are left alone. Port buffers are kept from resizing and removal.
+buffer_ports -buffer_cell $port_buffer
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$bterm getName] in $clock_ports
+      || ![llength [$net getITerms]]} {
+    continue
+  }
+  set cells [lsort -unique [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
+  if {[llength $cells] != 1 || ![string match sg13g2_buf_* [[[$block findInst [lindex $cells 0]] getMaster] getName]]} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [list [$bterm getName]]]] \
+      -buffer_name port_buffer -net_name port_net
+    set net [$bterm getNet]
+    set cells [lsort -unique [lmap iterm [$net getITerms] { [$iterm getInst] getName }]]
+  }
+  foreach name $cells {
+    [$block findInst $name] setDoNotTouch 1
+  }
+}
+global_connect
+
 # Slew, load and fanout first, which also buffers scan_en, then setup against ideal clocks
 repair_design
 repair_timing -setup

@@ -32,6 +32,7 @@ proc instances_of {master_name} {
 
 foreach lib [$db getLibs] {
   if {[set found [$lib findSite $site]] ne "NULL"} {
+    set site_master $found
     set site_width [microns [$found getWidth]]
     set row_height [microns [$found getHeight]]
   }
@@ -45,7 +46,9 @@ set partitions [instances_of $partition_master]
 set count [llength $partitions]
 set die_width [expr {$count * $partition_width + ($count + 1) * $partition_channel}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
-set die_height [expr {ceil(($partition_height + $band_height) / $row_height - 1e-6) * $row_height}]
+set partition_y [expr {$port_band_bottom + $port_band_rows * $row_height + $port_band_gap}]
+set partition_top [expr {$partition_y + $partition_height}]
+set die_height [expr {ceil(($partition_top + $band_height) / $row_height - 1e-6) * $row_height}]
 puts [format "outline: %d partitions of %.2f x %.2f um, die %.2f x %.2f um" \
   $count $partition_width $partition_height $die_width $die_height]
 
@@ -53,8 +56,9 @@ puts [format "outline: %d partitions of %.2f x %.2f um, die %.2f x %.2f um" \
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 
-# The rails of a row on the south or north edge, and the via stacks where the straps land on them,
-# would stand past the edge and short the north pins, so the first and last rows are taken out.
+# The rails of a row on the die edge, and the via stacks where the straps land on them, would stand
+# past the edge and short its pins, so the first and last rows are taken out. The port band below
+# takes the place of the first.
 set die_top [[$block getDieArea] yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -72,15 +76,15 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Partitions
-# In channel order from west to east, flush with the south edge so that their DFI pins lie on it.
+# In channel order from west to east, on the port band.
 set margin [expr {($die_width - $count * $partition_width - ($count - 1) * $partition_channel) / 2}]
 set index 0
 foreach inst $partitions {
   set x [on_grid [expr {$margin + $index * ($partition_width + $partition_channel)}] $site_width]
   $inst setOrient R0
-  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($partition_y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "partition %s at %.2f 0.00" [$inst getName] $x]
+  puts [format "partition %s at %.2f %.2f" [$inst getName] $x $partition_y]
   incr index
 }
 
@@ -110,6 +114,21 @@ foreach inst $srams {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Port band
+# Its rows run the whole width of the die, below the partitions and clear of the south edge. They are
+# made after the rows are cut around the blocks, whose halo would take the top one.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < round($partition_y * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+set sites [expr {int(round($die_width / $site_width))}]
+for {set index 0} {$index < $port_band_rows} {incr index} {
+  set y [expr {round(($port_band_bottom + $index * $row_height) * $dbu)}]
+  odb::dbRow_create $block port_band_$index $site_master 0 $y [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL \
+    $sites [$site_master getWidth]
+}
+
 # Plain channels
 # The channels and end margins beside the partitions carry only wires to the band.
 set channel_left 0.0
@@ -119,7 +138,10 @@ foreach inst $partitions {
   set channel_left [microns [$box xMax]]
 }
 odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] 0 [expr {round($die_width * $dbu)}] \
-  [expr {round($partition_height * $dbu)}]
+  [expr {round($partition_top * $dbu)}]
+# A soft blockage keeps the placer's logic out of the port band, which repair may still use.
+set blockage [odb::dbBlockage_create $block 0 0 [expr {round($die_width * $dbu)}] [expr {round($partition_y * $dbu)}]]
+$blockage setSoft
 # Soft blockages keep logic out of the channels between SRAMs, whose mouths would otherwise congest.
 set sram_boxes [lmap inst $srams { $inst getBBox }]
 foreach left [lrange $sram_boxes 0 end-1] right [lrange $sram_boxes 1 end] {
@@ -152,6 +174,7 @@ foreach inst $partitions {
         foreach bterm [$net getBTerms] {
           place_pin -pin_name [$bterm getName] -layer $layer -location [list $x [expr {$height / 2}]] \
             -pin_size [list $width $height]
+          lappend dfi_ports([$inst getName]) [list $x [$bterm getName]]
           incr placed
         }
       }
@@ -159,6 +182,48 @@ foreach inst $partitions {
   }
 }
 puts "DFI pins: $placed"
+
+# DFI port buffers
+# Each DFI port gets a buffer in the port band, centred under its pin. Neighbouring ports take the rows
+# in turn, so that every row keeps room between its buffers. The buffers and both of their nets are
+# fixed from here on, since the band has no room for repair.
+set buffer_width [microns [[$db findMaster $port_buffer] getWidth]]
+set buffers 0
+foreach inst $partitions {
+  set row_end [lrepeat $port_band_rows -1e9]
+  set index 0
+  foreach port [lsort -real -index 0 $dfi_ports([$inst getName])] {
+    lassign $port x name
+    set left [on_grid [expr {$x - $buffer_width / 2}] $site_width]
+    set row -1
+    for {set step 0} {$step < $port_band_rows} {incr step} {
+      set candidate [expr {($index + $step) % $port_band_rows}]
+      if {[lindex $row_end $candidate] <= $left + 1e-6} {
+        set row $candidate
+        break
+      }
+    }
+    if {$row < 0} {
+      error "no room in the port band for the buffer of $name"
+    }
+    lset row_end $row [expr {$left + $buffer_width}]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [list $name]]] \
+      -buffer_name dfi_port_buffer -net_name dfi_port_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $buffer setLocation [expr {round($left * $dbu)}] [expr {round(($port_band_bottom + $row * $row_height) * $dbu)}]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr index
+    incr buffers
+  }
+}
+puts "DFI port buffers: $buffers"
 
 # Other pins
 # dfi_clk enters from the south in the middle channel, the host stream, resets and test ports come from
@@ -170,7 +235,7 @@ set_io_pin_constraint -pin_names {dfi_clk} -region bottom:$channel_from-$channel
 set north_from [expr {$middle - $sram_gap / 2 + 10}]
 set north_to [expr {$middle + $sram_gap / 2 - 10}]
 set_io_pin_constraint -pin_names [get_ports {host_* *_rst_n host_clk scan_*}] -region top:$north_from-$north_to
-set band_from [expr {$partition_height + 10}]
+set band_from [expr {$partition_top + 10}]
 set band_to [expr {$die_height - 10}]
 set_io_pin_constraint -pin_names [get_ports {trace_in_* trace_clk}] -region left:$band_from-$band_to
 set_io_pin_constraint -pin_names [get_ports {trace_out_*}] -region right:$band_from-$band_to
@@ -237,8 +302,8 @@ foreach bterm [$block getBTerms] {
 }
 puts "pass-through stages: [llength $first_stage] and [llength $second_stage] flops"
 
-set west [list 0 $partition_height $trace_region_width $die_height]
-set east [list [expr {$die_width - $trace_region_width}] $partition_height $die_width $die_height]
+set west [list 0 $partition_top $trace_region_width $die_height]
+set east [list [expr {$die_width - $trace_region_width}] $partition_top $die_width $die_height]
 foreach name {trace_first_stage trace_second_stage} members [list $first_stage $second_stage] box [list $west $east] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE

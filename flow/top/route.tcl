@@ -14,7 +14,7 @@ file mkdir $reports
 # The partitions' abstract states no antenna values, so the router's antenna check cannot see a top
 # wire that ends on a gate inside a partition, nor the partition driving a long top wire into one of
 # ours. Each partition input and each gate that a partition output drives gets a diode beside it.
-# The DFI nets have no top wire and get none.
+# The DFI nets, each shorter than the port band is high, get none.
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 proc place_diode {net x y} {

@@ -25,6 +25,15 @@ set dont_use {sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
 # both ends. The band above them holds the result buffer SRAMs against the north edge.
 set partition_channel 40.0
 set band_height 420.0
+# Port band
+# The partitions stand on a band of rows that holds a buffer for each DFI port under its partition pin.
+# One row holds them at the pins' closest pitch (2.4 um, a sg13g2_buf_2) and routes. The band keeps
+# 2.94 um off the south edge, so that its rails and the strap vias on them clear the 2 um DFI pins
+# there, and 0.84 um off the partitions.
+set port_band_rows 1
+set port_band_bottom 2.94
+set port_band_gap 0.84
+set port_buffer sg13g2_buf_2
 set sram_channel 40.0
 set sram_gap 400.0
 set sram_halo 5.0
@@ -88,8 +97,8 @@ set route_setup_margin 0.0
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set shift_sdc_file constraints/turriff_rhe.shift.sdc
-# The DFI ports run straight from a partition pin to the die edge right below it, where the partition
-# leaves no room for a cell and no way for a wire, so repair puts no cell on these nets.
+# The DFI ports and their buffers in the port band are fixed in the floorplan, and the band has no room
+# for repair cells, so repair leaves these nets alone.
 set partition_port_nets {ch*_dfi_*}
 
 # Routing
