@@ -50,6 +50,12 @@ load_ff = 10
 
 # Crossings between dfi_clk, host_clk and trace_clk, and the reset pins
 [[crossing]]
+scheme = "other"
+from = ["u_host_reset_sync.stage[1]", "u_dfi_reset_sync.stage[1]"]
+to = ["u_response_fifo.storage", "u_command_fifo.storage"]
+reason = "the FIFO words are cleared only while both domains are in reset, so neither side reads or writes them when that clear changes"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_command_fifo.read_gray", "u_command_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray", "u_result_buffer.read_gray", "u_result_buffer.write_gray"]
 reason = "Gray-coded FIFO pointers, each taken through a three-flop synchronizer in the other domain"
@@ -63,12 +69,6 @@ reason = "asynchronous reset pins, each released through its own domain's reset 
 scheme = "reset"
 from = ["u_host_reset_sync.stage[1]", "u_host_up_sync.stage[1]"]
 reason = "the host domain's reset state, seen in the dfi domain through a two-flop synchronizer that clears the dfi halves of the crossings synchronously"
-
-[[crossing]]
-scheme = "other"
-from = ["u_host_reset_sync.stage[1]", "u_dfi_reset_sync.stage[1]"]
-to = ["u_response_fifo.storage", "u_command_fifo.storage"]
-reason = "the FIFO words are cleared only while both domains are in reset, so neither side reads or writes them when that clear changes"
 
 [[crossing]]
 scheme = "qualified"
