@@ -101,7 +101,8 @@
       "+test=trace",
       "+test=refresh",
       "+test=wrlat",
-      "+test=victims"
+      "+test=victims",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

@@ -75,7 +75,8 @@
       "+test=trace",
       "+test=refresh",
       "+test=wrlat",
-      "+test=victims"
+      "+test=victims",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

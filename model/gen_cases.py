@@ -25,6 +25,8 @@ OP_EXPECT_ROWS = 0x0C
 OP_EXPECT_NONZERO = 0x0D
 OP_FLIP_ROW = 0x0E
 OP_HOST_RESET = 0x0F
+OP_SKIP_BASE = 0x10
+OP_EXPECT_SKIPS = 0x11
 OP_END = 0xFF
 
 ALL = 0xF
@@ -70,10 +72,10 @@ class Case:
         self.reg(mask, m.OVERRIDE_LOG + index, (1 << 31) | logical)
         self.reg(mask, m.OVERRIDE_PHY + index, physical)
 
-    def hammer_list(self, mask, entries, repeat_shift=0):
+    def hammer_list(self, mask, entries, repeat_shift=0, first=0):
         for index, (bank, row, repeat) in enumerate(entries):
-            self.reg(mask, m.LIST_BASE + index, m.list_entry(bank, row, repeat))
-        self.reg(mask, m.LIST, (repeat_shift << 16) | ((len(entries) - 1) << 8))
+            self.reg(mask, m.LIST_BASE + first + index, m.list_entry(bank, row, repeat))
+        self.reg(mask, m.LIST, (repeat_shift << 16) | ((first + len(entries) - 1) << 8) | first)
         for ch in channels_of(mask):
             self.victims[ch] = {(bank, row) for bank, row, _ in entries}
 
@@ -119,6 +121,20 @@ class Case:
 
     def expect_nonzero(self, ch, address, nonzero=True):
         self.op(OP_EXPECT_NONZERO, (ch << 20) | address, int(nonzero))
+
+    # A case run after another one inherits its registers, so it writes them all again.
+    def reset_registers(self, mask):
+        for address in list(range(m.TIMING0, m.RAW_CMD)) + list(range(m.OVERRIDE_LOG, m.OVERRIDE_PHY + 16)):
+            self.reg(mask, address, m.RESET_VALUES.get(address, 0))
+
+    # The skip counters run from reset, so the bench checks what a case adds to them.
+    def skip_base(self):
+        self.op(OP_SKIP_BASE)
+
+    def expect_skip_counts(self, mask):
+        for ch in channels_of(mask):
+            channel = self.channels[ch]
+            self.op(OP_EXPECT_SKIPS, ch << 20, channel.skip_edge, channel.skip_repaired)
 
     def expect_skips(self, mask):
         for ch in channels_of(mask):
@@ -379,6 +395,116 @@ def case_wrlat():
     return case
 
 
+def case_slots():
+    """All four victim slots of every bank, exact skip counts, and read contexts held at the open limit."""
+    case = Case("slots")
+    case.round_trip([6, 8, 5, 7])
+    case.host(80, 4)
+    case.reset_registers(ALL)
+    case.clear_error(ALL)
+    case.skip_base()
+
+    # Slot 0 of each bank is an edge victim, the other slots sit in the middle of the bank.
+    # Channels 2 and 3 repair a row and put a victim beside its retired home in bank 5.
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, bursts=2, seed=(0x6B43A9B5 + 0x1111 * ch) & 0xFFFFFFFF)
+        if ch == 1:
+            case.reg(mask, m.REMAP_XOR, 0x00F0)
+        if ch == 3:
+            case.swizzle(mask, rotate_sources(5))
+        repaired = 0x7100 + ch
+        if ch >= 2:
+            case.override(mask, 0, repaired, 0x10000 + ch)
+        remap = case.channels[ch].remap()
+        edges = (0, 1, remap.last_row, remap.last_row - 1)
+        entries = []
+        for bank in range(8):
+            for slot in range(4):
+                if slot == 0:
+                    row = remap.home_inverse(edges[bank % 4])
+                elif slot == 3 and bank == 5 and ch >= 2:
+                    row = remap.home_inverse(remap.home(repaired) + 1)
+                else:
+                    row = 0x0400 * (bank + 1) + 0x0060 * slot + 5 * ch + bank
+                repeat = 0 if (ch, bank, slot) == (0, 7, 0) else 1 + (bank + slot + ch) % 4
+                entries.append((bank, row, repeat))
+                case.flip(ch, bank, row, 8 * ((bank + slot) % 2), (17 * bank + 5 * slot + ch) % 128)
+        case.hammer_list(mask, entries)
+    case.threshold(1)
+    case.start(ALL, m.WRITE)
+    case.expect_skip_counts(ALL)
+    case.start(ALL, m.HAMMER)
+    case.expect_skip_counts(ALL)
+    case.start(ALL, m.READ)
+    case.expect_skip_counts(ALL)
+
+    # Long rows in all eight banks with a 40-cycle open limit, from a new list window: the
+    # contexts are closed and reopened at their own limits. Then one row read alone.
+    for ch in range(4):
+        mask = 1 << ch
+        case.reg(mask, m.GEOMETRY, geometry(bursts=64))
+        case.reg(mask, m.OPEN_LIMIT, 40)
+        entries = [(bank, 0x5000 + 0x0300 * bank + 3 * ch, 3) for bank in range(8)]
+        case.hammer_list(mask, entries, first=32)
+        for bank, row, _ in entries:
+            for burst in (0, 17, 33, 50, 63):
+                case.flip(ch, bank, row, 8 * burst, (11 * burst + bank + ch) % 128)
+    case.start(ALL, m.WRITE)
+    case.start(ALL, m.HAMMER)
+    case.start(ALL, m.READ)
+    for ch in range(4):
+        case.expect_nonzero(ch, m.REOPEN_COUNT)
+    case.reg(ALL, m.LIST, (32 << 8) | 32)
+    case.start(ALL, m.READ)
+    case.expect_skip_counts(ALL)
+    for ch in range(4):
+        case.expect_error(ch)
+    return case
+
+
+def case_repair():
+    """Hammer at tRP 3 and tRC 8 nCK, and an override onto a physical row inside the ordinary range."""
+    case = Case("repair")
+    case.round_trip([5, 6, 8, 7])
+    case.host(100, 4)
+    case.reset_registers(ALL)
+    case.clear_error(ALL)
+    case.skip_base()
+    for ch in range(4):
+        mask = 1 << ch
+        common(case, mask, row_bits=15, blast_radius=1, bursts=2, seed=0x0BADCAFE ^ ch)
+        case.reg(mask, m.TIMING0, (8 << 24) | (4 << 16) | (3 << 8) | 3)
+        case.reg(mask, m.TIMING1, (5 << 24) | (9 << 16) | (16 << 8) | 4)
+
+        # The repaired row takes the physical row of an ordinary row, which stays in use.
+        repaired = 0x0300 + 0x20 * ch
+        shared = 0x0800 + 0x10 * ch
+        case.override(mask, 0, repaired, shared)
+        remap = case.channels[ch].remap()
+        ordinary = remap.home_inverse(shared)
+        entries = [
+            (1, repaired, 20),
+            (1, ordinary, 10),
+            (2, remap.home_inverse(shared + 1), 20),
+            (3, remap.home_inverse(remap.home(repaired) + 1), 20),
+        ]
+        entries += [(bank, 0x1000 * bank + 0x40 + ch, 60) for bank in range(4, 8)]
+        case.hammer_list(mask, entries)
+        for bank, row, _ in entries:
+            case.flip(ch, bank, row, 8, (13 * bank + 3 * ch + row) % 128)
+    case.threshold(1)
+    case.start(ALL, m.WRITE)
+    case.clear_acts()
+    case.start(ALL, m.HAMMER)
+    case.expect_acts(ALL)
+    case.start(ALL, m.READ)
+    case.expect_skip_counts(ALL)
+    for ch in range(4):
+        case.expect_error(ch)
+    return case
+
+
 def small(name, host_reset=False, whole_rows=False):
     case = Case(name)
     case.round_trip([5, 6, 7, 8])
@@ -415,6 +541,8 @@ CASES = {
     "remap": case_remap,
     "refresh": case_refresh,
     "wrlat": case_wrlat,
+    "slots": case_slots,
+    "repair": case_repair,
     "small": lambda: small("small"),
     "hostreset": lambda: small("hostreset", host_reset=True, whole_rows=True),
 }

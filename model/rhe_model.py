@@ -2,6 +2,7 @@
 
 ROW_LIMIT = 1 << 17
 EXPOSURE_MAX = (1 << 20) - 1
+COUNTER_MAX = 0xFFFF
 RESYNC_WORD = 0x5A5A5A5A
 SYNC_BYTE = 0xA5
 
@@ -308,14 +309,16 @@ class Channel:
                     continue
                 victim_physical = remap.physical(logical)
                 aggressors, skip_edge, skip_repaired = remap.neighbors(victim_physical, radius)
-                self.skip_edge += skip_edge
-                self.skip_repaired += skip_repaired
+                rounds = repeat << repeat_shift
+                if kind == WRITE or (kind == HAMMER and rounds > 0):
+                    self.skip_edge = min(self.skip_edge + skip_edge, COUNTER_MAX)
+                    self.skip_repaired = min(self.skip_repaired + skip_repaired, COUNTER_MAX)
                 if kind == WRITE:
                     for row in aggressors:
                         self.write_row(bank, row)
                     self.write_row(bank, logical)
                 elif kind == HAMMER:
-                    for _ in range(repeat << repeat_shift):
+                    for _ in range(rounds):
                         for row in aggressors:
                             self.activate(bank, row)
                 else:

@@ -69,6 +69,8 @@ module rhe_tb_dram
   int read_open_index [bit [18:0]];
   int read_last_open [bit [28:0]];
 
+  bit [3:0] phase_used;
+
   // pending write beats and read returns, by DFI cycle
   bit [28:0]    write_due [longint];
   logic [127:0] read_due [longint];
@@ -268,8 +270,21 @@ module rhe_tb_dram
     end
   endfunction
 
+  // An ACT on phase p > 0 must have been held off phase p - 1 by a command there or a timing
+  // rule. tRC counts as at least 12 nCK, as the channel takes it.
+  function automatic bit act_could_be_earlier(longint earlier, int bank);
+    longint rc = t_rc() < 12 ? 12 : t_rc();
+    if (earlier - act_time[bank] < rc || earlier - pre_time[bank] < t_rp() || earlier - ref_time < t_rfc()) return 0;
+    if (act_history.size() > 0 && earlier - act_history[$] < t_rrd()) return 0;
+    if (act_history.size() >= 4 && earlier - act_history[$-3] < t_faw()) return 0;
+    return 1;
+  endfunction
+
   // commands
   task automatic command_act(int p, longint now, int bank, int row);
+    if (p > 0 && !phase_used[p-1] && act_could_be_earlier(now - 1, bank)) begin
+      fail($sformatf("ACT to bank %0d on phase %0d, where phase %0d was free and legal", bank, p, p - 1));
+    end
     if (bank_open[bank]) fail($sformatf("ACT to open bank %0d", bank));
     if (now - act_time[bank] < t_rc()) fail($sformatf("tRC: bank %0d ACT %0d nCK after ACT", bank, now - act_time[bank]));
     if (now - pre_time[bank] < t_rp()) fail($sformatf("tRP: bank %0d ACT %0d nCK after PRE", bank, now - pre_time[bank]));
@@ -384,6 +399,7 @@ module rhe_tb_dram
   task automatic sample();
     int acts_this_cycle = 0;
     bit read_this_cycle = 0;
+    phase_used = '0;
 
     for (int p = 0; p < 4; p++) begin
       longint now = cycle * 4 + p;
@@ -393,6 +409,7 @@ module rhe_tb_dram
       if (dfi_cs_n[p] !== 1'b0) begin
         continue;
       end
+      phase_used[p] = 1;
       command_total++;
       if (dfi_cke !== 4'hF || dfi_reset_n !== 4'hF) fail("command while cke or reset_n is low");
       if ($isunknown({code, address, dfi_bank[3*p +: 3]})) begin

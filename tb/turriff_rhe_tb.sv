@@ -615,6 +615,8 @@ module turriff_rhe_tb;
     end
   endtask
 
+  logic [15:0] skip_base [4][2];
+
   task automatic run_script(string name);
     int pc = 0;
     string path = {"tests/cases/", name, ".hex"};
@@ -704,6 +706,26 @@ module turriff_rhe_tb;
           `RHE_TB_ON_DRAM(ch, program_flip_row(bank, row))
         end
         8'h0F: host_reset_in_phase = 1;
+        8'h10: begin
+          for (int c = 0; c < 4; c++) begin
+            logic [31:0] values [$];
+            reg_read(c, SKIP_EDGE, 2, values);
+            if (values.size() == 2) skip_base[c] = '{values[0][15:0], values[1][15:0]};
+          end
+        end
+        8'h11: begin
+          logic [31:0] values [$];
+          reg_read(ch, SKIP_EDGE, 2, values);
+          if (values.size() == 2) begin
+            logic [15:0] edge_count = values[0][15:0] - skip_base[ch][0];
+            logic [15:0] repaired_count = values[1][15:0] - skip_base[ch][1];
+            if (edge_count != script[pc][15:0] || repaired_count != script[pc+1][15:0]) begin
+              fail($sformatf("%s: ch%0d skipped %0d edge and %0d repaired neighbors, expected %0d and %0d", name, ch,
+                             edge_count, repaired_count, script[pc], script[pc+1]));
+            end
+          end
+          pc += 2;
+        end
         8'hFF: break;
         default: begin
           fail($sformatf("%s: bad case word %h at %0d", name, op, pc - 1));
@@ -734,6 +756,7 @@ module turriff_rhe_tb;
   task automatic test_remap();
     bring_up();
     run_script("remap");
+    run_script("repair");
   endtask
 
   task automatic test_refresh();
@@ -938,6 +961,163 @@ module turriff_rhe_tb;
     u_dram1.end_phase();
     read_status(status);
     check_counters("victims");
+    run_script("slots");
+  endtask
+
+  // Readable fields of each rw register
+  function automatic logic [31:0] register_fields(int address);
+    case (address)
+      TIMING0, TIMING1: return 32'h3F3F_3F3F;
+      TIMING2:          return 32'h070F_01FF;
+      REFRESH:          return 32'h0001_FFFF;
+      OPEN_LIMIT:       return 32'h0000_FFFF;
+      GEOMETRY:         return 32'h007F_011F;
+      PATTERN:          return 32'h0000_0013;
+      LIST:             return 32'h000F_FFFF;
+      REMAP_XOR:        return 32'h0000_FFFF;
+      INIT:             return 32'h0000_001F;
+      default: begin
+        if (address >= OVERRIDE_PHY) return 32'h0001_FFFF;
+        if (address >= OVERRIDE_LOG) return 32'h8000_FFFF;
+        return 32'hFFFF_FFFF;
+      end
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_value(int ch, int address, int round);
+    logic [31:0] value = xorshift(32'h9E37_79B9 ^ 32'((round * 4 + ch) * 128 + address + 1));
+    if (address == INIT) return 32'h0000_000D | (32'(ch[0] ^ round[0]) << 4);
+
+    // tREFI stays above the length of the test, so that no REF falls due with these timings
+    if (address == REFRESH) return value | 32'h0000_8000;
+    return value;
+  endfunction
+
+  // every rw register of a channel, ascending, then each one read back
+  task automatic check_register_file(int ch, int round);
+    logic [31:0] values [$];
+    logic [31:0] written [int];
+    logic [31:0] expected;
+    int blocks [3][2] = '{'{TIMING0, SWIZZLE_HI}, '{INIT, INIT}, '{OVERRIDE_LOG, OVERRIDE_PHY + 15}};
+    foreach (blocks[i]) begin
+      values.delete();
+      for (int a = blocks[i][0]; a <= blocks[i][1]; a++) begin
+        written[a] = register_value(ch, a, round);
+        values.push_back(written[a]);
+      end
+      reg_write(4'(1 << ch), blocks[i][0], values);
+    end
+    foreach (blocks[i]) begin
+      reg_read(ch, blocks[i][0], blocks[i][1] - blocks[i][0] + 1, values);
+      foreach (values[k]) begin
+        int a = blocks[i][0] + k;
+        expected = written[a] & register_fields(a);
+        if (a == INIT) expected[1] = 1'b1;
+        if (values[k] !== expected) begin
+          fail($sformatf("ch%0d register %h reads %h after a write of %h, expected %h", ch, a, values[k], written[a], expected));
+        end
+      end
+    end
+  endtask
+
+  // Back to reset values, so that later phases see a valid remap and sane timing.
+  task automatic restore_registers();
+    for (int a = TIMING0; a <= SWIZZLE_HI; a++) reg_write1(4'hF, a, reset_value(a));
+    reg_write1(4'hF, INIT, 32'h0000_000D);
+    for (int a = OVERRIDE_LOG; a < OVERRIDE_PHY + 16; a++) reg_write1(4'hF, a, 32'h0);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] values [$];
+    logic [31:0] status;
+    bring_up();
+
+    // register file of each channel, twice with other values
+    for (int round = 0; round < 2; round++) begin
+      for (int ch = 0; ch < 4; ch++) check_register_file(ch, round);
+    end
+
+    // A long write to one channel and a read right behind it, each queued behind a read that
+    // waits for the host: the write then leaves at the rate of that channel's credits, and the
+    // read must wait for them too. The neighbor's read follows the same way.
+    for (int ch = 0; ch < 4; ch++) begin
+      for (int round = 2; round < 4; round++) begin
+        int target = round == 2 ? ch : ch ^ 1;
+        logic [31:0] written [$];
+        logic [31:0] head;
+        logic [31:0] payload [$];
+        bit ok;
+        for (int a = OVERRIDE_LOG; a < OVERRIDE_PHY + 16; a++) written.push_back(register_value(ch, a, round));
+        u_host.reading_paused = 1;
+        u_host.send_word(header(OP_REG_READ, 4'(1 << (ch ^ 2)), 32, OVERRIDE_LOG));
+        background++;
+        fork
+          begin
+            reg_write(4'(1 << ch), OVERRIDE_LOG, written);
+            u_host.send_word(header(OP_REG_READ, 4'(1 << target), 32, OVERRIDE_LOG));
+            background--;
+          end
+        join_none
+        host_cycles(200);
+        u_host.reading_paused = 0;
+        while (background > 0) @(posedge host_clk);
+        u_host.wait_response(head, payload, ok);
+        if (!ok || payload.size() != 32) fail($sformatf("ch%0d: no full response to the waiting read", ch ^ 2));
+        u_host.wait_response(head, payload, ok);
+        if (!ok || payload.size() != 32) begin
+          fail($sformatf("ch%0d: no full response to a read behind a long write to ch%0d", target, ch));
+        end else begin
+          foreach (payload[k]) begin
+            logic [31:0] expected = register_value(target, OVERRIDE_LOG + k, target == ch ? round : target < ch ? 3 : 1);
+            expected &= register_fields(OVERRIDE_LOG + k);
+            if (payload[k] !== expected) begin
+              fail($sformatf("ch%0d register %h reads %h behind a long write to ch%0d, expected %h", target,
+                             OVERRIDE_LOG + k, payload[k], ch, expected));
+            end
+          end
+        end
+      end
+    end
+
+    // ERROR is served while a phase runs and sets no error itself, nor does a read-only register.
+    restore_registers();
+    reg_write1(4'hF, GEOMETRY, (32'd1 << 16) | (32'd1 << 8) | 32'd16);
+    values.delete();
+    for (int bank = 0; bank < 8; bank++) values.push_back(list_entry(bank, 16'h2400 + 16'h11 * bank, 300));
+    reg_write(4'hF, LIST_BASE, values);
+    reg_write1(4'hF, LIST, 32'h0000_0700);
+    for (int ch = 0; ch < 4; ch++) begin
+      `RHE_TB_ON_DRAM(ch, begin_phase(PHASE_HAMMER))
+    end
+    u_host.send_word(header(OP_START, 4'hF, 0, PHASE_HAMMER));
+    host_cycles(100);
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_write1(4'(1 << ch), ERROR, 32'h0000_003F, 0);
+      reg_write1(4'(1 << ch), STATUS, 32'hFFFF_FFFF, 0);
+      reg_write1(4'(1 << ch), PARAMS, 32'hFFFF_FFFF, 0);
+      expect_reg(ch, ERROR, 32'h0);
+      expect_reg(ch, STATUS, 32'h1, 32'h1);
+    end
+    reg_write1(4'h5, OVERRIDE_PHY + 15, 32'h0000_1234, 0);
+    values.delete();
+    values.push_back(list_entry(7, 16'h0100, 1));
+    reg_write(4'hA, LIST_BASE + 200, values, 0);
+    for (int ch = 0; ch < 4; ch++) begin
+      expect_reg(ch, ERROR, 32'h1 << WRITE_WHILE_BUSY);
+      reg_write1(4'(1 << ch), ERROR, 32'h1 << WRITE_WHILE_BUSY, 0);
+      expect_reg(ch, ERROR, 32'h0);
+      expect_reg(ch, OVERRIDE_PHY + 15, 32'h0);
+    end
+    do begin
+      host_cycles(200);
+      read_status(status);
+    end while (status[4]);
+    for (int ch = 0; ch < 4; ch++) begin
+      `RHE_TB_ON_DRAM(ch, end_phase())
+      expect_reg(ch, STATUS, {16'd0, 8'd8, 5'd0, 2'(PHASE_HAMMER), 1'b0}, 32'h0000_FF07);
+      expect_reg(ch, ERROR, 32'h0);
+    end
+    check_counters("registers");
   endtask
 
   // Stream status requests while a long hammer phase runs, then reset one domain.
@@ -1118,6 +1298,8 @@ module turriff_rhe_tb;
     host_rst_n = 0;
     trace_rst_n = 0;
     #50;
+    // Words that a design from a random start put out before its reset are not responses.
+    u_host.received.delete();
     check_dfi_reset_levels("in reset");
     #33.7;
     dfi_rst_n = 1;
@@ -1144,6 +1326,7 @@ module turriff_rhe_tb;
       "refresh":    test_refresh();
       "wrlat":      test_wrlat();
       "victims":    test_victims();
+      "registers":  test_registers();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
