@@ -195,8 +195,9 @@ so where a run covers only part of its case.
        no override maps to it.
      - remap (row_bits 14 and 16, spare rows above the ordinary rows,
        victims beside overrides and beside the retired home of a repaired
-       row). An override onto a physical row inside the ordinary range is
-       not covered (planned).
+       row; an override onto a physical row inside the ordinary range,
+       with the ordinary row there also listed, checked against the
+       reference model).
    * - S3
      - With V = 4 the table tracks 32 victims but the list holds 256
        entries. Five victims of one bank all need a counter in the same
@@ -208,7 +209,8 @@ so where a run covers only part of its case.
        is readable in PARAMS.
      - victims (PARAMS, V + 1 victims in one bank refused with
        too_many_victims and no command, exactly V with a repeated entry),
-       flips (exposure kept over two hammer phases). No run covers the
+       flips (exposure kept over two hammer phases), victims (four victims
+       in every bank, each with a logged exposure). No run covers the
        exposure saturating at 2**20 - 1 (planned). The channel's
        start_while_busy error is not covered either. The host cannot reach
        it, because the sequencer refuses every START while it is busy.

@@ -848,5 +848,5 @@ cycles, slow host) and the flips run (768 flips in one row, flip log full).
 The case of tRP = 3 and tRC = 8 nCK is now removed by the rule that tRC
 below 12 acts as 12; the assertion a_one_act_per_bank in the victim table
 checks in every run that two ACTs of one bank never meet in the update.
-No bench run programs such a short tRC, so the rule itself is not
-exercised by a test.
+The remap run programs tRCD 3, tRP 3, tRAS 4 and tRC 8 nCK and checks
+every logged exposure against the device model's count of neighbor ACTs.
