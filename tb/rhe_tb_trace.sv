@@ -16,6 +16,7 @@ module rhe_tb_trace (
   longint compared = 0;
   longint matched_nonzero = 0;
   int     since_release = 0;
+  bit     reset_seen = 0;
   logic [96:0] seen_high = '0;
   logic [96:0] seen_low = '0;
   logic [96:0] history [$];
@@ -41,10 +42,12 @@ module rhe_tb_trace (
 
     if (trace_rst_n !== 1'b1) begin
       since_release = 0;
+      reset_seen = 1;
       if (observed !== '0) fail("pass-through output is not 0 during its reset");
     end else begin
       since_release++;
-      if (history.size() == 2) begin
+      // A design from a random start is judged only once its reset has acted.
+      if (reset_seen && history.size() == 2) begin
         expected = history[0];
         compared++;
         if (observed === expected) begin
