@@ -21,8 +21,8 @@ all: channel-place top-place
 ci: ci-function ci-flow ci-early ci-floorplan
 
 ci-function:
-	signoff run signoff/turriff_rhe.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/turriff_rhe.function
-	signoff run signoff/rhe_channel.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/ci/rhe_channel.function
+	signoff run signoff/turriff_rhe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/turriff_rhe.function
+	signoff run signoff/rhe_channel.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rhe_channel.function
 
 ci-flow: channel-gpl channel-eqcheck
 

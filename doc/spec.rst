@@ -10,6 +10,9 @@ logs every flipped bit together with that count. The host loads lists and
 registers and starts phases through an in-band packet stream, and reads the
 merged flip records back from a result buffer.
 
+The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
+from a report, a review or a failing test.
+
 We build it in IHP SG13G2 as one channel partition (``rhe_channel``),
 hardened once and placed four times, under a top (``turriff_rhe``) that
 holds the host interface, the phase sequencer, the flip-log merge, the

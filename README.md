@@ -16,7 +16,38 @@ the eye-scan trace pass-through.
 
 ## Targets and measured results
 
-@TABLE@
+Figures come from the sign-off command's runs on the layouts built by
+commit `c6d333b` and later (partition: run `ch53`, a `--only` run of every
+check but the function group, and `ch_func`, the function group with power,
+IR drop and the RTL comparison; top: runs `top_layout` and `top_func` in
+the same way, and `top_cross` for the crossings), from the flow's own reports (run names in
+`runs/runs.csv`) and from the own checks (`make scan-shift reset-xcheck
+flat-timing`). A whole sign-off run has not been made at either level.
+
+| Target (requirements) | Limit | Partition `rhe_channel` | Top `turriff_rhe` | Source |
+|---|---|---|---|---|
+| Setup at slow corner, 5% OCV, 3% uncertainty | >= 0 | +0.360 ns | +1.051 ns | sign-off slack |
+| Hold, slow and fast, func and shift | >= 0 | +0.051 ns | +0.056 ns | sign-off slack |
+| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | pass (4 sessions) | `make flat-timing` |
+| DFI budgets 3.3 ns out, 2.9 ns in; host 5.0 ns; pass-through 4.4 ns | as stated | pass | pass | sign-off sdc, slack |
+| Pass-through: exactly two register stages | 2 | | 2 (every bit) | bench run `trace` |
+| dfi_clk skew in the partition / across the hierarchy | 0.6 / 0.8 ns | 0.370 ns with SRAM pins | 0.53 ns with SRAM pins | `flow/report_clock.py` (runs `channel_route_u53`, `top_port_band`) |
+| host_clk, trace_clk skew | 0.5 ns | | 0.17, 0.05 ns | same |
+| dfi_clk insertion to every sink | 5.1 ns | 1.625 ns (partition alone) | 3.12 ns | same |
+| host_clk, trace_clk insertion | 3.0 ns | | 1.27, 1.78 ns | same |
+| Hold-repair cells | 10% of cell area | 0.21% | 1.80% | `flow/report_hold_area.py` |
+| Partition outline 1.5:1 at 53% utilization | 1.5, 53% | 1044.48 x 1564.92 um core (1.498), 53.5% | | sign-off placement |
+| Partitions in a row on the south edge, channels | <= 40 um | | 39.84 um; die 4416.48 x 2003.40 um | `runs/top_port_band.rst` |
+| Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 973 | 4 chains, at most 606, 2 lockup latches | `make scan-shift` (all 24 chains through the top pass) |
+| Signal layers Metal1-Metal5; grids | as stated | pass | pass | sign-off routing, grid |
+| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.064% | 0.452% | sign-off ir |
+| DRC, LVS | clean | pass | pass (DRC without the kit's extra rules) | sign-off drc, lvs |
+| Sustained activates per 1,000 DFI cycles | >= 571 | | 571 | bench run `workload` |
+| Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,089 (2,423 flops) | sign-off size |
+| Line and branch coverage | 90% | 100% / 99.3% | 99.7% / 98.3% | sign-off coverage |
+| Mutants: all / control | 85% / 70% | 93.3% / 75% | 96.7% / 80% | sign-off mutants |
+| Gate-level simulation | every run, four starts | fails from all ones (bench, since corrected) | fails from random starts (see open items) | sign-off gatesim |
+
 
 ## Layout of the repository
 
@@ -54,4 +85,43 @@ outside CI).
 
 ## Open items
 
-@OPEN@
+The design is **not signed off**: no whole run of the sign-off command has
+been made at either level, and no run has given SIGNOFF PASS. The checks
+that have run, with their lines, are in `runs/signoff.rst`; the misses stand
+in `signoff/pending`.
+
+- **Whole sign-off runs.** Every check has run on the final layouts, but in
+  groups (`--only`), not as one whole run per level. The `levels` check of
+  the top needs a whole PASS of the partition, and `record` needs
+  `runs/signoff.csv` from a whole run with `--record`.
+- **Gate-level simulation** fails at both levels (`signoff/pending`). At
+  the partition, from all ones, the pass-through checker judged the first
+  trace cycles before any reset; the bench has been corrected but the
+  gate-level runs were not repeated. At the top, from random starts, the
+  partitions' RTL assertions (such as `a_one_clear` in `rhe_victim_table`)
+  are evaluated on the random state before the bench's reset acts. The bench
+  releases the resets at time 0 and asserts them at 200 ns with the clocks
+  running, because the partition's registered reset needs a falling edge;
+  starting the clocks after the reset was tried and left one channel
+  unreset. The assertions need a condition that holds them off until a reset
+  has been seen.
+- **Mutants.** Both levels pass (top 96.7% and 80%, partition 93.3% and 75%).
+  Survivors that remain are listed in the run's report; four of them at the
+  top (sequencer credit check on the wrong channel, exposure clear at
+  context allocation, an unreset context timer, a start that does not clear
+  a bank's job) are believed unobservable at the ports, from reading the
+  RTL; this was not proved.
+- **Size.** The partition synthesizes to 31,742 cells (4,861 flops) against
+  the planned 17,000, and the top to 8,089 against 13,000. Neither was padded
+  or cut. V = 4 is the only value inside the 4,900-flop scan budget.
+- **Top DRC** ran without the kit's extra rules (as a release of this size
+  does); with them the check did not finish in its time.
+- **Bench gaps.** Exposure saturation at 2**20 - 1, the channel's
+  start_while_busy error (unreachable from the host), and the timing side of
+  a one-domain reset (only the function is simulated) are not covered.
+- **CI time.** The bench's simulator build takes about 20 minutes at each
+  level, so `make ci` runs well over its 20-minute aim.
+- **RTL freeze** is declared at commit `42759a6`, the last change to
+  `rtl/`; coverage runs in CI from here on. An RTL change now needs a reason
+  from a report, a review or a failing test.
+
