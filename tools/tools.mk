@@ -45,12 +45,12 @@ define channel_equivalence
 rm -rf $(1)/equivalence
 mkdir -p $(1)/equivalence/in
 cp -r $(1)/synth/stages $(1)/equivalence/in/stages
-EQCHECK_NETLIST=$(1)/equivalence/in/net.v laypnr -threads $(CHANNEL_THREADS) -no_splash -exit tools/eqcheck_channel.tcl \
+EQCHECK_NETLIST=$(1)/equivalence/in/net.v laypnr -threads $(CHANNEL_THREADS) -no_splash -exit tools/equivalence_channel.tcl \
   > $(1)/equivalence/netlist.log 2>&1 || { tail -20 $(1)/equivalence/netlist.log; exit 1; }
 gatesyn ref --top rhe_channel $(addprefix --lib ,$(CHANNEL_SLOW_LIBS)) --remove-port scan_out --threads $(CHANNEL_THREADS) \
   --findings $(1)/equivalence/in/findings.txt -o $(1)/equivalence/in/ref.v $(2) > $(1)/equivalence/ref.log 2>&1 \
   || { tail -20 $(1)/equivalence/ref.log; exit 1; }
-sed "s|@LIBS@|$(CHANNEL_EQCHECK_LIBS)|; s|@THREADS@|$(CHANNEL_THREADS)|" tools/eqcheck_channel.yaml > $(1)/equivalence/job.yaml
+sed "s|@LIBS@|$(CHANNEL_EQCHECK_LIBS)|; s|@THREADS@|$(CHANNEL_THREADS)|" tools/equivalence_channel.yaml > $(1)/equivalence/job.yaml
 cd $$(realpath $(1)/equivalence) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 grep -h "Verdict" $(1)/equivalence/eqcheck.out
 endef
