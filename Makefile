@@ -24,7 +24,7 @@ ci-function:
 	signoff run signoff/turriff_rhe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/turriff_rhe.function
 	signoff run signoff/rhe_channel.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rhe_channel.function
 
-ci-flow: channel-gpl channel-eqcheck
+ci-flow: channel-gpl channel-equivalence
 
 ci-early: channel-gpl top-synth
 	signoff run signoff/rhe_channel.toml -j $(THREADS) --early $(BUILD)/rhe_channel/scan_stitch.def --out $(BUILD)/ci/rhe_channel.early

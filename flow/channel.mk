@@ -24,14 +24,14 @@ CHANNEL_HOLD_SHARE := 0.10
 
 export CHANNEL_BUILD CHANNEL_NETLIST CHANNEL_SDC
 
-.PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-eqcheck channel-picture channel-stamps \
+.PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-equivalence channel-picture channel-stamps \
   channel-cts channel-route channel-final channel-views channel-targets
 
 channel-synth: $(CHANNEL_NETLIST)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
 channel-gpl: $(CHANNEL_BUILD)/scan_stitch.odb
 channel-place: $(CHANNEL_BUILD)/place.odb
-channel-eqcheck: $(CHANNEL_BUILD)/equivalence/pass
+channel-equivalence: $(CHANNEL_BUILD)/equivalence/pass
 channel-picture: $(CHANNEL_PICTURE)
 channel-cts: $(CHANNEL_BUILD)/cts.odb
 channel-route: $(CHANNEL_BUILD)/route.odb
@@ -109,7 +109,7 @@ channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks
 # Equivalence of the netlist at the end of global placement, scan stitched, with the RTL
 $(CHANNEL_BUILD)/equivalence.sums: $(CHANNEL_BUILD)/scan_stitch.odb channel-stamps
 	@$(STAMP) $@ --text "$(CHANNEL_RTL)" $(CHANNEL_BUILD)/scan_stitch.odb $(CHANNEL_RTL) \
-	  tools/eqcheck_channel.tcl tools/eqcheck_channel.yaml tools/tools.mk
+	  tools/equivalence_channel.tcl tools/equivalence_channel.yaml tools/tools.mk
 
 $(CHANNEL_BUILD)/equivalence/pass: $(CHANNEL_BUILD)/equivalence.sums
 	$(call channel_equivalence,$(CHANNEL_BUILD),$(CHANNEL_RTL))
