@@ -119,3 +119,11 @@ the resets. Starting the clocks only after the first reset edge was tried in
 the simulator with a random start and left channel 1 unreset, because the
 top's registered partition reset then never falls, so that change was not
 kept. This stays open.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit ``9b57db8`` with an empty build folder ran ``make
+top-final top-targets channel-targets`` in under four minutes. Both final
+DEFs were byte-identical to the ones that the runs above judged, and the
+clock and hold-repair checks gave the same figures.
