@@ -114,6 +114,10 @@ in `signoff/pending`.
 - **Size.** The partition synthesizes to 31,742 cells (4,861 flops) against
   the planned 17,000, and the top to 8,089 against 13,000. Neither was padded
   or cut. V = 4 is the only value inside the 4,900-flop scan budget.
+- **IR drop sources.** Both levels are fed at their own supply pins, which
+  is the sign-off command's default (the partition's TopMetal1 pins, the
+  top's TopMetal2 pins). No `power.sources` with the chip's real feed
+  points has been given, so the figures may be optimistic.
 - **Top DRC** ran without the kit's extra rules (as a release of this size
   does); with them the check did not finish in its time.
 - **Bench gaps.** Exposure saturation at 2**20 - 1, the channel's
