@@ -227,10 +227,16 @@ module rhe_act_arbiter (
   end
 
   // Checks
-  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n) (act_grant & (act_grant - 8'd1)) == 8'd0);
-  a_grant_valid: assert property (@(posedge clk) disable iff (!rst_n) (act_grant != 8'd0) == act_valid);
-  a_free_phase: assert property (@(posedge clk) disable iff (!rst_n) act_valid |-> !phase_taken[act_phase]);
-  a_no_act_with_ref: assert property (@(posedge clk) disable iff (!rst_n) ref_issue |-> !act_valid);
-  a_window: assert property (@(posedge clk) disable iff (!rst_n) act_valid |-> (rrd_wait <= 7'(act_phase) && faw_wait[3] <= 7'(act_phase) && ref_wait <= 10'(act_phase)));
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (act_grant & (act_grant - 8'd1)) == 8'd0);
+  a_grant_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (act_grant != 8'd0) == act_valid);
+  a_free_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> !phase_taken[act_phase]);
+  a_no_act_with_ref: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ref_issue |-> !act_valid);
+  a_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> (rrd_wait <= 7'(act_phase) && faw_wait[3] <= 7'(act_phase) && ref_wait <= 10'(act_phase)));
+`endif
 
 endmodule

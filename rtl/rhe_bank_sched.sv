@@ -398,9 +398,15 @@ module rhe_bank_sched #(
   assign idle = scan_state == SCAN_END && !scan_busy && !entry_active && !job_valid && !bank_open && !nb_request && !nb_pending;
 
   // Checks
-  a_act_closed: assert property (@(posedge clk) disable iff (!rst_n) act_grant |-> !bank_open);
-  a_pre_open: assert property (@(posedge clk) disable iff (!rst_n) pre_grant |-> bank_open);
-  a_col_open: assert property (@(posedge clk) disable iff (!rst_n) col_grant |-> (bank_open && col_wait <= 7'd8));
-  a_no_col_and_pre: assert property (@(posedge clk) disable iff (!rst_n) !(col_grant && pre_grant));
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_act_closed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_grant |-> !bank_open);
+  a_pre_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pre_grant |-> bank_open);
+  a_col_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) col_grant |-> (bank_open && col_wait <= 7'd8));
+  a_no_col_and_pre: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(col_grant && pre_grant));
+`endif
 
 endmodule

@@ -688,8 +688,14 @@ module rhe_ch_ctrl (
   assign run_complete = bank_run && &bank_idle && read_idle && serializer_empty && !write_busy && context_active == 4'd0;
 
   // Checks
-  a_walk_response: assert property (@(posedge clk) disable iff (!rst_n) walk_rdata_valid |-> walk_sent_valid[1]);
-  a_one_first: assert property (@(posedge clk) disable iff (!rst_n) !(ref_valid && (col_valid || raw_issue)));
-  a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n) load_pass |-> bank_nb_request == 8'd0);
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_walk_response: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) walk_rdata_valid |-> walk_sent_valid[1]);
+  a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ref_valid && (col_valid || raw_issue)));
+  a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_pass |-> bank_nb_request == 8'd0);
+`endif
 
 endmodule

@@ -515,6 +515,12 @@ module rhe_ch_regs #(
   end
 
   // Checks
-  a_list_answer: assert property (@(posedge clk) disable iff (!rst_n) (answer_valid[1] && answer_list[1]) |-> list_rdata_valid);
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_list_answer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (answer_valid[1] && answer_list[1]) |-> list_rdata_valid);
+`endif
 
 endmodule

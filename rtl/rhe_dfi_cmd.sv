@@ -206,8 +206,14 @@ module rhe_dfi_cmd (
   assign dfi_init_start = init_start_q & !scan_mode;
 
   // Checks
-  a_act_free: assert property (@(posedge clk) disable iff (!rst_n) act_valid |-> !phase_taken[act_phase]);
-  a_one_first: assert property (@(posedge clk) disable iff (!rst_n) !(col_valid && ref_valid) && !(col_valid && raw_valid) && !(ref_valid && raw_valid));
-  a_pre_not_first: assert property (@(posedge clk) disable iff (!rst_n) !(plan[1].pre_valid && plan[1].first_valid && plan[1].pre_phase == 2'd0));
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_act_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> !phase_taken[act_phase]);
+  a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(col_valid && ref_valid) && !(col_valid && raw_valid) && !(ref_valid && raw_valid));
+  a_pre_not_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(plan[1].pre_valid && plan[1].first_valid && plan[1].pre_phase == 2'd0));
+`endif
 
 endmodule

@@ -197,7 +197,13 @@ module rhe_rd_tag (
   end
 
   // Checks
-  a_beat_has_tag: assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> head_valid);
-  a_no_push_while_discarding: assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> (room && !discarding));
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_beat_has_tag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) beat_valid |-> head_valid);
+  a_no_push_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push_valid |-> (room && !discarding));
+`endif
 
 endmodule

@@ -161,6 +161,12 @@ module rhe_wr_data (
   end
 
   // Checks
-  a_drained: assert property (@(posedge clk) disable iff (!rst_n) !gate_enable |-> !wrdata_valid);
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !gate_enable |-> !wrdata_valid);
+`endif
 
 endmodule
