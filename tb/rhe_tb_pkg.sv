@@ -71,13 +71,10 @@ package rhe_tb_pkg;
     endcase
   endfunction
 
-  // header check bit i covers header bits 3 to 23 with j mod 3 = i
+  // Header check bit i covers header bits 3 to 23 with j mod 3 = i. The masks stand for a loop
+  // over j, which the simulator would unroll at each of the bench's several hundred calls.
   function automatic logic [2:0] header_check(logic [31:0] word);
-    logic [2:0] check = '0;
-    for (int j = 3; j <= 23; j++) begin
-      check[j % 3] ^= word[j];
-    end
-    return check;
+    return {^(word & 32'h0092_4920), ^(word & 32'h0049_2490), ^(word & 32'h0024_9248)};
   endfunction
 
   function automatic logic [31:0] header(logic [2:0] opcode, logic [3:0] mask, int length, int address);

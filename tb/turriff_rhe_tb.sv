@@ -1281,6 +1281,44 @@ module turriff_rhe_tb;
     $finish;
   end
 
+  // Tests
+  // Each test runs in a process of its own, so that the simulator compiles it as a function of its
+  // own. With every test in the main process, all their expanded task calls landed in one function
+  // whose compile took most of the build time.
+  bit test_start = 0;
+  bit test_finished = 0;
+
+  `define RHE_TB_TEST(name) \
+    initial begin \
+      wait (test_start); \
+      if (test_name == `"name`") begin \
+        test_``name(); \
+        test_finished = 1; \
+      end \
+    end
+
+  `RHE_TB_TEST(workload)
+  `RHE_TB_TEST(flips)
+  `RHE_TB_TEST(invert)
+  `RHE_TB_TEST(remap)
+  `RHE_TB_TEST(packet)
+  `RHE_TB_TEST(reset_dfi)
+  `RHE_TB_TEST(reset_host)
+  `RHE_TB_TEST(trace)
+  `RHE_TB_TEST(refresh)
+  `RHE_TB_TEST(wrlat)
+  `RHE_TB_TEST(victims)
+  `RHE_TB_TEST(registers)
+
+  initial begin
+    wait (test_start);
+    if (!(test_name inside {"workload", "flips", "invert", "remap", "packet", "reset_dfi", "reset_host",
+                            "trace", "refresh", "wrlat", "victims", "registers"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_finished = 1;
+    end
+  end
+
   // main
   initial begin
     real period;
@@ -1314,21 +1352,8 @@ module turriff_rhe_tb;
     u_dram2.enabled = 1;
     u_dram3.enabled = 1;
 
-    case (test_name)
-      "workload":   test_workload();
-      "flips":      test_flips();
-      "invert":     test_invert();
-      "remap":      test_remap();
-      "packet":     test_packet();
-      "reset_dfi":  test_reset_dfi();
-      "reset_host": test_reset_host();
-      "trace":      test_trace();
-      "refresh":    test_refresh();
-      "wrlat":      test_wrlat();
-      "victims":    test_victims();
-      "registers":  test_registers();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_start = 1;
+    wait (test_finished);
 
     if (u_trace.compared < 100) fail("pass-through checker compared too few cycles");
     $display("errors: bench %0d host %0d trace %0d scoreboard %0d devices %0d %0d %0d %0d",
