@@ -12,7 +12,7 @@ include flow/top.mk
 include flow/checks.mk
 include model/model.mk
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff clean
+.PHONY: all ci ci-function ci-function-top ci-function-channel ci-flow ci-early ci-floorplan signoff power-sources clean
 
 all: channel-place top-place
 
@@ -20,8 +20,13 @@ all: channel-place top-place
 # its equivalence proof, early constraint checks and the floorplan rules
 ci: ci-function ci-flow ci-early ci-floorplan
 
-ci-function:
+# The two levels build the testbench apart and side by side, since each build is mostly one compile job
+ci-function: ci-function-top ci-function-channel
+
+ci-function-top:
 	signoff run signoff/turriff_rhe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/turriff_rhe.function
+
+ci-function-channel:
 	signoff run signoff/rhe_channel.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rhe_channel.function
 
 ci-flow: channel-gpl channel-equivalence
@@ -33,8 +38,13 @@ ci-early: channel-gpl top-synth
 ci-floorplan: channel-gpl
 	python3 flow/check_floorplan.py --level rhe_channel --build $(BUILD)/rhe_channel --settings flow/channel/settings.tcl
 
+# Supply feed points of the IR-drop check at both levels, from the final layouts
+power-sources: channel-final top-final
+	python3 flow/power_sources.py --top-def $(BUILD)/turriff_rhe/final.def --partition-def $(BUILD)/rhe_channel/final.def \
+	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml
+
 # Every level to GDS, the sign-off command on both, and the own checks
-signoff: channel-final channel-views top-final
+signoff: channel-final channel-views top-final power-sources
 	signoff run signoff/rhe_channel.toml -j $(THREADS)
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing

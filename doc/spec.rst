@@ -11,7 +11,10 @@ registers and starts phases through an in-band packet stream, and reads the
 merged flip records back from a result buffer.
 
 The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One has been made since: the
+assertions wait for the first reset of their domain (commit ``5b526dd``),
+because the gate-level runs from a random start fired them before any reset.
+It touches only lines that synthesis does not read.
 
 We build it in IHP SG13G2 as one channel partition (``rhe_channel``),
 hardened once and placed four times, under a top (``turriff_rhe``) that

@@ -1,5 +1,5 @@
 # Sign-off of the channel partition
-include = "signoff/rhe_channel.limits.toml"
+include = ["signoff/rhe_channel.limits.toml", "signoff/rhe_channel.power.toml"]
 design = "designs/rhe_channel.json"
 patience = 2
 

@@ -77,7 +77,7 @@ outside CI).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): function checks of both levels, the partition through global placement, equivalence of that netlist, early constraint checks of both levels, floorplan and scan rules |
+| `make -j4 ci THREADS=4` | The test command that CI runs (`.ci/run`): function checks of both levels, the partition through global placement, equivalence of that netlist, early constraint checks of both levels, floorplan and scan rules |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, and the own checks |
 | `make channel-final`, `make top-final` | One level to GDS |
 | `make model` | Murphi models |
@@ -125,7 +125,8 @@ in `signoff/pending`.
   a one-domain reset (only the function is simulated) are not covered.
 - **CI time.** The bench's simulator build takes about 20 minutes at each
   level, so `make ci` runs well over its 20-minute aim.
-- **RTL freeze** is declared at commit `42759a6`, the last change to
-  `rtl/`; coverage runs in CI from here on. An RTL change now needs a reason
+- **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
+  here on. The only later change to `rtl/` (commit `5b526dd`) holds the
+  assertions off until the first reset, in lines that synthesis does not read. An RTL change now needs a reason
   from a report, a review or a failing test.
 
