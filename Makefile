@@ -41,11 +41,16 @@ ci-floorplan: channel-gpl
 # Supply feed points of the IR-drop check at both levels, from the final layouts
 power-sources: channel-final top-final
 	python3 flow/power_sources.py --top-def $(BUILD)/turriff_rhe/final.def --partition-def $(BUILD)/rhe_channel/final.def \
-	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml
+	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml \
+	  $(if $(wildcard $(BUILD)/signoff/rhe_channel/report.json),--partition-report $(BUILD)/signoff/rhe_channel/report.json)
 
 # Every level to GDS, the sign-off command on both, and the own checks
+# The top's IR drop counts each partition at the power of the partition's own run.
 signoff: channel-final channel-views top-final power-sources
 	signoff run signoff/rhe_channel.toml -j $(THREADS)
+	python3 flow/power_sources.py --top-def $(BUILD)/turriff_rhe/final.def --partition-def $(BUILD)/rhe_channel/final.def \
+	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml \
+	  --partition-report $(BUILD)/signoff/rhe_channel/report.json
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing
 
