@@ -59,3 +59,9 @@ top_port_band,top,cts,0.51,0.000,0.02,,,,,"port band of 1 row; DFI windows centr
 top_port_band,top,route,1.19,0.000,0.05,0,0,,,"extracted; 396 hold cells 4837 um2 (1.80%)"
 top_port_band,top,final,1.19,0.000,0.05,0,0,268816,,"all scenes met; DFI hold fast 0.047 out / 0.051 in, slow 0.066 out; dfi insertion 3.12 skew 0.34 (0.53 with SRAMs)"
 top_port_band,top,signoff,1.051,,0.056,,0,,,"slack, clocks, electrical (port_buffers), parasitics, routing, antenna, placement, grid, macros pass"
+rebuild_5b526dd,rhe_channel,final,0.73,0.000,0.06,0,0,632199,53,"clean build folder at commit 5b526dd (assertions held off until reset); same figures as channel_route_u53"
+rebuild_5b526dd,top,final,1.19,0.000,0.05,0,0,268816,,"clean build folder at commit 5b526dd; same figures as top_port_band; 396 hold cells (1.80%)"
+ch_whole,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"whole run: 28 passed, record failed only on its stale pending row; gatesim 24/24; IR 0.065% from 861 crossing points; power 29.19 mW"
+top_whole,top,signoff,1.051,,0.056,,0,268816,,"whole run: 29 passed, levels failed only on the partition's FAIL; gatesim 24/24; IR 1.26% from the die edge with partitions at 29.19 mW; power 142.02 mW"
+ch_whole2,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"SIGNOFF PASS, 29 passed; record 17 of 17 against ch_whole"
+top_whole2,top,signoff,1.051,,0.056,,0,268816,,"SIGNOFF PASS, 31 passed; levels reads the partition PASS of ch_whole2; record 18 of 18"

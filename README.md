@@ -12,17 +12,20 @@ the eye-scan trace pass-through.
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: not signed off.** See [Open items](#open-items).
+**Status: signed off at both levels.** The whole sign-off runs `ch_whole2`
+(partition) and `top_whole2` (top) gave SIGNOFF PASS at commit `8180ddf`,
+and the own checks pass (`runs/signoff.rst`). The layouts were built from
+an empty build folder and the runs were started one by one with the same
+commands as `make signoff`, not by one call of it. What is still open is
+listed under [Open items](#open-items).
 
 ## Targets and measured results
 
-Figures come from the sign-off command's runs on the layouts built by
-commit `c6d333b` and later (partition: run `ch53`, a `--only` run of every
-check but the function group, and `ch_func`, the function group with power,
-IR drop and the RTL comparison; top: runs `top_layout` and `top_func` in
-the same way, and `top_cross` for the crossings), from the flow's own reports (run names in
+Figures come from the whole sign-off runs `ch_whole2` (partition) and
+`top_whole2` (top) on the layouts that `make` builds from commit `5b526dd`
+(`runs/signoff.rst`), from the flow's own reports (run names in
 `runs/runs.csv`) and from the own checks (`make scan-shift reset-xcheck
-flat-timing`). A whole sign-off run has not been made at either level.
+flat-timing channel-targets top-targets`, run on the same layouts).
 
 | Target (requirements) | Limit | Partition `rhe_channel` | Top `turriff_rhe` | Source |
 |---|---|---|---|---|
@@ -40,13 +43,14 @@ flat-timing`). A whole sign-off run has not been made at either level.
 | Partitions in a row on the south edge, channels | <= 40 um | | 39.84 um; die 4416.48 x 2003.40 um | `runs/top_port_band.rst` |
 | Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 973 | 4 chains, at most 606, 2 lockup latches | `make scan-shift` (all 24 chains through the top pass) |
 | Signal layers Metal1-Metal5; grids | as stated | pass | pass | sign-off routing, grid |
-| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.064% | 0.452% | sign-off ir |
+| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.065%, fed where the top's TopMetal2 crosses the pins | 1.26%, fed from the die edge, partitions at 29.19 mW each | sign-off ir with `power.sources` |
 | DRC, LVS | clean | pass | pass (DRC without the kit's extra rules) | sign-off drc, lvs |
+| Power, typical corner, bench workload | | 29.19 mW | 142.02 mW with the four partitions | sign-off power |
 | Sustained activates per 1,000 DFI cycles | >= 571 | | 571 | bench run `workload` |
 | Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,089 (2,423 flops) | sign-off size |
 | Line and branch coverage | 90% | 100% / 99.3% | 99.7% / 98.3% | sign-off coverage |
 | Mutants: all / control | 85% / 70% | 93.3% / 75% | 96.7% / 80% | sign-off mutants |
-| Gate-level simulation | every run, four starts | fails from all ones (bench, since corrected) | fails from random starts (see open items) | sign-off gatesim |
+| Gate-level simulation | every run, four starts | pass, 24 of 24 | pass, 24 of 24 | sign-off gatesim |
 
 
 ## Layout of the repository
@@ -85,26 +89,10 @@ outside CI).
 
 ## Open items
 
-The design is **not signed off**: no whole run of the sign-off command has
-been made at either level, and no run has given SIGNOFF PASS. The checks
-that have run, with their lines, are in `runs/signoff.rst`; the misses stand
-in `signoff/pending`.
+Both levels pass the sign-off command as a whole run, and `signoff/pending`
+is empty. The items below are limits of what was checked or modelled, and
+weaknesses found along the way.
 
-- **Whole sign-off runs.** Every check has run on the final layouts, but in
-  groups (`--only`), not as one whole run per level. The `levels` check of
-  the top needs a whole PASS of the partition, and `record` needs
-  `runs/signoff.csv` from a whole run with `--record`.
-- **Gate-level simulation** fails at both levels (`signoff/pending`). At
-  the partition, from all ones, the pass-through checker judged the first
-  trace cycles before any reset; the bench has been corrected but the
-  gate-level runs were not repeated. At the top, from random starts, the
-  partitions' RTL assertions (such as `a_one_clear` in `rhe_victim_table`)
-  are evaluated on the random state before the bench's reset acts. The bench
-  releases the resets at time 0 and asserts them at 200 ns with the clocks
-  running, because the partition's registered reset needs a falling edge;
-  starting the clocks after the reset was tried and left one channel
-  unreset. The assertions need a condition that holds them off until a reset
-  has been seen.
 - **Mutants.** Both levels pass (top 96.7% and 80%, partition 93.3% and 75%).
   Survivors that remain are listed in the run's report; four of them at the
   top (sequencer credit check on the wrong channel, exposure clear at
@@ -114,19 +102,23 @@ in `signoff/pending`.
 - **Size.** The partition synthesizes to 31,742 cells (4,861 flops) against
   the planned 17,000, and the top to 8,089 against 13,000. Neither was padded
   or cut. V = 4 is the only value inside the 4,900-flop scan budget.
-- **IR drop sources.** Both levels are fed at their own supply pins, which
-  is the sign-off command's default (the partition's TopMetal1 pins, the
-  top's TopMetal2 pins). No `power.sources` with the chip's real feed
-  points has been given, so the figures may be optimistic.
+- **IR drop feed points** are a model of the chip: the top is fed at both
+  ends of its TopMetal2 straps on the die edge, and the partition where the
+  top's straps cross its pins (`flow/power_sources.py`). The chip's real
+  pads or bumps are not known here. The top's 1.26% leaves the least margin
+  of any figure against its limit.
 - **Top DRC** ran without the kit's extra rules (as a release of this size
   does); with them the check did not finish in its time.
 - **Bench gaps.** Exposure saturation at 2**20 - 1, the channel's
   start_while_busy error (unreachable from the host), and the timing side of
   a one-domain reset (only the function is simulated) are not covered.
-- **CI time.** The bench's simulator build takes about 20 minutes at each
-  level, so `make ci` runs well over its 20-minute aim.
+- **CI time.** The clean-checkout CI command passed in 1,303 s (21.7
+  minutes), just over its 20-minute aim, with another sign-off run sharing
+  the machine. The top's function checks set the time (their mutants
+  ended at 1,301 s); the partition's ended at 1,016 s, beside its layout.
 - **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
   here on. The only later change to `rtl/` (commit `5b526dd`) holds the
-  assertions off until the first reset, in lines that synthesis does not read. An RTL change now needs a reason
-  from a report, a review or a failing test.
+  assertions off until the first reset, in lines that synthesis does not
+  read. An RTL change now needs a reason from a report, a review or a
+  failing test.
 
