@@ -392,6 +392,21 @@ def case_wrlat():
     case.start(ALL, m.WRITE, measure_writes=True)
     case.start(ALL, m.HAMMER)
     case.start(ALL, m.READ)
+
+    # One-beat rows with tRAS 35 and tRC 57 nCK: a written row's PRE waits for tRAS rather than
+    # WR to PRE, and a bank's next ACT waits for tRC rather than tRAS + tRP. A tRC of 1 mod 4
+    # moves each ACT of a bank one phase later than the last.
+    for ch in range(4):
+        mask = 1 << ch
+        case.reg(mask, m.GEOMETRY, geometry(blast_radius=0, bursts=1))
+        case.reg(mask, m.TIMING0, (57 << 24) | (35 << 16) | (6 << 8) | 5)
+        entries = [(1, 0x0A00 + 0x40 * slot + ch, 25) for slot in range(3)]
+        case.hammer_list(mask, entries)
+        for bank, row, _ in entries:
+            case.flip(ch, bank, row, 0, (19 * row) % 128)
+    case.start(ALL, m.WRITE)
+    case.start(ALL, m.HAMMER)
+    case.start(ALL, m.READ)
     return case
 
 
