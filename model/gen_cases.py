@@ -27,9 +27,15 @@ OP_FLIP_ROW = 0x0E
 OP_HOST_RESET = 0x0F
 OP_SKIP_BASE = 0x10
 OP_EXPECT_SKIPS = 0x11
+OP_NOTE_REG = 0x12
+OP_EXPECT_RISE = 0x13
 OP_END = 0xFF
 
 ALL = 0xF
+
+# flip log depth, and the level below which a row paused for a full log reopens
+FLIP_LOG_ENTRIES = 256
+RESUME_LEVEL = 128
 
 
 def geometry(row_bits=16, blast_radius=1, bursts=128):
@@ -140,6 +146,13 @@ class Case:
         for ch in channels_of(mask):
             self.expect_nonzero(ch, m.SKIP_EDGE, self.channels[ch].skip_edge > 0)
             self.expect_nonzero(ch, m.SKIP_REPAIRED, self.channels[ch].skip_repaired > 0)
+
+    # Counters that the model cannot predict exactly are checked for how much a phase adds.
+    def note_reg(self, ch, address):
+        self.op(OP_NOTE_REG, (ch << 20) | address)
+
+    def expect_rise(self, ch, address, low, high):
+        self.op(OP_EXPECT_RISE, (ch << 20) | address, low, high)
 
     def clear_acts(self):
         self.op(OP_CLEAR_ACTS)
@@ -282,6 +295,31 @@ def case_invert():
     for ch in range(4):
         case.expect_nonzero(ch, m.REOPEN_COUNT)
         case.expect_nonzero(ch, m.REWIND_COUNT)
+
+    # Two one-beat rows in each bank of channel 0, every bit inverted. Each beat fills a
+    # mismatch buffer entry, so a finished row's context stays held by its buffered beat while
+    # banks with a row to read wait for a context.
+    case.host(100, 4)
+    case.reg(0x1, m.OPEN_LIMIT, 0)
+    case.reg(0x1, m.GEOMETRY, geometry(bursts=1))
+    case.reg(0x1, m.PATTERN, 2)
+    rows = [(bank, 0x2C00 + 0x0101 * bank + 0x40 * slot, 1) for slot in range(2) for bank in range(8)]
+    case.hammer_list(0x1, rows)
+    case.start(0x1, m.WRITE)
+    case.reg(0x1, m.PATTERN, 2 | 0x10)
+    case.start(0x1, m.READ)
+
+    # One inverted row of 1,024 records against a flip log of 256. Every close for a full log
+    # after the first needs 129 new records, because the row reopens only below 128.
+    case.reg(0x1, m.GEOMETRY, geometry(bursts=8))
+    case.reg(0x1, m.PATTERN, 1)
+    case.hammer_list(0x1, [(3, 0x4321, 1)])
+    case.start(0x1, m.WRITE)
+    case.reg(0x1, m.PATTERN, 1 | 0x10)
+    case.note_reg(0, m.REOPEN_COUNT)
+    records = case.start(0x1, m.READ)
+    refills = (records - FLIP_LOG_ENTRIES) // (FLIP_LOG_ENTRIES - RESUME_LEVEL + 1)
+    case.expect_rise(0, m.REOPEN_COUNT, 1, 1 + refills)
     return case
 
 

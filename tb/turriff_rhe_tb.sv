@@ -616,6 +616,7 @@ module turriff_rhe_tb;
   endtask
 
   logic [15:0] skip_base [4][2];
+  logic [31:0] noted [4];
 
   task automatic run_script(string name);
     int pc = 0;
@@ -723,6 +724,19 @@ module turriff_rhe_tb;
               fail($sformatf("%s: ch%0d skipped %0d edge and %0d repaired neighbors, expected %0d and %0d", name, ch,
                              edge_count, repaired_count, script[pc], script[pc+1]));
             end
+          end
+          pc += 2;
+        end
+        8'h12: reg_read1(ch, int'(op[8:0]), noted[ch]);
+        8'h13: begin
+          logic [31:0] value;
+          longint rise;
+          reg_read1(ch, int'(op[8:0]), value);
+          rise = longint'(value) - longint'(noted[ch]);
+          $display("%s: ch%0d register %h rose by %0d", name, ch, op[8:0], rise);
+          if (rise < longint'(script[pc]) || rise > longint'(script[pc+1])) begin
+            fail($sformatf("%s: ch%0d register %h rose by %0d, expected %0d to %0d", name, ch, op[8:0], rise,
+                           script[pc], script[pc+1]));
           end
           pc += 2;
         end
