@@ -45,7 +45,7 @@ flat-timing`). A whole sign-off run has not been made at either level.
 | Sustained activates per 1,000 DFI cycles | >= 571 | | 571 | bench run `workload` |
 | Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,089 (2,423 flops) | sign-off size |
 | Line and branch coverage | 90% | 100% / 99.3% | 99.7% / 98.3% | sign-off coverage |
-| Mutants: all / control | 85% / 70% | 93.3% / 75% | 96.7% / 80% | sign-off mutants |
+| Mutants: all / control | 85% / 70% | 96.7% / 90% | 96.7% / 80% | sign-off mutants (`runs/channel_mutants.rst`) |
 | Gate-level simulation | every run, four starts | fails from all ones (bench, since corrected) | fails from random starts (see open items) | sign-off gatesim |
 
 
