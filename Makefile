@@ -52,7 +52,7 @@ signoff: channel-final channel-views top-final power-sources
 	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml \
 	  --partition-report $(BUILD)/signoff/rhe_channel/report.json
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
-	$(MAKE) scan-shift reset-xcheck flat-timing
+	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
 
 clean:
 	rm -rf $(BUILD)/*
