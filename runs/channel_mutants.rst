@@ -104,8 +104,10 @@ hammer phase grows from 10 to 20 cycles. The specification gives no order
 for the neighbor finder and no throughput at these timings, so a check
 would be a bound fitted to this implementation. We did not add one.
 
-Not run
--------
+Runs with the new bench
+-----------------------
 
-The gate-level runs and the top level's mutation check were not repeated
-with the new bench.
+The whole sign-off runs ``ch_whole3`` and ``top_whole3`` (``runs/signoff.rst``)
+repeated every function check with this bench, gate-level runs and the
+top's mutation check included. Both passed, with the partition at 96.7% and
+90% and the same three survivors, and the top unchanged at 96.7% and 80%.

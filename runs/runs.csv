@@ -65,3 +65,5 @@ ch_whole,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"whole run: 28 passed, 
 top_whole,top,signoff,1.051,,0.056,,0,268816,,"whole run: 29 passed, levels failed only on the partition's FAIL; gatesim 24/24; IR 1.26% from the die edge with partitions at 29.19 mW; power 142.02 mW"
 ch_whole2,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"SIGNOFF PASS, 29 passed; record 17 of 17 against ch_whole"
 top_whole2,top,signoff,1.051,,0.056,,0,268816,,"SIGNOFF PASS, 31 passed; levels reads the partition PASS of ch_whole2; record 18 of 18"
+ch_whole3,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"SIGNOFF PASS, 29 passed, bench with the new mutant-catching steps; mutants 96.7% / 90%"
+top_whole3,top,signoff,1.051,,0.056,,0,268816,,"SIGNOFF PASS, 31 passed, same bench; mutants 96.7% / 80%"

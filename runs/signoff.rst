@@ -1,9 +1,10 @@
 Sign-off runs
 =============
 
-Both levels are signed off: the whole runs ``ch_whole2`` and ``top_whole2``
-gave SIGNOFF PASS, each on the layouts that ``make`` builds from a clean
-build folder. The layouts were
+Both levels are signed off: the whole runs ``ch_whole3`` and ``top_whole3``
+at commit ``c6c317f`` gave SIGNOFF PASS, as ``ch_whole2`` and ``top_whole2``
+had at commit ``8180ddf`` with the bench before ``runs/channel_mutants.rst``.
+All ran on the layouts that ``make`` builds from a clean build folder. The layouts were
 rebuilt at commit ``5b526dd`` (RTL with the assertions held off until the
 first reset); their final DEFs gave the same timing, clock and hold-repair
 figures as the earlier build at commit ``c6d333b``.
@@ -40,6 +41,16 @@ Whole runs
      - ``8180ddf``
      - SIGNOFF PASS, 31 passed
      - nothing; levels read the partition's PASS, record compared 18 figures
+   * - ``ch_whole3``
+     - ``rhe_channel``
+     - ``c6c317f``
+     - SIGNOFF PASS, 29 passed
+     - nothing; the bench now catches four more mutants (96.7% and 90%)
+   * - ``top_whole3``
+     - ``turriff_rhe``
+     - ``c6c317f``
+     - SIGNOFF PASS, 31 passed
+     - nothing; mutants 96.7% and 80% as before
 
 The partition's run ``ch_whole2``::
 
@@ -53,7 +64,7 @@ The partition's run ``ch_whole2``::
     PASS  placement    3 of 3          PASS  sdc          20 of 20
     PASS  equiv        6 of 6          PASS  ir           2 of 2 (0.065%)
     PASS  coverage     3 of 3          PASS  gatesim      24 of 24
-    PASS  routing      6 of 6          PASS  mutants      2 of 2 (93.3%, 75%)
+    PASS  routing      6 of 6          PASS  mutants      2 of 2 (93.3%, 75%; 96.7%, 90% in ch_whole3)
     PASS  power        3 of 3          PASS  drc          3 of 3
     PASS  lvs          11 of 11        PASS  rtl          7 of 7
     PASS  parasitics   3 of 3          PASS  record       17 of 17
@@ -62,8 +73,8 @@ The partition's run ``ch_whole2``::
     figures: setup_slack_ns=0.35964 hold_slack_ns=0.051227 power_mw=29.187 synth_cells=31742
     SIGNOFF PASS rhe_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
-The top's run ``top_whole`` (``top_whole2`` gave the same lines, with
-levels passed and record 18 of 18)::
+The top's run ``top_whole`` (``top_whole2`` and ``top_whole3`` gave the same
+lines, with levels passed and record 18 of 18)::
 
     PASS  lock         2 of 2          PASS  exceptions   3 of 3
     PASS  size         2 of 2          PASS  gatesim      24 of 24

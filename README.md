@@ -12,8 +12,8 @@ the eye-scan trace pass-through.
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: signed off at both levels.** The whole sign-off runs `ch_whole2`
-(partition) and `top_whole2` (top) gave SIGNOFF PASS at commit `8180ddf`,
+**Status: signed off at both levels.** The whole sign-off runs `ch_whole3`
+(partition) and `top_whole3` (top) gave SIGNOFF PASS at commit `c6c317f`,
 and the own checks pass (`runs/signoff.rst`). The layouts were built from
 an empty build folder and the runs were started one by one with the same
 commands as `make signoff`, not by one call of it. What is still open is
@@ -21,8 +21,8 @@ listed under [Open items](#open-items).
 
 ## Targets and measured results
 
-Figures come from the whole sign-off runs `ch_whole2` (partition) and
-`top_whole2` (top) on the layouts that `make` builds from commit `5b526dd`
+Figures come from the whole sign-off runs `ch_whole3` (partition) and
+`top_whole3` (top) on the layouts that `make` builds from commit `5b526dd`
 (`runs/signoff.rst`), from the flow's own reports (run names in
 `runs/runs.csv`) and from the own checks (`make scan-shift reset-xcheck
 flat-timing channel-targets top-targets`, run on the same layouts).
@@ -49,7 +49,7 @@ flat-timing channel-targets top-targets`, run on the same layouts).
 | Sustained activates per 1,000 DFI cycles | >= 571 | | 571 | bench run `workload` |
 | Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,089 (2,423 flops) | sign-off size |
 | Line and branch coverage | 90% | 100% / 99.3% | 99.7% / 98.3% | sign-off coverage |
-| Mutants: all / control | 85% / 70% | 93.3% / 75% | 96.7% / 80% | sign-off mutants |
+| Mutants: all / control | 85% / 70% | 96.7% / 90% | 96.7% / 80% | sign-off mutants (`runs/channel_mutants.rst`) |
 | Gate-level simulation | every run, four starts | pass, 24 of 24 | pass, 24 of 24 | sign-off gatesim |
 
 
@@ -93,12 +93,14 @@ Both levels pass the sign-off command as a whole run, and `signoff/pending`
 is empty. The items below are limits of what was checked or modelled, and
 weaknesses found along the way.
 
-- **Mutants.** Both levels pass (top 96.7% and 80%, partition 93.3% and 75%).
-  Survivors that remain are listed in the run's report; four of them at the
-  top (sequencer credit check on the wrong channel, exposure clear at
-  context allocation, an unreset context timer, a start that does not clear
-  a bank's job) are believed unobservable at the ports, from reading the
-  RTL; this was not proved.
+- **Mutants.** Both levels pass (partition 96.7% and 90%, top 96.7% and
+  80%). Of the partition's three survivors, two change no port and one
+  changes only the order in which banks are served, which the specification
+  leaves free (`runs/channel_mutants.rst`). Four of the top's five (sequencer
+  credit check on the wrong channel, exposure clear at context allocation,
+  an unreset context timer, a start that does not clear a bank's job) are
+  believed unobservable at the ports, from reading the RTL; this was not
+  proved, and the fifth (an unreset write-data burst count) was not studied.
 - **Size.** The partition synthesizes to 31,742 cells (4,861 flops) against
   the planned 17,000, and the top to 8,089 against 13,000. Neither was padded
   or cut. V = 4 is the only value inside the 4,900-flop scan budget.
