@@ -639,6 +639,14 @@ from the top grid, so the two drops add, and we share the limit as 1.0% in
 the partition and 1.5% at the top, 1.0 + 1.5 = 2.5%. At 1.20 V that is 12
 mV and 18 mV, 30 mV together.
 
+The drop is computed from modelled feed points rather than from every
+strap. The top is fed at both ends of each TopMetal2 strap on the die edge,
+where the chip grid joins it, and counts each partition at the power of the
+partition's own sign-off run. The partition is fed where the top's
+TopMetal2 straps cross its TopMetal1 pins. ``flow/power_sources.py`` writes
+these points from the final layouts. With 2.2 um TopMetal2 straps at a
+75.6 um pitch, the middle of the 4.4 mm die is the worst place at the top.
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

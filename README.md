@@ -109,8 +109,9 @@ weaknesses found along the way.
   top's straps cross its pins (`flow/power_sources.py`). The chip's real
   pads or bumps are not known here. The top's 1.26% leaves the least margin
   of any figure against its limit.
-- **Top DRC** ran without the kit's extra rules (as a release of this size
-  does); with them the check did not finish in its time.
+- **Top DRC** runs without the kit's extra rules (`[decks] extra_rules =
+  false` in `signoff/turriff_rhe.toml`); with them the check did not finish
+  in its time in an earlier run. The partition's DRC includes them.
 - **Bench gaps.** Exposure saturation at 2**20 - 1, the channel's
   start_while_busy error (unreachable from the host), and the timing side of
   a one-domain reset (only the function is simulated) are not covered.
