@@ -644,8 +644,10 @@ strap. The top is fed at both ends of each TopMetal2 strap on the die edge,
 where the chip grid joins it, and counts each partition at the power of the
 partition's own sign-off run. The partition is fed where the top's
 TopMetal2 straps cross its TopMetal1 pins. ``flow/power_sources.py`` writes
-these points from the final layouts. With 2.2 um TopMetal2 straps at a
-75.6 um pitch, the middle of the 4.4 mm die is the worst place at the top.
+these points from the final layouts. The TopMetal2 straps are 2.2 um wide
+at a 75.6 um pitch, and the worst point at the top lies near the middle of
+the 4.4 mm die, in the row of DFI port buffers on the south edge (x = 2,510
+um, 15.1 mV in sign-off run ``top_whole``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
