@@ -647,7 +647,7 @@ TopMetal2 straps cross its TopMetal1 pins. ``flow/power_sources.py`` writes
 these points from the final layouts. The TopMetal2 straps are 2.2 um wide
 at a 75.6 um pitch, and the worst point at the top lies near the middle of
 the 4.4 mm die, in the row of DFI port buffers on the south edge (x = 2,510
-um, 15.1 mV in sign-off run ``top_whole``).
+um, 15.1 mV in sign-off run ``top_whole3``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
