@@ -162,8 +162,9 @@ CI
 
 The clean-checkout CI command (``make -j4 ci THREADS=4``, in a fresh clone
 of commit ``8180ddf`` with an empty build folder) passed in 1,303 s, with
-the partition's second whole run and a bench job sharing the machine. Before
-the bench's build time was cut (``runs/bench_build.rst``) it took 9,747 s.
+the partition's second whole run and a bench job sharing the machine, and in
+1,116 s at commit ``51060eb`` with the machine otherwise idle. Before the
+bench's build time was cut (``runs/bench_build.rst``) it took 9,747 s.
 
 Runs in groups, before the whole runs
 -------------------------------------

@@ -115,10 +115,10 @@ weaknesses found along the way.
 - **Bench gaps.** Exposure saturation at 2**20 - 1, the channel's
   start_while_busy error (unreachable from the host), and the timing side of
   a one-domain reset (only the function is simulated) are not covered.
-- **CI time.** The clean-checkout CI command passed in 1,303 s (21.7
-  minutes), just over its 20-minute aim, with another sign-off run sharing
-  the machine. The top's function checks set the time (their mutants
-  ended at 1,301 s); the partition's ended at 1,016 s, beside its layout.
+- **CI time.** The clean-checkout CI command passed in 1,116 s (18.6
+  minutes) at commit `51060eb` on an otherwise idle 15-core machine, inside
+  its 20-minute aim; with another sign-off run beside it, it took 1,303 s.
+  The margin is small, and a slower CI machine will go over.
 - **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
   here on. The only later change to `rtl/` (commit `5b526dd`) holds the
   assertions off until the first reset, in lines that synthesis does not
