@@ -1,6 +1,6 @@
 # rhe_channel: one DRAM channel of Turriff-RHE, hardened once and placed four times.
 # Targets from the Turriff-RHE requirements (Targets). The partition's port budgets,
-# crossings, outline, utilization, skew and insertion are kept in the project's own files.
+# crossings, utilization, skew and insertion are kept in the project's own files.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 34000                      # ceiling: twice the planned 17,000
@@ -24,3 +24,9 @@ name = "dfi_clk"
 modes = ["func"]
 period_ns = 7.272
 uncertainty_ns = [0.05, 0.2182]
+
+# Partition outline, fixed at RTL freeze: 1.5 times as tall as wide at 53% utilization
+# of the routed cells and SRAMs, a core of 1,044.48 x 1,564.92 um within its die.
+[[goal]]
+figure = "die_area_um2"
+max = 1660000

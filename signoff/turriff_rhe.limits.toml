@@ -1,6 +1,6 @@
 # turriff_rhe: top level of Turriff-RHE, with four rhe_channel partitions.
-# Targets from the Turriff-RHE requirements (Targets, Function). Crossings, outline,
-# utilization, skew, insertion and hold-repair area are kept in the project's own files.
+# Targets from the Turriff-RHE requirements (Targets, Function). Crossings, utilization,
+# skew, insertion and hold-repair area are kept in the project's own files.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 26000                      # ceiling: twice the planned 13,000 of the top's own
@@ -81,3 +81,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_activates_per_kcycle"
 min = 571
+
+# Top outline, fixed at RTL freeze: the four partition outlines in a row on the south
+# edge with channels of at most 40 um, and the band above them, 4,416.48 x 2,003.40 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8860000
