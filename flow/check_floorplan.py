@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Holds a placed rhe_channel and the layout settings to the floorplan and scan targets.
+"""Holds a placed rhe_channel or turriff_rhe and the layout settings to the floorplan and scan targets.
 
-usage: check_floorplan.py --build DIR [--def DEF] [--settings FILE]
+usage: check_floorplan.py --build DIR [--def DEF] [--settings FILE] [--level rhe_channel|turriff_rhe]
+                          [--partition-lef LEF]
 
-It reads the placed DEF (place.def, else scan_stitch.def, in the build folder), the stitch's
-chain report and the layout settings. It prints one line per item and exits 1 on any miss, or
-when an input that it needs is missing.
+For the partition it reads the placed DEF (place.def, else scan_stitch.def, in the build folder),
+the stitch's chain report and the layout settings. For the top it reads the DEF (final.def, else
+detail_place.def) and checks the row of partitions and the SRAMs. It prints one line per item and
+exits 1 on any miss, or when an input that it needs is missing.
 """
 import argparse
 import os
@@ -24,6 +26,10 @@ SIGNAL_LAYERS = "Metal1-Metal5"
 GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1"}
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5"}
 SRAM_PREFIX = "RM_IHPSG13_"
+PARTITION = "rhe_channel"
+PARTITIONS = 4
+PARTITION_CHANNEL = 40.0
+TOP_SRAMS = 4
 SOUTH = re.compile(r"dfi_(?!clk$)")
 NORTH = re.compile(r"(cfg_|phase_|flip_|rst_n$|scan_|dfi_clk$)")
 
@@ -126,14 +132,70 @@ def trace_chains(components, nets):
     return chains
 
 
+def check_top(build, def_path, partition_lef):
+    def_path = def_path or next((build / name for name in ("final.def", "detail_place.def")
+                                 if (build / name).is_file()), build / "final.def")
+    print(f"design {def_path}, partition view {partition_lef}")
+    missing = [str(p) for p in (Path(def_path), Path(partition_lef)) if not p.is_file()]
+    if missing:
+        for name in missing:
+            print(f"FAIL  input: {name} is missing")
+        return 1
+    sizes = lef_sizes([partition_lef])
+    if PARTITION not in sizes:
+        print(f"FAIL  input: {partition_lef} has no size for {PARTITION}")
+        return 1
+    width = sizes[PARTITION][0]
+    results = []
+
+    def item(name, passed, detail):
+        results.append(passed)
+        print(f"{'ok  ' if passed else 'FAIL'}  {name}: {detail}")
+
+    die, rows, components, pins, nets, blockages, special = read_def(def_path)
+
+    # Partitions in a row on the south edge
+    partitions = sorted((c[2], c[3], c[4], c[1], n) for n, c in components.items() if c[0] == PARTITION)
+    item("partition count", len(partitions) == PARTITIONS, f"{len(partitions)} instances of {PARTITION}")
+    heights = sorted({round(y, 3) for x, y, orient, status, name in partitions})
+    item("one row", len(heights) == 1, f"origins at y {heights}")
+    item("south edge", bool(heights) and heights[0] - die[1] <= 10.0,
+         f"lowest origin {heights[0] if heights else None} um above the die edge, at most 10")
+    for x, y, orient, status, name in partitions:
+        item(f"partition {name}", orient == "N" and status in ("FIXED", "FIRM"),
+             f"{status} at ({x:.2f}, {y:.2f}) orientation {orient}")
+    for left, right in zip(partitions, partitions[1:]):
+        gap = right[0] - (left[0] + width)
+        item(f"channel {left[4]} / {right[4]}", 0.0 < gap <= PARTITION_CHANNEL + 1e-6,
+             f"{gap:.2f} um, at most {PARTITION_CHANNEL}")
+    if partitions:
+        west, east = partitions[0][0] - die[0], die[2] - (partitions[-1][0] + width)
+        item("die margins", west >= 0.0 and east >= 0.0, f"{west:.2f} um west, {east:.2f} um east")
+
+    # SRAMs in the band above
+    srams = sorted((n, c) for n, c in components.items() if c[0].startswith(SRAM_PREFIX))
+    item("SRAM count", len(srams) == TOP_SRAMS, f"{len(srams)} SRAMs")
+    for name, (master, status, x, y, orient) in srams:
+        item(f"SRAM {name}", orient == "N" and status in ("FIXED", "FIRM") and y > die[3] / 2,
+             f"{status} at ({x:.2f}, {y:.2f}) orientation {orient}, in the north half")
+
+    failed = results.count(False)
+    print(f"{len(results) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--build", required=True, help="the partition's build folder")
     parser.add_argument("--def", dest="def_path", help="the placed design, by default the latest in the build folder")
     parser.add_argument("--settings", default="flow/channel/settings.tcl", help="the layout settings")
-    parser.add_argument("--level", default="rhe_channel", choices=["rhe_channel"])
+    parser.add_argument("--level", default="rhe_channel", choices=["rhe_channel", "turriff_rhe"])
+    parser.add_argument("--partition-lef", default="build/rhe_channel/views/rhe_channel.lef",
+                        help="the partition's abstract, for its size (top only)")
     args = parser.parse_args(argv)
     build = Path(args.build)
+    if args.level == "turriff_rhe":
+        return check_top(build, args.def_path, args.partition_lef)
     def_path = args.def_path or next((build / name for name in ("place.def", "scan_stitch.def")
                                       if (build / name).is_file()), build / "scan_stitch.def")
     settings_path = args.settings

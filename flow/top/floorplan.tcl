@@ -76,11 +76,13 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # Partitions
-# In channel order from west to east, on the port band.
-set margin [expr {($die_width - $count * $partition_width - ($count - 1) * $partition_channel) / 2}]
+# In channel order from west to east, on the port band. The channel is rounded down to the site grid
+# once, so that every channel keeps to its limit; rounding each origin instead made one 0.48 um wider.
+set channel [on_grid $partition_channel $site_width]
+set margin [on_grid [expr {($die_width - $count * $partition_width - ($count - 1) * $channel) / 2}] $site_width]
 set index 0
 foreach inst $partitions {
-  set x [on_grid [expr {$margin + $index * ($partition_width + $partition_channel)}] $site_width]
+  set x [expr {$margin + $index * ($partition_width + $channel)}]
   $inst setOrient R0
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($partition_y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -328,9 +330,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name top_grid -voltage_domains CORE -pins {TopMetal2}
 add_pdn_stripe -grid top_grid -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid top_grid -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch \
+add_pdn_stripe -grid top_grid -layer TopMetal1 -width $top_metal1_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4}]
-add_pdn_stripe -grid top_grid -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
+add_pdn_stripe -grid top_grid -layer TopMetal2 -width $top_metal2_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_pitch / 4}]
 add_pdn_connect -grid top_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top_grid -layers {TopMetal1 TopMetal2}

@@ -46,8 +46,11 @@ set trace_region_width 200.0
 
 # Power grid
 set rail_width 0.44
-set top_strap_width 2.2
+# The chip grid joins TopMetal2 at the die edge, so its straps carry the whole die's current up to
+# 2.2 mm in from each end. At 2.2 um they dropped 1.26% of the supply in the middle of the die.
 set top_strap_pitch 75.6
+set top_metal1_strap_width 4.0
+set top_metal2_strap_width 6.0
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
