@@ -11,8 +11,9 @@ include flow/channel.mk
 include flow/top.mk
 include flow/checks.mk
 include model/model.mk
+include flow/handoff.mk
 
-.PHONY: all ci ci-function ci-function-top ci-function-channel ci-flow ci-early ci-floorplan signoff power-sources clean
+.PHONY: all ci ci-function ci-function-top ci-function-channel ci-flow ci-early ci-floorplan signoff handoff power-sources clean
 
 all: channel-place top-place
 

@@ -86,9 +86,17 @@ $(CHANNEL_BUILD)/final.gds: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.de
 	  > $(CHANNEL_BUILD)/stream.log 2>&1 || { tail -20 $(CHANNEL_BUILD)/stream.log; exit 1; }
 	tail -1 $(CHANNEL_BUILD)/stream.log
 
-# Views for the top, one corner a session; the slow session also writes the abstract
-$(CHANNEL_BUILD)/views.sums: $(CHANNEL_BUILD)/final.odb channel-stamps
-	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
+# Parasitics at sign-off's three RC corners
+$(CHANNEL_BUILD)/final.typ.spef $(CHANNEL_BUILD)/final.slow.spef $(CHANNEL_BUILD)/final.fast.spef &: \
+  $(CHANNEL_BUILD)/final.def flow/corner_spef.tcl
+	CORNER_SPEF_SETTINGS=$(CHANNEL_SETTINGS) CORNER_SPEF_DEF=$< CORNER_SPEF_PREFIX=$(CHANNEL_BUILD)/final \
+	  openroad -no_splash -threads 4 -exit flow/corner_spef.tcl > $(CHANNEL_BUILD)/corner_spef.log 2>&1 \
+	  || { tail -20 $(CHANNEL_BUILD)/corner_spef.log; exit 1; }
+
+# Views for the top, one corner a session at that corner's parasitics; the slow session also writes the abstract
+CHANNEL_CORNER_SPEF := $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_BUILD)/final.$(corner).spef)
+$(CHANNEL_BUILD)/views.sums: $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) channel-stamps
+	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
 
 define channel_view_rule
 $(CHANNEL_VIEWS)/rhe_channel_$(1).lib: $(CHANNEL_BUILD)/views.sums

@@ -23,8 +23,9 @@ CHECKS_CHANNEL_STAGE ?= $(call checks_latest,$(CHECKS_CHANNEL_DIR),final route c
 CHECKS_CHANNEL_NETLIST ?= $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).v)
 CHECKS_CHANNEL_DEF ?= $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).def)
 CHECKS_CHANNEL_CHAINS ?= $(CHECKS_CHANNEL_DIR)/reports/scan_chains.rpt
-CHECKS_CHANNEL_SPEF ?= $(or $(wildcard $(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).spef), \
-  $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_BUILD)/rhe_channel/$(CHECKS_CHANNEL_STAGE).estimated.spef))
+CHECKS_CHANNEL_SPEF ?= $(if $(filter final,$(CHECKS_CHANNEL_STAGE)),$(CHECKS_CHANNEL_DIR)/final.CORNER.spef, \
+  $(or $(wildcard $(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).spef), \
+  $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_BUILD)/rhe_channel/$(CHECKS_CHANNEL_STAGE).estimated.spef)))
 
 # Latest top, whose stitched netlist is written from its DEF where the flow writes none
 CHECKS_TOP_STAGE ?= $(call checks_latest,$(CHECKS_TOP_DIR),final route cts detail_place,def)
@@ -32,8 +33,9 @@ CHECKS_TOP_DEF ?= $(if $(CHECKS_TOP_STAGE),$(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE)
 CHECKS_TOP_NETLIST ?= $(or $(wildcard $(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE).v), \
   $(if $(CHECKS_TOP_STAGE),$(CHECKS_BUILD)/turriff_rhe/$(CHECKS_TOP_STAGE).v))
 CHECKS_TOP_CHAINS ?= $(CHECKS_TOP_DIR)/scan_chains.rpt
-CHECKS_TOP_SPEF ?= $(or $(wildcard $(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE).spef), \
-  $(if $(CHECKS_TOP_STAGE),$(CHECKS_BUILD)/turriff_rhe/$(CHECKS_TOP_STAGE).estimated.spef))
+CHECKS_TOP_SPEF ?= $(if $(filter final,$(CHECKS_TOP_STAGE)),$(CHECKS_TOP_DIR)/final.CORNER.spef, \
+  $(or $(wildcard $(CHECKS_TOP_DIR)/$(CHECKS_TOP_STAGE).spef), \
+  $(if $(CHECKS_TOP_STAGE),$(CHECKS_BUILD)/turriff_rhe/$(CHECKS_TOP_STAGE).estimated.spef)))
 
 # RTL for the reset check, with RESET_XCHECK_PATCH applied to a copy when it is set
 RESET_XCHECK_PATCH ?=
@@ -110,7 +112,7 @@ flat-timing: export FLAT_PARTITION_SPEF = $(CHECKS_CHANNEL_SPEF)
 flat-timing: export FLAT_STAGES = top=$(CHECKS_TOP_STAGE) partition=$(CHECKS_CHANNEL_STAGE)
 flat-timing: export FLAT_PERIOD_SCALE := $(FLAT_PERIOD_SCALE)
 
-flat-timing: checks-inputs $(CHECKS_TOP_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_CHANNEL_SPEF)
+flat-timing: checks-inputs $(CHECKS_TOP_NETLIST) $(foreach corner,slow fast,$(subst CORNER,$(corner),$(CHECKS_TOP_SPEF) $(CHECKS_CHANNEL_SPEF)))
 	mkdir -p $(CHECKS_BUILD)/flat_timing
 	@status=0; \
 	for corner in slow fast; do \

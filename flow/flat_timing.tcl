@@ -45,14 +45,16 @@ proc parasitics_source {spef} {
   }
   expr {[string match *.estimated.spef $spef] ? "estimated from the placement ($spef)" : "extracted ($spef)"}
 }
-set parasitics [list "top [parasitics_source $env(FLAT_TOP_SPEF)]" \
-  "partition [parasitics_source $env(FLAT_PARTITION_SPEF)]"]
-if {$env(FLAT_TOP_SPEF) ne "" && [file exists $env(FLAT_TOP_SPEF)]} {
-  read_spef $env(FLAT_TOP_SPEF)
+# A name with CORNER in it stands for one file a corner.
+set top_spef [string map [list CORNER $corner] $env(FLAT_TOP_SPEF)]
+set partition_spef [string map [list CORNER $corner] $env(FLAT_PARTITION_SPEF)]
+set parasitics [list "top [parasitics_source $top_spef]" "partition [parasitics_source $partition_spef]"]
+if {$top_spef ne "" && [file exists $top_spef]} {
+  read_spef $top_spef
 }
-if {$env(FLAT_PARTITION_SPEF) ne "" && [file exists $env(FLAT_PARTITION_SPEF)]} {
+if {$partition_spef ne "" && [file exists $partition_spef]} {
   foreach channel $channels {
-    read_spef -path $channel $env(FLAT_PARTITION_SPEF)
+    read_spef -path $channel $partition_spef
   }
 }
 

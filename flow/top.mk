@@ -76,6 +76,12 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
 $(TOP_BUILD)/reports/clock_sinks_dfi.tsv $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv: $(TOP_BUILD)/final.odb
 	@test -f $@
 
+# Parasitics at sign-off's three RC corners, for flat timing and the hand-off
+$(TOP_BUILD)/final.typ.spef $(TOP_BUILD)/final.slow.spef $(TOP_BUILD)/final.fast.spef &: $(TOP_BUILD)/final.def flow/corner_spef.tcl
+	CORNER_SPEF_SETTINGS=$(TOP_SETTINGS) CORNER_SPEF_DEF=$< CORNER_SPEF_PREFIX=$(TOP_BUILD)/final \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/corner_spef.tcl > $(TOP_BUILD)/corner_spef.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/corner_spef.log; exit 1; }
+
 # GDS: the final DEF streamed with the kit's layer map, with the cells', the SRAMs' and the
 # partition's own layouts merged in
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_PARTITION_GDS) flow/top/stream.py

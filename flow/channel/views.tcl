@@ -6,10 +6,11 @@ set corner $env(VIEW_CORNER)
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-# One corner a session, since with several loaded every model takes the slow clock-to-output
+# One corner a session, since with several loaded every model takes the slow clock-to-output. Each
+# reads its own corner's parasitics, as sign-off times the top against these views.
 read_kit $corner
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_spef $build_dir/final.$corner.spef
 
 # Constraints without driving cells, which the model would otherwise count into every arc from the clock port
 set source [open $sdc_file]

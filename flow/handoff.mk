@@ -1,0 +1,113 @@
+# Hand-off views of both levels, one folder a level with its manifest, and their check against the layouts.
+# None of it is committed: make handoff builds it again.
+
+include tools/handoff.mk
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+# Largest difference in port slack between the top's Liberty model and flat timing
+HANDOFF_TOLERANCE_NS := 0.020
+
+HANDOFF_CHANNEL := $(HANDOFF_DIR)/rhe_channel
+HANDOFF_TOP := $(HANDOFF_DIR)/turriff_rhe
+
+.PHONY: handoff handoff-levels handoff-channel handoff-top handoff-check
+
+handoff: channel-final channel-views top-final
+	$(MAKE) handoff-levels
+
+# From the layouts as they stand, which none of these targets rebuilds. The levels go one after the
+# other to keep within HANDOFF_THREADS.
+handoff-levels: handoff-check
+
+.NOTPARALLEL: handoff-check
+
+# Partition
+handoff-channel: export HANDOFF_SETTINGS = $(CHANNEL_FLOW)/settings.tcl
+handoff-channel:
+	@for file in $(CHANNEL_BUILD)/final.gds $(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/final.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_BUILD)/final.$(corner).spef) \
+	  $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks.tsv $(CHANNEL_VIEWS)/rhe_channel.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_VIEWS)/rhe_channel_$(corner).lib); do \
+	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+	rm -rf $(HANDOFF_CHANNEL) $(HANDOFF_WORK)/rhe_channel
+	mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_WORK)/rhe_channel
+	cp $(CHANNEL_BUILD)/final.gds $(HANDOFF_CHANNEL)/rhe_channel.gds
+	cp $(CHANNEL_VIEWS)/rhe_channel.lef $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_VIEWS)/rhe_channel_$(corner).lib) \
+	  $(CHANNEL_SDC) $(CHANNEL_SHIFT_SDC) $(HANDOFF_CHANNEL)
+	cp $(CHANNEL_BUILD)/final.v $(HANDOFF_CHANNEL)/rhe_channel.v
+	for corner in $(HANDOFF_CORNERS); do cp $(CHANNEL_BUILD)/final.$$corner.spef $(HANDOFF_CHANNEL)/rhe_channel_$$corner.spef; done
+	HANDOFF_NETLIST=$(HANDOFF_CHANNEL)/rhe_channel.pwr.v \
+	  $(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/rhe_channel/netlist.log)
+	python3 flow/report_clock.py --insertion $(CHANNEL_INSERTION_NS) --skew $(CHANNEL_SKEW_NS) \
+	  $(CHANNEL_BUILD)/reports/clock_sinks.tsv | tee $(HANDOFF_CHANNEL)/clock.rpt
+	python3 flow/report_hold_area.py --share $(CHANNEL_HOLD_SHARE) --lef $(HANDOFF_CELL_LEF) $(CHANNEL_BUILD)/final.def \
+	  | tee $(HANDOFF_CHANNEL)/hold_area.rpt
+	python3 flow/handoff/manifest.py --level rhe_channel --layout $(CHANNEL_BUILD) $(HANDOFF_CHANNEL)
+
+# Top, whose own views are written here, one corner a session, on the partitions' views
+handoff-top: export HANDOFF_SETTINGS = flow/top/settings.tcl
+handoff-top:
+	@for file in $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/final.$(corner).spef) \
+	  $(TOP_BUILD)/final.odb $(TOP_BUILD)/reports/clock_sinks_dfi.tsv $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv \
+	  $(TOP_PARTITION_VIEWS)/rhe_channel.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_PARTITION_VIEWS)/rhe_channel_$(corner).lib); do \
+	  test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
+	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/turriff_rhe
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/turriff_rhe
+	cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/turriff_rhe.gds
+	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_TOP)
+	cp $(TOP_BUILD)/final.v $(HANDOFF_TOP)/turriff_rhe.v
+	for corner in $(HANDOFF_CORNERS); do cp $(TOP_BUILD)/final.$$corner.spef $(HANDOFF_TOP)/turriff_rhe_$$corner.spef; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  VIEW_CORNER=$$corner HANDOFF_VIEWS=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK)/turriff_rhe \
+	    $(call handoff_session,flow/handoff/top_views.tcl,$(HANDOFF_WORK)/turriff_rhe/views_$$corner.log); \
+	done
+	HANDOFF_NETLIST=$(HANDOFF_TOP)/turriff_rhe.pwr.v \
+	  $(call handoff_session,flow/handoff/netlist.tcl,$(HANDOFF_WORK)/turriff_rhe/netlist.log)
+	python3 flow/report_clock.py --insertion $(TOP_DFI_INSERTION_NS) --skew $(TOP_DFI_SKEW_NS) \
+	  $(TOP_BUILD)/reports/clock_sinks_dfi.tsv | tee $(HANDOFF_TOP)/clock_dfi.rpt
+	python3 flow/report_clock.py --insertion $(TOP_INSERTION_NS) --skew $(TOP_SKEW_NS) \
+	  $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv | tee $(HANDOFF_TOP)/clock_host_trace.rpt
+	python3 flow/report_hold_area.py --share $(TOP_HOLD_SHARE) --lef $(HANDOFF_CELL_LEF) $(TOP_BUILD)/final.def \
+	  | tee $(HANDOFF_TOP)/hold_area.rpt
+	python3 flow/handoff/manifest.py --level turriff_rhe --layout $(TOP_BUILD) $(HANDOFF_TOP)
+
+# Views against their layouts
+# The abstracts against the DEFs' outlines and pins, and the top's models against flat timing of the
+# same port paths at each corner. Each comparison is also run once on a spoiled input,
+# which it must fail.
+handoff-check: export HANDOFF_VIEWS = $(HANDOFF_TOP)
+handoff-check: export HANDOFF_CHECK_DIR = $(HANDOFF_WORK)/check
+handoff-check: export HANDOFF_SDC = $(TOP_SDC)
+handoff-check: export HANDOFF_TOP_NETLIST = $(TOP_BUILD)/final.v
+handoff-check: export HANDOFF_TOP_SPEF = $(TOP_BUILD)/final.CORNER.spef
+handoff-check: export HANDOFF_PARTITION_NETLIST = $(CHANNEL_BUILD)/final.v
+handoff-check: export HANDOFF_PARTITION_SPEF = $(CHANNEL_BUILD)/final.CORNER.spef
+handoff-check: handoff-channel handoff-top
+	rm -rf $(HANDOFF_WORK)/check
+	mkdir -p $(HANDOFF_WORK)/check
+	python3 flow/handoff/check_views.py pins --lef $(HANDOFF_CHANNEL)/rhe_channel.lef --def $(CHANNEL_BUILD)/final.def \
+	  | tee $(HANDOFF_WORK)/check/pins_rhe_channel.rpt
+	python3 flow/handoff/check_views.py pins --lef $(HANDOFF_TOP)/turriff_rhe.lef --def $(TOP_BUILD)/final.def \
+	  | tee $(HANDOFF_WORK)/check/pins_turriff_rhe.rpt
+	if python3 flow/handoff/check_views.py pins --lef $(HANDOFF_CHANNEL)/rhe_channel.lef --def $(CHANNEL_BUILD)/final.def \
+	  --try-pin-move 'cfg_req_addr[0]=0.48' > $(HANDOFF_WORK)/check/pins_moved.rpt; then \
+	  echo "handoff-check: the pin check passed a moved pin"; exit 1; fi
+	grep "^pins: cfg_req_addr\[0\]: " $(HANDOFF_WORK)/check/pins_moved.rpt
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_port_paths,model,$$corner,$(HANDOFF_WORK)/check/model_$$corner.log); \
+	  $(call handoff_port_paths,flat,$$corner,$(HANDOFF_WORK)/check/flat_$$corner.log); \
+	  python3 flow/handoff/check_views.py paths --model $(HANDOFF_WORK)/check/model_$$corner.tsv \
+	    --flat $(HANDOFF_WORK)/check/flat_$$corner.tsv --tolerance $(HANDOFF_TOLERANCE_NS) \
+	    | tee $(HANDOFF_WORK)/check/paths_$$corner.rpt; \
+	done
+	if python3 flow/handoff/check_views.py paths --model $(HANDOFF_WORK)/check/model_slow.tsv \
+	  --flat $(HANDOFF_WORK)/check/flat_slow.tsv --tolerance $(HANDOFF_TOLERANCE_NS) \
+	  --try-slack-shift 'host_in_valid=0.025' > $(HANDOFF_WORK)/check/paths_shifted.rpt; then \
+	  echo "handoff-check: the path check passed a shifted slack"; exit 1; fi
+	grep "^paths: host_in_valid setup: " $(HANDOFF_WORK)/check/paths_shifted.rpt
+	@echo "handoff-check: PASS"

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Writes the manifest of one level's hand-off folder: each file with its size, SHA-256 and what it is,
+and the commit that the folder was built from.
+
+usage: manifest.py --level NAME --layout DIR FOLDER
+"""
+import argparse
+import datetime
+import fnmatch
+import hashlib
+import pathlib
+import subprocess
+import sys
+
+# What each file is, by name; {level} stands for the level's name
+KINDS = [
+    ("{level}.gds", "GDS, streamed and filled, the file that sign-off reads ([files] gds)"),
+    ("{level}.lef", "LEF abstract: outline, pins and blockages"),
+    ("{level}_slow.lib", "Liberty model, slow corner (1.08 V, 125 C), functional mode"),
+    ("{level}_typ.lib", "Liberty model, typical corner (1.20 V, 25 C), functional mode"),
+    ("{level}_fast.lib", "Liberty model, fast corner (1.32 V, -40 C), functional mode"),
+    ("{level}.v", "final netlist, fill included, without supply pins"),
+    ("{level}.pwr.v", "final netlist, fill included, with supply pins"),
+    ("{level}_typ.spef", "SPEF, typical RC: extraction of the final DEF with the kit's rules"),
+    ("{level}_slow.spef", "SPEF, slow RC: as typical with every capacitance x1.12"),
+    ("{level}_fast.spef", "SPEF, fast RC: as typical with every capacitance x0.88"),
+    ("{level}.func.sdc", "constraints, functional mode"),
+    ("{level}.shift.sdc", "constraints, scan shift"),
+    ("clock*.rpt", "clock insertion and skew against the level's targets"),
+    ("hold_area.rpt", "hold repair area against the level's share"),
+]
+
+
+def describe(name, level):
+    for pattern, text in KINDS:
+        if fnmatch.fnmatch(name, pattern.format(level=level)):
+            return text
+    return None
+
+
+def git(*words):
+    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="manifest of a hand-off folder")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--layout", required=True, help="folder of the layout that the views come from")
+    parser.add_argument("folder")
+    arguments = parser.parse_args()
+
+    folder = pathlib.Path(arguments.folder)
+    files = sorted(path for path in folder.iterdir() if path.is_file() and path.name != "manifest.tsv")
+    unknown = [path.name for path in files if describe(path.name, arguments.level) is None]
+    if unknown:
+        print(f"manifest: no description for {', '.join(unknown)}")
+        return 1
+    if not files:
+        print(f"manifest: {folder} is empty")
+        return 1
+
+    commit = git("rev-parse", "HEAD").strip()
+    changes = git("status", "--porcelain").splitlines()
+    sources = sorted({line.strip() for mode in ("func", "shift")
+                      for line in open(folder / f"{arguments.level}.{mode}.sdc") if line.startswith("source ")})
+
+    lines = [
+        f"# hand-off of {arguments.level}, from the layout in {arguments.layout}",
+        f"# commit {commit}, work tree {'clean' if not changes else f'with {len(changes)} uncommitted changes'}",
+        f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
+    ]
+    lines += [f"# the constraints run '{line}', which is not part of this folder" for line in sources]
+    lines.append("file\tbytes\tsha256\twhat")
+    for path in files:
+        digest = hashlib.sha256()
+        with open(path, "rb") as source:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                digest.update(block)
+        lines.append(f"{path.name}\t{path.stat().st_size}\t{digest.hexdigest()}\t{describe(path.name, arguments.level)}")
+    (folder / "manifest.tsv").write_text("\n".join(lines) + "\n")
+    print(f"manifest: {len(files)} files in {folder}, commit {commit[:12]}, "
+          f"{'clean' if not changes else 'uncommitted changes'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
