@@ -11,10 +11,12 @@ registers and starts phases through an in-band packet stream, and reads the
 merged flip records back from a result buffer.
 
 The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
-from a report, a review or a failing test. One has been made since: the
+from a report, a review or a failing test. Two have been made since. The
 assertions wait for the first reset of their domain (commit ``5b526dd``),
 because the gate-level runs from a random start fired them before any reset.
-It touches only lines that synthesis does not read.
+The neighbor finder's wait bound (see `Pipeline`_) was added as an assertion
+for a mutant that the partition's mutation check left alive. Both touch only
+lines that synthesis does not read.
 
 We build it in IHP SG13G2 as one channel partition (``rhe_channel``),
 hardened once and placed four times, under a top (``turriff_rhe``) that
@@ -119,6 +121,19 @@ row) registered, so the activate loop sees only registers. Column commands
 and PREs are decided a cycle ahead of the cycle they go out in. The ACT
 picked in a cycle goes to the command encoder and, with its physical row,
 into the exposure update pipeline.
+
+The banks share the finder through a round-robin pick in ``rhe_ch_ctrl``.
+A bank holds its request until it is granted, one request is granted in
+every cycle that has one (the victim table load, which has the finder to
+itself, never overlaps with bank requests), and the pointer then moves to
+the granted bank. The next grant goes to the first asking bank after the
+pointer, so a waiting bank is served before any other bank is served twice.
+A bank that asks therefore waits at most seven grants to other banks, which
+is at most seven cycles. For example, with the pointer at bank 2 and banks
+0, 2 and 5 asking, bank 5 is granted first, then bank 0, then bank 2. This
+bound was stated after the RTL freeze. The assertion ``a_nb_wait`` in
+``rhe_ch_ctrl`` checks it whenever the testbench runs on the RTL. It changes
+no logic, since synthesis does not read it.
 
 Physical rows are 17 bits everywhere. The ordinary rows run from 0 to
 ``2**row_bits - 1`` and spare rows are numbered above them, so an override

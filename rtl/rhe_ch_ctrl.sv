@@ -696,6 +696,17 @@ module rhe_ch_ctrl (
   a_walk_response: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) walk_rdata_valid |-> walk_sent_valid[1]);
   a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ref_valid && (col_valid || raw_issue)));
   a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_pass |-> bank_nb_request == 8'd0);
+
+  // Grants to other banks while a bank's request is held
+  logic [3:0] nb_passed [8];
+  always @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      nb_passed[b] <= (rst_n && bank_nb_request[b] && !bank_nb_grant[b]) ? nb_passed[b] + {3'd0, |bank_nb_grant} : 4'd0;
+    end
+  end
+  for (genvar b = 0; b < 8; b++) begin : g_nb_wait
+    a_nb_wait: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) nb_passed[b] <= 4'd7);
+  end
 `endif
 
 endmodule

@@ -23,6 +23,9 @@ Before and after
    * - after the two commits below
      - 96.7% (29 of 30)
      - 90% (18 of 20)
+   * - with the neighbor finder's wait assertion (run ``ch_fn``)
+     - 96.7% (29 of 30)
+     - 90% (18 of 20)
 
 The twelve runs take 13.0 s together. The invert run now simulates 203 us
 instead of 119 us, and the wrlat run 35 us instead of 16 us.
@@ -100,9 +103,39 @@ ACTs in 5,600 cycles in every channel. The one difference we measured is in
 the remap run's repair case (tRC taken as 12, tRRD 4 and tFAW 16 nCK),
 where the finder limits the ACT rate. The run takes 4,931 DFI cycles
 instead of 4,772, and the longest wait between two ACTs of one bank in its
-hammer phase grows from 10 to 20 cycles. The specification gives no order
-for the neighbor finder and no throughput at these timings, so a check
-would be a bound fitted to this implementation. We did not add one.
+hammer phase grows from 10 to 20 cycles.
+
+The specification now states the bound that the round-robin pick gives
+(section *Pipeline*): a bank that asks waits at most seven grants to other
+banks. The assertion ``a_nb_wait`` in ``rhe_ch_ctrl.sv`` counts, for each
+bank, the grants to other banks while its request is held, and fails at the
+eighth. It stands under ``ifndef SYNTHESIS`` beside the other assertions,
+with the same reset_seen guard, and changes no logic. All twelve runs pass
+with it on the RTL. On a scratch copy of the RTL with the mutant's edit,
+the remap run fired it 480 times from the repair case on, always for bank 7
+and in all four channels, and the other eleven runs passed::
+
+    ERROR: .../rhe_ch_ctrl.sv:708: [ProcAssertFail] concurrent assertion failed
+           Time: 19115352  Scope: turriff_rhe_tb.dut.u_channel0.u_ctrl.g_nb_wait[7].a_nb_wait
+
+No bench step was needed, because the repair case already makes a bank
+wait past the bound. The mutation check still counts survivor 104,
+however. It simulates the RTL as Yosys reads it, which has no assertions,
+so with the mutant the remap run passes in 4,931 cycles as before. The
+function run ``ch_fn`` (lock, design, bench, coverage and mutants) gave::
+
+    PASS  bench        15 of 15 items passed, 743 s
+    PASS  coverage     3 of 3 items passed, 751 s
+    PASS  mutants      2 of 2 items passed, 1150 s
+          note: survivor 104 (control): rtl/rhe_ch_ctrl.sv:382: '|bank_nb_grant' inverted as the condition of 'nb_last_pick <= nb_pick_index;', in the logic of u_ctrl.nb_last_pick
+
+The mutation check stayed at 96.667% (29 of 30) and 90% (18 of 20), with
+survivors 5, 104 and 109. Coverage reached 1,250 of 1,250 lines and 461 of
+464 branches. The times are longer than those above because the machine was
+shared. The assertion guards the RTL in every bench and coverage run. To
+catch the mutant from the ports, the bench would need a bound on the whole
+ACT loop of a bank (finder, activate loop and timers), which the
+specification does not give.
 
 Runs with the new bench
 -----------------------
