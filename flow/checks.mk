@@ -23,6 +23,7 @@ CHECKS_CHANNEL_STAGE ?= $(call checks_latest,$(CHECKS_CHANNEL_DIR),final route c
 CHECKS_CHANNEL_NETLIST ?= $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).v)
 CHECKS_CHANNEL_DEF ?= $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).def)
 CHECKS_CHANNEL_CHAINS ?= $(CHECKS_CHANNEL_DIR)/reports/scan_chains.rpt
+# A final layout is timed at each corner's own parasitics, given as final.CORNER.spef.
 CHECKS_CHANNEL_SPEF ?= $(if $(filter final,$(CHECKS_CHANNEL_STAGE)),$(CHECKS_CHANNEL_DIR)/final.CORNER.spef, \
   $(or $(wildcard $(CHECKS_CHANNEL_DIR)/$(CHECKS_CHANNEL_STAGE).spef), \
   $(if $(CHECKS_CHANNEL_STAGE),$(CHECKS_BUILD)/rhe_channel/$(CHECKS_CHANNEL_STAGE).estimated.spef)))
@@ -42,7 +43,7 @@ RESET_XCHECK_PATCH ?=
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: scan-shift scan-shift-channel scan-shift-top reset-xcheck reset-xcheck-rtl reset-xcheck-channel \
-  flat-timing checks-inputs
+  flat-timing checks-inputs bench-saturation
 
 # Cell models from the kit's Liberty
 $(CHECKS_CELLS): $(CHECKS_CELL_LIB)
@@ -124,3 +125,16 @@ flat-timing: checks-inputs $(CHECKS_TOP_NETLIST) $(foreach corner,slow fast,$(su
 	  done; \
 	done; \
 	exit $$status
+
+# Exposure saturation, one victim hammered past 2**20 - 1. At about 6.3 million DFI cycles it is far over
+# sign-off's bench time, so it runs here, outside sign-off and CI.
+CHECKS_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CHECKS_BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+CHECKS_DFI_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+bench-saturation:
+	mkdir -p $(CHECKS_BUILD)/saturation
+	printf '%s\n' +define+FUNCTIONAL $(abspath $(CHECKS_SRAM_MODELS) $(wildcard tb/cells/*.v) $(CHECKS_RTL) $(CHECKS_BENCH)) \
+	  > $(CHECKS_BUILD)/saturation/files.f
+	$(call checks_bench,$(CHECKS_BUILD)/saturation/files.f,$(CHECKS_BENCH_TOP),$(CHECKS_BUILD)/saturation/sim.log,\
+	  +test=saturation +watchdog_us=80000 +period_ns=$(CHECKS_DFI_PERIOD))

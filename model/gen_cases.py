@@ -558,6 +558,34 @@ def case_repair():
     return case
 
 
+def case_saturation():
+    """One victim hammered past an exposure of 2**20 - 1, then a flip read out at the saturated count."""
+    case = Case("saturation")
+    case.round_trip([5, 5, 5, 5])
+    case.host(100, 2000)
+    common(case, 0x1, row_bits=16, blast_radius=0, bursts=1, kind=1)
+
+    # The bank's own loop through the neighbor finder, one ACT per six cycles, sets the pace at these timings.
+    case.reg(0x1, m.TIMING0, (8 << 24) | (4 << 16) | (3 << 8) | 3)
+    case.reg(0x1, m.TIMING1, (5 << 24) | (9 << 16) | (16 << 8) | 4)
+    victim = (5, 0x2468)
+
+    # 4097 << 7 rounds of two ACTs is 2**20 + 256 ACTs, so the count sits at the maximum for the last 257.
+    case.hammer_list(0x1, [(*victim, 4097)], repeat_shift=7)
+    case.flip(0, *victim, 0, 77)
+    case.threshold(1000)
+    case.start(0x1, m.WRITE)
+    case.start(0x1, m.HAMMER)
+
+    # A short second phase keeps the listed victim's count, which must stay at the maximum.
+    case.reg(0x1, m.LIST, 0)
+    case.start(0x1, m.HAMMER)
+    case.start(0x1, m.READ)
+    exposures = {(record >> 5) & m.EXPOSURE_MAX for record in case.channels[0].records}
+    assert exposures == {m.EXPOSURE_MAX}, exposures
+    return case
+
+
 def small(name, host_reset=False, whole_rows=False):
     case = Case(name)
     case.round_trip([5, 6, 7, 8])
@@ -596,6 +624,7 @@ CASES = {
     "wrlat": case_wrlat,
     "slots": case_slots,
     "repair": case_repair,
+    "saturation": case_saturation,
     "small": lambda: small("small"),
     "hostreset": lambda: small("hostreset", host_reset=True, whole_rows=True),
 }

@@ -1285,6 +1285,15 @@ module turriff_rhe_tb;
     end
   endtask
 
+  // One victim's exposure past 2**20 - 1, a long run outside sign-off that needs a larger +watchdog_us
+  task automatic test_saturation();
+    logic [31:0] acts;
+    bring_up();
+    run_script("saturation");
+    reg_read1(0, ACT_COUNT, acts);
+    $display("saturation: ch0 ACT_COUNT %0d, %0d record(s) received", acts, u_scoreboard.received);
+  endtask
+
   // watchdog
   initial begin
     real watchdog_us = 3000.0;
@@ -1323,11 +1332,12 @@ module turriff_rhe_tb;
   `RHE_TB_TEST(wrlat)
   `RHE_TB_TEST(victims)
   `RHE_TB_TEST(registers)
+  `RHE_TB_TEST(saturation)
 
   initial begin
     wait (test_start);
     if (!(test_name inside {"workload", "flips", "invert", "remap", "packet", "reset_dfi", "reset_host",
-                            "trace", "refresh", "wrlat", "victims", "registers"})) begin
+                            "trace", "refresh", "wrlat", "victims", "registers", "saturation"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1;
     end

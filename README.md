@@ -85,6 +85,7 @@ outside CI).
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, and the own checks |
 | `make channel-final`, `make top-final` | One level to GDS |
 | `make model` | Murphi models |
+| `make bench-saturation` | Long testbench run outside sign-off and CI that drives one victim's exposure past `2**20 - 1` |
 | `make scan-shift reset-xcheck flat-timing channel-targets top-targets` | Own checks: scan shift through every chain, four-state reset check, flat timing across the hierarchy, clock insertion and skew, hold-repair area |
 
 ## Open items
