@@ -13,7 +13,7 @@ include flow/checks.mk
 include model/model.mk
 include flow/handoff.mk
 
-.PHONY: all ci ci-function ci-function-top ci-function-channel ci-flow ci-early ci-floorplan signoff handoff power-sources clean
+.PHONY: all ci ci-function ci-function-top ci-function-channel ci-flow ci-early ci-floorplan signoff release handoff power-sources clean
 
 all: channel-place top-place
 
@@ -54,6 +54,11 @@ signoff: channel-final channel-views top-final power-sources
 	  --partition-report $(BUILD)/signoff/rhe_channel/report.json
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
+
+# The release bars on the levels that make signoff built, each into a folder of its own
+release:
+	signoff run signoff/rhe_channel.toml -j $(THREADS) --release --out $(BUILD)/release/rhe_channel
+	signoff run signoff/turriff_rhe.toml -j $(THREADS) --release --out $(BUILD)/release/turriff_rhe
 
 clean:
 	rm -rf $(BUILD)/*

@@ -89,9 +89,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_PART
 	  > $(TOP_BUILD)/stream.log 2>&1 || { tail -20 $(TOP_BUILD)/stream.log; exit 1; }
 	tail -1 $(TOP_BUILD)/stream.log
 
-# Clock insertion and skew, dfi_clk over the hierarchy and the other clocks at the top, and the
-# top's hold repair area
+# Clock insertion and skew, dfi_clk over the hierarchy and the other clocks at the top, the top's
+# hold repair area, and its row of partitions and SRAMs
 top-targets: $(TOP_BUILD)/reports/clock_sinks_dfi.tsv $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv $(TOP_BUILD)/final.def
+	python3 flow/check_floorplan.py --level turriff_rhe --build $(TOP_BUILD) --def $(TOP_BUILD)/final.def \
+	  --partition-lef $(TOP_PARTITION_VIEWS)/rhe_channel.lef
 	python3 flow/report_clock.py --insertion $(TOP_DFI_INSERTION_NS) --skew $(TOP_DFI_SKEW_NS) $(TOP_BUILD)/reports/clock_sinks_dfi.tsv
 	python3 flow/report_clock.py --insertion $(TOP_INSERTION_NS) --skew $(TOP_SKEW_NS) $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv
 	python3 flow/report_hold_area.py --share $(TOP_HOLD_SHARE) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
