@@ -7,7 +7,7 @@ from the first review of the plan. S1 to S5 come from a second review of
 the changed plan, and their outcome is settled in *Turriff-RHE interface*.
 
 Each row names the checks that cover it. Bench runs are those of
-*Turriff-RHE testbench*, section *Runs*, and all eleven pass in the
+*Turriff-RHE testbench*, section *Runs*, and all twelve pass in the
 simulator as sign-off runs them. The device models and the host port
 checks of the testbench are active in every run. The two protocol models
 run with ``make model`` (see *Turriff-RHE specification*, section
@@ -132,7 +132,8 @@ so where a run covers only part of its case.
        ``flow/report_clock.py`` (run top_route: dfi_clk insertion 2.99 ns,
        skew 0.21 ns over the hierarchy at the slow corner, hold met at
        sign-off). Flat timing across the hierarchy (``make flat-timing``)
-       has no recorded pass, so that part is still open.
+       passes in both modes at the slow and fast corners, on each corner's
+       own parasitics since run top_views_c (``runs/handoff.rst``).
    * - R12
      - With every top chain kept inside one domain, the 194 trace flops
        took a whole chain and left 3,000 flops for host and dfi instead of
@@ -210,9 +211,10 @@ so where a run covers only part of its case.
      - victims (PARAMS, V + 1 victims in one bank refused with
        too_many_victims and no command, exactly V with a repeated entry),
        flips (exposure kept over two hammer phases), victims (four victims
-       in every bank, each with a logged exposure). No run covers the
-       exposure saturating at 2**20 - 1 (planned). The channel's
-       start_while_busy error is not covered either. The host cannot reach
+       in every bank, each with a logged exposure), and the run
+       saturation outside sign-off (exposure held at 2**20 - 1 and logged,
+       ``runs/exposure_saturation.rst``). The channel's
+       start_while_busy error is not covered. The host cannot reach
        it, because the sequencer refuses every START while it is busy.
    * - S4
      - With REF allowed in the hammer phase and all eight banks at full
@@ -237,3 +239,36 @@ so where a run covers only part of its case.
      - reset_host (host_rst_n inside a hammer-list write whose remaining
        entries are valid headers), packet (a resync run of 63 words, a
        65th resync word)
+
+Later findings
+--------------
+
+Runs after the review found three faults of the layout and its views, none
+in the plan. Each is fixed and covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 30 35
+
+   * - Failing case
+     - Fix
+     - Covered by
+   * - The channel between u_channel1 and u_channel2 was 40.32 um wide,
+       over the 40 um limit, because each partition origin was rounded to
+       the site grid on its own.
+     - The channel is rounded once and the partitions stand at a fixed
+       step (39.84 um channels).
+     - ``flow/check_floorplan.py --level turriff_rhe`` in ``make signoff``
+       (``runs/top_grid.rst``)
+   * - With the chip grid joined at the die edge, the top's 2.2 um
+       TopMetal2 straps dropped 1.26% of VDD in the middle of the die
+       against a 1.5% share (run top_whole3).
+     - TopMetal2 straps 6.0 um and the top's TopMetal1 straps 4.0 um.
+     - sign-off ir (runs top_grid_a, top_grid_b, ``runs/top_grid.rst``)
+   * - The partition's Liberty views, which sign-off times the top
+       against, were written from the nominal parasitics at every corner,
+       so the slow view was 0.23 ns optimistic at the ports.
+     - The views, flat timing and the hand-off read each corner's own
+       parasitics.
+     - ``make handoff`` (model against flat timing within 20 ps) and
+       ``make flat-timing`` (run top_views_c, ``runs/handoff.rst``)
