@@ -13,27 +13,63 @@ include flow/checks.mk
 include model/model.mk
 include flow/handoff.mk
 
-.PHONY: all ci ci-function ci-function-top ci-function-channel ci-flow ci-early ci-floorplan signoff release handoff power-sources clean
+.PHONY: all ci ci-bench ci-coverage ci-mutants ci-function ci-function-top ci-function-channel \
+  ci-bench-top ci-bench-channel ci-coverage-top ci-coverage-channel ci-mutants-top ci-mutants-channel \
+  ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-floorplan signoff release handoff power-sources clean
 
 all: channel-place top-place
 
 # CI: function checks at both levels, the partition through global placement,
 # its equivalence proof, early constraint checks and the floorplan rules
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-bench ci-mutants ci-layout
 
-# The two levels build the testbench apart and side by side, since each build is mostly one compile job
+# Every function check is a sign-off run of its own. Within one run the testbench builds queue
+# for the run's cores, and the top's mutants waited behind two of them. The shares fit the 15
+# cores of the CI machine (make -j5 ci): 6 for the top's mutants, 3 for the partition's, 1 for
+# each bench run and 4 for the layout stages, whose cores the two coverage runs take after them.
+CI_MUTANTS_TOP_THREADS ?= 6
+CI_MUTANTS_CHANNEL_THREADS ?= 3
+CI_BENCH_THREADS ?= 1
+CI_COVERAGE_THREADS ?= 2
+
+ci-bench: ci-bench-top ci-bench-channel
+ci-coverage: ci-coverage-top ci-coverage-channel
+ci-mutants: ci-mutants-top ci-mutants-channel
 ci-function: ci-function-top ci-function-channel
+ci-function-top: ci-bench-top ci-coverage-top ci-mutants-top
+ci-function-channel: ci-bench-channel ci-coverage-channel ci-mutants-channel
 
-ci-function-top:
-	signoff run signoff/turriff_rhe.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/turriff_rhe.function
+ci-bench-top:
+	signoff run signoff/turriff_rhe.toml -j $(CI_BENCH_THREADS) --only lock,design,bench --out $(BUILD)/ci/turriff_rhe.bench
 
-ci-function-channel:
-	signoff run signoff/rhe_channel.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/rhe_channel.function
+ci-bench-channel:
+	signoff run signoff/rhe_channel.toml -j $(CI_BENCH_THREADS) --only lock,design,bench --out $(BUILD)/ci/rhe_channel.bench
+
+ci-coverage-top:
+	signoff run signoff/turriff_rhe.toml -j $(CI_COVERAGE_THREADS) --only coverage --out $(BUILD)/ci/turriff_rhe.coverage
+
+ci-coverage-channel:
+	signoff run signoff/rhe_channel.toml -j $(CI_COVERAGE_THREADS) --only coverage --out $(BUILD)/ci/rhe_channel.coverage
+
+ci-mutants-top:
+	signoff run signoff/turriff_rhe.toml -j $(CI_MUTANTS_TOP_THREADS) --only mutants --out $(BUILD)/ci/turriff_rhe.mutants
+
+ci-mutants-channel:
+	signoff run signoff/rhe_channel.toml -j $(CI_MUTANTS_CHANNEL_THREADS) --only mutants --out $(BUILD)/ci/rhe_channel.mutants
+
+# Layout stages and their checks one at a time, then the coverage runs on the same cores
+ci-layout:
+	$(MAKE) -j1 ci-flow ci-early ci-floorplan
+	$(MAKE) -j2 ci-coverage
 
 ci-flow: channel-gpl channel-equivalence
 
-ci-early: channel-gpl top-synth
+ci-early: ci-early-channel ci-early-top
+
+ci-early-channel: channel-gpl
 	signoff run signoff/rhe_channel.toml -j $(THREADS) --early $(BUILD)/rhe_channel/scan_stitch.def --out $(BUILD)/ci/rhe_channel.early
+
+ci-early-top: top-synth
 	signoff run signoff/turriff_rhe.toml -j $(THREADS) --early $(BUILD)/turriff_rhe/1_synth.v --out $(BUILD)/ci/turriff_rhe.early
 
 ci-floorplan: channel-gpl

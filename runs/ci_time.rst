@@ -1,0 +1,189 @@
+CI run time
+===========
+
+The clean-clone CI command passed in 1,116 s at commit ``51060eb`` on an
+otherwise idle machine, against an aim of about 900 s. Its longest job was
+the top's function run, and within that run the mutants check. Splitting
+the function checks into sign-off runs of their own took the command from
+1,242 s to 1,068 s at commit ``7b5ab3a``, both runs made with other jobs
+holding about half of the machine. The aim was not reached in those
+conditions.
+
+Where the time went
+-------------------
+
+CI ran ``make -j4 ci THREADS=4``, which started the function run of each
+level (``--only lock,design,bench,coverage,mutants``, ``-j 4``) beside the
+partition's flow. The sign-off command shares a run's cores among its
+checks, and each testbench build is a C++ compile that takes all of them
+(``make -j 4``). The top's run therefore built three testbenches one after
+another: the bench's, the coverage model and the mutated design. Worse,
+the mutants check's own single-core steps (mutating the design and writing
+its proof model) queued behind the first two builds, although they need a
+few seconds to a minute of CPU each.
+
+The run at ``7b5ab3a`` shows it in the times of the mutants check's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the top's mutants check
+     - Queued
+     - Done
+   * - read the RTL
+     - 19:35:45
+     - 19:36:30
+   * - mutate the design (3.4 s of CPU)
+     - 19:37:10
+     - 19:39:33, after the bench's build
+   * - proof model (57 s of CPU)
+     - 19:37:13
+     - 19:44:00, after the coverage build
+   * - build of the mutated testbench
+     - 19:39:36
+     - 19:46:39
+   * - 50 mutants, four at a time
+     - 19:46:50
+     - 19:53:54
+   * - proofs of the five survivors
+     -
+     - 19:56:18
+
+The first mutant ran 11 minutes after the check started, and about six of
+those minutes were spent waiting for cores that the other two checks held.
+The layout stages, their equivalence proof and both early runs were done
+after 7.8 minutes and were never on the critical path.
+
+Fix
+---
+
+Every function check is now a sign-off run of its own, so that no check
+waits for another's build. The runs get fixed shares of the CI machine's
+15 cores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Sign-off run
+     - Cores
+   * - ``ci-mutants-top``
+     - ``--only mutants`` on the top
+     - 6
+   * - ``ci-mutants-channel``
+     - ``--only mutants`` on the partition
+     - 3
+   * - ``ci-bench-top``, ``ci-bench-channel``
+     - ``--only lock,design,bench`` on each level
+     - 1 each
+   * - ``ci-layout``
+     - the flow through global placement, equivalence, both early runs
+       and the floorplan rules, one stage at a time, then
+       ``ci-coverage-top`` and ``ci-coverage-channel`` (``--only
+       coverage``) side by side
+     - 4, then 2 each
+
+The test command is ``make -j5 ci``, one make slot for each of the five
+targets above, and the shares add up to 15 at every point. The layout
+stages run from a make of their own with ``-j1``, so that they never hold
+more than their four threads. Every check and run of the old command is
+still run, with the same configuration and the same draw of mutants.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Whole CI
+     - Top mutants
+     - Top bench, coverage
+     - Partition mutants
+     - Partition bench, coverage
+   * - earlier record (``runs/signoff.rst``)
+     - ``51060eb``
+     - ``make -j4 ci THREADS=4``
+     - 1,116 s
+     - 1,115 s
+     - 342 s, 352 s
+     - 761 s
+     - 462 s, 467 s
+   * - before
+     - ``7b5ab3a``
+     - ``make -j4 ci THREADS=4``
+     - 1,242 s
+     - 1,235 s
+     - 447 s, 461 s
+     - 869 s
+     - 558 s, 563 s
+   * - after
+     - ``7b5ab3a`` with this change
+     - ``make -j5 ci``
+     - 1,068 s
+     - 987 s
+     - 661 s, 477 s
+     - 888 s
+     - 677 s, 476 s
+
+Check times are the sign-off reports' own seconds. The whole CI includes
+about 10 s of package install. Every check passed in both runs with the
+same figures: mutants 96.7% and 80% at the top and 96.7% and 90% in the
+partition, with the same five and three survivors, and coverage of 99.7%
+of lines and 98.3% of branches at the top and 100% and 99.4% in the
+partition.
+
+The top's mutants check now ran its first mutant 5.5 minutes after it
+started (11.1 before). Its 50 mutants then took 8.0 minutes on six cores,
+longer than the 7.1 minutes on four in the run before, because other jobs
+took more of the machine during that part of the run (load average 20 to
+26). The partition's mutants on three cores were slowed in the same way.
+
+The critical path has moved. The layout stages and their checks, one at a
+time, ended at 581 s (the floorplan rules alone took 115 s), and the two
+coverage runs that follow them ended at 1,061 s. The top's mutants ended
+at 989 s and each bench run, compiled on one core, at about 670 s.
+
+Commands and conditions
+-----------------------
+
+Each run was a fresh clone with an empty build folder and an empty
+``HOME``, timed as ``/usr/bin/time -v .ci/run``, which includes the package
+install of ``.ci/run``. The load average was read every 10 s, and the CPU
+time of every job below make was read from ``/proc`` every second.
+
+The machine was shared with other work in both runs. From ``/proc/stat``,
+other jobs used about 8 of the 15 cores on average in each run, and the
+one-minute load average had a median of 13.6 in the run before (peak 21.0)
+and 17.6 in the run after (peak 25.9). The CI command's own jobs used 5.4
+cores on average before and 6.8 after, with at most 12.8 in any second.
+The before run started at 19:35 UTC and the after run at 20:27 UTC. A
+first attempt at the after run was stopped and discarded because the
+machine stalled for about 27 minutes under other jobs' memory use. No run
+was made on an idle machine, so the 900 s aim is neither shown nor ruled
+out there.
+
+Open
+----
+
+- Start the two coverage runs at the beginning on one core each, beside
+  the bench runs, which would take them off the critical path. The layout
+  slot used 1.0 to 1.6 cores on average but is counted at its four
+  threads, and on that count this split needs 17 cores, so it was not
+  run.
+- Let the floorplan rules and the partition's early run go beside the
+  layout stages instead of after them (together about three minutes).
+- Repeat both measurements on an idle machine.
+
+Not tried, or no help
+---------------------
+
+- A shared object cache for the testbench builds. Both levels build the same
+  testbench for bench and coverage, but the sign-off command turns the
+  cache off (``OBJCACHE=``), so each build starts from nothing.
+- Fewer runs or mutants, another seed, or a smaller bench: none is a
+  change that CI may make.
+- Fewer threads for the layout stages. They use about one core on average,
+  but their thread count is the flow's own and was left as it is.

@@ -81,7 +81,7 @@ outside CI).
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci THREADS=4` | The test command that CI runs (`.ci/run`): function checks of both levels, the partition through global placement, equivalence of that netlist, early constraint checks of both levels, floorplan and scan rules |
+| `make -j5 ci` | The test command that CI runs (`.ci/run`) on 15 cores: function checks of both levels, each check a sign-off run of its own, the partition through global placement, equivalence of that netlist, early constraint checks of both levels, floorplan and scan rules |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, and the own checks |
 | `make channel-final`, `make top-final` | One level to GDS |
 | `make model` | Murphi models |
@@ -117,9 +117,13 @@ weaknesses found along the way.
   start_while_busy error (unreachable from the host), and the timing side of
   a one-domain reset (only the function is simulated) are not covered.
 - **CI time.** The clean-checkout CI command passed in 1,116 s (18.6
-  minutes) at commit `51060eb` on an otherwise idle 15-core machine, inside
-  its 20-minute aim; with another sign-off run beside it, it took 1,303 s.
-  The margin is small, and a slower CI machine will go over.
+  minutes) at commit `51060eb` on an otherwise idle 15-core machine. With
+  each function check in a sign-off run of its own (`make -j5 ci`) it took
+  1,068 s at commit `7b5ab3a`, against 1,242 s for the old command in the
+  same conditions, with other jobs holding about half of the machine
+  (`runs/ci_time.rst`). That is inside the 20-minute aim but not at about
+  15 minutes, because the layout stages and the two coverage runs after
+  them are now the longest path.
 - **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
   here on. The only later change to `rtl/` (commit `5b526dd`) holds the
   assertions off until the first reset, in lines that synthesis does not
