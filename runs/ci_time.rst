@@ -187,3 +187,14 @@ Not tried, or no help
   change that CI may make.
 - Fewer threads for the layout stages. They use about one core on average,
   but their thread count is the flow's own and was left as it is.
+
+Coverage from the start
+-----------------------
+
+One more split was tried at commit ``fd779c2``: the two coverage runs
+started at once on one core each (``make -j7 ci``, ``CI_COVERAGE_THREADS =
+1``), beside the bench runs, the mutants and the layout stages. It passed
+in 1,110 s, beside a top sign-off run. On one core each testbench build is
+slow: the bench runs ended at 910 s and 915 s, the coverage runs at 1,010
+s and 1,025 s, and the mutants at 1,038 s and 1,107 s. That is no better
+than the committed split, so ``make -j5 ci`` stays.

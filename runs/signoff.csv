@@ -17,16 +17,16 @@ rhe_channel,wire_length_um,2.57148e+06
 turriff_rhe,bench_activates_per_kcycle,571
 turriff_rhe,bench_cycles,9613
 turriff_rhe,bench_reads_per_kcycle,1000
-turriff_rhe,cell_area_um2,268816
+turriff_rhe,cell_area_um2,272325
 turriff_rhe,core_area_um2,8.8183e+06
 turriff_rhe,die_area_um2,8.84798e+06
-turriff_rhe,excepted_endpoints,5074
+turriff_rhe,excepted_endpoints,5090
 turriff_rhe,exceptions,25
-turriff_rhe,hold_slack_ns,0.0561
+turriff_rhe,hold_slack_ns,0.071203
 turriff_rhe,max_delays_ns,65.272
 turriff_rhe,period_ns,7.272
 turriff_rhe,power_mw,142.021
-turriff_rhe,setup_slack_ns,1.05123
+turriff_rhe,setup_slack_ns,0.918908
 turriff_rhe,synth_cells,8089
-turriff_rhe,timed_endpoints,16223
-turriff_rhe,wire_length_um,2.00333e+06
+turriff_rhe,timed_endpoints,16231
+turriff_rhe,wire_length_um,2.11771e+06
