@@ -659,10 +659,15 @@ strap. The top is fed at both ends of each TopMetal2 strap on the die edge,
 where the chip grid joins it, and counts each partition at the power of the
 partition's own sign-off run. The partition is fed where the top's
 TopMetal2 straps cross its TopMetal1 pins. ``flow/power_sources.py`` writes
-these points from the final layouts. The TopMetal2 straps are 2.2 um wide
-at a 75.6 um pitch, and the worst point at the top lies near the middle of
-the 4.4 mm die, in the row of DFI port buffers on the south edge (x = 2,510
-um, 15.1 mV in sign-off run ``top_whole3``).
+these points from the final layouts.
+
+The straps carry the die's current along x to the edges, so the drop grows
+toward the middle of the 4.4 mm die and falls with the strap width. With
+2.2 um TopMetal2 straps the top dropped 1.26% (sign-off run
+``top_whole3``). The top's TopMetal2 straps are now 6.0 um and its
+TopMetal1 straps 4.0 um wide, at a 75.6 um pitch, and the worst point, in
+the row of DFI port buffers on the south edge near the middle (x = 2,547
+um), drops 7.98 mV or 0.665% (run ``signoff_call1``, ``runs/top_grid.rst``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

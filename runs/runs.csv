@@ -67,3 +67,8 @@ ch_whole2,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"SIGNOFF PASS, 29 pass
 top_whole2,top,signoff,1.051,,0.056,,0,268816,,"SIGNOFF PASS, 31 passed; levels reads the partition PASS of ch_whole2; record 18 of 18"
 ch_whole3,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"SIGNOFF PASS, 29 passed, bench with the new mutant-catching steps; mutants 96.7% / 90%"
 top_whole3,top,signoff,1.051,,0.056,,0,268816,,"SIGNOFF PASS, 31 passed, same bench; mutants 96.7% / 80%"
+top_grid_a,top,signoff,1.086,,0.031,,,,,"6.0 um TopMetal2 and 4.0 um TopMetal1 straps; --only slack,electrical,power,ir; IR 0.670% VDD, 0.446% VSS (1.260% before)"
+top_grid_b,top,signoff,,,,,,,,"grid and channels on the site grid; grid, electrical, slack, routing passed; power, ir and drc stopped unfinished by a shell restart"
+top_views_c,top,signoff,0.919,,0.071,,,,,"partition views at each corner's RC; --only slack,electrical; flat timing dfi_clk setup 0.357, hold 0.022"
+signoff_call1,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"one make signoff call, clean clone of 4c2b5c3; SIGNOFF PASS, 30 passed"
+signoff_call1,top,signoff,0.919,,0.071,,0,272325,,"same call; SIGNOFF FAIL on record only (wire length, excepted endpoints); 30 passed; IR 0.665%; figures then recorded"

@@ -45,7 +45,12 @@ Runs
 ----
 
 ``top_grid_a`` is the wider grid alone, ``top_grid_b`` the wider grid with
-the channels fixed, both on the partition layout of ``rebuild_5b526dd``::
+the channels fixed, both on the partition layout of ``rebuild_5b526dd``.
+``top_grid_b`` passed grid, electrical, slack and routing, and was stopped
+by a restart of the session's shell before its power, IR and DRC checks
+ended. The whole layout was then judged in ``signoff_call1``, the first
+single ``make signoff`` call (``runs/signoff.rst``), which also carries the
+views at each corner's parasitics (``runs/handoff.rst``)::
 
     make top-final
     python3 flow/power_sources.py ...   (make power-sources)
@@ -58,24 +63,35 @@ the channels fixed, both on the partition layout of ``rebuild_5b526dd``::
    * - Figure
      - top_whole3 (2.2 um)
      - top_grid_a (6.0 / 4.0 um)
+     - signoff_call1
    * - IR drop VDD
      - 1.260% at dfi_port_buffer884
      - 0.670% at dfi_port_buffer898
+     - 0.665% at dfi_port_buffer898
    * - IR drop VSS
      - 1.043%
+     - 0.446% at u_channel2
      - 0.446% at u_channel2
    * - setup, slow
      - +1.051 ns
      - +1.086 ns
+     - +0.919 ns
    * - hold, fast
      - +0.056 ns
      - +0.031 ns
+     - +0.071 ns
    * - power, typical
      - 142.02 mW
      - 142.54 mW
+     - 142.27 mW
    * - router violations, antenna
      - 0, 0
      - 0, 0
+     - 0, 0
+   * - sign-off drc, lvs
+     - pass, pass
+     - not run
+     - pass, pass
 
 The feed model is the same in both runs, 52 VDD and 54 VSS points at the
 strap ends. The drop now has clear margin against the top's 1.5% share.
@@ -84,4 +100,5 @@ DFI windows were centred a little off. The top's clock tree steps in whole
 buffers of about 0.055 ns, and its own estimate after routing read 0.000
 ns for channel 1's inputs. The next runs took the views at each corner's
 parasitics (``runs/handoff.rst``), and sign-off hold came back to
-+0.071 ns there.
++0.071 ns there. The wider straps passed the kit's DRC (without its extra
+rules, as configured) and LVS in ``signoff_call1``.
