@@ -35,7 +35,8 @@ channel-equivalence: $(CHANNEL_BUILD)/equivalence/pass
 channel-picture: $(CHANNEL_PICTURE)
 channel-cts: $(CHANNEL_BUILD)/cts.odb
 channel-route: $(CHANNEL_BUILD)/route.odb
-channel-final: $(CHANNEL_BUILD)/final.gds $(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/reports/shift_summary.rpt $(CHANNEL_ROUTE_PICTURE)
+channel-final: $(CHANNEL_BUILD)/final.gds $(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/reports/shift_summary.rpt $(CHANNEL_ROUTE_PICTURE) \
+  $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_BUILD)/final.$(corner).spef)
 channel-views: $(CHANNEL_VIEWS)/rhe_channel.lef $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_VIEWS)/rhe_channel_$(corner).lib)
 
 # Floorplan and scan targets, on the latest placement that exists

@@ -41,7 +41,8 @@ top-views: $(TOP_VIEWS)
 top-picture: $(TOP_PICTURE)
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
-top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_ROUTE_PICTURE)
+top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_ROUTE_PICTURE) \
+  $(foreach corner,typ slow fast,$(TOP_BUILD)/final.$(corner).spef)
 
 top-stamps:
 
