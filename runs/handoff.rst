@@ -337,11 +337,32 @@ On three threads, one level after the other:
    * - all of ``make handoff-levels``
      - 131
 
+From a clean checkout
+---------------------
+
+``make handoff`` was first called in the clone of commit ``f216ae2`` that
+``make signoff`` had built (``runs/signoff.rst``). It wrote the partition's
+folder and stopped at the top's::
+
+    handoff: no build/turriff_rhe/final.slow.spef
+
+Only ``make flat-timing`` asked for the top's corner parasitics, and it had
+not run yet in that build. Since commit ``af84111`` the final targets of
+both levels write them. ``make handoff`` then ran in a fresh clone of
+``af84111`` with an empty build folder, and built both levels and their
+views in 478 s. Its final DEFs are byte-identical to those that
+``signoff_call1`` judged. The manifests name ``af84111``, clean::
+
+    manifest: 14 files in build/handoff/rhe_channel, commit af84111816a6, clean
+    manifest: 15 files in build/handoff/turriff_rhe, commit af84111816a6, clean
+    pins: PASS
+    pins: PASS
+    paths: PASS  (slow, typ and fast; worst difference 7.6 ps, output setup at the slow corner)
+    handoff-check: PASS
+
 Open
 ----
 
-- ``make handoff`` from a clean checkout has not been run. Its layout part
-  is that of ``make signoff``.
 - The manifest names the commit at the time of the hand-off. After
   ``make handoff`` the layouts match it, but ``handoff-levels`` alone, as
   here, can pair it with older layouts.

@@ -72,3 +72,5 @@ top_grid_b,top,signoff,,,,,,,,"grid and channels on the site grid; grid, electri
 top_views_c,top,signoff,0.919,,0.071,,,,,"partition views at each corner's RC; --only slack,electrical; flat timing dfi_clk setup 0.357, hold 0.022"
 signoff_call1,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"one make signoff call, clean clone of 4c2b5c3; SIGNOFF PASS, 30 passed"
 signoff_call1,top,signoff,0.919,,0.071,,0,272325,,"same call; SIGNOFF FAIL on record only (wire length, excepted endpoints); 30 passed; IR 0.665%; figures then recorded"
+signoff_call2,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"one make signoff call, clean clone of f216ae2; SIGNOFF PASS, 30 passed; own checks pass"
+signoff_call2,top,signoff,0.919,,0.071,,0,272325,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18; IR 0.665% VDD, 0.446% VSS; hold repair 2.72%"

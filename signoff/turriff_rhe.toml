@@ -81,6 +81,7 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to another"
 
 [decks]
-# The kit's extra rules did not finish within the check's time at this die size (over 9 mm2);
-# a release of over 10,000 cells leaves them out too.
+# The kit's extra rules run on one core. On the final top (run top_drc_extra, patience 16) their deck
+# had not finished after 2 hours 45 minutes, against about 17 minutes for the main rules, so they
+# would not fit a whole run; a release of over 10,000 cells leaves them out too.
 extra_rules = false
