@@ -259,16 +259,18 @@ in the plan. Each is fixed and covered as below.
      - The channel is rounded once and the partitions stand at a fixed
        step (39.84 um channels).
      - ``flow/check_floorplan.py --level turriff_rhe`` in ``make signoff``
-       (``runs/top_grid.rst``)
+       (run signoff_call2, ``runs/top_grid.rst``)
    * - With the chip grid joined at the die edge, the top's 2.2 um
        TopMetal2 straps dropped 1.26% of VDD in the middle of the die
        against a 1.5% share (run top_whole3).
      - TopMetal2 straps 6.0 um and the top's TopMetal1 straps 4.0 um.
-     - sign-off ir (runs top_grid_a, top_grid_b, ``runs/top_grid.rst``)
+     - sign-off ir (runs top_grid_a and signoff_call2: 0.665%,
+       ``runs/top_grid.rst``)
    * - The partition's Liberty views, which sign-off times the top
        against, were written from the nominal parasitics at every corner,
        so the slow view was 0.23 ns optimistic at the ports.
      - The views, flat timing and the hand-off read each corner's own
        parasitics.
      - ``make handoff`` (model against flat timing within 20 ps) and
-       ``make flat-timing`` (run top_views_c, ``runs/handoff.rst``)
+       ``make flat-timing`` (runs top_views_c and signoff_call2,
+       ``runs/handoff.rst``)
