@@ -880,7 +880,7 @@ Known limits
   (``[decks] extra_rules = false`` in ``signoff/turriff_rhe.toml``),
   because with them the check did not finish in its time in an earlier run.
   A run of the top's DRC with them on the final layout was started and had
-  not finished after 80 minutes. The partition's DRC includes them.
+  not finished after 3 hours 30 minutes. The partition's DRC includes them.
   Density was not checked at either level. The kit's SRAMs are black boxes
   in the DRC and LVS of both levels, and the partitions in those of the
   top, which rely on the partition's own run.

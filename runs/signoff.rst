@@ -1,13 +1,235 @@
 Sign-off runs
 =============
 
-Both levels are signed off: the whole runs ``ch_whole3`` and ``top_whole3``
-at commit ``c6c317f`` gave SIGNOFF PASS, as ``ch_whole2`` and ``top_whole2``
-had at commit ``8180ddf`` with the bench before ``runs/channel_mutants.rst``.
-All ran on the layouts that ``make`` builds from a clean build folder. The layouts were
-rebuilt at commit ``5b526dd`` (RTL with the assertions held off until the
-first reset); their final DEFs gave the same timing, clock and hold-repair
-figures as the earlier build at commit ``c6d333b``.
+Both levels are signed off by one ``make signoff`` call from a clean clone
+with an empty build folder: ``signoff_call2`` at commit ``f216ae2`` gave
+SIGNOFF PASS on the partition and on the top, and its own checks passed.
+The earlier whole runs below (``ch_whole`` to ``top_whole3``) were started
+one by one, on the layouts before the top's wider grid and channel fix.
+
+One make signoff call
+---------------------
+
+Until these runs the whole runs had been started one by one, with the same
+commands as ``make signoff``. ``make signoff`` was then called once, as a
+single command, in a fresh clone with an empty build folder::
+
+    git clone REPOSITORY CLONE && cd CLONE && mkdir BUILD && ln -s BUILD build
+    /usr/bin/time -v make signoff THREADS=8
+
+It builds the partition to GDS with its views, the top to GDS, writes the
+IR feed points, runs ``signoff run`` on the partition, writes the feed
+points again with the partition's power, runs ``signoff run`` on the top,
+and then the own checks (scan shift, four-state reset check, flat timing,
+clock insertion and skew, hold-repair area and the top's floorplan rules).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Commit
+     - Wall time
+     - Partition
+     - Top
+     - Own checks
+   * - stopped
+     - ``4c2b5c3``
+     - 33 min, then stopped
+     - stopped in its run
+     - not reached
+     - not reached
+   * - ``signoff_call1``
+     - ``4c2b5c3``
+     - 81 min
+     - SIGNOFF PASS, 30 passed (45 min)
+     - SIGNOFF FAIL, 30 passed, record failed (26 min)
+     - not reached by the call; run afterwards on its build, all pass
+   * - ``signoff_call2``
+     - ``f216ae2``
+     - 76 min
+     - SIGNOFF PASS, 30 passed (42 min)
+     - SIGNOFF PASS, 31 passed, record 18 of 18 (23 min)
+     - all pass
+
+The first call was stopped 33 minutes in, in the partition's sign-off run,
+when the session's shell was restarted, and it was started again from a
+fresh clone. ``signoff_call1`` passed every check at both levels but the
+top's record, which compares the main figures with ``runs/signoff.csv``::
+
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 5090, recorded as 5074 (within 0.02)
+            fail wire_length_um: 2.1177e+06, recorded as 2.0033e+06 (within 4.01e+04)
+    SIGNOFF FAIL turriff_rhe (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Both figures had moved with the changes since ``top_whole3``: the wider
+grid and the partitions one site further east moved the placement, and
+the partition's views at each corner's RC changed the top's synthesis by 8
+cells. make stopped at that failure, so the own checks were run afterwards
+on the same build (``make scan-shift reset-xcheck flat-timing
+channel-targets top-targets``), and all passed. The top's figures were
+renewed with ``signoff run signoff/turriff_rhe.toml --only
+lock,size,placement,routing,slack,constrained,exceptions --record`` on that
+build, and committed (``f216ae2``). ``signoff_call2`` is the same call at
+that commit.
+
+The figures of ``signoff_call1`` against those the README gave before
+(``ch_whole3``, ``top_whole3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, before
+     - Partition, signoff_call1
+     - Top, before
+     - Top, signoff_call1
+   * - setup, slow
+     - +0.360 ns
+     - +0.360 ns
+     - +1.051 ns
+     - +0.919 ns
+   * - hold
+     - +0.051 ns
+     - +0.051 ns
+     - +0.056 ns
+     - +0.071 ns
+   * - power
+     - 29.19 mW
+     - 29.19 mW
+     - 142.02 mW
+     - 142.27 mW
+   * - IR drop VDD / VSS
+     - 0.062% / 0.065%
+     - 0.062% / 0.065%
+     - 1.260% / 1.043%
+     - 0.665% / 0.446%
+   * - coverage, lines / branches
+     - 100% / 99.35%
+     - 100% / 99.35%
+     - 99.67% / 98.34%
+     - 99.67% / 98.34%
+   * - mutants, all / control
+     - 96.7% / 90%
+     - 96.7% / 90%
+     - 96.7% / 80%
+     - 96.7% / 80%
+   * - die area (goal)
+     - 1,657,520 um2
+     - 1,657,520 um2 (at most 1,660,000)
+     - 8,847,976 um2
+     - 8,847,976 um2 (at most 8,860,000)
+   * - cell area
+     - 632,199 um2
+     - 632,199 um2
+     - 268,816 um2
+     - 272,325 um2
+   * - wire length
+     - 2.571e6 um
+     - 2.571e6 um
+     - 2.003e6 um
+     - 2.118e6 um
+   * - dfi_clk insertion / skew (own check)
+     - 1.625 / 0.370 ns
+     - 1.625 / 0.370 ns
+     - 3.116 / 0.528 ns
+     - 3.228 / 0.530 ns
+   * - hold repair (own check)
+     - 0.21%
+     - 0.21%
+     - 1.80%
+     - 2.72%
+
+The partition's layout did not change, and none of its figures moved. The
+top's setup slack fell and its hold-repair area rose with the views at
+each corner's RC (``runs/handoff.rst``); its IR drop halved with the wider
+straps (``runs/top_grid.rst``).
+
+``signoff_call2`` gave the same figures as ``signoff_call1`` at both
+levels, on byte-identical final DEFs, and its clone stayed clean (the
+generated feed points and the layout picture came out equal to the
+committed ones). Its verdict lines::
+
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's checks in that run, with the notes that say what was left out::
+
+    PASS  lock         2 of 2          PASS  routing      6 of 6
+    PASS  size         2 of 2          PASS  bench        18 of 18
+    PASS  design       14 of 14        PASS  coverage     3 of 3 (99.67%, 98.34%)
+    PASS  structure    7 of 7          PASS  macros       11 of 11
+    PASS  placement    3 of 3          PASS  power        6 of 6 (142.27 mW)
+    PASS  crossings    7 of 7          PASS  rtl          6 of 6
+    PASS  equiv        6 of 6          PASS  gatesim      24 of 24
+    PASS  parasitics   3 of 3          PASS  drc          3 of 3
+    PASS  electrical   19 of 19        PASS  ir           2 of 2 (0.665%, 0.446%)
+    PASS  slack        45 of 45        PASS  lvs          11 of 11
+    PASS  corners      12 of 12        PASS  mutants      2 of 2 (96.7%, 80%)
+    PASS  clocks       13 of 13        PASS  levels       1 of 1
+    PASS  exceptions   3 of 3          PASS  goals        2 of 2 (571; 8,847,976 um2)
+    PASS  constrained  19 of 19        PASS  record       18 of 18
+    PASS  sdc          23 of 23
+    N/A   frozen, rebuilt, faults
+            note: timed by the project's Liberty views as given, not flat: rhe_channel
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    figures: setup_slack_ns=0.91891 hold_slack_ns=0.071203 power_mw=142.27 ir_drop_pct=0.665
+
+The own checks of that call::
+
+    scan shift: PASS, 5 chains
+    scan shift: PASS, 24 chains
+    reset xcheck: PASS, no control output unknown after reset   (top RTL, partition netlist)
+    flat timing: PASS   (func and shift, slow and fast; dfi_clk setup 0.357 ns, hold 0.022 ns)
+    dfi_clk    slow     4866      1.625  0.181      0.370  met   (partition)
+    standard cells 632199 um2, hold repair 136 cells 1344 um2, 0.21% against 10%: met
+    16 passed, 0 failed   (check_floorplan.py --level turriff_rhe, channels 39.84 um)
+    dfi_clk    slow    20924      3.228  0.340      0.530  met   (top)
+    host_clk   slow      775      1.341  0.057      0.189  met
+    trace_clk  slow      196      1.999  0.055      0.055  met
+    standard cells 272325 um2, hold repair 585 cells 7414 um2, 2.72% against 10%: met
+
+The README's figures come from this call. Against the README before
+(``ch_whole3``, ``top_whole3``) they differ as the table above shows, and
+every difference has the cause given there.
+
+Top DRC with the kit's extra rules
+----------------------------------
+
+The top's configuration leaves out the kit's extra rules, as a release of
+over 10,000 cells does. To see whether they fit, run ``top_drc_extra`` ran
+the drc check alone on the final top of commit ``4c2b5c3`` (the same final
+DEF as ``signoff_call1`` and ``signoff_call2``), from a copy of the
+configuration with ``extra_rules = true`` and ``patience = 16``::
+
+    signoff run build/cfg/turriff_rhe.toml -j 2 --only drc --out build/so/top_drc_extra
+
+It started at 20:32. The front-end and back-end decks of the main rules
+ended at 21:46 and 21:52, beside two other sign-off runs, while the deck of
+the extra rules (``sg13g2_maximal.drc``, flat, one thread, 14 GB) was still
+running at 00:02, after 3 hours 30 minutes, with no result. An earlier try
+on the layout of ``top_whole3`` was stopped unfinished after 96 minutes by
+a restart of the session's shell. The extra rules therefore stay off in
+``signoff/turriff_rhe.toml``, with this run named in the reason, and no
+full-deck DRC of the top is on record. The partition's DRC runs them in
+every whole run.
+
+Release runs
+------------
+
+``make release`` ran ``signoff run --release`` on each level of the build
+that ``signoff_call2`` made, one after the other, each with its own
+``--out`` (``build/release/rhe_channel`` and ``build/release/turriff_rhe``).
+At a release nothing may be open, an extra bench would not count (there is
+none), and the kit's extra DRC rules are left out above 10,000 cells::
+
+    note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults    (29 min)
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults           (22 min)
+
+Both took 51 minutes together.
+
+No item passed the ordinary run and failed the release bars.
 
 Whole runs
 ----------

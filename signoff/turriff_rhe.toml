@@ -82,6 +82,6 @@ reason = "lockup latches where a scan chain passes from one clock domain to anot
 
 [decks]
 # The kit's extra rules run on one core. On the final top (run top_drc_extra, patience 16) their deck
-# had not finished after 2 hours 45 minutes, against about 17 minutes for the main rules, so they
+# had not finished after 3 hours 30 minutes, against about 17 minutes for the main rules, so they
 # would not fit a whole run; a release of over 10,000 cells leaves them out too.
 extra_rules = false
