@@ -198,3 +198,46 @@ in 1,110 s, beside a top sign-off run. On one core each testbench build is
 slow: the bench runs ended at 910 s and 915 s, the coverage runs at 1,010
 s and 1,025 s, and the mutants at 1,038 s and 1,107 s. That is no better
 than the committed split, so ``make -j5 ci`` stays.
+
+Clean clone at the release
+--------------------------
+
+The CI entry itself (``.ci/run``, with its package installs and an empty
+HOME) ran in a fresh clone of commit ``fee98de`` with an empty build
+folder, on a machine that was otherwise running only one single-core DRC
+job. It passed in 667 s (11.1 minutes), every sign-off run and own check
+passing. The top's mutants check took 660 s and was the longest path; the
+partition's took 528 s, the two bench runs 426 s and 427 s, and the
+coverage runs, after the layout stages, 253 s and 260 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Machine
+     - Whole CI
+   * - earlier record
+     - ``51060eb``
+     - ``make -j4 ci THREADS=4``
+     - idle
+     - 1,116 s
+   * - before
+     - ``7b5ab3a``
+     - ``make -j4 ci THREADS=4``
+     - about half held by other jobs
+     - 1,242 s
+   * - after
+     - ``7b5ab3a`` with the split
+     - ``make -j5 ci``
+     - about half held by other jobs
+     - 1,068 s
+   * - release
+     - ``fee98de``
+     - ``.ci/run`` (``make -j5 ci``)
+     - one other single-core job
+     - 667 s
+
+The aim of about 15 minutes is met on this machine when it is not shared.
+Beside other heavy jobs the same command took 18 minutes.

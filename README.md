@@ -161,11 +161,11 @@ checked or modelled, and weaknesses found along the way.
   clock tree in steps of one buffer (about 0.055 ns). Flat timing gives
   0.022 ns of hold on `ch1_dfi_rddata_valid[0]` at the fast corner, against
   0.071 ns from the partition's Liberty model in sign-off.
-- **CI time.** The clean-checkout CI command (`make -j5 ci`) took 1,068 s
-  at commit `7b5ab3a` beside other jobs, against 1,242 s for the old
-  command in the same conditions (`runs/ci_time.rst`). That is inside the
-  20-minute aim but not at about 15 minutes; the layout stages and the
-  coverage runs after them are now the longest path.
+- **CI time.** The clean-checkout CI entry (`.ci/run`, `make -j5 ci`, each
+  function check a sign-off run of its own) passed in 667 s at commit
+  `fee98de` with the machine otherwise nearly idle, against 1,116 s for the
+  old command. Beside other heavy jobs it took 1,068 s (`runs/ci_time.rst`),
+  so a shared or slower CI machine has less margin.
 - **Hand-off.** The delivered SDC sources the sign-off installation's
   `sdc.tcl` for `at_mean_arrival`, which is not part of the hand-off; a
   chip-level timer without it must replace those lines. The Liberty models
