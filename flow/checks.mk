@@ -42,8 +42,15 @@ CHECKS_TOP_SPEF ?= $(if $(filter final,$(CHECKS_TOP_STAGE)),$(CHECKS_TOP_DIR)/fi
 RESET_XCHECK_PATCH ?=
 CHECKS_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# Top netlist for the reset check, or a copy edited by the sed script RESET_XCHECK_TOP_EDIT, which runs
+# in a folder of its own
+RESET_XCHECK_TOP_EDIT ?=
+RESET_XCHECK_RESETS := dfi_rst_n host_rst_n trace_rst_n
+RESET_XCHECK_TOP_DIR := $(CHECKS_BUILD)/reset_xcheck/turriff_rhe$(if $(RESET_XCHECK_TOP_EDIT),.edited)
+RESET_XCHECK_TOP_NETLIST := $(if $(RESET_XCHECK_TOP_EDIT),$(RESET_XCHECK_TOP_DIR)/turriff_rhe.v,$(CHECKS_TOP_NETLIST))
+
 .PHONY: scan-shift scan-shift-channel scan-shift-top reset-xcheck reset-xcheck-rtl reset-xcheck-channel \
-  flat-timing checks-inputs bench-saturation
+  reset-xcheck-top flat-timing checks-inputs bench-saturation
 
 # Cell models from the kit's Liberty
 $(CHECKS_CELLS): $(CHECKS_CELL_LIB)
@@ -84,8 +91,9 @@ scan-shift-top: checks-inputs $(CHECKS_CELLS) $(CHECKS_TOP_NETLIST)
 	  --testbench flow/scan_shift_tb.sv --out $(CHECKS_BUILD)/scan_shift/turriff_rhe > /dev/null
 	$(call checks_simulate,$(CHECKS_BUILD)/scan_shift/turriff_rhe,scan_shift_tb,scan shift)
 
-# Four-state reset check: the top's RTL, then the partition's netlist
-reset-xcheck: reset-xcheck-rtl reset-xcheck-channel
+# Four-state reset check: the top's RTL, the partition's netlist, then the top's netlist with the
+# partition's netlist in each of its four instances
+reset-xcheck: reset-xcheck-rtl reset-xcheck-channel reset-xcheck-top
 
 reset-xcheck-rtl:
 	rm -rf $(CHECKS_BUILD)/reset_xcheck/rtl
@@ -103,6 +111,23 @@ reset-xcheck-channel: checks-inputs $(CHECKS_CELLS)
 	  $(abspath $(CHECKS_GATE_MODELS) $(CHECKS_CHANNEL_NETLIST) flow/reset_xcheck_tb.sv) \
 	  > $(CHECKS_BUILD)/reset_xcheck/rhe_channel/files.f
 	$(call checks_simulate,$(CHECKS_BUILD)/reset_xcheck/rhe_channel,reset_xcheck_tb,reset xcheck)
+
+# A top netlist written from a DEF is made here, a netlist of the layout flow is only read.
+reset-xcheck-top: checks-inputs $(CHECKS_CELLS) $(filter $(CHECKS_BUILD)/%,$(CHECKS_TOP_NETLIST))
+	@test -s "$(CHECKS_TOP_NETLIST)" || { echo "no turriff_rhe netlist for stage $(CHECKS_TOP_STAGE)"; exit 1; }
+	rm -rf $(RESET_XCHECK_TOP_DIR)
+	mkdir -p $(RESET_XCHECK_TOP_DIR)
+ifneq ($(RESET_XCHECK_TOP_EDIT),)
+	sed -f $(RESET_XCHECK_TOP_EDIT) $(CHECKS_TOP_NETLIST) > $(RESET_XCHECK_TOP_NETLIST)
+	@! cmp -s $(CHECKS_TOP_NETLIST) $(RESET_XCHECK_TOP_NETLIST) || { echo "$(RESET_XCHECK_TOP_EDIT) changes nothing"; exit 1; }
+endif
+	@echo "reset xcheck on turriff_rhe $(RESET_XCHECK_TOP_NETLIST), rhe_channel $(CHECKS_CHANNEL_NETLIST) in each instance"
+	python3 flow/reset_xcheck_flops.py --top-netlist $(RESET_XCHECK_TOP_NETLIST) --partition-netlist $(CHECKS_CHANNEL_NETLIST) \
+	  $(addprefix --reset ,$(RESET_XCHECK_RESETS)) $(addprefix --cells ,$(CHECKS_GATE_MODELS)) --out $(RESET_XCHECK_TOP_DIR)
+	printf '%s\n' +incdir+$(abspath $(RESET_XCHECK_TOP_DIR)) +define+FUNCTIONAL +define+RESET_XCHECK_TOP_NETLIST \
+	  $(abspath $(CHECKS_GATE_MODELS) $(RESET_XCHECK_TOP_NETLIST) $(CHECKS_CHANNEL_NETLIST) flow/reset_xcheck_tb.sv) \
+	  > $(RESET_XCHECK_TOP_DIR)/files.f
+	$(call checks_simulate,$(RESET_XCHECK_TOP_DIR),reset_xcheck_tb,reset xcheck)
 
 # Flat timing, each corner and mode in a session of its own
 FLAT_PERIOD_SCALE ?= 1.0

@@ -1,4 +1,5 @@
-// Four-state check that no control output is unknown once the resets have been applied and released
+// Four-state check that no control output is unknown once the resets have been applied and released,
+// and on the top netlist that each reset reaches every register it should
 `timescale 1ns/1ps
 
 module reset_xcheck_tb;
@@ -20,6 +21,7 @@ module reset_xcheck_tb;
   localparam real WINDOW_NS = 2000.0;
 
   int x_samples [string];
+  int reset_faults [string];
   int samples = 0;
   bit checking = 1'b0;
 
@@ -154,10 +156,18 @@ module reset_xcheck_tb;
 
 `else
 
-  // Top RTL: three resets, each applied and released on its own
+  // Top RTL or top netlist: three resets, each applied and released on its own
+`ifdef RESET_XCHECK_TOP_NETLIST
+  // The netlist's resets start unknown and fall at 1 ns, so that their first assertion is an event
+  // that every register sees, however the simulator orders time 0.
+  logic dfi_rst_n = 1'bx;
+  logic host_rst_n = 1'bx;
+  logic trace_rst_n = 1'bx;
+`else
   logic dfi_rst_n = 1'b0;
   logic host_rst_n = 1'b0;
   logic trace_rst_n = 1'b0;
+`endif
 
   logic [3:0][63:0]  dfi_address;
   logic [3:0][11:0]  dfi_bank;
@@ -271,9 +281,77 @@ module reset_xcheck_tb;
     end
   end
 
+`ifdef RESET_XCHECK_TOP_NETLIST
+
+  // Registers of the top and of the four partitions, with their reset ports
+  `include "reset_flops.svh"
+
+  int register_checks = 0;
+
+  function automatic void fault(string what);
+    $display("reset xcheck: at %0t %s", $time, what);
+    reset_faults[what] = 1;
+  endfunction
+
+  // Every register of the mask holds its reset value of 0 with its reset pin low. The layout has
+  // only flops that reset to 0, so a register that resets to 1 is kept inverted and is checked the same way.
+  task automatic check_registers(string when, bit [RESET_FLOPS-1:0] mask);
+    int wrong = 0;
+    int checked = 0;
+    for (int index = 0; index < RESET_FLOPS; index++) begin
+      if (mask[index]) begin
+        checked++;
+        if (reset_flop_q[index] !== 1'b0 || reset_flop_pin[index] !== 1'b0) begin
+          wrong++;
+          if (wrong <= 10) begin
+            $display("reset xcheck: %s, %s holds %b with its reset pin at %b", when,
+                     reset_flop_name[index], reset_flop_q[index], reset_flop_pin[index]);
+          end
+        end
+      end
+    end
+    $display("reset xcheck: %s, %0d of %0d registers not reset", when, wrong, checked);
+    if (checked == 0) fault({when, ", no register to check"});
+    if (wrong != 0) fault($sformatf("%s, %0d registers not reset", when, wrong));
+    register_checks++;
+  endtask
+
+  // Port values that the interface gives while a reset is held
+  task automatic check_reset_ports(string when, bit dfi, bit host, bit trace);
+    if (dfi || host) begin
+      if (host_in_ready !== 1'b0) fault($sformatf("%s, host_in_ready is %b", when, host_in_ready));
+      if (host_out_valid !== 1'b0) fault($sformatf("%s, host_out_valid is %b", when, host_out_valid));
+    end
+    if (dfi) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (dfi_cs_n[channel] !== 4'hF) begin
+          fault($sformatf("%s, ch%0d_dfi_cs_n is %b", when, channel, dfi_cs_n[channel]));
+        end
+      end
+    end
+    if (trace) begin
+      if (trace_out_valid !== 1'b0) fault($sformatf("%s, trace_out_valid is %b", when, trace_out_valid));
+      if (trace_out_data !== '0) fault($sformatf("%s, trace_out_data is %h", when, trace_out_data));
+    end
+  endtask
+
+  // Asserted before the first clock edge, every register is reset by the reset alone.
+  initial begin
+    #(1.0);
+    {dfi_rst_n, host_rst_n, trace_rst_n} = 3'b000;
+    #(1.0);
+    check_registers("all resets asserted, no clock edge yet", '1);
+  end
+
+`endif
+
   initial begin
     // all three released apart, with every clock running
     #(RESET_NS);
+`ifdef RESET_XCHECK_TOP_NETLIST
+    check_registers("end of all resets", '1);
+    check_reset_ports("end of all resets", 1'b1, 1'b1, 1'b1);
+`endif
     dfi_rst_n = 1'b1;
     #(37.0);
     host_rst_n = 1'b1;
@@ -286,20 +364,35 @@ module reset_xcheck_tb;
     // each reset alone in mid-run; the outputs stay under check throughout
     dfi_rst_n = 1'b0;
     #(RESET_NS);
+`ifdef RESET_XCHECK_TOP_NETLIST
+    check_registers("end of dfi_rst_n alone", RESET_MASK_DFI_RST_N);
+    check_reset_ports("end of dfi_rst_n alone", 1'b1, 1'b0, 1'b0);
+`endif
     dfi_rst_n = 1'b1;
     #(WINDOW_NS);
     host_rst_n = 1'b0;
     #(RESET_NS);
+`ifdef RESET_XCHECK_TOP_NETLIST
+    check_registers("end of host_rst_n alone", RESET_MASK_HOST_RST_N);
+    check_reset_ports("end of host_rst_n alone", 1'b0, 1'b1, 1'b0);
+`endif
     host_rst_n = 1'b1;
     #(WINDOW_NS);
     trace_rst_n = 1'b0;
     #(RESET_NS);
+`ifdef RESET_XCHECK_TOP_NETLIST
+    check_registers("end of trace_rst_n alone", RESET_MASK_TRACE_RST_N);
+    check_reset_ports("end of trace_rst_n alone", 1'b0, 1'b0, 1'b1);
+`endif
     trace_rst_n = 1'b1;
     #(WINDOW_NS);
 
     foreach (open_samples[name]) begin
       $display("reset xcheck: %s unknown in %0d samples, allowed with its strobe off", name, open_samples[name]);
     end
+`ifdef RESET_XCHECK_TOP_NETLIST
+    if (register_checks != 5) fault($sformatf("%0d register checks ran, not 5", register_checks));
+`endif
     finish_check();
   end
 
@@ -312,8 +405,9 @@ module reset_xcheck_tb;
     $display("reset xcheck: %0d samples, one a nanosecond, up to %0t", samples, $time);
     if (samples == 0) begin
       $error("reset xcheck: FAIL, nothing was sampled");
-    end else if (x_samples.num() != 0) begin
-      $error("reset xcheck: FAIL, %0d outputs unknown after reset", x_samples.num());
+    end else if (x_samples.num() != 0 || reset_faults.num() != 0) begin
+      $error("reset xcheck: FAIL, %0d outputs unknown after reset%s", x_samples.num(),
+             reset_faults.num() == 0 ? "" : $sformatf(", %0d reset checks failed", reset_faults.num()));
     end else begin
       $display("reset xcheck: PASS, no control output unknown after reset");
     end
