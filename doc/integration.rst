@@ -889,8 +889,12 @@ Known limits
   the parasitics of each corner. The scan capture cycle is not timed, and
   the delivered SDC depends on the SDC procedures of the sign-off command
   (see `Reading the SDC`_).
-* **Reset check.** The four-state check covers the top's RTL and the
-  partition's netlist, not the top's netlist.
+* **Reset check.** The four-state check covers the top's RTL, the
+  partition's netlist and the top's netlist with the partition's netlist in
+  all four instances (``make reset-xcheck-top``, run record *Reset check of
+  the top netlist*). On the top netlist it also checks that each reset
+  reaches every register it should. It runs without delays, so reset
+  recovery and removal are left to the timing checks.
 * **Mutants.** In signoff_call2 the partition caught 96.7% of all mutants
   and 90% of the control mutants, and the top 96.7% and 80%. Three of the
   partition's mutants survive (5, 104 and 109). Survivors 5 and 109 change
