@@ -6,15 +6,38 @@ include tools/handoff.mk
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
 HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # Largest difference in port slack between the top's Liberty model and flat timing
 HANDOFF_TOLERANCE_NS := 0.020
 
+# Largest difference in slack between the delivered constraints and sign-off's own timing
+HANDOFF_SDC_TOLERANCE_NS := 0.010
+HANDOFF_SIGNOFF := $(BUILD)/signoff
+
+# Constraints of one level, one mode and corner a session, as the timer holds them once it has read
+# them on the final layout: $(call handoff_resolve_sdc,LEVEL,LAYOUT,MODE,CONSTRAINTS,CORNER)
+# The port budgets count from a register near the mean clock arrival, which the constraints look up
+# with procedures of the sign-off installation. Its file defines them differently for the router,
+# which then chose other registers, so the timer that sign-off runs reads the constraints here.
+handoff_resolve_sdc = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(5) HANDOFF_DEF=$(2)/final.def HANDOFF_SPEF=$(2)/final.$(5).spef \
+  HANDOFF_CONSTRAINTS=$(4) HANDOFF_RESOLVED=$(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).sdc \
+  openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/resolve_sdc.tcl \
+  > $(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).log; exit 1; }
+
+# The delivered constraint file of a level, mode and corner, timed alone in a session with no access to
+# the sign-off installation, into STEM.tsv: $(call handoff_sdc_slack,LEVEL,FOLDER,SDC,CORNER,STEM)
+# It reads the hand-off's own copies of the netlist, the SPEF and, at the top, the partition's Liberty.
+handoff_sdc_slack = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(4) HANDOFF_SDC_FILE=$(3) HANDOFF_NETLIST=$(2)/$(1).v \
+  HANDOFF_SPEF=$(2)/$(1)_$(4).spef HANDOFF_SLACK_TABLE=$(5).tsv HANDOFF_PARTITION_VIEWS=$(HANDOFF_CHANNEL) \
+  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/sdc_slack.tcl \
+  > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
+
 HANDOFF_CHANNEL := $(HANDOFF_DIR)/rhe_channel
 HANDOFF_TOP := $(HANDOFF_DIR)/turriff_rhe
 
-.PHONY: handoff handoff-levels handoff-channel handoff-top handoff-check
+.PHONY: handoff handoff-levels handoff-channel handoff-top handoff-check handoff-sdc-check
 
 handoff: channel-final channel-views top-final
 	$(MAKE) handoff-levels
@@ -37,7 +60,7 @@ handoff-channel:
 	mkdir -p $(HANDOFF_CHANNEL) $(HANDOFF_WORK)/rhe_channel
 	cp $(CHANNEL_BUILD)/final.gds $(HANDOFF_CHANNEL)/rhe_channel.gds
 	cp $(CHANNEL_VIEWS)/rhe_channel.lef $(foreach corner,$(HANDOFF_CORNERS),$(CHANNEL_VIEWS)/rhe_channel_$(corner).lib) \
-	  $(CHANNEL_SDC) $(CHANNEL_SHIFT_SDC) $(HANDOFF_CHANNEL)
+	  $(HANDOFF_CHANNEL)
 	cp $(CHANNEL_BUILD)/final.v $(HANDOFF_CHANNEL)/rhe_channel.v
 	for corner in $(HANDOFF_CORNERS); do cp $(CHANNEL_BUILD)/final.$$corner.spef $(HANDOFF_CHANNEL)/rhe_channel_$$corner.spef; done
 	HANDOFF_NETLIST=$(HANDOFF_CHANNEL)/rhe_channel.pwr.v \
@@ -46,10 +69,19 @@ handoff-channel:
 	  $(CHANNEL_BUILD)/reports/clock_sinks.tsv | tee $(HANDOFF_CHANNEL)/clock.rpt
 	python3 flow/report_hold_area.py --share $(CHANNEL_HOLD_SHARE) --lef $(HANDOFF_CELL_LEF) $(CHANNEL_BUILD)/final.def \
 	  | tee $(HANDOFF_CHANNEL)/hold_area.rpt
+	mkdir -p $(HANDOFF_WORK)/rhe_channel/sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),func,$(CHANNEL_SDC),$$corner); \
+	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),shift,$(CHANNEL_SHIFT_SDC),$$corner); \
+	done
+	python3 flow/handoff/deliver_sdc.py --level rhe_channel --work $(HANDOFF_WORK)/rhe_channel/sdc \
+	  --source func=$(CHANNEL_SDC) --source shift=$(CHANNEL_SHIFT_SDC) $(HANDOFF_CHANNEL) \
+	  | tee $(HANDOFF_WORK)/rhe_channel/sdc/deliver.rpt
 	python3 flow/handoff/manifest.py --level rhe_channel --layout $(CHANNEL_BUILD) $(HANDOFF_CHANNEL)
 
 # Top, whose own views are written here, one corner a session, on the partitions' views
 handoff-top: export HANDOFF_SETTINGS = flow/top/settings.tcl
+handoff-top: export HANDOFF_PARTITION_VIEWS = $(TOP_PARTITION_VIEWS)
 handoff-top:
 	@for file in $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/final.$(corner).spef) \
@@ -59,7 +91,6 @@ handoff-top:
 	rm -rf $(HANDOFF_TOP) $(HANDOFF_WORK)/turriff_rhe
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/turriff_rhe
 	cp $(TOP_BUILD)/final.gds $(HANDOFF_TOP)/turriff_rhe.gds
-	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(HANDOFF_TOP)
 	cp $(TOP_BUILD)/final.v $(HANDOFF_TOP)/turriff_rhe.v
 	for corner in $(HANDOFF_CORNERS); do cp $(TOP_BUILD)/final.$$corner.spef $(HANDOFF_TOP)/turriff_rhe_$$corner.spef; done
 	for corner in $(HANDOFF_CORNERS); do \
@@ -74,6 +105,14 @@ handoff-top:
 	  $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv | tee $(HANDOFF_TOP)/clock_host_trace.rpt
 	python3 flow/report_hold_area.py --share $(TOP_HOLD_SHARE) --lef $(HANDOFF_CELL_LEF) $(TOP_BUILD)/final.def \
 	  | tee $(HANDOFF_TOP)/hold_area.rpt
+	mkdir -p $(HANDOFF_WORK)/turriff_rhe/sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),func,$(TOP_SDC),$$corner); \
+	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),shift,$(TOP_SHIFT_SDC),$$corner); \
+	done
+	python3 flow/handoff/deliver_sdc.py --level turriff_rhe --work $(HANDOFF_WORK)/turriff_rhe/sdc \
+	  --source func=$(TOP_SDC) --source shift=$(TOP_SHIFT_SDC) --partition rhe_channel $(HANDOFF_TOP) \
+	  | tee $(HANDOFF_WORK)/turriff_rhe/sdc/deliver.rpt
 	python3 flow/handoff/manifest.py --level turriff_rhe --layout $(TOP_BUILD) $(HANDOFF_TOP)
 
 # Views against their layouts
@@ -87,7 +126,7 @@ handoff-check: export HANDOFF_TOP_NETLIST = $(TOP_BUILD)/final.v
 handoff-check: export HANDOFF_TOP_SPEF = $(TOP_BUILD)/final.CORNER.spef
 handoff-check: export HANDOFF_PARTITION_NETLIST = $(CHANNEL_BUILD)/final.v
 handoff-check: export HANDOFF_PARTITION_SPEF = $(CHANNEL_BUILD)/final.CORNER.spef
-handoff-check: handoff-channel handoff-top
+handoff-check: handoff-channel handoff-top handoff-sdc-check
 	rm -rf $(HANDOFF_WORK)/check
 	mkdir -p $(HANDOFF_WORK)/check
 	python3 flow/handoff/check_views.py pins --lef $(HANDOFF_CHANNEL)/rhe_channel.lef --def $(CHANNEL_BUILD)/final.def \
@@ -111,3 +150,33 @@ handoff-check: handoff-channel handoff-top
 	  echo "handoff-check: the path check passed a shifted slack"; exit 1; fi
 	grep "^paths: host_in_valid setup: " $(HANDOFF_WORK)/check/paths_shifted.rpt
 	@echo "handoff-check: PASS"
+
+# Delivered constraints against sign-off
+# Each file is timed alone at its corner and compared with sign-off's session of the same mode and
+# corner. The comparison is also run once on a file with one input delay moved by 15 ps, which it must fail.
+HANDOFF_SDC_CHECK := $(HANDOFF_WORK)/sdc_check
+HANDOFF_SDC_SPOILED := $(HANDOFF_SDC_CHECK)/spoiled
+
+handoff-sdc-check: handoff-channel handoff-top
+	rm -rf $(HANDOFF_SDC_CHECK)
+	mkdir -p $(HANDOFF_SDC_CHECK)
+	for level in rhe_channel turriff_rhe; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  sdc=$(HANDOFF_DIR)/$$level/$$level.$$mode.$$corner.sdc; test -f $$sdc || sdc=$(HANDOFF_DIR)/$$level/$$level.$$mode.sdc; \
+	  judged="--judged $(CHANNEL_BUILD)/final.def"; \
+	  if [ $$level = turriff_rhe ]; then \
+	    judged="--judged $(TOP_BUILD)/final.def --judged $(TOP_PARTITION_VIEWS)/rhe_channel_$$corner.lib"; fi; \
+	  $(call handoff_sdc_slack,$${level},$(HANDOFF_DIR)/$${level},$$sdc,$$corner,$(HANDOFF_SDC_CHECK)/$$level.$$mode.$$corner); \
+	  python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/$$level --mode $$mode --corner $$corner --sdc $$sdc \
+	    --slacks $(HANDOFF_SDC_CHECK)/$$level.$$mode.$$corner.tsv --tolerance $(HANDOFF_SDC_TOLERANCE_NS) $$judged \
+	    | tee $(HANDOFF_SDC_CHECK)/$$level.$$mode.$$corner.rpt; \
+	done; done; done
+	sdc=$(HANDOFF_TOP)/turriff_rhe.func.slow.sdc; test -f $$sdc || sdc=$(HANDOFF_TOP)/turriff_rhe.func.sdc; \
+	  sed 's/^set_input_delay 4\.400000 \(.* -max .*\[get_ports {trace_in_data\[10\]}\]\)$$/set_input_delay 4.415000 \1/' \
+	  $$sdc > $(HANDOFF_SDC_SPOILED).sdc; \
+	  if cmp -s $$sdc $(HANDOFF_SDC_SPOILED).sdc; then echo "handoff-sdc-check: the input delay was not found to spoil"; exit 1; fi
+	$(call handoff_sdc_slack,turriff_rhe,$(HANDOFF_TOP),$(HANDOFF_SDC_SPOILED).sdc,slow,$(HANDOFF_SDC_SPOILED))
+	if python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/turriff_rhe --mode func --corner slow \
+	  --sdc $(HANDOFF_SDC_SPOILED).sdc --slacks $(HANDOFF_SDC_SPOILED).tsv --tolerance $(HANDOFF_SDC_TOLERANCE_NS) > $(HANDOFF_SDC_SPOILED).rpt; then \
+	  echo "handoff-sdc-check: the check passed a spoiled input delay"; exit 1; fi
+	grep -F "from trace_in_data[10]: sign-off" $(HANDOFF_SDC_SPOILED).rpt
+	@echo "handoff-sdc-check: PASS"

@@ -4,6 +4,8 @@
 usage: check_views.py pins --lef ABSTRACT.lef --def LAYOUT.def [--try-pin-move PIN=DX]
        check_views.py paths --model MODEL.tsv --flat FLAT.tsv --tolerance NS [--try-slack-shift PORT=NS]
        check_views.py spef --ours A.spef --theirs B.spef --tolerance SHARE
+       check_views.py sdc --signoff DIR --mode MODE --corner CORNER --sdc FILE --slacks TABLE.tsv --tolerance NS
+                          [--judged LAYOUT_FILE ...]
 
 pins compares the abstract's size and pins with the DEF's die and PINS: the same pin names, direction
 and use, and on each signal pin the same shapes on the same layers. A supply pin is compared by its
@@ -15,11 +17,22 @@ same path timed flat (flow/handoff/port_paths.tcl). A path that only one side fi
 spef compares the total capacitance of each net in two SPEF files of one layout, by net name and in
 the units that each file declares, such as the hand-off's against sign-off's at the same corner.
 
-The --try options spoil one input in memory, to see the check fail.
+sdc compares the slack at each endpoint, timed on a delivered constraint file alone
+(flow/handoff/sdc_slack.tcl), with sign-off's own timing session of the same mode and corner. Port paths
+are grouped as sign-off reports them, by check: paths from input ports by the check at their endpoint,
+and paths to output ports by their own check. Each group's worst slack and every endpoint must agree.
+The register that each clock's port budgets count from is named beside sign-off's choice, but not judged,
+since the slacks are. Each --judged file must be one that sign-off's run read, by name and SHA-256.
+
+The --try options spoil one input in memory, to see the check fail. The sdc check is seen to fail on a
+spoiled constraint file instead.
 Exits with 1 on any disagreement, and on an input that cannot be read.
 """
 import argparse
 import csv
+import hashlib
+import json
+import pathlib
 import re
 import sys
 
@@ -258,6 +271,168 @@ def check_spef(arguments):
     return 1 if faults else 0
 
 
+def read_signoff_session(folder, mode, corner):
+    sessions = sorted((folder / "timing" / mode).glob(f"{corner}_*"))
+    if len(sessions) != 1:
+        raise ValueError(f"{folder}/timing/{mode}: {len(sessions)} sessions of the {corner} corner")
+    session = sessions[0]
+    ends, worst, ports, nearest = {}, {}, {}, {}
+    complete = False
+    with open(session / "sta.tsv") as source:
+        for number, line in enumerate(source, 1):
+            words = line.rstrip("\n").split("\t")
+            try:
+                if words[0] == "slack":
+                    if len(words) != 7:
+                        raise ValueError
+                    side, check, _, slack, end, start = words[1:]
+                    ends[(side, check, end)] = (float(slack), start)
+                elif words[0] == "worst":
+                    worst[words[1]] = float(words[2])
+                elif words[0] == "port":
+                    ports[words[1]] = words[2]
+                elif words[0] == "nearest":
+                    clock, pin = words[1].split(",", 1)
+                    nearest[clock] = pin
+                elif words[0] == "end":
+                    complete = True
+            except (ValueError, IndexError):
+                raise ValueError(f"{session}/sta.tsv:{number}: unread line '{line.strip()[:80]}'")
+    if not complete or not ends or set(worst) != {"max", "min"} or not ports:
+        raise ValueError(f"{session}/sta.tsv: cut short, or without slacks, worst slacks or ports")
+    return session.name, ends, worst, ports, nearest
+
+
+def read_slack_table(path):
+    with open(path) as source:
+        lines = source.read().split("\n")
+    if lines[0] != "side\tcheck\tslack_ns\tendpoint\tstartpoint" or lines[-2:] != ["end", ""]:
+        raise ValueError(f"{path}: not a whole table of endpoint slacks")
+    ends = {}
+    for number, line in enumerate(lines[1:-2], 2):
+        words = line.split("\t")
+        try:
+            if len(words) != 5 or words[0] not in ("max", "min"):
+                raise ValueError
+            ends[(words[0], words[1], words[3])] = (float(words[2]), words[4])
+        except ValueError:
+            raise ValueError(f"{path}:{number}: unread line '{line[:80]}'")
+    if not ends:
+        raise ValueError(f"{path}: no endpoints")
+    return ends
+
+
+def port_groups(ends, ports):
+    worst = {}
+    for (side, check, end), (slack, start) in ends.items():
+        if ports.get(end) == "output":
+            group = ("outputs", check)
+        elif ports.get(start) == "input":
+            group = ("inputs", check)
+        else:
+            continue
+        count, least = worst.get(group, (0, slack))
+        worst[group] = (count + 1, min(least, slack))
+    for side, check in (("max", "setup"), ("min", "hold")):
+        slacks = [slack for (end_side, _, _), (slack, _) in ends.items() if end_side == side]
+        worst[("all endpoints", check)] = (len(slacks), min(slacks))
+    return worst
+
+
+def signoff_figure(report, key):
+    if key not in report["figures"]:
+        raise ValueError(f"report.json has no figure {key}")
+    return float(report["figures"][key])
+
+
+def signoff_item(report, name):
+    for item in report["checks"]["slack"]["items"]:
+        if item["name"] == name:
+            found = re.match(r"(-?[\d.]+(?:e-?\d+)?) ns", item["text"])
+            if not found:
+                raise ValueError(f"report.json: item {name}: unread text '{item['text']}'")
+            return float(found.group(1))
+    return None
+
+
+def check_sdc(arguments):
+    folder = pathlib.Path(arguments.signoff)
+    session, theirs, worst, ports, nearest = read_signoff_session(folder, arguments.mode, arguments.corner)
+    ours = read_slack_table(arguments.slacks)
+    with open(arguments.sdc) as source:
+        references = dict(re.findall(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]",
+                                     source.read()))
+    with open(folder / "report.json") as source:
+        report = json.load(source)
+    faults = []
+
+    # Sign-off's run against the layout here
+    for path in arguments.judged or []:
+        digest = hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
+        recorded = [value for key, value in report["inputs"].items() if pathlib.Path(key).name == pathlib.Path(path).name]
+        if digest not in recorded:
+            faults.append(f"{path} is not the file that sign-off judged")
+
+    # Sign-off's session against its own summary
+    their_groups = port_groups(theirs, ports)
+    for side, figure in (("max", "setup"), ("min", "hold")):
+        recorded = signoff_figure(report, f"{figure}_slack_{arguments.mode}_{session}_ns")
+        if abs(recorded - worst[side]) > 1e-6 or abs(worst[side] - their_groups[("all endpoints", figure)][1]) > 1e-6:
+            faults.append(f"sign-off's {figure} slack {recorded} in report.json, {worst[side]} in its session")
+    for check in ("output setup", "output hold"):
+        item = signoff_item(report, f"{check.replace(' ', '_')}/{arguments.mode}/{session}")
+        group = their_groups.get(("outputs", check))
+        if (item is None) != (group is None) or group and float(f"{group[1]:.5g}") != item:
+            faults.append(f"sign-off's {check} slack {item} in report.json, {group and group[1]} in its session")
+
+    # Port groups
+    our_groups = port_groups(ours, ports)
+    rows = []
+    for group in sorted(set(their_groups) | set(our_groups), key=lambda key: (key[0] == "all endpoints", key)):
+        if group not in our_groups or group not in their_groups:
+            faults.append(f"{group[0]} {group[1]}: found {'by sign-off' if group in their_groups else 'here'} only")
+            continue
+        difference = round(our_groups[group][1] - their_groups[group][1], 6)
+        rows.append((group, their_groups[group], our_groups[group], difference))
+        if abs(difference) > arguments.tolerance:
+            faults.append(f"{group[0]} {group[1]}: sign-off {their_groups[group][1]:.6f}, "
+                          f"delivered {our_groups[group][1]:.6f} ns")
+
+    # Endpoints
+    for key in sorted(set(theirs) - set(ours)):
+        faults.append(f"{key[2]} {key[1]}: timed by sign-off only")
+    for key in sorted(set(ours) - set(theirs)):
+        faults.append(f"{key[2]} {key[1]}: timed here only")
+    largest = (0.0, None)
+    spread = []
+    for key in set(theirs) & set(ours):
+        difference = round(ours[key][0] - theirs[key][0], 6)
+        if abs(difference) > abs(largest[0]):
+            largest = (difference, key)
+        if abs(difference) > arguments.tolerance:
+            spread.append((-abs(difference), key))
+    for _, key in sorted(spread):
+        faults.append(f"{key[2]} {key[1]} from {theirs[key][1]}: sign-off {theirs[key][0]:.6f}, "
+                      f"delivered {ours[key][0]:.6f} ns")
+
+    print(f"sdc: {arguments.slacks} against sign-off's session {arguments.mode}/{session}, "
+          f"tolerance {arguments.tolerance:.3f} ns")
+    print(f"sdc: {len(ours)} endpoints, sign-off {len(theirs)}, largest difference {largest[0]:+.6f} ns"
+          + (f" ({largest[1][2]} {largest[1][1]})" if largest[1] else ""))
+    for (kind, check), (count, signoff), (_, delivered), difference in rows:
+        print(f"sdc: {kind} {check}, {count} endpoint{'s' if count != 1 else ''}: sign-off {signoff:.6f}, "
+              f"delivered {delivered:.6f}, difference {difference:+.6f} ns")
+    for clock in sorted(set(references) | set(nearest)):
+        mine, chosen = references.get(clock), nearest.get(clock)
+        print(f"sdc: {clock} counts from {mine}" + (", as in sign-off" if mine == chosen else f", sign-off from {chosen}"))
+    for fault in faults[:20]:
+        print(f"sdc: {fault}")
+    if len(faults) > 20:
+        print(f"sdc: {len(faults) - 20} more")
+    print(f"sdc: {'FAIL, ' + str(len(faults)) + ' differences' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="hand-off views against their layout")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -274,8 +449,16 @@ def main():
     spef.add_argument("--ours", required=True)
     spef.add_argument("--theirs", required=True)
     spef.add_argument("--tolerance", type=float, required=True, help="largest share of a net's capacitance")
+    sdc = commands.add_parser("sdc")
+    sdc.add_argument("--signoff", required=True, help="sign-off's folder of the level")
+    sdc.add_argument("--mode", required=True)
+    sdc.add_argument("--corner", required=True, choices=["slow", "typ", "fast"])
+    sdc.add_argument("--sdc", required=True, help="the constraint file that the table was timed on")
+    sdc.add_argument("--slacks", required=True, help="table from flow/handoff/sdc_slack.tcl")
+    sdc.add_argument("--tolerance", type=float, required=True)
+    sdc.add_argument("--judged", action="append", help="a file of the layout, which sign-off must have read as it is")
     arguments = parser.parse_args()
-    checks = {"pins": check_pins, "paths": check_paths, "spef": check_spef}
+    checks = {"pins": check_pins, "paths": check_paths, "spef": check_spef, "sdc": check_sdc}
     try:
         return checks[arguments.command](arguments)
     except (OSError, ValueError, KeyError) as error:

@@ -24,8 +24,14 @@ KINDS = [
     ("{level}_typ.spef", "SPEF, typical RC: extraction of the final DEF with the kit's rules"),
     ("{level}_slow.spef", "SPEF, slow RC: as typical with every capacitance x1.12"),
     ("{level}_fast.spef", "SPEF, fast RC: as typical with every capacitance x0.88"),
-    ("{level}.func.sdc", "constraints, functional mode"),
-    ("{level}.shift.sdc", "constraints, scan shift"),
+    ("{level}.func.sdc", "constraints, functional mode, written back by the timer, the same at every corner"),
+    ("{level}.shift.sdc", "constraints, scan shift, written back by the timer, the same at every corner"),
+    ("{level}.func.slow.sdc", "constraints, functional mode, written back by the timer at the slow corner"),
+    ("{level}.func.typ.sdc", "constraints, functional mode, written back by the timer at the typical corner"),
+    ("{level}.func.fast.sdc", "constraints, functional mode, written back by the timer at the fast corner"),
+    ("{level}.shift.slow.sdc", "constraints, scan shift, written back by the timer at the slow corner"),
+    ("{level}.shift.typ.sdc", "constraints, scan shift, written back by the timer at the typical corner"),
+    ("{level}.shift.fast.sdc", "constraints, scan shift, written back by the timer at the fast corner"),
     ("clock*.rpt", "clock insertion and skew against the level's targets"),
     ("hold_area.rpt", "hold repair area against the level's share"),
 ]
@@ -61,15 +67,12 @@ def main():
 
     commit = git("rev-parse", "HEAD").strip()
     changes = git("status", "--porcelain").splitlines()
-    sources = sorted({line.strip() for mode in ("func", "shift")
-                      for line in open(folder / f"{arguments.level}.{mode}.sdc") if line.startswith("source ")})
 
     lines = [
         f"# hand-off of {arguments.level}, from the layout in {arguments.layout}",
         f"# commit {commit}, work tree {'clean' if not changes else f'with {len(changes)} uncommitted changes'}",
         f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
     ]
-    lines += [f"# the constraints run '{line}', which is not part of this folder" for line in sources]
     lines.append("file\tbytes\tsha256\twhat")
     for path in files:
         digest = hashlib.sha256()
