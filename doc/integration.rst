@@ -563,8 +563,9 @@ are made in this repository.
 Port timing
 -----------
 
-The delivered constraints are ``constraints/turriff_rhe.func.sdc`` and
-``constraints/turriff_rhe.shift.sdc``. They are arranged by clock and
+The top's constraints are ``constraints/turriff_rhe.func.sdc`` and
+``constraints/turriff_rhe.shift.sdc``, from which the hand-off writes the
+delivered files (see `Reading the SDC`_). They are arranged by clock and
 interface, and every exception carries its reason. Each input is driven by
 a ``sg13g2_buf_4`` and each output is loaded with 10 fF in both modes.
 
@@ -646,20 +647,92 @@ within 7.272 - 3.3 - 0.218 = 3.75 ns of its reference. An input delay of
 2.9 ns is the time after the reference at which the PHY's read data
 arrives. A minimum of 0.0 ns is a hold check against the same edge.
 
-The reference is not the clock pin. Each SDC sources the SDC procedures of
-the sign-off command and calls ``at_mean_arrival`` for each clock. Before
-the clock tree this gives the clock alone, and after it the procedure adds a
-``-reference_pin`` on a register near the mean clock arrival at that
-domain's port registers, chosen at each corner. The budgets therefore count
-from the point where the clock reaches the block's port registers, and the
-insertion in front of them is bounded separately by the PHY capture window.
-The registers that sign-off picked are listed under `Measured figures`_.
+The reference is not the clock pin. The constraints in ``constraints/``
+count each budget from the mean clock arrival at the registers of its
+clock, which they look up on the layout through the SDC procedures of the
+sign-off command. The budgets therefore count from the point where the
+clock reaches the block's registers, and the insertion in front of them is
+bounded separately by the PHY capture window.
 
-A chip-level timer without these procedures must replace each
-``{*}[at_mean_arrival clk]`` by ``-clock clk`` with a reference pin of its
-own, or by the clock with a latency equal to the mean arrival under
-`Measured figures`_. With that reference, the PHY's side of the DFI paths
-must be timed with the block's insertion included.
+The hand-off does not pass these files on as they are. For each level,
+mode and corner, the timer reads them on the final layout with the
+corner's Liberty and SPEF and with propagated clocks, as sign-off does, and
+writes back the constraints that it then holds (``write_sdc``). In the
+delivered files each port budget names its clock and a ``-reference_pin``,
+the clock pin of the register nearest the mean arrival at that corner. The
+files source nothing and call no procedure, so a timer reads them with the
+level's netlist and the SPEF of the same corner, and at the top with the
+partition's Liberty view of that corner. Each file begins with a few
+comment lines that name its source, mode and corner. The reasons for the
+exceptions stay in the source files and in the table above.
+
+.. list-table:: Delivered constraints of each level, ``LEVEL`` being ``rhe_channel`` or ``turriff_rhe``
+   :header-rows: 1
+
+   * - Corner
+     - Files
+     - Read with
+   * - slow (1.08 V, 125 C, maximum RC)
+     - ``LEVEL.func.slow.sdc``, ``LEVEL.shift.slow.sdc``
+     - ``LEVEL.v``, ``LEVEL_slow.spef``, and at the top ``rhe_channel_slow.lib``
+   * - typical (1.20 V, 25 C)
+     - ``LEVEL.func.typ.sdc``, ``LEVEL.shift.typ.sdc``
+     - ``LEVEL.v``, ``LEVEL_typ.spef``, and at the top ``rhe_channel_typ.lib``
+   * - fast (1.32 V, -40 C, minimum RC)
+     - ``LEVEL.func.fast.sdc``, ``LEVEL.shift.fast.sdc``
+     - ``LEVEL.v``, ``LEVEL_fast.spef``, and at the top ``rhe_channel_fast.lib``
+
+The reference register is chosen at each corner, and it differs between
+the corners in every level and mode, so each has one file per corner.
+Where the three corners give the same file, ``make handoff`` writes a
+single ``LEVEL.MODE.sdc`` instead. Apart from the reference pins, the
+files of one mode hold the same constraints.
+
+.. list-table:: Reference registers of the delivered files (run handoff_sdc, on the final layouts that sign-off judged)
+   :header-rows: 1
+
+   * - Level and mode
+     - Clock
+     - slow
+     - typical
+     - fast
+   * - rhe_channel, func and shift
+     - dfi_clk, in shift scan_clk
+     - ``u_ctrl.refresh_timer[10]``
+     - ``u_victim_table.g_bank[0].exposure_q[3][16]``
+     - ``u_victim_table.g_bank[4].exposure_q[3][15]``
+   * - turriff_rhe, func
+     - dfi_clk
+     - ``u_sequencer.response_in_data[111]``
+     - ``u_response_fifo.storage[3][16]``
+     - ``u_merge.in_data[189]``
+   * - turriff_rhe, func
+     - host_clk
+     - ``u_host_rx.entry[1][6]``
+     - ``u_host_tx.job_entry[3][12]``
+     - ``u_command_fifo.storage[4][17]``
+   * - turriff_rhe, func
+     - trace_clk
+     - ``u_trace_pipe.out_data[69]``
+     - ``u_trace_pipe.out_data[88]``
+     - ``u_trace_pipe.out_valid``
+   * - turriff_rhe, shift
+     - scan_clk
+     - ``u_sequencer.cfg_req_addr[3]``
+     - ``u_sequencer.cfg_req_addr[3]``
+     - ``u_sequencer.cfg_req_addr[8]``
+
+These are the registers that sign-off chose, except at the partition's
+fast corner, where sign-off chose ``g_bank[5].u_bank.victim_row[14]``. The
+distances of the two registers from the mean differ by less than 0.001 ps,
+and the last digits of the SPEF decide between them. Their clock arrivals
+differ by less than 0.01 ps.
+
+The reference registers and their clock arrival lie inside the block, so
+a chip timer that reads these files needs the block's netlist and SPEF,
+not its Liberty model. With that reference, the PHY's side of the DFI paths
+must be timed with the block's insertion included. The mean arrivals are
+listed under `Measured figures`_.
 
 
 Hand-off set
@@ -702,9 +775,11 @@ LVS and gate-level simulation need the partition's set as well.
        Liberty models of each corner were timed with the SPEF of the same
        corner.
    * - SDC
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - Chip constraints, to check that the chip leaves the block its
-       budgets, and the scan paths in shift
+     - ``<level>.func.<corner>.sdc``, ``<level>.shift.<corner>.sdc``, the
+       constraints of both modes as the timer holds them at each corner
+       (see `Reading the SDC`_)
+     - Timing the block through its netlist and SPEF, to check that the
+       chip leaves the block its budgets, and the scan paths in shift
    * - Hold-repair area report
      - ``hold_area.rpt``
      - Acceptance at hand-over (at most 10% of standard-cell area per
@@ -735,6 +810,14 @@ each corner, within 0.020 ns. ``make handoff`` from a clean clone of
 commit af84111 rebuilt the same final DEFs and passed these checks, with
 the models within 7.6 ps of flat timing (run record *Hand-off views of
 both levels*).
+
+It also times each delivered SDC file alone, in a timer session that reads
+only the hand-off's netlist, SPEF and Liberty files, and compares the slack
+at every endpoint and the worst slack of each port group with sign-off's
+own timing of the same mode and corner. They must agree within 0.010 ns,
+so ``make handoff`` needs the sign-off runs of the same final layouts in
+``build/signoff/``. In run handoff_sdc they agreed within 0.001 ns (run
+record *Hand-off SDC*).
 
 
 Measured figures
@@ -886,9 +969,9 @@ Known limits
   top, which rely on the partition's own run.
 * **Timing.** Sign-off times the top with the partitions' Liberty views.
   Flat timing across the hierarchy is the project's own check. Both read
-  the parasitics of each corner. The scan capture cycle is not timed, and
-  the delivered SDC depends on the SDC procedures of the sign-off command
-  (see `Reading the SDC`_).
+  the parasitics of each corner. The scan capture cycle is not timed. The
+  delivered SDC files name reference registers of the final layouts, so a
+  new layout needs them written again by ``make handoff``.
 * **Reset check.** The four-state check covers the top's RTL, the
   partition's netlist and the top's netlist with the partition's netlist in
   all four instances (``make reset-xcheck-top``, run record *Reset check of

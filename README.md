@@ -43,8 +43,9 @@ Delivered:
   both levels from a clean checkout.
 - `make handoff`: GDS, LEF, Liberty at the slow, typical and fast corners,
   netlists with and without supply pins, SPEF at the three RC corners, the
-  SDC of both modes, the clock and hold-repair reports and a manifest, for
-  each level under `build/handoff/` (`runs/handoff.rst`).
+  SDC of both modes at each corner as the timer holds them, the clock and
+  hold-repair reports and a manifest, for each level under `build/handoff/`
+  (`runs/handoff.rst`, `runs/handoff_sdc.rst`).
 - Integration notes (`doc/integration.rst`), specification, interface and
   design review (`doc/`), the testbench (`tb/`) and the run records
   (`runs/`).
@@ -166,10 +167,11 @@ checked or modelled, and weaknesses found along the way.
   `fee98de` with the machine otherwise nearly idle, against 1,116 s for the
   old command. Beside other heavy jobs it took 1,068 s (`runs/ci_time.rst`),
   so a shared or slower CI machine has less margin.
-- **Hand-off.** The delivered SDC sources the sign-off installation's
-  `sdc.tcl` for `at_mean_arrival`, which is not part of the hand-off; a
-  chip-level timer without it must replace those lines. The Liberty models
-  cover the functional mode only (`runs/handoff.rst`).
+- **Hand-off.** The delivered SDC files need no part of the sign-off
+  installation, but they name reference registers of the final layouts, and
+  `make handoff` checks them against the sign-off runs of the same layouts,
+  so it needs those runs in `build/signoff/` (`runs/handoff_sdc.rst`). The
+  Liberty models cover the functional mode only (`runs/handoff.rst`).
 - **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
   there on. The two later changes to `rtl/` touch only assertion lines that
   synthesis does not read (commits `5b526dd` and `7b5ab3a`).
