@@ -53,9 +53,12 @@ $(CHANNEL_NETLIST): $(CHANNEL_BUILD)/synth.sums
 	$(call channel_synthesize,$(@D),$(CHANNEL_SDC),$(CHANNEL_RTL))
 
 # Layout stages: name, the database or netlist that the stage starts from, the database that it saves
+# Scripts that a stage sources besides settings.tcl
+CHANNEL_SOURCES_route := $(CHANNEL_FLOW)/dfi_hold.tcl
+
 define channel_stage
 $(CHANNEL_BUILD)/$(1).sums: $(2) channel-stamps
-	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl tools/pnr_stage.tcl tools/tools.mk
+	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) tools/pnr_stage.tcl tools/tools.mk
 
 $(CHANNEL_BUILD)/$(3).odb: $(CHANNEL_BUILD)/$(1).sums
 	$$(call channel_layout_stage,$(CHANNEL_FLOW)/$(1).tcl,$(CHANNEL_BUILD)/$(1).log)

@@ -74,3 +74,5 @@ signoff_call1,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"one make signoff 
 signoff_call1,top,signoff,0.919,,0.071,,0,272325,,"same call; SIGNOFF FAIL on record only (wire length, excepted endpoints); 30 passed; IR 0.665%; figures then recorded"
 signoff_call2,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"one make signoff call, clean clone of f216ae2; SIGNOFF PASS, 30 passed; own checks pass"
 signoff_call2,top,signoff,0.919,,0.071,,0,272325,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18; IR 0.665% VDD, 0.446% VSS; hold repair 2.72%"
+dfi_hold,rhe_channel,final,0.77,0.000,0.06,0,0,635201,54,"DFI min delays 60 ps tighter for the route stage's hold repair; 519 hold cells 4124 um2 (0.65%); insertion 1.626 ns, skew 0.182 slow"
+dfi_hold,rhe_channel,signoff,0.423,,0.048,,,635201,,"--only slack,electrical; DFI hold at fast 0.113 in, 0.173 out; worst hold scan_in[4]; flat timing with the signed-off top: dfi_clk setup 0.420, DFI hold 0.078 in, 0.106 out"

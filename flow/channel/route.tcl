@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 
 open_stage cts {slow fast}
 set_flow_margins
+source [file dirname [info script]]/dfi_hold.tcl
 set reports $build_dir/reports
 file mkdir $reports
 
