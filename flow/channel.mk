@@ -17,6 +17,9 @@ CHANNEL_VIEWS := $(CHANNEL_BUILD)/views
 CHANNEL_CORNERS := slow typ fast
 STAMP := python3 flow/stamp.py
 
+# Procedures that the stages of both levels source
+LAYOUT_SHARED := flow/spare_cells.tcl flow/decap.tcl
+
 # Partition shares of the dfi_clk targets (specification, dfi_clk insertion and skew), and the hold repair budget
 CHANNEL_INSERTION_NS := 2.0
 CHANNEL_SKEW_NS := 0.6
@@ -58,7 +61,7 @@ CHANNEL_SOURCES_route := $(CHANNEL_FLOW)/dfi_hold.tcl
 
 define channel_stage
 $(CHANNEL_BUILD)/$(1).sums: $(2) channel-stamps
-	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) tools/pnr_stage.tcl tools/tools.mk
+	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) $(LAYOUT_SHARED) tools/pnr_stage.tcl tools/tools.mk
 
 $(CHANNEL_BUILD)/$(3).odb: $(CHANNEL_BUILD)/$(1).sums
 	$$(call channel_layout_stage,$(CHANNEL_FLOW)/$(1).tcl,$(CHANNEL_BUILD)/$(1).log)
@@ -117,6 +120,10 @@ channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks
 	python3 flow/report_clock.py --insertion $(CHANNEL_INSERTION_NS) --skew $(CHANNEL_SKEW_NS) $(CHANNEL_BUILD)/reports/clock_sinks.tsv
 	python3 flow/report_hold_area.py --share $(CHANNEL_HOLD_SHARE) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(CHANNEL_BUILD)/final.def
+	python3 flow/check_grid.py --def $(CHANNEL_BUILD)/final.def --settings $(CHANNEL_SETTINGS) --level rhe_channel
+	python3 flow/report_spares.py --def $(CHANNEL_BUILD)/final.def --settings $(CHANNEL_SETTINGS) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(foreach sram,1P 2P,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef)
 
 # Equivalence of the netlist at the end of global placement, scan stitched, with the RTL
 $(CHANNEL_BUILD)/equivalence.sums: $(CHANNEL_BUILD)/scan_stitch.odb channel-stamps

@@ -57,7 +57,7 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.sums
 # saves, and inputs of its own
 define top_stage
 $(TOP_BUILD)/$(1).sums: $(2) $(4) top-stamps
-	@$$(TOP_STAMP) $$@ $(2) $(TOP_SDC) $(4) $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/$(1).tcl tools/pnr_stage_top.tcl tools/top.mk
+	@$$(TOP_STAMP) $$@ $(2) $(TOP_SDC) $(4) $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/$(1).tcl $(LAYOUT_SHARED) tools/pnr_stage_top.tcl tools/top.mk
 
 $(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/$(1).sums
 	$$(call top_layout_stage,flow/top/$(1).tcl,$(TOP_BUILD)/$(1).log,$(TOP_BUILD)/$(1).sums)
@@ -99,6 +99,10 @@ top-targets: $(TOP_BUILD)/reports/clock_sinks_dfi.tsv $(TOP_BUILD)/reports/clock
 	python3 flow/report_clock.py --insertion $(TOP_INSERTION_NS) --skew $(TOP_SKEW_NS) $(TOP_BUILD)/reports/clock_sinks_host_trace.tsv
 	python3 flow/report_hold_area.py --share $(TOP_HOLD_SHARE) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(TOP_BUILD)/final.def
+	python3 flow/check_grid.py --def $(TOP_BUILD)/final.def --settings $(TOP_SETTINGS) --level turriff_rhe
+	python3 flow/report_spares.py --def $(TOP_BUILD)/final.def --settings $(TOP_SETTINGS) \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --lef $(TOP_PARTITION_VIEWS)/rhe_channel.lef \
+	  $(foreach sram,1P 2P,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef)
 
 # Pictures, drawn by OpenROAD from the DEF
 $(TOP_PICTURE): $(TOP_BUILD)/detail_place.odb flow/top/picture.tcl

@@ -10,6 +10,10 @@ file mkdir $reports
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Spare cells where they stand
+source [file dirname [info script]]/../spare_cells.tcl
+report_spare_cells $reports/spare_cells.tsv
 check_power_grid -net VDD
 check_power_grid -net VSS
 

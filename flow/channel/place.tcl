@@ -81,6 +81,17 @@ foreach buffer $pin_buffers {
 }
 puts "SRAM pin buffers: [llength $pin_buffers]"
 
+# Spare cells
+source [file dirname [info script]]/../spare_cells.tcl
+set keepouts [lmap sram $srams {
+  set box [$sram getBBox]
+  list [expr {double([$box xMin]) / $dbu - $sram_halo}] [expr {double([$box yMin]) / $dbu - $sram_halo}] \
+    [expr {double([$box xMax]) / $dbu + $sram_halo}] [expr {double([$box yMax]) / $dbu + $sram_halo}]
+}]
+set core [$block getCoreArea]
+insert_spare_clusters [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }] \
+  $spare_columns $spare_rows $keepouts
+
 # Port buffers
 buffer_ports -inputs -outputs
 

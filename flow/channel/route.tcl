@@ -41,7 +41,7 @@ report_worst_slack -min
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
@@ -53,6 +53,11 @@ estimate_parasitics -global_routing
 
 # Antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Decoupling
+source [file dirname [info script]]/../decap.tcl
+insert_decap $decap_capacitance_ff $decap_margins dfi_* $reports/decap.rpt
 check_placement -verbose
 
 # Detailed route

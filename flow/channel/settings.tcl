@@ -65,6 +65,16 @@ set place_density 0.56
 set sram_pin_buffer sg13g2_buf_4
 set setup_margin 0.0
 
+# Spare cells
+# Clusters on a 5 x 7 grid over the placeable area, each with the gates that metal-only ECOs
+# use and no flop (specification, Spare cells and decoupling). Two MUX2 make a latch pair where an
+# ECO needs a register.
+set spare_cluster_cells {sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_tiehi 1 sg13g2_tielo 1}
+set spare_tie_fanout 8
+set spare_columns 5
+set spare_rows 7
+
 # Clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so no cluster is larger.
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -87,14 +97,27 @@ set sram_hold_margin 0.10
 # Routing
 # Signals may use Metal1 to Metal5, but the router starts at Metal2 and leaves Metal1 to the cells'
 # pins and rails. The capacity held back is small, since the channel mouths east of the flip log
-# overflowed on global routes with more held back.
+# overflowed on global routes with more held back. With the DFI hold cells, 0.15 on Metal2 left one
+# edge beside the lowest SRAM a track over after the repair on global routes.
 set route_layers Metal2-Metal5
-array set route_adjustment {Metal2 0.15 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+array set route_adjustment {Metal2 0.10 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+# Sign-off times the slow corner at 1.12 times the extracted capacitance, and the detailed router
+# lengthens some nets past their global routes, so design repair on global routes keeps 15% of each
+# capacitance limit in hand.
+set route_cap_margin 15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# Decoupling
+# Decap goes in before detailed routing, which then keeps Metal1 spacing (M1.b) clean around it. The
+# capacitance of each cell is the kit's typical model at 1.2 V (specification, Spare cells and
+# decoupling). Clock cells, SRAMs and the DFI port cells get theirs first, within the margins.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
+set decap_margins {10.0 20.0 10.0}
+
 # Finish
-# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows get plain fill only.
+# Fill takes the gaps of one to three sites that no decap cell fits.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Reads the kit with the Liberty of one corner, or of several as named corners

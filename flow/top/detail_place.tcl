@@ -37,6 +37,27 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 
+# Spare cells
+# Over the band between the pass-through regions, above the partitions and clear of the SRAMs
+source [file dirname [info script]]/../spare_cells.tcl
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band_bottom 0
+set keepouts {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $partition_master} {
+    set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu)}]
+  } elseif {$master_name eq $sram_master} {
+    lappend keepouts [list [expr {double([$box xMin]) / $dbu - $sram_halo}] [expr {double([$box yMin]) / $dbu - $sram_halo}] \
+      [expr {double([$box xMax]) / $dbu + $sram_halo}] [expr {double([$box yMax]) / $dbu + $sram_halo}]]
+  }
+}
+set band [list $trace_region_width $band_bottom [expr {double([$die xMax]) / $dbu - $trace_region_width}] \
+  [expr {double([$die yMax]) / $dbu}]]
+insert_spare_clusters $band $spare_columns $spare_rows $keepouts
+
 # Slew, load and fanout first, which also buffers scan_en, then setup against ideal clocks
 repair_design
 repair_timing -setup

@@ -347,4 +347,64 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 
+# South edge strap
+# With Metal1 rails in the grid, pdngen also lays a 3 um VSS strap on TopMetal2 along the south edge,
+# makes it part of the VSS pin, and joins it by TopVia2 cuts to the TopMetal1 pads on the port band
+# rail's via stacks. It lies where each PHY abuts and carries no current that the straps above don't,
+# so it is taken out with its cuts and pin shape. The pads stay, since the via stacks under the
+# partitions need them for TopMetal1's minimum width.
+set edge_shapes 0
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"
+          && [$box getDY] != round($top_metal2_strap_width * $dbu)} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getBlockVia] ne "NULL" ? [$box getBlockVia] : [$box getTechVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer ne "TopMetal2"} {
+        continue
+      }
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {[$box yMin] >= $y0 && [$box yMax] <= $y1 + $dbu && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+          odb::dbSBox_destroy $box
+          incr edge_shapes
+          break
+        }
+      }
+    }
+  }
+}
+foreach bterm [list [$block findBTerm VDD] [$block findBTerm VSS]] {
+  foreach bpin [$bterm getBPins] {
+    set kept {}
+    foreach box [$bpin getBoxes] {
+      if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $straps} {
+        lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $kept] == [llength [$bpin getBoxes]]} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+    incr edge_shapes
+  }
+}
+puts "south edge strap: $edge_shapes shapes taken out"
+
 write_db $build_dir/floorplan.odb

@@ -89,7 +89,7 @@ report_worst_slack -min
 
 # Repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
@@ -101,6 +101,11 @@ estimate_parasitics -global_routing
 
 # Antennas
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose
+
+# Decoupling
+source [file dirname [info script]]/../decap.tcl
+insert_decap $decap_capacitance_ff $decap_margins ch*_dfi_* $reports/decap.rpt
 check_placement -verbose
 
 # Detailed route
@@ -121,6 +126,18 @@ foreach inst [$block getInsts] {
 set before [instance_names]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# The rows are full of decap by now, so the cells that repair adds or sizes get room by taking out
+# the decap around them.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $layout_before $name]
+      || [lindex [dict get $layout_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "hold on extracted wires: [clear_decap_near $changed 5.0] decap cells make room for [llength $changed] cells"
 detailed_placement
 name_hold_cells $before
 set touched [dict create]

@@ -44,6 +44,16 @@ set track_y 0.42
 # Pass-through stages, each at one end of the band
 set trace_region_width 200.0
 
+# Spare cells
+# Clusters on an 8 x 2 grid over the placeable area, each with the gates that metal-only ECOs
+# use and no flop (specification, Spare cells and decoupling). Two MUX2 make a latch pair where an
+# ECO needs a register.
+set spare_cluster_cells {sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_buf_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 2 sg13g2_xor2_1 1 sg13g2_tiehi 1 sg13g2_tielo 1}
+set spare_tie_fanout 8
+set spare_columns 8
+set spare_rows 2
+
 # Power grid
 set rail_width 0.44
 # The chip grid joins TopMetal2 at the die edge, so its straps carry the whole die's current up to
@@ -109,11 +119,23 @@ set partition_port_nets {ch*_dfi_*}
 # cells' pins and rails.
 set route_layers Metal2-Metal5
 array set route_adjustment {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+# Sign-off times the slow corner at 1.12 times the extracted capacitance, and the detailed router
+# lengthens some nets past their global routes, so design repair on global routes keeps 15% of each
+# capacitance limit in hand.
+set route_cap_margin 15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
+# Decoupling
+# Decap goes in before detailed routing, which then keeps Metal1 spacing (M1.b) clean around it. The
+# capacitance of each cell is the kit's typical model at 1.2 V (specification, Spare cells and
+# decoupling). Clock cells, SRAMs and the DFI port cells get theirs first, within the margins.
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set decap_capacitance_ff {sg13g2_decap_8 35.5 sg13g2_decap_4 17.9}
+set decap_margins {10.0 20.0 10.0}
+
 # Finish
-# Decap cells break Metal1 spacing (M1.b) in the kit's deck, so the rows get plain fill only.
+# Fill takes the gaps of one to three sites that no decap cell fits.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Reads the kit with the Liberty of one corner, or of several as named corners
