@@ -121,8 +121,10 @@ set route_layers Metal2-Metal5
 array set route_adjustment {Metal2 0.20 Metal3 0.10 Metal4 0.05 Metal5 0.0}
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, and the detailed router
 # lengthens some nets past their global routes, so design repair on global routes keeps 15% of each
-# capacitance limit in hand.
+# capacitance and slew limit in hand. The slew margin is the top's own: a scan enable net across
+# the band reached 2.61 ns against 2.51 at sign-off without it.
 set route_cap_margin 15
+set route_slew_margin 15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
