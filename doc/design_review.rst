@@ -274,3 +274,70 @@ in the plan. Each is fixed and covered as below.
      - ``make handoff`` (model against flat timing within 20 ps) and
        ``make flat-timing`` (runs top_views_c and signoff_call2,
        ``runs/handoff.rst``)
+
+Release 1.1 findings
+--------------------
+
+Reading release 1.0 as chip integration would found seven faults of the
+layout, the hand-off and the own checks. None changes the RTL. The
+severity is that of the fault for a chip built from release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Neither level held spare cells, so any functional fix after
+       tape-out needed every layer again.
+     - Major
+     - Spare clusters at both levels (500 cells in the partition, 200 in
+       the top, 1.3 to 1.4% of the functional cells), tied, dont_touch, off
+       the scan chains, each listed with its place.
+     - ``flow/report_spares.py`` in ``make signoff`` (runs spare_decap_f
+       and signoff_call3, ``runs/spare_decap.rst``)
+   * - Both levels filled their rows with plain fill, so the supply had no
+       decoupling beyond the cells' own capacitance.
+     - Major
+     - Decap before detailed routing, near the clock cells, SRAMs and DFI
+       port cells first: 1.90 nF in the partition, 3.20 nF in the top,
+       against 1.47 and 1.29 nF derived from the switched charge.
+     - sign-off drc (the partition with the extra rules), ir and slack
+       (runs spare_decap_e, spare_decap_f and signoff_call3)
+   * - The top's final DEF held an unexplained 3 um VSS strap on TopMetal2
+       along the south edge, in the PHYs' abutment zone and unfed in the IR
+       model.
+     - Minor
+     - The grid builder lays it with the Metal1 rails; the floorplan stage
+       takes it out with its cuts and pin shape.
+     - ``flow/check_grid.py`` in ``make signoff`` (fails on release 1.0,
+       ``runs/top_edge_strap.rst``)
+   * - The delivered SDC sourced the sign-off installation's procedures,
+       so it could not be read into a timer at chip level unedited.
+     - Major
+     - ``make handoff`` writes each level's and mode's SDC back per corner
+       with every reference resolved.
+     - the SDC check of ``make handoff``, worst port-group difference
+       0.000011 ns against 0.010 ns (``runs/handoff_sdc.rst``)
+   * - Flat timing read 0.022 ns of hold on ``ch1_dfi_rddata_valid[0]``
+       at the fast corner, 49 ps less than sign-off through the views,
+       because the port budget's reference register moves with the
+       registers that the mean arrival counts.
+     - Major
+     - The partition repairs DFI hold with 60 ps in hand.
+     - ``make flat-timing`` (run spare_decap_f: 0.097 ns in, 0.088 ns out,
+       ``runs/dfi_hold.rst``)
+   * - The four-state reset check ran on the top's RTL, not on the top's
+       netlist that the hand-off delivers.
+     - Minor
+     - ``make reset-xcheck-top`` on the top's final netlist with the
+       partition's in all four instances, in ``make signoff``.
+     - ``runs/reset_xcheck_top.rst`` (two bad inputs fail it)
+   * - The README gave the wall time of a ``make signoff`` call without
+       its thread count (76 minutes at ``THREADS=8``, about 121 at the
+       default 4).
+     - Minor
+     - The README gives the command with its thread count and wall time.
+     - run signoff_call3 (``runs/signoff.rst``)

@@ -296,6 +296,18 @@ The ends of the Metal1 rails on the west and east edges also appear as VDD
 and VSS pin shapes in the DEF. The IR figures take no current through them,
 and they are too narrow to feed the block.
 
+Along the south edge, where the PHYs abut, the top has nothing on TopMetal2
+below y = 15.9 um. The lowest TopMetal2 shape is the VSS strap centred at
+y = 18.9 um. Below it, TopMetal1 reaches the edge in two places: the top's
+TopMetal1 straps in the channels and end margins run down to y = 0.5 um, and
+56 VSS pads of 4.0 x 3.07 um (y = 0.5 to 3.57 um) sit on the via stacks of
+the port band rail under the partitions, centred at x = 18.9 + 75.6 k um. A
+PHY must keep its TopMetal1 and TopMetal2 clear of these shapes by the
+layers' spacing. The grid builder also lays a VSS strap on TopMetal2 along
+the edge, which the floorplan stage takes out (run record *South-edge strap
+of the top grid*), and ``flow/check_grid.py`` fails a layout in which any
+TopMetal2 lies within 10 um of the edge.
+
 IR drop
 ~~~~~~~
 
@@ -331,6 +343,26 @@ is fed where the top's TopMetal2 straps cross its TopMetal1 pins, taken at
 u_channel0. Adding the worst drops of the two levels per rail gives an
 upper bound, since the worst points of the two levels need not meet.
 
+
+Spare cells and decap
+---------------------
+
+Both levels carry spare cells for metal-only ECOs, in clusters of 20 named
+``spare_NN_<cell>_<k>``: two inv_1, one inv_4, two buf_2, two nand2_1, two
+nor2_1, one a21oi_1, one o21ai_1, two mux2_1 and one xor2_1, whose inputs
+are tied low by the cluster's tielo cells, and a free tiehi and tielo. The
+partition has 25 clusters (500 cells) over its core, the top 10 clusters
+(200 cells) in the band above the partitions. There is no spare flop; two
+spare MUX2 cells make a latch pair where an ECO needs a register. The
+spares are dont_touch and on no scan chain. Their places are listed in
+``runs/spare_cells_rhe_channel.tsv`` and ``runs/spare_cells_turriff_rhe.tsv``,
+and the sizes are derived in *Turriff-RHE specification*, section *Spare
+cells and decoupling*.
+
+The free rows hold decap cells (sg13g2_decap_8 and sg13g2_decap_4), 1.90 nF
+in each partition and 3.20 nF in the top's own rows, placed before detailed
+routing. An ECO that needs room takes decap out around its cells, as the
+top's own hold repair on extracted wires does.
 
 Clocks
 ------
@@ -794,7 +826,7 @@ LVS and gate-level simulation need the partition's set as well.
        SHA-256 of every file, to check that the set is complete and comes
        from one build
 
-The netlists include the fill cells. The layout flow extracts the SPEF of
+The netlists include the spare, decap and fill cells. The layout flow extracts the SPEF of
 each corner from the final DEF (``flow/corner_spef.tcl``). The kit's
 extraction rules hold one nominal corner, so the slow and fast SPEF scale
 every capacitance of the typical one by 1.12 and 0.88 and keep its
@@ -953,12 +985,6 @@ Known limits
   partition only at the power of the partition's own run, so the top's
   power and IR drop are estimates, and the activity comes from a
   simulation without cell delays, which leaves glitch power out.
-* **South-edge strap.** The final DEF of signoff_call2 holds a VSS strap
-  on TopMetal2 along the south edge, 3.0 um wide at y = 2.0 um from
-  x = 16.9 to 4,405.7 um, that stops short of both die edges and is not fed
-  in the IR figures. Its source in the grid script is not explained, and a
-  PHY that abuts with TopMetal2 shapes near its north edge must keep its
-  spacing to it.
 * **DRC.** The top's DRC runs without the kit's extra rules
   (``[decks] extra_rules = false`` in ``signoff/turriff_rhe.toml``),
   because with them the check did not finish in its time in an earlier run.

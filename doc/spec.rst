@@ -669,6 +669,85 @@ TopMetal1 straps 4.0 um wide, at a 75.6 um pitch, and the worst point, in
 the row of DFI port buffers on the south edge near the middle (x = 2,547
 um), drops 7.98 mV or 0.665% (run ``signoff_call1``, ``runs/top_grid.rst``).
 
+Spare cells and decoupling
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be a metal-only ECO. A cluster is one short run of cells in a row with the
+gates such fixes use: two sg13g2_inv_1, one sg13g2_inv_4, two sg13g2_buf_2,
+two sg13g2_nand2_1, two sg13g2_nor2_1, one sg13g2_a21oi_1, one
+sg13g2_o21ai_1, two sg13g2_mux2_1, one sg13g2_xor2_1, and a spare tiehi and
+tielo. Every input is tied low by the cluster's own tielo cells, at most
+eight inputs to a tie cell (the Liberty fanout limit), so a cluster has 20
+cells and is 48 um long. Spares are named ``spare_NN_<cell>_<k>``, are
+dont_touch, and are placed after global placement and legalized with the
+logic. They are not scan flops and sit on no chain.
+
+There is no spare flop. Every flop of the design is a scan flop on the
+clock tree. A spare flop on the tree is a dont_touch sink that the tree
+builder must reach and balance, and one with a tied clock is an unclocked
+register to the timing and scan checks. An ECO that needs a register builds
+a latch pair from two spare MUX2 cells on a nearby leaf of the tree.
+
+Metal-only fixes usually want 1 to 2% of a block's cells as spares. The
+partition has about 39,000 functional cells after routing, and a 5 x 7 grid
+of clusters over its core less the SRAMs and their 40 um halos leaves 25
+clusters, or 500 cells (1.3%), about 200 x 220 um apart. The top has about
+15,500 functional cells in the band above the partitions. An 8 x 2 grid over
+the band between the pass-through regions, clear of the SRAMs, gives
+10 clusters, or 200 cells (1.36%). The spares add
+about 0.3 points of utilization to the partition, whose functional cells and
+SRAMs stay at 53.2% of its core. ``flow/report_spares.py`` counts them apart
+from the functional cells and lists each one's place, and
+``reports/spare_cells.tsv`` of each level's build holds the list.
+
+Decap fills the free row space at both levels. The switched charge per
+dfi_clk cycle is the workload power over the supply and the clock,
+Q = P / (V f). The partition draws 29.19 mW at the typical corner (run
+signoff_call2), so Q = 29.19 mW / (1.2 V x 137.5 MHz) = 177 pC per cycle,
+an average switched capacitance of 147 pF. If the decap alone must deliver
+one cycle's charge while the supply droops by at most 10% (120 mV), it
+must hold Q / 0.12 V = 1.47 nF. The top's own cells draw 25.52 mW
+(142.27 mW less the four partitions), so Q = 155 pC and the decap must
+hold 1.29 nF. The cells' own capacitance and the grid's supply within the
+cycle come on top, so these are upper bounds on what the rows need.
+
+The kit's sg13g2_decap_8 holds 35.5 fF in 12.70 um2 and sg13g2_decap_4
+17.9 fF in 7.26 um2 (the kit's typical models at 1.2 V, simulated as a
+small-signal capacitance at 100 MHz). Decap goes in before detailed
+routing, first within 10 um of the clock tree's cells and the DFI port
+cells and within 20 um of the SRAMs, then in the rest of the rows, widest
+cell first. Fill takes only the gaps of one to three sites, and at the top
+the few wider gaps where the hold repair on extracted wires took decap out
+to place its cells, because decap added after routing can break Metal1
+spacing to the wires. The Liberty leakage of the decap is 791 pW for
+decap_8 and 396 pW for decap_4 at the typical corner. The table gives the
+final layouts of runs spare_decap_e (partition) and spare_decap_f (top). The partition's decap leaks five
+times what its logic does (8.4 uW in signoff_call2), which is still 0.15%
+of its power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Area
+     - Capacitance
+     - Needed
+     - Leakage added
+   * - Partition
+     - 49,468 decap_8, 8,164 decap_4
+     - 687,534 um2
+     - 1.90 nF
+     - 1.47 nF
+     - 42.4 uW
+   * - Top (own rows)
+     - 88,049 decap_8, 3,902 decap_4
+     - 1,146,612 um2
+     - 3.20 nF
+     - 1.29 nF
+     - 71.2 uW
+
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -201,3 +201,43 @@ Not done or unmet
   counts the DFI budget from the top's registers, and flat timing from all
   registers. This run adds hold so that both pass; it does not say which
   reference is right.
+
+In release 1.1
+--------------
+
+The change went into release 1.1 together with the spare cells, the decap
+and the route stage's capacitance and slew margins (runs spare_decap_e for
+the partition and spare_decap_f for the top). There the top
+was rebuilt on the new views and routed clean, so flat timing pairs layouts
+of one build:
+
+.. list-table:: Flat timing, run spare_decap_f (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (signoff_call2)
+     - Run spare_decap_f
+   * - Fast, func: DFI inputs, worst hold
+     - 0.022
+     - 0.097 (``ch0_dfi_rddata[2]``)
+   * - Fast, func: DFI outputs, worst hold
+     - 0.065
+     - 0.088 (``ch3_dfi_bank[2]``)
+   * - Slow, func: DFI setup, in / out
+     - 2.644 / 2.675
+     - 2.563 / 2.611
+   * - Slow, func: worst dfi_clk setup
+     - 0.357
+     - 0.348
+   * - Partition hold-repair area
+     - 0.21%
+     - 0.43%
+   * - Top hold-repair area
+     - 2.72%
+     - 1.68%
+
+Insertion and skew stay within their limits (dfi_clk across the hierarchy
+3.005 ns and 0.451 ns with the SRAM pins, slow corner). The shift mode has
+no DFI hold check, because the shift constraints cut hold on the
+functional ports. The sign-off figures of both levels on these layouts are
+in ``runs/spare_decap.rst`` and ``runs/signoff.rst``.

@@ -76,3 +76,12 @@ signoff_call2,rhe_channel,signoff,0.360,,0.051,,0,632199,53.5,"one make signoff 
 signoff_call2,top,signoff,0.919,,0.071,,0,272325,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18; IR 0.665% VDD, 0.446% VSS; hold repair 2.72%"
 dfi_hold,rhe_channel,final,0.77,0.000,0.06,0,0,635201,54,"DFI min delays 60 ps tighter for the route stage's hold repair; 519 hold cells 4124 um2 (0.65%); insertion 1.626 ns, skew 0.182 slow"
 dfi_hold,rhe_channel,signoff,0.423,,0.048,,,635201,,"--only slack,electrical; DFI hold at fast 0.113 in, 0.173 out; worst hold scan_in[4]; flat timing with the signed-off top: dfi_clk setup 0.420, DFI hold 0.078 in, 0.106 out"
+spare_decap_a,rhe_channel,final,0.59,0.000,0.06,0,0,633781,54,"spares (25 clusters, 500 cells) and decap (1.90 nF) first built; sign-off partial stopped: a tie net had its tie cell's name, which the sign-off netlist reader refuses"
+spare_decap_b,rhe_channel,final,0.59,0.000,0.06,0,0,633781,54,"tie nets renamed; sign-off partial: electrical fails on one Q pin at 327 fF against 300 at slow RC"
+spare_decap_b,top,route,,,,0,56,,,"south-edge strap taken out with its TopMetal1 pads: 56 TopMetal1 Min Width violations at the port band rail's via stacks"
+spare_decap_c,top,final,,,,0,0,272628,,"pads kept; routed clean; 200 spares, 3.19 nF decap; hold repair 2.35%"
+spare_decap_d,rhe_channel,route,,,,1,,,,"capacitance margin 15% on global routes and DFI hold 60 ps: one gcell edge a track over beside the lowest SRAM; 12% left the same edge"
+spare_decap_e,rhe_channel,final,0.65,0.000,0.08,0,0,632523,54,"Metal2 held back 0.10; routed clean; 500 spares (1.29%), 57,632 decap cells 1.90 nF; hold repair 0.43%"
+spare_decap_e,top,final,1.07,0.000,0.06,0,0,270574,,"on the partition's new views; 200 spares (1.36%), 91,845 decap cells 3.19 nF; hold repair 1.66%; flat DFI hold at fast 0.097 in, 0.089 out"
+spare_decap_e,top,signoff,,,,,,,,"all but the function checks: electrical fails, six scan enable buffer inputs at up to 2.609 ns against 2.507 at slow; slack passes"
+spare_decap_f,top,final,1.20,0.000,0.06,0,0,269235,,"route stage repairs with 15% slew margin; routed clean; 200 spares, 3.20 nF decap; hold repair 1.68%"
