@@ -15,7 +15,8 @@ include flow/handoff.mk
 
 .PHONY: all ci ci-bench ci-coverage ci-mutants ci-function ci-function-top ci-function-channel \
   ci-bench-top ci-bench-channel ci-coverage-top ci-coverage-channel ci-mutants-top ci-mutants-channel \
-  ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-floorplan signoff release handoff power-sources clean
+  ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-floorplan signoff release release-channel release-top \
+  handoff power-sources clean
 
 all: channel-place top-place
 
@@ -91,9 +92,14 @@ signoff: channel-final channel-views top-final power-sources
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
 
-# The release bars on the levels that make signoff built, each into a folder of its own
-release:
+# The release bars on the levels that make signoff built, each into a folder of its own. The top's
+# run reads the partition's whole run of make signoff, so make -j2 release runs the two side by side.
+release: release-channel release-top
+
+release-channel:
 	signoff run signoff/rhe_channel.toml -j $(THREADS) --release --out $(BUILD)/release/rhe_channel
+
+release-top:
 	signoff run signoff/turriff_rhe.toml -j $(THREADS) --release --out $(BUILD)/release/turriff_rhe
 
 clean:

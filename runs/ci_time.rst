@@ -238,6 +238,11 @@ coverage runs, after the layout stages, 253 s and 260 s.
      - ``.ci/run`` (``make -j5 ci``)
      - one other single-core job
      - 667 s
+   * - ci11
+     - ``4d3c377`` (release 1.1 layouts)
+     - ``.ci/run`` (``make -j5 ci``)
+     - beside a sign-off run of the top (DRC, two cores)
+     - 767 s
 
 The aim of about 15 minutes is met on this machine when it is not shared.
 Beside other heavy jobs the same command took 18 minutes.

@@ -85,3 +85,4 @@ spare_decap_e,rhe_channel,final,0.65,0.000,0.08,0,0,632523,54,"Metal2 held back 
 spare_decap_e,top,final,1.07,0.000,0.06,0,0,270574,,"on the partition's new views; 200 spares (1.36%), 91,845 decap cells 3.19 nF; hold repair 1.66%; flat DFI hold at fast 0.097 in, 0.089 out"
 spare_decap_e,top,signoff,,,,,,,,"all but the function checks: electrical fails, six scan enable buffer inputs at up to 2.609 ns against 2.507 at slow; slack passes"
 spare_decap_f,top,final,1.20,0.000,0.06,0,0,269235,,"route stage repairs with 15% slew margin; routed clean; 200 spares, 3.20 nF decap; hold repair 1.68%"
+ci11,both,ci,,,,,,,,".ci/run from a clean clone of 4d3c377 with an empty HOME: pass in 767 s, beside a sign-off run of the top"

@@ -242,4 +242,109 @@ Decap
      - 8,796, 7,994, 0, 0
      - 4,742, 3,459, 20, 43
 
-@RESULTS@
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What changed
+     - Result
+   * - spare_decap_a
+     - spares and decap first built, both levels
+     - routed clean; sign-off stopped: a tie net had its tie cell's name
+       (``spare_00_tie_0``), which the sign-off netlist reader refuses
+   * - spare_decap_b
+     - tie nets renamed ``spare_NN_low_K``; the top's TopMetal1 pads taken
+       out with the strap
+     - partition: sign-off electrical failed on one Q pin, 327 fF against
+       300 fF at the slow RC; top: 56 TopMetal1 Min Width violations
+   * - spare_decap_c
+     - TopMetal1 pads kept
+     - top routed clean
+   * - spare_decap_d
+     - design repair on global routes keeps 15% of each capacitance limit;
+       DFI hold repaired with 60 ps in hand
+     - partition: one gcell edge beside the lowest SRAM a track over after
+       the repair on global routes (12% left the same edge)
+   * - spare_decap_e
+     - the partition holds back 0.10 of Metal2 in place of 0.15
+     - both levels routed clean; top sign-off electrical failed, six scan
+       enable buffer inputs at up to 2.609 ns of slew against 2.507
+   * - spare_decap_f
+     - the top's repair on global routes also keeps 15% of each slew limit
+     - top routed clean; sign-off checks below
+
+Sign-off of these layouts
+-------------------------
+
+The partition of run spare_decap_e was judged by ``signoff run`` with every
+check but the function ones (23 passed, ``--record``). Its DRC ran the
+kit's main and extra rules and found nothing, so the decap placed before
+detailed routing left Metal1 spacing (M1.b) clean. The top of run
+spare_decap_f passed the same checks but lvs and drc, and a second run
+recorded its figures. Its lvs could not pass in such a run, because the
+partition had no whole run on that GDS ("nothing shows that this macro is
+clean"), and its DRC then checked inside the partitions and stopped at
+2,048 ``metal1_pin_Offgrid`` markers inside the kit's 1P SRAM of each
+partition, which every whole run takes as a black box. Both levels' DRC and
+LVS are judged in the single ``make signoff`` call of release 1.1
+(``runs/signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.0 (signoff_call2)
+     - Partition 1.1 (spare_decap_e)
+     - Top 1.0
+     - Top 1.1 (spare_decap_f)
+   * - Setup / hold slack (ns)
+     - 0.360 / 0.051
+     - 0.349 / 0.090
+     - 0.919 / 0.071
+     - @TOP_SLACK@
+   * - Placed cells (spares included)
+     - 38,982
+     - 39,126
+     - 15,443
+     - @TOP_PLACED@
+   * - Utilization (sign-off)
+     - 53.48%
+     - 53.50%
+     - 82.64%
+     - @TOP_UTIL@
+   * - Power, typical (mW)
+     - 29.19
+     - 28.73
+     - 142.27
+     - @TOP_POWER@
+   * - Leakage (mW)
+     - 0.008
+     - 0.051
+     - 0.004
+     - @TOP_LEAK@
+   * - Static IR drop
+     - 0.065%
+     - 0.071%
+     - 0.665% VDD
+     - pass (figure in ``runs/signoff.rst``)
+   * - Wire length (m)
+     - 2.571
+     - 2.518
+     - 2.118
+     - @TOP_WIRE@
+
+The partition's power fell by 0.46 mW although its leakage rose by the
+decap's 42 uW. Most of the fall is in the clock tree (9.10 to 8.63 mW),
+which this layout built differently; we did not trace it further. Its
+worst hold rose from 0.051 to 0.090 ns with the DFI hold repair.
+
+Not checked
+-----------
+
+No metal-only ECO has been tried on the spares. The decap's effect on
+dynamic supply noise was not simulated; the amount rests on the charge
+estimate of the specification. The top's hold repair on extracted wires
+took 64 decap cells out and left 63 gaps of four sites or more to fill.
