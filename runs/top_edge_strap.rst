@@ -41,16 +41,15 @@ rail of the port band row (y = 2.72 to 3.16 um). ``pdngen`` also makes it a
 shape of the VSS pin (one of 612 shapes of that pin), joins it with 61
 TopVia2 cuts to the TopMetal1 straps and to 56 TopMetal1 pads (3.07 um
 tall) on the via stacks of the port band rail, and prints no message about
-any of it. The port band
-rail has its own via stacks up to TopMetal1, so the strap carries no
-current that the straps above it do not: with the strap taken out,
-``check_power_grid`` finds every shape of VDD and VSS connected.
+any of it. The port band rail has its own via stacks up to TopMetal1, so
+with the strap taken out ``check_power_grid`` still finds every shape of
+VDD and VSS connected.
 
 Fix
 ---
 
 The strap is removed rather than made a designed part of the grid, because
-it sits in the PHY's abutment zone and the grid does not need it. Right
+it sits in the PHY's abutment zone and the grid stays whole without it. Right
 after ``pdngen``, ``flow/top/floorplan.tcl`` takes out every TopMetal2 shape
 of VDD and VSS whose width is not the strap width of the settings, the
 TopVia2 cuts inside it and its shape in the supply pin (63 shapes, printed
@@ -85,12 +84,23 @@ the script lays down, and at the top nothing on TopMetal2 may lie within
    * - Lowest TopMetal2 edge
      - 0.50 um
      - 15.90 um (VSS strap centred at 18.9 um)
+   * - Static IR drop of the top, VSS (sign-off ir)
+     - 0.446% (5.35 mV, in a partition)
+     - 0.668% (8.02 mV, on the port band rail at x = 1,517 um), run
+       signoff_call3
    * - ``check_grid.py --level turriff_rhe``
      - FAIL, the 3.0 um strap from no line of the script, TopMetal2 at 0.50 um
      - pass
 
 The check fails on the release 1.0 DEF, which is its bad input; it passes
 on the partition's DEF of both releases, whose grid had no such shape.
+
+The strap did carry current. It joined the port band's VSS rail along the
+whole edge, and without it that rail's current reaches TopMetal2 through
+the via stacks and TopMetal1 straps, so the top's worst VSS drop moved to
+the rail and rose from 0.446% to 0.668%, still under half of the top's
+1.5% share. VDD, which the strap never touched, dropped 0.655% (0.665%
+before).
 
 Not checked
 -----------

@@ -350,9 +350,9 @@ pdngen
 # South edge strap
 # With Metal1 rails in the grid, pdngen also lays a 3 um VSS strap on TopMetal2 along the south edge,
 # makes it part of the VSS pin, and joins it by TopVia2 cuts to the TopMetal1 pads on the port band
-# rail's via stacks. It lies where each PHY abuts and carries no current that the straps above don't,
-# so it is taken out with its cuts and pin shape. The pads stay, since the via stacks under the
-# partitions need them for TopMetal1's minimum width.
+# rail's via stacks. It lies where each PHY abuts, so it is taken out with its cuts and pin shape, and
+# the port band's VSS rail then reaches TopMetal2 through the TopMetal1 straps. The pads stay, since
+# the via stacks under the partitions need them for TopMetal1's minimum width.
 set edge_shapes 0
 set straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
