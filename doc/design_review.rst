@@ -336,8 +336,8 @@ severity is that of the fault for a chip built from release 1.0.
        partition's in all four instances, in ``make signoff``.
      - ``runs/reset_xcheck_top.rst`` (two bad inputs fail it)
    * - The README gave the wall time of a ``make signoff`` call without
-       its thread count (76 minutes at ``THREADS=8``, about 121 at the
-       default 4).
+       its thread count (76 minutes at ``THREADS=8``, while the default is
+       4), so a call as written took longer.
      - Minor
      - The README gives the command with its thread count and wall time.
      - run signoff_call3 (``runs/signoff.rst``)

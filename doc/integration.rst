@@ -12,12 +12,11 @@ are routed on Metal1 to Metal5, and the power grid uses TopMetal1 and
 TopMetal2. The chip grid joins the block on TopMetal2 at its west and east
 edges.
 
-Both levels were built from a clean clone at commit f216ae2 and judged by
-one ``make signoff`` call, run ``signoff_call2``, which gave SIGNOFF PASS
-at both levels and passed the own checks (``runs/signoff.rst``). The first
-such call, ``signoff_call1`` at commit 4c2b5c3, built byte-identical final
-DEFs and failed only the top's record check, before the top's figures were
-recorded again.
+Both levels of release 1.1 were built from a clean clone at commit c5983a9
+and judged by one ``make signoff THREADS=8`` call, run ``signoff_call3``,
+which gave SIGNOFF PASS at both levels and passed the own checks
+(``runs/signoff.rst``). Release 1.0 was judged the same way in run
+``signoff_call2`` at commit f216ae2; its pins and outline are the same.
 Figures that a later layout or run can change name their run. Most of them
 are in the outline and pin tables below and in the tables under `Measured
 figures`_. Everything else comes from the settings, scripts and constraints
@@ -43,7 +42,7 @@ turriff_rhe``. The four result buffer SRAMs
 on each side of a gap in the middle that holds the host interface and its
 pins.
 
-.. list-table:: Outline (final DEF judged in run signoff_call2)
+.. list-table:: Outline (final DEF judged in run signoff_call3)
    :header-rows: 1
 
    * - Item
@@ -71,7 +70,7 @@ The pin sides follow the block's neighbours: the PHYs to the south, the host
 interface to the north, the eye-scan unit to the west and the trace memory
 to the east. The resets and the test ports are on the north edge too.
 
-.. list-table:: Pins of the top (final DEF judged in run signoff_call2)
+.. list-table:: Pins of the top (final DEF judged in run signoff_call3)
    :header-rows: 1
 
    * - Side
@@ -125,7 +124,7 @@ schedulers, and write data leaves at the east end. Neighbouring pins are
 add the partition's origin x. For example, ``ch2_dfi_address[0]`` lies at
 2,228.16 + 447.84 = 2,676.00 um.
 
-.. list-table:: DFI pins of one partition, west to east (final DEF judged in run signoff_call2, partition coordinates)
+.. list-table:: DFI pins of one partition, west to east (final DEF judged in run signoff_call3, partition coordinates)
    :header-rows: 1
 
    * - Group
@@ -278,7 +277,7 @@ y = 56.7 + 75.6 k um. The top's TopMetal2 straps land on the partitions'
 TopMetal1 pins through vias wherever they cross them, so the chip makes no
 connection to the partitions itself.
 
-The layouts judged in run signoff_call2 were built with the widths in the
+The layouts judged in run signoff_call3 were built with the widths in the
 table, and the IR figures under `Measured figures`_ are those of this
 grid.
 
@@ -855,7 +854,7 @@ record *Hand-off SDC*).
 Measured figures
 ----------------
 
-.. list-table:: Sign-off run signoff_call2, one make signoff call from a clean clone at commit f216ae2
+.. list-table:: Sign-off run signoff_call3, one make signoff call (THREADS=8) from a clean clone at commit c5983a9
    :header-rows: 1
 
    * - Figure
@@ -868,47 +867,46 @@ Measured figures
      - 1,054.08 x 1,572.48 um
      - 4,416.48 x 2,003.40 um
    * - Worst setup slack, func, slow
-     - 0.360 ns
-     - 0.919 ns
+     - 0.349 ns
+     - 1.075 ns
    * - Worst hold slack, func, fast
-     - 0.051 ns
-     - 0.071 ns (``ch1_dfi_rddata_valid[0]``)
+     - 0.090 ns
+     - 0.085 ns (``ch0_dfi_rddata[2]``)
    * - Worst output hold slack, func, fast
-     - 0.128 ns (``dfi_address[20]``)
-     - 0.093 ns (``ch2_dfi_address[20]``)
+     - 0.123 ns (``cfg_rsp_valid``)
+     - 0.143 ns (``host_out_data[3]``)
    * - Worst setup and hold slack, shift
-     - 13.008 ns (slow), 0.051 ns (fast)
-     - 13.451 ns (slow), 0.136 ns (fast)
-   * - Mean clock arrival that the port budgets count from, slow /
-       typical / fast
-     - dfi_clk 1.547 / 0.994 / 0.672 ns
-     - dfi_clk 3.240 / 2.038 / 1.361 ns, host_clk 1.328 / 0.851 /
-       0.578 ns, trace_clk 1.996 / 1.286 / 0.876 ns
+     - 13.443 ns (slow), 0.090 ns (fast)
+     - 13.389 ns (slow), 0.114 ns (fast)
+   * - Mean clock arrival at the port registers, slow / typical / fast
+     - dfi_clk 1.475 / 0.960 / 0.665 ns
+     - host_clk 1.037 / 0.659 / 0.445 ns, trace_clk 1.858 / 1.207 /
+       0.837 ns
    * - Mean scan_clk arrival in shift, slow
-     - 1.547 ns
-     - 2.654 ns
+     - 1.475 ns
+     - 2.357 ns
    * - Reference register of the dfi_clk budgets, slow / fast
      -
-     - ``u_sequencer.response_in_data[111]`` / ``u_merge.in_data[189]``
+     - ``u_merge.entry[0][0][17]`` / ``u_merge.entry[2][1][59]``
    * - scan_clk port skew in shift, slow (limit 1.2 ns)
-     - 0.094 ns
-     - 0.921 ns
+     - 0.086 ns
+     - 0.965 ns
    * - Power, typical corner, workload run
-     - 29.19 mW
-     - 142.27 mW with the four partitions at 29.19 mW each (about 119 mA
+     - 28.73 mW
+     - 139.32 mW with the four partitions at 28.73 mW each (about 116 mA
        at 1.20 V)
    * - TopMetal strap widths in the layout
      - TopMetal1 2.2 um
      - TopMetal1 4.0 um, TopMetal2 6.0 um
    * - IR drop, VDD
-     - 0.062% (0.74 mV)
-     - 0.665% (7.98 mV) at ``dfi_port_buffer898`` (2,547.43, 6.44) um
+     - 0.071% (0.86 mV)
+     - 0.655% (7.86 mV) at ``dfi_port_buffer898`` (2,547.43, 6.44) um
    * - IR drop, VSS
-     - 0.065% (0.78 mV)
-     - 0.446% (5.35 mV) at ``u_channel2`` (2,749.56, 793.80) um
+     - 0.056% (0.67 mV)
+     - 0.668% (8.02 mV) at ``dfi_port_buffer532`` (1,517.46, 3.25) um
    * - IR drop of both levels added (limit 2.5%)
      -
-     - 0.727% VDD, 0.511% VSS
+     - 0.726% VDD, 0.724% VSS
    * - Feed points, VDD / VSS
      - 420 / 441
      - 52 / 54
@@ -919,69 +917,74 @@ Measured figures
      - Pass, 554 ports
      - Pass, 1,881 ports
 
-In ``signoff_call1`` the top's record check still compared with the
-figures of the earlier layouts, and the wire length (2,117,711 um against
-2,003,330 um) and the excepted endpoints (5,090 against 5,074) were outside
-their tolerances. The figures were recorded again, and ``signoff_call2``
-passed it with 18 of 18.
-
-.. list-table:: Own checks on the layouts of run signoff_call2 (make scan-shift reset-xcheck flat-timing channel-targets top-targets)
+.. list-table:: Own checks on the layouts of run signoff_call3 (make scan-shift reset-xcheck flat-timing channel-targets top-targets)
    :header-rows: 1
 
    * - Figure
      - Partition
      - Top, whole hierarchy
    * - dfi_clk insertion, slow / fast
-     - 1.625 / 0.697 ns (limit 2.0 ns)
-     - 3.228 / 1.390 ns (limit 5.1 ns)
+     - 1.541 / 0.677 ns (limit 2.0 ns)
+     - 3.005 / 1.312 ns (limit 5.1 ns)
    * - Margin left in the 5.1 ns window, slow
      -
-     - 1.872 ns
+     - 2.095 ns
    * - dfi_clk skew, registers / with SRAM pins, slow
-     - 0.181 / 0.370 ns (limit 0.6 ns)
-     - 0.340 / 0.530 ns (limit 0.8 ns)
+     - 0.192 / 0.268 ns (limit 0.6 ns)
+     - 0.375 / 0.451 ns (limit 0.8 ns)
    * - dfi_clk skew, registers / with SRAM pins, fast
-     - 0.057 / 0.130 ns
-     - 0.102 / 0.174 ns
+     - 0.075 / 0.090 ns
+     - 0.120 / 0.142 ns
    * - host_clk insertion, slow / fast, and skew with SRAM pins, slow
      -
-     - 1.341 / 0.583 ns, 0.189 ns
+     - 1.069 / 0.471 ns, 0.163 ns
    * - trace_clk insertion, slow / fast, and skew, slow
      -
-     - 1.999 / 0.893 ns, 0.055 ns
+     - 1.867 / 0.833 ns, 0.064 ns
    * - Hold-repair cells
-     - 136 cells, 1,344 um2, 0.21% of 632,199 um2
-     - 585 cells, 7,414 um2, 2.72% of 272,325 um2
+     - 294 cells, 2,693 um2, 0.43% of 632,523 um2
+     - 378 cells, 4,523 um2, 1.68% of 269,235 um2
+   * - Spare cells, decap
+     - 500 in 25 clusters; 57,632 decap cells, 1.90 nF
+     - 200 in 10 clusters; 91,951 decap cells, 3.20 nF
+   * - Grid wires that no line of the grid script lays
+     - 0
+     - 0, TopMetal2 clear of the south edge up to 15.90 um
    * - Scan chains, flops
      - 973, 973, 973, 973, 969
      - 606, 606, 606, 605, with 2 lockup latches
    * - Scan shift through every chain
-     - Pass, 0 mismatches, 0 DFI clamp violations over 1,962 shift cycles
-     - Pass, all 24 chains, 0 mismatches, 0 DFI clamp violations over
-       1,962 shift cycles
+     - Pass, 0 mismatches
+     - Pass, all 24 chains, 0 mismatches
    * - Flat timing, DFI outputs (partition to top ports)
      -
-     - Setup 2.675 ns (slow), hold 0.065 ns (fast)
+     - Setup 2.611 ns (slow), hold 0.088 ns (fast)
    * - Flat timing, DFI inputs (top ports to partition)
      -
-     - Setup 2.644 ns (slow), hold 0.022 ns (fast)
+     - Setup 2.563 ns (slow), hold 0.097 ns (fast)
    * - Flat timing, both modes, slow and fast
      -
      - Pass in all four sessions
    * - Four-state check, no control output unknown after reset
      - Pass on the final netlist
-     - Pass on the RTL
+     - Pass on the RTL, and on the final netlist with the partition's,
+       every one of 21,867 registers reset
    * - Row of partitions (``flow/check_floorplan.py --level turriff_rhe``)
      -
      - 16 of 16 checks passed, channels 39.84 um (at most 40.0 um)
+
+Release 1.0 (run signoff_call2, commit f216ae2) measured 0.360 and 0.919
+ns of setup, 0.051 and 0.071 ns of hold, 29.19 and 142.27 mW, and 0.665%
+VDD and 0.446% VSS at the top. The record of that call is in
+``runs/signoff.rst``.
 
 
 Known limits
 ------------
 
 * **IR feed.** The feed points are a model of the chip, because the real
-  pads or bumps are not known here. In run signoff_call2 the top's drop of
-  0.665% on VDD uses less than half of its 1.5% share. The top counts each
+  pads or bumps are not known here. In run signoff_call3 the top's drops of
+  0.655% on VDD and 0.668% on VSS use less than half of its 1.5% share. The top counts each
   partition only at the power of the partition's own run, so the top's
   power and IR drop are estimates, and the activity comes from a
   simulation without cell delays, which leaves glitch power out.
@@ -1004,7 +1007,7 @@ Known limits
   the top netlist*). On the top netlist it also checks that each reset
   reaches every register it should. It runs without delays, so reset
   recovery and removal are left to the timing checks.
-* **Mutants.** In signoff_call2 the partition caught 96.7% of all mutants
+* **Mutants.** In signoff_call3 the partition caught 96.7% of all mutants
   and 90% of the control mutants, and the top 96.7% and 80%. Three of the
   partition's mutants survive (5, 104 and 109). Survivors 5 and 109 change
   no port of the block. Survivor 104 changes only the order in which banks

@@ -668,6 +668,10 @@ toward the middle of the 4.4 mm die and falls with the strap width. With
 TopMetal1 straps 4.0 um wide, at a 75.6 um pitch, and the worst point, in
 the row of DFI port buffers on the south edge near the middle (x = 2,547
 um), drops 7.98 mV or 0.665% (run ``signoff_call1``, ``runs/top_grid.rst``).
+In release 1.1 (run ``signoff_call3``) the top drops 0.655% on VDD and
+0.668% on VSS. The worst VSS point moved to the port band rail (x = 1,517
+um) once the grid builder's south-edge strap, which had joined that rail
+along the edge, was taken out (``runs/top_edge_strap.rst``).
 
 Spare cells and decoupling
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -695,7 +699,7 @@ of clusters over its core less the SRAMs and their 40 um halos leaves 25
 clusters, or 500 cells (1.3%), about 200 x 220 um apart. The top has about
 15,500 functional cells in the band above the partitions. An 8 x 2 grid over
 the band between the pass-through regions, clear of the SRAMs, gives
-10 clusters, or 200 cells (1.36%). The spares add
+10 clusters, or 200 cells (1.38%). The spares add
 about 0.3 points of utilization to the partition, whose functional cells and
 SRAMs stay at 53.2% of its core. ``flow/report_spares.py`` counts them apart
 from the functional cells and lists each one's place, and

@@ -86,3 +86,5 @@ spare_decap_e,top,final,1.07,0.000,0.06,0,0,270574,,"on the partition's new view
 spare_decap_e,top,signoff,,,,,,,,"all but the function checks: electrical fails, six scan enable buffer inputs at up to 2.609 ns against 2.507 at slow; slack passes"
 spare_decap_f,top,final,1.20,0.000,0.06,0,0,269235,,"route stage repairs with 15% slew margin; routed clean; 200 spares, 3.20 nF decap; hold repair 1.68%"
 ci11,both,ci,,,,,,,,".ci/run from a clean clone of 4d3c377 with an empty HOME: pass in 767 s, beside a sign-off run of the top"
+signoff_call3,rhe_channel,signoff,0.349,,0.090,,0,632523,53.5,"one make signoff THREADS=8 call, clean clone of c5983a9, 99 min in all; SIGNOFF PASS, 30 passed (53 min); own checks pass"
+signoff_call3,top,signoff,1.075,,0.085,,0,269235,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18 (36 min); IR 0.655% VDD, 0.668% VSS; hold repair 1.68%; flat DFI hold 0.097 in, 0.088 out"

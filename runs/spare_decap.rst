@@ -86,7 +86,7 @@ Spares
      - 10
    * - Spare cells, share of functional cells
      - 500, 1.29%
-     - 200, 1.36%
+     - 200, 1.38%
    * - Spare area
      - 4,536 um2
      - 1,814 um2
@@ -304,37 +304,37 @@ LVS are judged in the single ``make signoff`` call of release 1.1
      - 0.360 / 0.051
      - 0.349 / 0.090
      - 0.919 / 0.071
-     - @TOP_SLACK@
+     - 1.075 / 0.085
    * - Placed cells (spares included)
      - 38,982
      - 39,126
      - 15,443
-     - @TOP_PLACED@
+     - 15,316
    * - Utilization (sign-off)
      - 53.48%
      - 53.50%
      - 82.64%
-     - @TOP_UTIL@
+     - 82.61%
    * - Power, typical (mW)
      - 29.19
      - 28.73
      - 142.27
-     - @TOP_POWER@
+     - 139.32 (partitions at 28.73)
    * - Leakage (mW)
      - 0.008
      - 0.051
      - 0.004
-     - @TOP_LEAK@
+     - 0.075
    * - Static IR drop
      - 0.065%
      - 0.071%
-     - 0.665% VDD
-     - pass (figure in ``runs/signoff.rst``)
+     - 0.665% VDD, 0.446% VSS
+     - 0.655% VDD, 0.668% VSS (signoff_call3)
    * - Wire length (m)
      - 2.571
      - 2.518
      - 2.118
-     - @TOP_WIRE@
+     - 2.038
 
 The partition's power fell by 0.46 mW although its leakage rose by the
 decap's 42 uW. Most of the fall is in the clock tree (9.10 to 8.63 mW),
@@ -348,3 +348,7 @@ No metal-only ECO has been tried on the spares. The decap's effect on
 dynamic supply noise was not simulated; the amount rests on the charge
 estimate of the specification. The top's hold repair on extracted wires
 took 64 decap cells out and left 63 gaps of four sites or more to fill.
+The layouts of the single make signoff call of release 1.1
+(``signoff_call3``) equal these stage by stage, and there both levels
+passed every check, the partition's DRC with the kit's extra rules and the
+top's without them.
