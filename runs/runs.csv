@@ -88,3 +88,6 @@ spare_decap_f,top,final,1.20,0.000,0.06,0,0,269235,,"route stage repairs with 15
 ci11,both,ci,,,,,,,,".ci/run from a clean clone of 4d3c377 with an empty HOME: pass in 767 s, beside a sign-off run of the top"
 signoff_call3,rhe_channel,signoff,0.349,,0.090,,0,632523,53.5,"one make signoff THREADS=8 call, clean clone of c5983a9, 99 min in all; SIGNOFF PASS, 30 passed (53 min); own checks pass"
 signoff_call3,top,signoff,1.075,,0.085,,0,269235,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18 (36 min); IR 0.655% VDD, 0.668% VSS; hold repair 1.68%; flat DFI hold 0.097 in, 0.088 out"
+release11,rhe_channel,release,0.349,,0.090,,0,632523,,"make release-channel THREADS=6 on the build of signoff_call3, beside the call's top run: SIGNOFF PASS, 30 passed, 43 min"
+release11,top,release,1.075,,0.085,,0,269235,,"make release-top THREADS=6 on the same build after the call: SIGNOFF PASS, 31 passed, 42 min"
+handoff11,both,handoff,,,,,,,,"make handoff on the build of signoff_call3: pass in 479 s; models within 7.1 ps of flat timing; 12 SDC files within 0.000005 ns of sign-off per port group; spoiled file fails"

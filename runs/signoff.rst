@@ -1,11 +1,151 @@
 Sign-off runs
 =============
 
-Both levels are signed off by one ``make signoff`` call from a clean clone
-with an empty build folder: ``signoff_call2`` at commit ``f216ae2`` gave
-SIGNOFF PASS on the partition and on the top, and its own checks passed.
-The earlier whole runs below (``ch_whole`` to ``top_whole3``) were started
-one by one, on the layouts before the top's wider grid and channel fix.
+Both levels of release 1.1 are signed off by one ``make signoff THREADS=8``
+call from a clean clone with an empty build folder: ``signoff_call3`` at
+commit ``c5983a9`` gave SIGNOFF PASS on the partition and on the top, and
+its own checks passed. Release 1.0 rests on ``signoff_call2`` at commit
+``f216ae2``, described further below. The earlier whole runs (``ch_whole``
+to ``top_whole3``) were started one by one, on the layouts before the top's
+wider grid and channel fix.
+
+Release 1.1
+-----------
+
+The call was made as for release 1.0, with the thread count given::
+
+    git clone REPOSITORY CLONE && cd CLONE && mkdir BUILD && ln -s BUILD build
+    make signoff THREADS=8
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Commit
+     - Wall time
+     - Partition
+     - Top
+     - Own checks
+   * - ``signoff_call3``
+     - ``c5983a9``
+     - 99 min at ``THREADS=8``
+     - SIGNOFF PASS, 30 passed (53 min)
+     - SIGNOFF PASS, 31 passed, record 18 of 18 (36 min)
+     - all pass (4 min)
+
+The layouts of the call equal those of runs spare_decap_e (partition) and
+spare_decap_f (top), stage by stage, and the record check compared with
+the figures recorded from them. The partition's DRC ran the kit's main and
+extra rules (862 rules) and found nothing.
+
+The two layouts took 6 minutes, the partition's sign-off run 53, the top's
+36 and the own checks 4. The last lines of the two runs::
+
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table:: Figures of signoff_call3 against signoff_call2
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.0
+     - Partition 1.1
+     - Top 1.0
+     - Top 1.1
+   * - Setup slack, func, slow (ns)
+     - 0.360
+     - 0.349
+     - 0.919
+     - 1.075
+   * - Hold slack, fast (ns)
+     - 0.051
+     - 0.090
+     - 0.071
+     - 0.085
+   * - Placed cells (spares included)
+     - 38,982
+     - 39,126
+     - 15,443
+     - 15,316
+   * - Cells at synthesis
+     - 31,742
+     - 31,742
+     - 8,089
+     - 8,112
+   * - Wire length (m)
+     - 2.571
+     - 2.518
+     - 2.118
+     - 2.038
+   * - Power, typical (mW)
+     - 29.19
+     - 28.73
+     - 142.27
+     - 139.32
+   * - Static IR drop
+     - 0.065%
+     - 0.071%
+     - 0.665% VDD, 0.446% VSS
+     - 0.655% VDD, 0.668% VSS
+   * - DRC
+     - 0, 862 rules
+     - 0, 862 rules
+     - 0, 590 rules
+     - 0, 590 rules
+   * - Mutants, all / control
+     - 96.7% / 90%
+     - 96.7% / 90%
+     - 96.7% / 80%
+     - 96.7% / 80%
+
+The top synthesizes 23 cells more on the partition's new views. The top's
+VSS drop rose once the south-edge strap was taken out
+(``runs/top_edge_strap.rst``). The survivors of the mutation check are
+those of release 1.0 (partition 5, 104 and 109; top 19, 94, 106, 108 and
+109).
+
+Release bars and hand-off on the build of signoff_call3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release`` is two targets, ``release-channel`` and ``release-top``,
+each a ``signoff run --release`` into ``build/release/``. On the build of
+the call, ``make release-channel THREADS=6`` was started once the
+partition's sign-off run had passed, while the top's still ran, and
+``make release-top THREADS=6`` once the call had ended. At a release of
+over 10,000 cells the command leaves out the kit's extra DRC rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - ``make release-channel THREADS=6``
+     - SIGNOFF PASS, 30 passed
+     - 43 min, beside the call's top run
+   * - ``make release-top THREADS=6``
+     - SIGNOFF PASS, 31 passed
+     - 42 min
+   * - ``make handoff``
+     - pass: abstracts against the DEFs, the top's models within 7.1 ps
+       of flat timing at every corner (tolerance 20 ps), the 12 delivered
+       SDC files within 0.000005 ns of sign-off's worst slack per port group
+       (tolerance 0.010 ns), and the spoiled file failing
+     - 8 min
+
+The manifests of the hand-off say "uncommitted changes", because make
+signoff had drawn ``runs/turriff_rhe_route.png`` anew in the clone: the
+committed picture was of run spare_decap_e, and the call's top is that of
+run spare_decap_f. The picture of the call was committed afterwards.
+
+Release 1.0 and the calls before it
+-----------------------------------
+
+For release 1.0 ``make signoff`` took 76 minutes at ``THREADS=8``
+(``signoff_call2``). The README gave those 76 minutes without the thread
+count, while the Makefile's default is 4 sign-off threads, so a call as the
+README wrote it took longer. It now gives the command with its thread
+count.
 
 One make signoff call
 ---------------------

@@ -12,27 +12,40 @@ the eye-scan trace pass-through.
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: signed off at both levels.** One `make signoff` call from a clean
-clone with an empty build folder, `signoff_call2` at commit `f216ae2`, gave
-SIGNOFF PASS on the partition and on the top, and the own checks passed
-(`runs/signoff.rst`). Release 1.0 rests on that call: `signoff run --release` on the same build
-gave SIGNOFF PASS at both levels (`make release`). What is still open is listed under
-[Open items](#open-items).
+**Status: signed off at both levels.** One `make signoff THREADS=8` call
+from a clean clone with an empty build folder, `signoff_call3` at commit
+`c5983a9`, gave SIGNOFF PASS on the partition and on the top, and the own
+checks passed (`runs/signoff.rst`). Release 1.1 rests on that call. What is
+still open is listed under [Open items](#open-items).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `f216ae2`. Its single `make signoff` call
-`signoff_call2` (76 minutes from an empty build folder) gave SIGNOFF PASS on
-the partition (30 checks) and the top (31 checks), the own checks passed,
-and the hold-repair area is 0.21% of the partition's cell area and 2.72% of
-the top's, against 10%. `make release` on that build then ran the release
-bars, in which nothing may be open: the partition gave SIGNOFF PASS (30
-checks, 29 minutes) and the top SIGNOFF PASS (31 checks, 22 minutes). At a release of over 10,000
-cells the command leaves out the kit's extra DRC rules at both levels; the
-partition's whole runs include them. Later commits change only documents,
-the final make targets (which now also write the top's corner parasitics
-for the hand-off) and a comment in the top's configuration
-(`runs/signoff.rst`).
+Release 1.1 is commit `c5983a9` (tag `release-1.1`). Its single
+`make signoff THREADS=8` call `signoff_call3` took 99 minutes from an
+empty build folder and gave SIGNOFF PASS on the partition (30 checks)
+and the top (31 checks), with the own checks passing. `make release`
+on that build gave SIGNOFF PASS at both levels (partition 30 checks, top 31, without the kit's
+extra DRC rules as a release of over 10,000 cells runs), and `make handoff`
+passed its checks in 8 minutes (`runs/signoff.rst`). Later commits change
+only documents, a comment in the top's floorplan script and the routed top
+picture. The RTL is the same as in release 1.0. What changed:
+
+| Change | Release 1.0 (`signoff_call2`) | Release 1.1 (`signoff_call3`) |
+|---|---|---|
+| Spare cells for metal-only ECOs (`runs/spare_decap.rst`) | none | partition 25 clusters, 500 cells (1.29%); top 10 clusters, 200 cells (1.38%); listed in `runs/spare_cells_*.tsv` |
+| Decap, placed before detailed routing | none, plain fill | partition 1.90 nF in 687,534 um2, top 3.20 nF in 1,146,612 um2, against 1.47 and 1.29 nF needed; leakage +42 and +71 uW |
+| VSS strap on TopMetal2 along the top's south edge (`runs/top_edge_strap.rst`) | 3.0 um at y = 2.0 um, unexplained | taken out; TopMetal2 clear up to 15.9 um; every grid wire from a line of its script |
+| Delivered SDC (`runs/handoff_sdc.rst`) | sources the sign-off procedures | written back per level, mode and corner; worst port-group difference to sign-off 0.000005 ns (limit 0.010) |
+| Flat DFI hold at the fast corner (`runs/dfi_hold.rst`) | 0.022 ns in, 0.065 ns out | 0.097 ns in, 0.088 ns out |
+| Four-state reset check (`runs/reset_xcheck_top.rst`) | top RTL, partition netlist | also the top's final netlist with the partition's, every register checked |
+| Hold-repair area, partition / top | 0.21% / 2.72% | 0.43% / 1.68% |
+| Static IR drop of the top, VDD / VSS | 0.665% / 0.446% | 0.655% / 0.668% (the strap had joined the port band's VSS rail) |
+| Setup slack, partition / top | 0.360 / 0.919 ns | 0.349 / 1.075 ns |
+| `make signoff` wall time | 76 min at `THREADS=8` | 99 min at `THREADS=8` |
+
+Release 1.0 (commit `f216ae2`, tag `release-1.0`) stays buildable from its
+tag; its single `make signoff` call `signoff_call2` took 76 minutes at
+`THREADS=8`, and `make release` on it passed at both levels.
 
 Delivered:
 
@@ -52,36 +65,38 @@ Delivered:
 
 ## Targets and measured results
 
-Figures come from the single `make signoff` call `signoff_call2` at commit
-`f216ae2` (`runs/signoff.rst`): its sign-off runs of the partition and the
-top, and the own checks that it runs on the same layouts.
+Figures come from the single `make signoff THREADS=8` call `signoff_call3`
+at commit `c5983a9` (`runs/signoff.rst`): its sign-off runs of the
+partition and the top, and the own checks that it runs on the same layouts.
 
 | Target (requirements) | Limit | Partition `rhe_channel` | Top `turriff_rhe` | Source |
 |---|---|---|---|---|
-| Setup at slow corner, 5% OCV, 3% uncertainty | >= 0 | +0.360 ns | +0.919 ns | sign-off slack |
-| Hold, slow and fast, func and shift | >= 0 | +0.051 ns | +0.071 ns | sign-off slack |
-| Flat timing across the hierarchy, both modes, slow and fast, each corner's RC | >= 0 | | pass (4 sessions; dfi_clk setup 0.357 ns, hold 0.022 ns) | `make flat-timing` |
+| Setup at slow corner, 5% OCV, 3% uncertainty | >= 0 | +0.349 ns | +1.075 ns | sign-off slack |
+| Hold, slow and fast, func and shift | >= 0 | +0.090 ns | +0.085 ns | sign-off slack |
+| Flat timing across the hierarchy, both modes, slow and fast, each corner's RC | >= 0 | | pass (4 sessions; dfi_clk setup 0.348 ns; DFI hold 0.097 ns in, 0.088 ns out) | `make flat-timing` |
 | DFI budgets 3.3 ns out, 2.9 ns in; host 5.0 ns; pass-through 4.4 ns | as stated | pass | pass | sign-off sdc, slack |
 | Pass-through: exactly two register stages | 2 | | 2 (every bit) | bench run `trace` |
-| dfi_clk skew in the partition / across the hierarchy | 0.6 / 0.8 ns | 0.370 ns with SRAM pins | 0.530 ns with SRAM pins | `flow/report_clock.py` |
-| host_clk, trace_clk skew | 0.5 ns | | 0.189, 0.055 ns with SRAM pins | same |
-| dfi_clk insertion to every sink | 5.1 ns | 1.625 ns (partition alone) | 3.228 ns | same |
-| host_clk, trace_clk insertion | 3.0 ns | | 1.341, 1.999 ns | same |
-| Hold-repair cells | 10% of cell area | 0.21% | 2.72% | `flow/report_hold_area.py` |
-| Partition outline 1.5:1 at 53% utilization | 1.5, 53% | 1044.48 x 1564.92 um core (1.498), 53.5% | | sign-off placement |
+| dfi_clk skew in the partition / across the hierarchy | 0.6 / 0.8 ns | 0.268 ns with SRAM pins | 0.451 ns with SRAM pins | `flow/report_clock.py` |
+| host_clk, trace_clk skew | 0.5 ns | | 0.163, 0.064 ns with SRAM pins | same |
+| dfi_clk insertion to every sink | 5.1 ns | 1.541 ns (partition alone) | 3.005 ns | same |
+| host_clk, trace_clk insertion | 3.0 ns | | 1.069, 1.867 ns | same |
+| Hold-repair cells | 10% of cell area | 0.43% | 1.68% | `flow/report_hold_area.py` |
+| Partition outline 1.5:1 at 53% utilization | 1.5, 53% | 1044.48 x 1564.92 um core (1.498); 53.2% functional cells and SRAMs, 53.5% with the spares | | `flow/report_spares.py`, sign-off placement |
 | Outline goals (die area) | 1,660,000 / 8,860,000 um2 | 1,657,520 um2 | 8,847,976 um2 | sign-off goals |
 | Partitions in a row on the south edge, channels | <= 40 um | | 39.84 um (all three); die 4416.48 x 2003.40 um | `flow/check_floorplan.py --level turriff_rhe` |
+| Spare cells (specification, 1 to 2%) | | 500 in 25 clusters (1.29%) | 200 in 10 clusters (1.38%) | `flow/report_spares.py` |
+| Decap | | 1.90 nF (1.47 nF needed) | 3.20 nF (1.29 nF needed) | same |
 | Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 973 | 4 chains, at most 607, 2 lockup latches | `make scan-shift` (all 24 chains through the top pass) |
-| Signal layers Metal1-Metal5; grids | as stated | pass | pass | sign-off routing, grid |
-| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.065%, fed where the top's TopMetal2 crosses the pins | 0.665% VDD, 0.446% VSS, fed from the die edge, partitions at 29.19 mW each | sign-off ir with `power.sources` |
-| DRC, LVS | clean | pass | pass (DRC without the kit's extra rules) | sign-off drc, lvs |
-| Power, typical corner, bench workload | | 29.19 mW | 142.27 mW with the four partitions | sign-off power |
+| Signal layers Metal1-Metal5; grids | as stated | pass; every grid wire from its script | pass; every grid wire from its script | sign-off routing, grid; `flow/check_grid.py` |
+| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.071%, fed where the top's TopMetal2 crosses the pins | 0.655% VDD, 0.668% VSS, fed from the die edge, partitions at 28.73 mW each | sign-off ir with `power.sources` |
+| DRC, LVS | clean | pass (DRC with the kit's extra rules) | pass (DRC without the kit's extra rules) | sign-off drc, lvs |
+| Power, typical corner, bench workload | | 28.73 mW | 139.32 mW with the four partitions | sign-off power |
 | Sustained activates per 1,000 DFI cycles | >= 571 | | 571 | bench run `workload` |
-| Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,089 (2,423 flops) | sign-off size |
+| Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,112 (2,423 flops) | sign-off size |
 | Line and branch coverage | 90% | 100% / 99.4% | 99.7% / 98.3% | sign-off coverage |
 | Mutants: all / control | 85% / 70% | 96.7% / 90% | 96.7% / 80% | sign-off mutants (`runs/channel_mutants.rst`, `runs/top_mutants.rst`) |
 | Gate-level simulation | every run, four starts | pass, 24 of 24 | pass, 24 of 24 | sign-off gatesim |
-
+| Four-state reset check | no control output unknown | pass on the final netlist | pass on the RTL and on the final netlist with the partition's (21,867 registers) | `make reset-xcheck` |
 
 ## Layout of the repository
 
@@ -112,13 +127,13 @@ outside CI).
 | Command | What it does |
 |---|---|
 | `make -j5 ci` | The test command that CI runs (`.ci/run`) on 15 cores: function checks of both levels, each check a sign-off run of its own, the partition through global placement, equivalence of that netlist, early constraint checks of both levels, floorplan and scan rules |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, and the own checks |
-| `make release` | `signoff run --release` on both levels of the build that `make signoff` made, each into `build/release/` |
+| `make signoff THREADS=8` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, and the own checks; 99 minutes in `signoff_call3` (the default is `THREADS=4`) |
+| `make -j2 release THREADS=6` | `signoff run --release` on both levels of the build that `make signoff` made, side by side, each into `build/release/` (targets `release-channel`, `release-top`) |
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with a manifest, checked against the layouts (`runs/handoff.rst`) |
 | `make channel-final`, `make top-final` | One level to GDS |
 | `make model` | Murphi models |
 | `make bench-saturation` | Long testbench run outside sign-off and CI that drives one victim's exposure past `2**20 - 1` |
-| `make scan-shift reset-xcheck flat-timing channel-targets top-targets` | Own checks: scan shift through every chain, four-state reset check, flat timing across the hierarchy, clock insertion and skew, hold-repair area |
+| `make scan-shift reset-xcheck flat-timing channel-targets top-targets` | Own checks: scan shift through every chain, four-state reset check of the top RTL and netlist, flat timing across the hierarchy, clock insertion and skew, hold-repair area, grid shapes against the grid scripts, spare cells and decap |
 
 ## Open items
 
@@ -145,28 +160,47 @@ checked or modelled, and weaknesses found along the way.
   `make bench-saturation`, outside sign-off and CI
   (`runs/exposure_saturation.rst`).
 - **Size.** The partition synthesizes to 31,742 cells (4,861 flops) against
-  the planned 17,000, and the top to 8,089 against 13,000. Neither was padded
+  the planned 17,000, and the top to 8,112 against 13,000. Neither was padded
   or cut. V = 4 is the only value inside the 4,900-flop scan budget.
 - **IR drop feed points** are a model of the chip: the top is fed at both
   ends of its TopMetal2 straps on the die edge, and the partition where the
   top's straps cross its pins (`flow/power_sources.py`). The chip's real
   pads or bumps are not known here. With 6.0 um TopMetal2 straps the top
-  drops 0.665% (was 1.26% with 2.2 um straps, `runs/top_grid.rst`).
+  drops 0.655% on VDD and 0.668% on VSS (was 1.26% with 2.2 um straps,
+  `runs/top_grid.rst`).
 - **Top DRC** runs without the kit's extra rules (`[decks] extra_rules =
   false` in `signoff/turriff_rhe.toml`, as a release of over 10,000 cells
-  does). A run with them on the final top (same DEF as
+  does). A run with them on the final top of release 1.0 (same DEF as
   `signoff_call2`, `patience = 16`) had not finished after 3 hours 30 minutes,
-  its deck of extra rules running on one core (`runs/signoff.rst`). The partition's DRC includes them.
-- **Hold margin at the DFI ports.** The DFI hold windows of each channel
-  are about 0.1 ns wide at the fast corner and are centred by the top's
-  clock tree in steps of one buffer (about 0.055 ns). Flat timing gives
-  0.022 ns of hold on `ch1_dfi_rddata_valid[0]` at the fast corner, against
-  0.071 ns from the partition's Liberty model in sign-off.
+  its deck of extra rules running on one core (`runs/signoff.rst`); none was
+  tried on release 1.1, whose decap adds to the top's rows. The partition's
+  DRC includes them.
+- **DFI hold reference.** Sign-off at the top counts the DFI port budget
+  from the register nearest the mean clock arrival of the top's own
+  registers, flat timing from that of all registers, 51 ps apart at the
+  fast corner. The partition's hold repair keeps 60 ps in hand on the DFI
+  paths, so both pass (flat 0.097 ns in, 0.088 ns out), but which
+  reference is right is not settled (`runs/dfi_hold.rst`).
+- **Spares and decap.** There is no spare flop; an ECO builds a register
+  from two spare MUX2 latches. The decap leaks 42 uW in each partition, five
+  times its logic's leakage (0.15% of its power). At the top, 63 gaps of four
+  sites or more, which the hold repair on extracted wires opened after
+  routing, hold fill rather than decap. The metal-only ECO that uses the
+  spares has not been tried (`runs/spare_decap.rst`).
+- **South-edge strap.** Why the grid builder lays it was found only by
+  leaving grid lines out; the floorplan stage takes it out by its width
+  (`runs/top_edge_strap.rst`).
+- **Reset check.** It runs without delays, so reset recovery, removal and
+  glitches on the reset tree are left to the timing checks; all four
+  partition instances run one netlist, and after release only the ports are
+  checked, since registers fed from unwritten SRAMs hold X
+  (`runs/reset_xcheck_top.rst`).
 - **CI time.** The clean-checkout CI entry (`.ci/run`, `make -j5 ci`, each
   function check a sign-off run of its own) passed in 667 s at commit
   `fee98de` with the machine otherwise nearly idle, against 1,116 s for the
-  old command. Beside other heavy jobs it took 1,068 s (`runs/ci_time.rst`),
-  so a shared or slower CI machine has less margin.
+  old command. Beside other heavy jobs it took 1,068 s, and at commit
+  `4d3c377` of release 1.1, beside a sign-off run, 767 s
+  (`runs/ci_time.rst`), so a shared or slower CI machine has less margin.
 - **Hand-off.** The delivered SDC files need no part of the sign-off
   installation, but they name reference registers of the final layouts, and
   `make handoff` checks them against the sign-off runs of the same layouts,
