@@ -3,7 +3,8 @@
 # crossings, utilization, skew and insertion are kept in the project's own files.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 34000                      # ceiling: twice the planned 17,000
+cells = 64000                      # ceiling: twice the partition's 31,742 cells at its first synthesis,
+                                   # to which the planned 17,000 was corrected with V at its least
 
 [limits]
 ir_drop_pct = 1.0                  # the partition's share of the 2.5% static drop
