@@ -6,9 +6,10 @@
 //
 // Timers count nCK relative to phase 0 of the current cycle and fall by 4 per
 // cycle. Column commands and PREs are decided two cycles before the activate
-// loop sees them, which is why their limits below are 8 nCK higher. A PRE
-// never takes phase 0, which belongs to column commands, REF and raw commands,
-// so each bank knows its PRE phase and tRP wait before it is picked.
+// loop sees them, which is why their limits below are 8 nCK higher. Outside
+// the hammer phase a PRE never takes phase 0, which belongs to column commands,
+// REF and raw commands, so each bank knows its PRE phase and tRP wait before
+// it is picked.
 module rhe_bank_sched #(
   parameter logic [2:0] BANK = 3'd0
 ) (
@@ -393,7 +394,10 @@ module rhe_bank_sched #(
     end
   end
 
-  assign pre_phase = (pre_wait > 7'd9) ? pre_wait[1:0] : 2'd1;
+  // In the hammer phase phase 0 carries no column command, and a REF or raw command is never
+  // decided beside a PRE, so a PRE due there takes it. Moved to phase 1, the PRE of an ACT on
+  // phase 0 would land on a slot of the tFAW window at DDR3-1333 (tRAS 24 nCK) and delay an ACT.
+  assign pre_phase = (pre_wait > 7'd8) ? pre_wait[1:0] : is_hammer ? 2'd0 : 2'd1;
   assign ref_ready = !bank_open && act_wait <= 7'd8;
   assign idle = scan_state == SCAN_END && !scan_busy && !entry_active && !job_valid && !bank_open && !nb_request && !nb_pending;
 
