@@ -23,6 +23,7 @@ module rhe_act_arbiter (
   input  logic [7:0]  act_block,
   input  logic [3:0]  phase_taken,
   input  logic        ref_issue,
+  output logic        rfc_done,
 
   output logic        act_valid,
   output logic [7:0]  act_grant,
@@ -190,6 +191,9 @@ module rhe_act_arbiter (
       phase_after[p] = later_phase(later_phase(rrd_after[p][1:0], faw_after[1:0]), ref_next[1:0]);
     end
   end
+
+  // A REF or raw command decided now goes out on phase 0 two cycles later, after tRFC of the last REF
+  assign rfc_done = ref_wait <= 10'd8;
 
   // Window and pointer update
   always_ff @(posedge clk or negedge rst_n) begin

@@ -88,6 +88,7 @@ module rhe_ch_ctrl (
   input  logic [7:0]   bank_pre_request,
   input  logic [15:0]  bank_pre_phase,
   input  logic [7:0]   bank_ref_ready,
+  input  logic         rfc_done,
   input  logic [7:0]   bank_idle,
   output logic [7:0]   bank_col_grant,
   output logic [7:0]   bank_pre_grant,
@@ -405,7 +406,8 @@ module rhe_ch_ctrl (
 
   assign refresh_allowed = !(bank_run && kind == KIND_HAMMER && !refresh_in_hammer);
   assign all_ref_ready = &bank_ref_ready;
-  assign ref_valid = refresh_state == REFRESH_HOLD && all_ref_ready;
+  // A REF due right after the last one waits for its tRFC too.
+  assign ref_valid = refresh_state == REFRESH_HOLD && all_ref_ready && rfc_done;
   assign count_ref = ref_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -451,7 +453,7 @@ module rhe_ch_ctrl (
   assign col_pause = refresh_state != REFRESH_IDLE;
 
   // Raw commands go out only while the channel is idle and no REF is under way
-  assign raw_issue = raw_pending && !busy && refresh_state == REFRESH_IDLE;
+  assign raw_issue = raw_pending && !busy && refresh_state == REFRESH_IDLE && rfc_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -485,6 +485,7 @@ module rhe_channel #(
   // Activate loop
   logic [3:0] phase_taken;
   logic       ref_issue;
+  logic       rfc_done;
 
   rhe_act_arbiter u_act_arbiter (
     .clk          (clk),
@@ -500,6 +501,7 @@ module rhe_channel #(
     .act_block    (act_block),
     .phase_taken  (phase_taken),
     .ref_issue    (ref_issue),
+    .rfc_done     (rfc_done),
     .act_valid    (act_valid),
     .act_grant    (act_grant),
     .act_phase    (act_phase),
@@ -657,6 +659,7 @@ module rhe_channel #(
     .pre_bank             (pre_bank),
     .pre_phase            (pre_phase),
     .ref_valid            (ref_valid),
+    .rfc_done             (rfc_done),
     .rd_push_valid        (rd_push_valid),
     .rd_push_context      (rd_push_context),
     .rd_room              (rd_room),
