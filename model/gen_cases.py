@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Write the testbench's case files (tests/cases/*.hex) from the reference model.
+"""Write the testbench's case files from the reference model.
 
-Each file is a list of 32-bit words that the testbench reads with $readmemh and
+The 1,100 MT/s cases go to tests/cases/*.hex and the DDR3-1333 cases to
+tests/cases/ddr3_1333/*.hex. Each file is a list of 32-bit words that the testbench reads with $readmemh and
 runs in order. The opcode is in bits 31:24 of the first word of each step.
 """
 
@@ -37,6 +38,65 @@ ALL = 0xF
 FLIP_LOG_ENTRIES = 256
 RESUME_LEVEL = 128
 
+# Register fields of the DRAM timings in nCK: (register, low bit, width)
+TIMING_FIELDS = {
+    "tRCD": (m.TIMING0, 0, 6), "tRP": (m.TIMING0, 8, 6), "tRAS": (m.TIMING0, 16, 6), "tRC": (m.TIMING0, 24, 6),
+    "tRRD": (m.TIMING1, 0, 6), "tFAW": (m.TIMING1, 8, 6), "tWR": (m.TIMING1, 16, 6), "tRTP": (m.TIMING1, 24, 6),
+    "tRFC": (m.TIMING2, 0, 9),
+}
+
+
+class Grade:
+    """A speed grade: its dfi_clk period, case folder and DRAM timings in nCK.
+
+    The 1,100 MT/s cases are the release 1.1 cases, written as they always were. At a faster
+    grade a case starts by writing the grade's timings, where a case writes timings of its own
+    each field is raised to at least the grade's value, and tREFI, a time, is scaled to the
+    grade's period.
+    """
+
+    def __init__(self, name, period_ns, folder, minimums=None):
+        self.name = name
+        self.period_ns = period_ns
+        self.folder = folder
+        self.minimums = minimums or {}
+
+    def timing(self, address, value):
+        for field, (register, low, width) in TIMING_FIELDS.items():
+            if register == address and field in self.minimums:
+                mask = ((1 << width) - 1) << low
+                if ((value & mask) >> low) < self.minimums[field]:
+                    value = (value & ~mask) | (self.minimums[field] << low)
+        return value
+
+    def registers(self):
+        values = {}
+        for address in (m.TIMING0, m.TIMING1, m.TIMING2):
+            value = m.RESET_VALUES[address]
+            for field, (register, low, width) in TIMING_FIELDS.items():
+                if register == address and field in self.minimums:
+                    mask = ((1 << width) - 1) << low
+                    value = (value & ~mask) | (self.minimums[field] << low)
+            values[address] = value
+        return values
+
+    def refresh(self, value):
+        if not self.minimums:
+            return value
+        cycles = round((value & 0xFFFF) * GRADE_1100.period_ns / self.period_ns)
+        return (value & ~0xFFFF) | cycles
+
+
+GRADE_1100 = Grade("1100", 7.272, "")
+
+# DDR3-1333 x16, speed bin 9-9-9, 8 Gb device (JEDEC DDR3 SDRAM standard, speed bins and
+# AC timing parameters): tWR 15 ns, tRTP the larger of 4 nCK and 7.5 ns, tRFC 350 ns.
+GRADE_1333 = Grade("1333", 6.0, "ddr3_1333", {
+    "tRCD": 9, "tRP": 9, "tRAS": 24, "tRC": 33, "tRRD": 5, "tFAW": 30, "tWR": 10, "tRTP": 5, "tRFC": 234,
+})
+
+GRADES = {grade.name: grade for grade in (GRADE_1100, GRADE_1333)}
+
 
 def geometry(row_bits=16, blast_radius=1, bursts=128):
     return ((bursts - 1) << 16) | (blast_radius << 8) | row_bits
@@ -54,17 +114,25 @@ def channels_of(mask):
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, grade):
         self.name = name
+        self.grade = grade
         self.words = []
         self.channels = [m.Channel(ch) for ch in range(4)]
         self.victims = [set() for _ in range(4)]
+        if grade.minimums:
+            for address, value in grade.registers().items():
+                self.reg(ALL, address, value)
 
     def op(self, code, low=0, *extra):
         self.words.append((code << 24) | low)
         self.words.extend(extra)
 
     def reg(self, mask, address, value):
+        if address in (m.TIMING0, m.TIMING1, m.TIMING2):
+            value = self.grade.timing(address, value)
+        elif address == m.REFRESH:
+            value = self.grade.refresh(value)
         self.op(OP_REG, (mask << 20) | address, value)
         for ch in channels_of(mask):
             self.channels[ch].write(address, value)
@@ -130,8 +198,11 @@ class Case:
 
     # A case run after another one inherits its registers, so it writes them all again.
     def reset_registers(self, mask):
+        values = dict(m.RESET_VALUES)
+        if self.grade.minimums:
+            values.update(self.grade.registers())
         for address in list(range(m.TIMING0, m.RAW_CMD)) + list(range(m.OVERRIDE_LOG, m.OVERRIDE_PHY + 16)):
-            self.reg(mask, address, m.RESET_VALUES.get(address, 0))
+            self.reg(mask, address, values.get(address, 0))
 
     # The skip counters run from reset, so the bench checks what a case adds to them.
     def skip_base(self):
@@ -186,7 +257,8 @@ class Case:
     def write(self, folder):
         self.op(OP_END)
         path = folder / f"{self.name}.hex"
-        lines = [f"// Generated by model/gen_cases.py (case {self.name}); do not edit."]
+        label = self.name if not self.grade.minimums else f"{self.name}, DDR3-{self.grade.name} timings"
+        lines = [f"// Generated by model/gen_cases.py (case {label}); do not edit."]
         lines += [f"{word:08x}" for word in self.words]
         path.write_text("\n".join(lines) + "\n")
         return path
@@ -202,9 +274,9 @@ def rotate_sources(shift, bits=16):
     return [(j + shift) % bits for j in range(bits)]
 
 
-def case_workload():
+def case_workload(grade):
     """Sustained hammer on all eight banks of all four channels, DDR3-1066 timing."""
-    case = Case("workload")
+    case = Case("workload", grade)
     case.round_trip([5, 6, 7, 8])
     case.host(100, 4)
     for ch in range(4):
@@ -224,9 +296,9 @@ def case_workload():
     return case
 
 
-def case_flips():
+def case_flips(grade):
     """Flip clusters that force go-back-N rewinds, and a host pause that backs up the flip logs."""
-    case = Case("flips")
+    case = Case("flips", grade)
     case.round_trip([8, 5, 6, 7])
     case.host(60, 8)
 
@@ -277,9 +349,9 @@ def case_flips():
     return case
 
 
-def case_invert():
+def case_invert(grade):
     """Every bit of a row read back inverted, with a short open-row limit and a slow host."""
-    case = Case("invert")
+    case = Case("invert", grade)
     case.round_trip([6, 7, 8, 5])
     case.host(50, 30)
     for ch in range(4):
@@ -323,9 +395,9 @@ def case_invert():
     return case
 
 
-def case_remap():
+def case_remap(grade):
     """Victims at row 0, at the last row for row_bits 14 and 16, and beside overrides and spare rows."""
-    case = Case("remap")
+    case = Case("remap", grade)
     case.round_trip([7, 7, 6, 6])
 
     common(case, 0x1, row_bits=16, blast_radius=1, bursts=2)
@@ -388,19 +460,33 @@ def case_remap():
     return case
 
 
-def case_refresh():
+def case_refresh(grade):
     """REF spacing while the read phase waits for the host, and REF during full-rate hammer."""
-    case = Case("refresh")
+    case = Case("refresh", grade)
     case.round_trip([5, 8, 6, 7])
     case.host(100, 4)
+    spread = grade is not GRADE_1100
     for ch in range(4):
         mask = 1 << ch
-        common(case, mask, bursts=8, seed=0x2468ACE0 + ch)
+        common(case, mask, bursts=64 if spread and ch == 0 else 8, seed=0x2468ACE0 + ch)
         case.reg(mask, m.REFRESH, (1 << 16 if ch < 2 else 0) | 300)
         entries = [(bank, 0x0800 * bank + 0x40 + ch, 40) for bank in range(8)]
         case.hammer_list(mask, entries)
         case.flip(ch, 3, entries[3][1], 16, 100 + ch)
-    case.flip_row(0, 0, 0x0040)
+
+    # The flip log of channel 0 fills while the host pauses, and REOPEN_COUNT counts the row's
+    # close for the full log. A REF that closes the row first leaves its beats in flight to fill
+    # the log, and that close does not count. With a whole row flipped, two buffered beats carry
+    # 256 records, so whether a fill counts depends on where the REFs fall, which moves with the
+    # clock ratio and with any change of latency. Sixteen flips a beat over two rows of 64 beats
+    # leave at most 32 records behind a REF's close, and fill the log many times over.
+    if spread:
+        for bank in (0, 4):
+            for burst in range(64):
+                for k in range(16):
+                    case.flip(0, bank, 0x0800 * bank + 0x40, 8 * burst, 8 * k + (7 * burst + bank) % 8)
+    else:
+        case.flip_row(0, 0, 0x0040)
     case.threshold(100)
     case.start(ALL, m.WRITE)
     case.start(ALL, m.HAMMER)
@@ -410,9 +496,9 @@ def case_refresh():
     return case
 
 
-def case_wrlat():
+def case_wrlat(grade):
     """Write latency 0 to 4: one WR per cycle, each beat exactly wrlat cycles after its WR."""
-    case = Case("wrlat")
+    case = Case("wrlat", grade)
     case.round_trip([6, 6, 6, 6])
     first = (0, 4, 1, 3)
     second = (4, 0, 2, 0)
@@ -448,9 +534,9 @@ def case_wrlat():
     return case
 
 
-def case_slots():
+def case_slots(grade):
     """All four victim slots of every bank, exact skip counts, and read contexts held at the open limit."""
-    case = Case("slots")
+    case = Case("slots", grade)
     case.round_trip([6, 8, 5, 7])
     case.host(80, 4)
     case.reset_registers(ALL)
@@ -516,9 +602,9 @@ def case_slots():
     return case
 
 
-def case_repair():
+def case_repair(grade):
     """Hammer at tRP 3 and tRC 8 nCK, and an override onto a physical row inside the ordinary range."""
-    case = Case("repair")
+    case = Case("repair", grade)
     case.round_trip([5, 6, 8, 7])
     case.host(100, 4)
     case.reset_registers(ALL)
@@ -558,9 +644,9 @@ def case_repair():
     return case
 
 
-def case_saturation():
+def case_saturation(grade):
     """One victim hammered past an exposure of 2**20 - 1, then a flip read out at the saturated count."""
-    case = Case("saturation")
+    case = Case("saturation", grade)
     case.round_trip([5, 5, 5, 5])
     case.host(100, 2000)
     common(case, 0x1, row_bits=16, blast_radius=0, bursts=1, kind=1)
@@ -586,8 +672,8 @@ def case_saturation():
     return case
 
 
-def small(name, host_reset=False, whole_rows=False):
-    case = Case(name)
+def small(grade, name, host_reset=False, whole_rows=False):
+    case = Case(name, grade)
     case.round_trip([5, 6, 7, 8])
     case.host(70, 6)
     for ch in range(4):
@@ -625,23 +711,26 @@ CASES = {
     "slots": case_slots,
     "repair": case_repair,
     "saturation": case_saturation,
-    "small": lambda: small("small"),
-    "hostreset": lambda: small("hostreset", host_reset=True, whole_rows=True),
+    "small": lambda grade: small(grade, "small"),
+    "hostreset": lambda grade: small(grade, "hostreset", host_reset=True, whole_rows=True),
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--grade", choices=sorted(GRADES), action="append",
+                        help="speed grade to write (default: every grade)")
     parser.add_argument("names", nargs="*", default=list(CASES))
     args = parser.parse_args()
-    folder = pathlib.Path(args.out)
-    folder.mkdir(parents=True, exist_ok=True)
-    for name in args.names:
-        case = CASES[name]()
-        path = case.write(folder)
-        records = sum(len(channel.records) for channel in case.channels)
-        print(f"{path}: {len(case.words)} words, {records} records")
+    for grade in (GRADES[name] for name in (args.grade or GRADES)):
+        folder = pathlib.Path(args.out) / grade.folder
+        folder.mkdir(parents=True, exist_ok=True)
+        for name in args.names:
+            case = CASES[name](grade)
+            path = case.write(folder)
+            records = sum(len(channel.records) for channel in case.channels)
+            print(f"{path}: {len(case.words)} words, {records} records")
 
 
 if __name__ == "__main__":

@@ -26,8 +26,6 @@ module rhe_tb_dram
 
   localparam longint NEVER = -(64'sd1 << 40);
 
-  // The DDR3 tRAS maximum is 70 us, which is 9,625 DFI cycles at 7.272 ns.
-  localparam longint TRAS_MAX_CYCLES = 9625;
 
   // A row may stay open a little past OPEN_LIMIT while its last reads return.
   localparam longint OPEN_LIMIT_SLACK = 16;
@@ -36,6 +34,9 @@ module rhe_tb_dram
   localparam longint REFRESH_SLACK = 40;
 
   logic [31:0] regs [0:127];
+
+  // The bench sets the grade before the first command.
+  int     grade = GRADE_1100;
 
   longint cycle = 0;
   int     errors = 0;
@@ -210,17 +211,23 @@ module rhe_tb_dram
     return 0;
   endfunction
 
+  // At DDR3-1333 each timing is also held to the device's own minimum, so that every command
+  // that passes is legal for such a device in time, whatever the registers allow.
+  function automatic longint at_least(logic [8:0] field, int minimum);
+    return grade == GRADE_1333 && int'(field) < minimum ? longint'(minimum) : longint'(field);
+  endfunction
+
   // timing fields
-  function automatic longint t_rcd();  return longint'(regs[TIMING0][5:0]);   endfunction
-  function automatic longint t_rp();   return longint'(regs[TIMING0][13:8]);  endfunction
-  function automatic longint t_ras();  return longint'(regs[TIMING0][21:16]); endfunction
-  function automatic longint t_rc();   return longint'(regs[TIMING0][29:24]); endfunction
-  function automatic longint t_rrd();  return longint'(regs[TIMING1][5:0]);   endfunction
-  function automatic longint t_faw();  return longint'(regs[TIMING1][13:8]);  endfunction
-  function automatic longint t_wr();   return longint'(regs[TIMING1][21:16]); endfunction
-  function automatic longint t_rtp();  return longint'(regs[TIMING1][29:24]); endfunction
-  function automatic longint t_rfc();  return longint'(regs[TIMING2][8:0]);   endfunction
-  function automatic longint cwl();    return longint'(regs[TIMING2][19:16]); endfunction
+  function automatic longint t_rcd();  return at_least(9'(regs[TIMING0][5:0]), DDR3_1333_TRCD);   endfunction
+  function automatic longint t_rp();   return at_least(9'(regs[TIMING0][13:8]), DDR3_1333_TRP);   endfunction
+  function automatic longint t_ras();  return at_least(9'(regs[TIMING0][21:16]), DDR3_1333_TRAS); endfunction
+  function automatic longint t_rc();   return at_least(9'(regs[TIMING0][29:24]), DDR3_1333_TRC);  endfunction
+  function automatic longint t_rrd();  return at_least(9'(regs[TIMING1][5:0]), DDR3_1333_TRRD);   endfunction
+  function automatic longint t_faw();  return at_least(9'(regs[TIMING1][13:8]), DDR3_1333_TFAW);  endfunction
+  function automatic longint t_wr();   return at_least(9'(regs[TIMING1][21:16]), DDR3_1333_TWR);  endfunction
+  function automatic longint t_rtp();  return at_least(9'(regs[TIMING1][29:24]), DDR3_1333_TRTP); endfunction
+  function automatic longint t_rfc();  return at_least(regs[TIMING2][8:0], DDR3_1333_TRFC);       endfunction
+  function automatic longint cwl();    return at_least(9'(regs[TIMING2][19:16]), DDR3_1333_CWL);  endfunction
   function automatic longint wrlat();  return longint'(regs[TIMING2][26:24]); endfunction
   function automatic longint t_refi(); return longint'(regs[REFRESH][15:0]);  endfunction
   function automatic int     bursts(); return int'(regs[GEOMETRY][22:16]) + 1; endfunction
@@ -381,6 +388,12 @@ module rhe_tb_dram
     if (p != 0) fail($sformatf("MRS on phase %0d", p));
     if (any_open()) fail("MRS with a bank open");
     if (!raw_expected) fail("MRS that the bench did not ask for");
+    if (grade == GRADE_1333 && bank == 0 && ({address[6:4], address[2]} != 4'b1010 || address[11:9] != 3'b101)) begin
+      fail($sformatf("MR0 %h sets no CL 9 and WR 10 for DDR3-1333", address));
+    end
+    if (grade == GRADE_1333 && bank == 2 && address[5:3] != 3'b010) begin
+      fail($sformatf("MR2 %h sets no CWL 7 for DDR3-1333", address));
+    end
     mrs_total++;
     last_mrs = {13'd0, 3'(bank), address};
   endtask
@@ -469,7 +482,7 @@ module rhe_tb_dram
 
     // open rows
     for (int b = 0; b < 8; b++) begin
-      if (bank_open[b] && cycle - open_cycle[b] == TRAS_MAX_CYCLES) begin
+      if (bank_open[b] && cycle - open_cycle[b] == tras_max_cycles(grade)) begin
         fail($sformatf("bank %0d open for 70 us", b));
       end
       if (bank_open[b] && phase == PHASE_READ && regs[OPEN_LIMIT][15:0] != 0

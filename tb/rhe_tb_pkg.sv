@@ -58,6 +58,57 @@ package rhe_tb_pkg;
 
   localparam int EXPOSURE_MAX = (1 << 20) - 1;
 
+  // Speed grades, told apart by the dfi_clk period of the run
+  localparam int GRADE_1100 = 0;
+  localparam int GRADE_1333 = 1;
+
+  // DDR3-1333 x16, speed bin 9-9-9, 8 Gb device, in nCK (JEDEC DDR3 SDRAM standard, speed bins
+  // and AC timing parameters)
+  localparam int DDR3_1333_TRCD = 9;
+  localparam int DDR3_1333_TRP  = 9;
+  localparam int DDR3_1333_TRAS = 24;
+  localparam int DDR3_1333_TRC  = 33;
+  localparam int DDR3_1333_TRRD = 5;
+  localparam int DDR3_1333_TFAW = 30;
+  localparam int DDR3_1333_TWR  = 10;
+  localparam int DDR3_1333_TRTP = 5;
+  localparam int DDR3_1333_TRFC = 234;
+  localparam int DDR3_1333_CWL  = 7;
+
+  function automatic int grade_of(real period_ns);
+    if (period_ns > 5.94 && period_ns < 6.06) return GRADE_1333;
+    if (period_ns > 7.19 && period_ns < 7.35) return GRADE_1100;
+    return -1;
+  endfunction
+
+  // The longest a row may stay open, 70 us, in DFI cycles
+  function automatic longint tras_max_cycles(int grade);
+    return grade == GRADE_1333 ? 64'd11666 : 64'd9625;
+  endfunction
+
+  // Mode register values: CL 6, CWL 6 and WR 6 at 1,100 MT/s as before; CL 9, CWL 7 and WR 10 at DDR3-1333
+  function automatic logic [15:0] mode_register(int grade, int index);
+    case (index)
+      0:       return grade == GRADE_1333 ? 16'h0B50 : 16'h0520;
+      1:       return 16'h0004;
+      2:       return grade == GRADE_1333 ? 16'h0010 : 16'h0008;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // What the bench programs after a reset: the reset values, and at DDR3-1333 that grade's timings
+  function automatic logic [31:0] grade_value(int grade, int address);
+    if (grade == GRADE_1333) begin
+      case (address)
+        TIMING0: return {8'(DDR3_1333_TRC), 8'(DDR3_1333_TRAS), 8'(DDR3_1333_TRP), 8'(DDR3_1333_TRCD)};
+        TIMING1: return {8'(DDR3_1333_TRTP), 8'(DDR3_1333_TWR), 8'(DDR3_1333_TFAW), 8'(DDR3_1333_TRRD)};
+        TIMING2: return {8'd2, 8'(DDR3_1333_CWL), 16'(DDR3_1333_TRFC)};
+        default: ;
+      endcase
+    end
+    return reset_value(address);
+  endfunction
+
   function automatic logic [31:0] reset_value(int address);
     case (address)
       TIMING0:    return {8'd29, 8'd21, 8'd8, 8'd8};

@@ -165,6 +165,9 @@ module turriff_rhe_tb;
   string test_name;
   bit    records_lost = 0;
 
+  // The dfi_clk period picks the speed grade, and with it the DRAM timings and case files.
+  int    grade = GRADE_1100;
+
   function automatic void fail(string message);
     errors++;
     $display("BENCH ERROR %0t: %s", $realtime, message);
@@ -178,6 +181,11 @@ module turriff_rhe_tb;
   task automatic dfi_cycles(int count);
     repeat (count) @(posedge dfi_clk);
   endtask
+
+  // Sustained ACTs per 1,000 DFI cycles: 16 per tFAW window of 28 nCK, and at DDR3-1333 of 30
+  function automatic int activates_goal();
+    return grade == GRADE_1333 ? 533 : 571;
+  endfunction
 
   task automatic host_cycles(int count);
     repeat (count) @(posedge host_clk);
@@ -399,12 +407,15 @@ module turriff_rhe_tb;
     logic [31:0] value;
     if (resync) u_host.send_resync();
     for (int ch = 0; ch < 4; ch++) dram_reset_regs(ch);
+    if (grade == GRADE_1333) begin
+      for (int a = TIMING0; a <= TIMING2; a++) reg_write1(4'hF, a, grade_value(grade, a));
+    end
     reg_write1(4'hF, INIT, 32'h0000_000D);
     if (precharge) raw_command(4'hF, 3'b010, 0, 16'h0400);
-    raw_command(4'hF, 3'b000, 2, 16'h0008);
-    raw_command(4'hF, 3'b000, 3, 16'h0000);
-    raw_command(4'hF, 3'b000, 1, 16'h0004);
-    raw_command(4'hF, 3'b000, 0, 16'h0520);
+    raw_command(4'hF, 3'b000, 2, mode_register(grade, 2));
+    raw_command(4'hF, 3'b000, 3, mode_register(grade, 3));
+    raw_command(4'hF, 3'b000, 1, mode_register(grade, 1));
+    raw_command(4'hF, 3'b000, 0, mode_register(grade, 0));
     for (int ch = 0; ch < 4; ch++) begin
       expect_reg(ch, INIT, 32'h0000_000F, 32'h0000_001F);
     end
@@ -558,7 +569,9 @@ module turriff_rhe_tb;
         if (activate_rates[ch] < figure_activates) figure_activates = activate_rates[ch];
       end
       $display("FIGURE activates_per_kcycle %0d", figure_activates);
-      if (figure_activates < 571) fail($sformatf("sustained hammer gives %0d ACTs per 1,000 cycles, under 571", figure_activates));
+      if (figure_activates < activates_goal()) begin
+        fail($sformatf("sustained hammer gives %0d ACTs per 1,000 cycles, under %0d", figure_activates, activates_goal()));
+      end
     end
     if (measure_writes) begin
       for (int ch = 0; ch < 4; ch++) begin
@@ -620,7 +633,7 @@ module turriff_rhe_tb;
 
   task automatic run_script(string name);
     int pc = 0;
-    string path = {"tests/cases/", name, ".hex"};
+    string path = {"tests/cases/", grade == GRADE_1333 ? "ddr3_1333/" : "", name, ".hex"};
     for (int i = 0; i < $size(script); i++) script[i] = 32'hFFFF_FFFF;
     $readmemh(path, script);
     $display("case %s", name);
@@ -804,7 +817,7 @@ module turriff_rhe_tb;
     // register block read
     reg_read(1, TIMING0, 3, values);
     for (int i = 0; i < values.size(); i++) begin
-      if (values[i] != reset_value(TIMING0 + i)) fail($sformatf("TIMING%0d reads %h", i, values[i]));
+      if (values[i] != grade_value(grade, TIMING0 + i)) fail($sformatf("TIMING%0d reads %h", i, values[i]));
     end
 
     // bad sync byte: the header is dropped and its payload is hunted away
@@ -1034,9 +1047,9 @@ module turriff_rhe_tb;
     end
   endtask
 
-  // Back to reset values, so that later phases see a valid remap and sane timing.
+  // Back to reset values and the grade's timings, so that later phases see a valid remap and sane timing.
   task automatic restore_registers();
-    for (int a = TIMING0; a <= SWIZZLE_HI; a++) reg_write1(4'hF, a, reset_value(a));
+    for (int a = TIMING0; a <= SWIZZLE_HI; a++) reg_write1(4'hF, a, grade_value(grade, a));
     reg_write1(4'hF, INIT, 32'h0000_000D);
     for (int a = OVERRIDE_LOG; a < OVERRIDE_PHY + 16; a++) reg_write1(4'hF, a, 32'h0);
   endtask
@@ -1351,6 +1364,17 @@ module turriff_rhe_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s, dfi_clk period %0.3f ns", test_name, u_dfi_clock.period);
+    grade = grade_of(u_dfi_clock.period);
+    if (grade < 0) begin
+      $display("BENCH ERROR no speed grade has a dfi_clk period of %0.3f ns", u_dfi_clock.period);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (grade == GRADE_1333) $display("speed grade DDR3-1333: DDR3-1333 timings and cases");
+    u_dram0.grade = grade;
+    u_dram1.grade = grade;
+    u_dram2.grade = grade;
+    u_dram3.grade = grade;
 
     // The resets are released first and asserted later with the clocks running. The reset
     // synchronizers and the partition's reset register start at 0 in a two-state simulator,
