@@ -8,7 +8,8 @@ the block. A channel hammers chosen victim rows as fast as tFAW allows,
 counts every activation of a victim's neighbors, reads the victim back and
 logs every flipped bit together with that count. The host loads lists and
 registers and starts phases through an in-band packet stream, and reads the
-merged flip records back from a result buffer.
+merged flip records back from a result buffer. A faster speed grade at
+DDR3-1333 is in preparation on the same layouts (see `Speed grades`_).
 
 The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
 from a report, a review or a failing test. Two have been made since. The
@@ -820,6 +821,300 @@ The cfg path also carries half a request per cycle. A LIST_WRITE payload
 arrives at up to 100 million words a second, so long list loads are paced
 by the credits: 256 entries take about 512 DFI cycles (3.7 us), which is
 negligible beside a hammer phase.
+
+
+Speed grades
+------------
+
+Release 1.1 is signed off at 1,100 MT/s, with the DRAM clock at 550 MHz and
+dfi_clk at 7.272 ns. A second grade runs the devices at DDR3-1333, with the
+DRAM clock at 666.67 MHz and dfi_clk at 6.000 ns. That grade is in
+preparation and not signed off. Every release 1.1 figure in this document
+is a figure of the 1,100 MT/s grade.
+
+Both grades come from one RTL and one layout per level, closed at the faster
+clock, so one GDS serves both and either grade drops into the same
+floorplan. The DRAM timings are registers in nCK, so the faster grade needs
+no new function. Each grade is signed off against its own limits on the
+same layouts. Power and IR drop of the faster grade come from activity at
+6.000 ns, and the top's IR run must count each partition at the faster
+grade's own partition power.
+
+.. list-table:: Targets of the two grades
+   :header-rows: 1
+
+   * - Item
+     - 1,100 MT/s
+     - DDR3-1333
+   * - dfi_clk period
+     - 7.272 ns
+     - 6.000 ns
+   * - dfi_clk setup uncertainty, 3% of the period
+     - 0.2182 ns
+     - 0.180 ns
+   * - Hold uncertainty
+     - 0.05 ns
+     - 0.05 ns
+   * - host_clk, trace_clk, scan_clk periods
+     - 10.0, 8.0, 40.0 ns
+     - The same
+   * - DFI budgets outside the block
+     - 3.3 ns out, 2.9 ns in
+     - The same
+   * - dfi_clk insertion
+     - At most 5.1 ns
+     - At most 4.2 ns
+   * - Skew
+     - dfi_clk 0.6 ns in a partition and 0.8 ns across the hierarchy,
+       host_clk and trace_clk 0.5 ns
+     - The same, SRAM clock pins included
+   * - Host and pass-through port budgets
+     - 5.0 ns, 4.4 ns
+     - The same
+   * - Outline and pin places
+     - As frozen for release 1.1
+     - The same
+   * - Hold-repair cells
+     - At most 10% of the standard-cell area per level
+     - The same
+   * - Static IR drop
+     - 1.0% in the partition, 1.5% at the top
+     - The same
+   * - DRAM timings in the testbench
+     - The registers' reset values
+     - DDR3-1333 x16 (see `Register settings`_)
+   * - Sustained ACTs per 1,000 DFI cycles
+     - 571 (16 per 28 cycles)
+     - 533 (16 per 30 cycles)
+
+Register settings
+~~~~~~~~~~~~~~~~~
+
+The testbench must run each grade with its own DRAM timings, so that the
+commands its device models accept are legal for a real device in ns as
+well as in clocks. At 1,100 MT/s these are the registers' reset values. At
+6.000 ns they are those of a DDR3-1333 x16 device at CL 9, taken from the
+*JEDEC DDR3 SDRAM Standard* (JESD79-3): the DDR3-1333 table of section
+*Standard Speed Bins* for CL, tRCD, tRP, tRAS and tRC, section *Timing
+Parameters by Speed Bin* for tRRD and tFAW of a 2 KB page, tWR, tRTP and
+CWL, and section *Refresh parameters by device density* for tRFC of an 8 Gb
+device and tREFI. Each timing is the standard's minimum divided by tCK
+(1.5 ns) and rounded up, or its floor in nCK where that is larger. tREFI
+is a maximum, 7.8 us / 6.000 ns = 1,300 DFI cycles. The release 1.1
+testbench does not program these values yet. Its runs at 6.000 ns still
+use the reset values, which are too short for such a device in tRCD, tRP,
+tRAS, tRC, tFAW, tWR and tRFC.
+
+.. list-table:: Timing registers at the two grades
+   :header-rows: 1
+
+   * - Register
+     - Field
+     - 1,100 MT/s, reset value
+     - DDR3-1333
+     - Standard's minimum at DDR3-1333
+   * - TIMING0
+     - tRCD [5:0]
+     - 8 (14.5 ns)
+     - 9 (13.5 ns)
+     - 13.5 ns
+   * - TIMING0
+     - tRP [13:8]
+     - 8 (14.5 ns)
+     - 9 (13.5 ns)
+     - 13.5 ns
+   * - TIMING0
+     - tRAS [21:16]
+     - 21 (38.2 ns)
+     - 24 (36.0 ns)
+     - 36 ns
+   * - TIMING0
+     - tRC [29:24]
+     - 29 (52.7 ns)
+     - 33 (49.5 ns)
+     - 49.5 ns
+   * - TIMING1
+     - tRRD [5:0]
+     - 6 (10.9 ns)
+     - 5 (7.5 ns)
+     - 4 nCK and 7.5 ns
+   * - TIMING1
+     - tFAW [13:8]
+     - 28 (50.9 ns)
+     - 30 (45.0 ns)
+     - 45 ns
+   * - TIMING1
+     - tWR [21:16]
+     - 9 (16.4 ns)
+     - 10 (15.0 ns)
+     - 15 ns
+   * - TIMING1
+     - tRTP [29:24]
+     - 5 (9.1 ns)
+     - 5 (7.5 ns)
+     - 4 nCK and 7.5 ns
+   * - TIMING2
+     - tRFC [8:0]
+     - 193 (350.9 ns)
+     - 234 (351.0 ns)
+     - 350 ns
+   * - TIMING2
+     - CWL [19:16]
+     - 7 (12.7 ns)
+     - 7 (10.5 ns)
+     - 7 for tCK from 1.5 ns to under 1.875 ns
+   * - TIMING2
+     - wrlat [26:24], DFI cycles
+     - 2 (14.5 ns)
+     - 2 (12.0 ns)
+     - Follows CWL
+   * - REFRESH
+     - tREFI [15:0], DFI cycles
+     - 0, or 1,072 (7.80 us) when a test refreshes at the device's rate
+     - 1,300 (7.80 us)
+     - 7.8 us at most, up to 85 C
+   * - None
+     - CL
+     - Not a register
+     - 9 (13.5 ns)
+     - 13.5 ns
+
+The nCK values are DRAM clocks of their grade, 1.818 ns at 550 MHz and
+1.5 ns at 666.67 MHz, and tREFI counts DFI cycles of 7.272 ns and 6.000 ns.
+For example, tFAW is 30 x 1.5 = 45 ns at DDR3-1333, and tRFC is
+350 / 1.5 = 233.3, rounded up to 234, just as 350 ns gives 193 nCK at
+550 MHz. Every value fits its field. The 6-bit fields of TIMING0 and
+TIMING1 hold up to 63 and the largest value is tRC at 33, tRFC has 9 bits
+for up to 511, CWL 4 bits for up to 15 and tREFI 16 bits for up to 65,535.
+
+CWL is 7 at both grades, because tCK is 1.818 ns and 1.5 ns, both in the
+range that the standard gives CWL 7. wrlat therefore stays at 2 DFI cycles.
+The design has no CL register. Read data returns after the PHY's read
+round trip, which is 5 to 8 DFI cycles in the testbench at both grades (36
+to 58 ns at 7.272 ns, 30 to 48 ns at 6.000 ns), well within the 16-entry
+tag FIFO (see `Tag FIFO and read contexts`_).
+
+Clock and port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup uncertainty stays at 3% of the period, 0.03 x 6.000 = 0.180 ns
+against 0.2182 ns at 7.272 ns. Hold uncertainty stays at 0.05 ns.
+
+The DFI budgets are the PHY's part of the cycle, 3.3 ns after our output
+registers and 2.9 ns before our input registers. They come from the PHY's
+own delays, which do not shrink with the clock, so they stay as they are
+and the block's share of the cycle shrinks instead. From an ideal clock
+edge an output path keeps 6.000 - 3.3 - 0.180 = 2.52 ns inside the block,
+against 3.75 ns at 7.272 ns, and an input path keeps 6.000 - 2.9 - 0.180 =
+2.92 ns, against 4.15 ns.
+
+The 4.2 ns insertion limit is an assumption. At 1,100 MT/s the PHY
+captures our launches if dfi_clk reaches every sink within 5.1 ns, which is
+70% of 7.272 ns. We have no PHY data for 666.67 MHz, so we take the capture
+window to be the same 70% of the cycle, 0.7 x 6.000 = 4.2 ns. The limit is
+to be confirmed against the PHY's timing at that clock. The dfi_clk tree is
+budgeted at a nominal 3.8 ns to the partition's registers, against about
+4 ns at 1,100 MT/s. That leaves 0.4 ns under the limit for on-chip
+variation (5% of 3.8 ns is 0.19 ns) and for the spread between corners.
+
+SRAM reads at 6.000 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM reads are the paths that bind. At the slow corner the 2P macro's
+read data arrives 5.331 ns after its clock at 0.19 ns of clock slew and a
+5 fF load, and 5.597 ns with the 5% late derate. The capturing scan flop
+needs 0.304 ns of setup, the uncertainty is 0.180 ns and the derate on the
+last clock branches adds about 0.03 ns, so the path needs 5.597 + 0.304 +
+0.180 + 0.03 = 6.111 ns and misses 6.000 ns by 0.11 ns. The 1P macro's data
+arrives 0.13 ns earlier and passes by about 0.02 ns. These are estimates
+from the kit's Liberty tables, since no layout at 6.000 ns exists yet.
+
+Delaying the capture flops by 0.2 to 0.4 ns would put them at 4.2 to 4.4 ns
+of insertion, at or over the 4.2 ns limit, and their skew to the rest of
+the partition at about 0.65 ns, over 0.6 ns. Instead, the SRAM clock pins
+are clocked 0.2 to 0.3 ns early, which turns the miss into 0.09 to 0.19 ns
+of slack. The early SRAM clocks count inside the 0.6 ns skew of the
+partition. The SRAMs' address, data and enable setups have room for the
+earlier clock, and their holds at the fast corner get easier by the same
+amount.
+
+Flops and chains
+~~~~~~~~~~~~~~~~
+
+Logic paths that miss at 6.000 ns are re-pipelined in the RTL, with every
+port kept cycle-exact where the testbench checks it. Each added stage costs
+flops, and the scan chains bound them. At V = 4 the partition has 4,861
+flops and its five chains of 1,000 hold 5,000, so 139 flops are left, 39 of
+them under the 4,900 of `Flop budget`_. One added stage across a 128-bit
+beat takes 128 of them. Re-pipelining at the faster grade must therefore
+fit in 139 flops, and anything beyond 39 uses the budget's 100-flop
+reserve.
+
+The chain count and the partition's scan pins stay, because the outline
+and pins stay. Longer chains would keep the pins but break the limit of
+1,000 flops per chain, so they are not an option unless that limit
+changes. The added cells raise utilization above 53% inside the same
+outline, and each layout run of the faster grade reports the figure.
+
+Activate rate
+~~~~~~~~~~~~~
+
+At DDR3-1333 timing (tRRD 5, tFAW 30 nCK) ACTs go out at 0, 5, 10 and
+15 nCK, and the fifth waits for tFAW at 30. That is 4 ACTs per 30 nCK =
+7.5 DFI cycles, or 16 ACTs per 30 DFI cycles, 533 per 1,000 (16 / 30 =
+0.533). The 45 ns window is kept full.
+
+tFAW is now not a whole number of DFI cycles, so the argument in `Activate
+loop`_ for an ACT pushed one phase later no longer applies, and the rate
+depends on where the PREs fall. In the hammer phase a bank's PRE is due
+tRAS = 24 nCK after its ACT. The ACTs fall on multiples of 5 nCK and 24 is
+not one, so a PRE at exactly that time never takes an ACT's slot. A PRE
+never takes phase 0, however, and 24 is a multiple of 4. A PRE whose ACT
+went out on phase 0 is therefore due on phase 0 too and moves one clock
+later, to 25 nCK after its ACT, which is a multiple of 5 again. For
+example, the ACT at 40 nCK has its PRE due at 64 and placed at 65, which is
+the slot of the second ACT of the window 60, 65, 70, 75. That ACT slips to
+66, and because tFAW counts from the fourth-last ACT the slip carries into
+the later windows. Worked through slot by slot, the pattern settles at
+12 ACTs per 92 nCK (23 DFI cycles), 522 per 1,000, under the 533 that the
+grade needs. At 1,100 MT/s this cannot happen, since the ACTs fall on even
+clocks and their PREs, 21 clocks later, on odd ones.
+
+The PRE placement must change before the hammer phase can reach 533 at
+this grade, and the change is open. One way that keeps the rate is to let
+a hammer-phase PRE give its slot to an ACT and go one clock later, at 26
+nCK after its own ACT at the latest. With tRP the bank is then ready again
+35 nCK after its ACT, while its next ACT is eight ACTs, about 60 nCK,
+away.
+
+SRAM view at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM Liberty comes at slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m55C, and the last file's header gives nom_voltage 1.32 and
+nom_temperature -55. There is no SRAM view at -40 C, while the standard
+cells' fast corner is fast_1p32V_m40C. The flow and sign-off therefore
+time the fast corner with the cells at -40 C and the SRAMs at -55 C
+(``RM_IHPSG13_*_fast_1p32V_m55C.lib``), at both grades, as release 1.1
+did.
+
+The views show how far this matters for hold. Read data leaves late at
+every corner. Over the whole table the 2P macro's clock-to-output is at
+least 5.15 ns slow, 2.98 ns typical and 1.87 ns fast, and the 1P macro's
+5.02, 2.99 and 1.84 ns. The whole step from the typical to the fast view,
+80 C and 0.12 V, moves it by about 1.1 ns. With the SRAM clocks 0.3 ns
+early, read data still changes more than 1.5 ns after the capturing flops'
+clock edge, a margin that a 15 C difference cannot use up.
+
+The SRAM inputs are the side that the pairing touches. Their hold
+requirement falls as the macro gets faster. At the sharpest edges of each
+table the address pins need 0.85 ns slow, 0.52 ns typical and 0.34 ns
+fast. A view at -40 C would likely sit a little above the -55 C view's
+requirements, and the kit gives no figure for the difference, so the
+fast-corner hold slack into the SRAM inputs is slightly optimistic by an
+amount we cannot state. Hold into the SRAM inputs is also checked at the
+slow corner, with that view's larger requirements, and at the faster grade
+the early SRAM clocks add 0.2 to 0.3 ns of hold margin on these inputs.
 
 
 Protocol models
