@@ -153,7 +153,8 @@ Placement rules, all in DRAM clocks (nCK) where the phase counts:
 
 * Each phase carries at most one command.
 * RD and WR use phase 0 only, at most one per DFI cycle (tCCD = 4 nCK).
-* ACT may use any phase left free, PRE any of phases 1 to 3 left free. At
+* ACT may use any phase left free, PRE any of phases 1 to 3 left free, and
+  in the hammer phase phase 0 as well. At
   most one ACT is issued per DFI cycle.
 * REF and commands from RAW_CMD use phase 0.
 * The write beat of a WR issued in DFI cycle c is driven in cycle c + wrlat,
@@ -531,14 +532,14 @@ is issued while the channel is idle, and during the write and read phases.
 During the hammer phase it is issued only when refresh_in_hammer is 1. A
 due REF blocks new ACTs, the open banks are precharged (a write row after
 its current burst, a read row after its beats in flight), and once tRP and
-tRC are met in every bank the REF is issued on phase 0. ACTs resume after
-tRFC, and the interrupted rows reopen at the burst or read context where
-they stopped. At most one due REF is held; one held back in the hammer
+tRC are met in every bank and tRFC has passed since the last REF, the REF
+is issued on phase 0. ACTs resume after tRFC, and the interrupted rows
+reopen at the burst or read context where they stopped. At most one due REF is held; one held back in the hammer
 phase is issued when the phase ends. tRC values below 12 nCK are taken as
 12, so that two ACTs to one bank are never in the exposure update together.
 
 RAW_CMD issues its command only while the channel is idle (after any REF
-in progress). Its timing is the host's responsibility, and it changes no
+in progress and its tRFC). Its timing is the host's responsibility, and it changes no
 bank state, timer or exposure.
 
 Host packets

@@ -12,12 +12,16 @@ merged flip records back from a result buffer. A faster speed grade at
 DDR3-1333 is in preparation on the same layouts (see `Speed grades`_).
 
 The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
-from a report, a review or a failing test. Two have been made since. The
+from a report, a review or a failing test. Four have been made since. The
 assertions wait for the first reset of their domain (commit ``5b526dd``),
 because the gate-level runs from a random start fired them before any reset.
 The neighbor finder's wait bound (see `Pipeline`_) was added as an assertion
 for a mutant that the partition's mutation check left alive. Both touch only
-lines that synthesis does not read.
+lines that synthesis does not read. The testbench's first runs at the
+DDR3-1333 timings found two faults (``runs/bench_ddr3_1333.rst``). A
+hammer-phase PRE moved off phase 0 took an ACT's slot and held the rate at
+521 ACTs per 1,000 cycles against 533 (commit ``e5712a2``), and a REF that
+fell due right after another went out inside tRFC (commit ``87ea9d9``).
 
 We build it in IHP SG13G2 as one channel partition (``rhe_channel``),
 hardened once and placed four times, under a top (``turriff_rhe``) that
@@ -270,7 +274,8 @@ is issued while the channel is idle or waiting for the host, in the write
 and read phases, and in the hammer phase only when refresh_in_hammer is 1.
 A due REF that is allowed blocks new ACTs at once. The open rows are closed
 (a read row waits for its beats in flight, a write row stops at a burst
-boundary), and after tRP the REF goes out on phase 0. ACTs resume after
+boundary), and once tRP has passed in every bank, and tRFC since the last
+REF, the REF goes out on phase 0. ACTs resume after
 tRFC, and an interrupted row is opened again and continues where it
 stopped. Blocking ACTs first is what lets the REF through: with eight banks
 at full rate (ACTs at 0, 6, 12, 18, 28, 34 ... nCK and each row open for at
@@ -901,9 +906,11 @@ CWL, and section *Refresh parameters by device density* for tRFC of an 8 Gb
 device and tREFI. Each timing is the standard's minimum divided by tCK
 (1.5 ns) and rounded up, or its floor in nCK where that is larger. tREFI
 is a maximum, 7.8 us / 6.000 ns = 1,300 DFI cycles. The release 1.1
-testbench does not program these values yet. Its runs at 6.000 ns still
-use the reset values, which are too short for such a device in tRCD, tRP,
-tRAS, tRC, tFAW, tWR and tRFC.
+testbench did not program these values, so its runs at 6.000 ns used the
+reset values, which are too short for such a device in tRCD, tRP, tRAS,
+tRC, tFAW, tWR and tRFC. The testbench now picks the grade from the
+dfi_clk period, programs the values below at 6.000 ns and holds every
+command to them (*Turriff-RHE testbench*, speed grades).
 
 .. list-table:: Timing registers at the two grades
    :header-rows: 1
@@ -1077,15 +1084,16 @@ the slot of the second ACT of the window 60, 65, 70, 75. That ACT slips to
 66, and because tFAW counts from the fourth-last ACT the slip carries into
 the later windows. Worked through slot by slot, the pattern settles at
 12 ACTs per 92 nCK (23 DFI cycles), 522 per 1,000, under the 533 that the
-grade needs. At 1,100 MT/s this cannot happen, since the ACTs fall on even
-clocks and their PREs, 21 clocks later, on odd ones.
+grade needs, and the testbench's workload at these timings measured 521.
+At 1,100 MT/s this cannot happen, since the ACTs fall on even clocks and
+their PREs, 21 clocks later, on odd ones.
 
-The PRE placement must change before the hammer phase can reach 533 at
-this grade, and the change is open. One way that keeps the rate is to let
-a hammer-phase PRE give its slot to an ACT and go one clock later, at 26
-nCK after its own ACT at the latest. With tRP the bank is then ready again
-35 nCK after its ACT, while its next ACT is eight ACTs, about 60 nCK,
-away.
+In the hammer phase, phase 0 carries no column command, and no REF or raw
+command is decided in the same cycle as a PRE, because a REF waits for
+every bank to be closed and a raw command for an idle channel. A
+hammer-phase PRE due on phase 0 therefore takes it, and the workload
+measures 533 at this grade (``runs/bench_ddr3_1333.rst``). The protocol
+model already let a PRE take phase 0 where no column command wanted it.
 
 SRAM view at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
