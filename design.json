@@ -116,6 +116,7 @@
   "flow": {
     "config": "flow/top.mk",
     "sdc": [
+      "constraints/dfi_grade_1100.sdc",
       "constraints/turriff_rhe.func.sdc"
     ]
   },

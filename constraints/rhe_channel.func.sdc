@@ -1,10 +1,15 @@
 # rhe_channel, functional mode
 
-set period 7.272
+# Speed grade
+# The dfi_clk period and its setup uncertainty come from the grade file (constraints/dfi_grade_*.sdc),
+# which must be read first. Without it the clock would be missing, so reading stops here.
+if {![info exists dfi_period] || ![info exists dfi_setup_uncertainty]} {
+  error "rhe_channel.func.sdc: no dfi_clk grade was read, read constraints/dfi_grade_GRADE.sdc first"
+}
 
 # Clock
-create_clock -name dfi_clk -period $period [get_ports dfi_clk]
-set_clock_uncertainty -setup 0.2182 [get_clocks dfi_clk]
+create_clock -name dfi_clk -period $dfi_period [get_ports dfi_clk]
+set_clock_uncertainty -setup $dfi_setup_uncertainty [get_clocks dfi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks dfi_clk]
 
 # On-chip variation
@@ -41,7 +46,7 @@ set north_inputs [get_ports {cfg_req_valid cfg_req_write cfg_req_addr[*] cfg_req
                              phase_start phase_kind[*] flip_ready rst_n scan_mode scan_en scan_in[*]}]
 set north_outputs [get_ports {cfg_req_ready cfg_rsp_valid cfg_rsp_data[*] phase_busy phase_done
                               flip_valid flip_data[*] scan_out[*]}]
-set_input_delay {*}$outside -max [expr {0.6 * $period}] $north_inputs
+set_input_delay {*}$outside -max [expr {0.6 * $dfi_period}] $north_inputs
 set_input_delay {*}$outside -min 0.0 $north_inputs
-set_output_delay {*}$outside -max [expr {0.6 * $period}] $north_outputs
+set_output_delay {*}$outside -max [expr {0.6 * $dfi_period}] $north_outputs
 set_output_delay {*}$outside -min 0.0 $north_outputs

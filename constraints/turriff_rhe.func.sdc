@@ -2,9 +2,16 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# The dfi_clk period and its setup uncertainty come from the grade file (constraints/dfi_grade_*.sdc),
+# which must be read first. Without it the clock would be missing, so reading stops here.
+if {![info exists dfi_period] || ![info exists dfi_setup_uncertainty]} {
+  error "turriff_rhe.func.sdc: no dfi_clk grade was read, read constraints/dfi_grade_GRADE.sdc first"
+}
+
 # dfi_clk
-create_clock -name dfi_clk -period 7.272 [get_ports dfi_clk]
-set_clock_uncertainty -setup 0.2182 [get_clocks dfi_clk]
+create_clock -name dfi_clk -period $dfi_period [get_ports dfi_clk]
+set_clock_uncertainty -setup $dfi_setup_uncertainty [get_clocks dfi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks dfi_clk]
 
 # host_clk
@@ -71,7 +78,7 @@ set_case_analysis 0 [get_ports {ch*_dfi_wrdata_mask[*]}]
 # resets
 # Each reset is asserted asynchronously and released through a reset synchronizer in its own domain, so its
 # input carries no clock. It is bounded by one period of that domain instead, and has no hold check.
-set_max_delay -ignore_clock_latency 7.272 -from [get_ports dfi_rst_n]
+set_max_delay -ignore_clock_latency $dfi_period -from [get_ports dfi_rst_n]
 set_false_path -hold -from [get_ports dfi_rst_n]
 # host_rst_n, as dfi_rst_n on its own clock
 set_max_delay -ignore_clock_latency 10.0 -from [get_ports host_rst_n]
@@ -86,17 +93,17 @@ set_false_path -hold -from [get_ports trace_rst_n]
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # scan_out shows the last flop of each chain, which no one samples in this mode. It is bounded by the
 # shortest period, as the resets are, and has no hold check.
-set_max_delay -ignore_clock_latency 7.272 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency $dfi_period -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # crossings between dfi_clk and host_clk
 # The clocks are unrelated. Gray pointers and reset releases cross into synchronizers, and a FIFO or result
 # buffer entry is read only after its pointer has crossed. The data delay is bounded by the shorter period,
 # which keeps the bits of a pointer within one sample of each other, and there is no hold check.
-set_max_delay -ignore_clock_latency 7.272 -from [get_clocks dfi_clk] -to [get_clocks host_clk]
+set_max_delay -ignore_clock_latency $dfi_period -from [get_clocks dfi_clk] -to [get_clocks host_clk]
 set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks host_clk]
 # host_clk to dfi_clk, as above
-set_max_delay -ignore_clock_latency 7.272 -from [get_clocks host_clk] -to [get_clocks dfi_clk]
+set_max_delay -ignore_clock_latency $dfi_period -from [get_clocks host_clk] -to [get_clocks dfi_clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks dfi_clk]
 
 # crossing from host_clk to trace_clk

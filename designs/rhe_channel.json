@@ -89,6 +89,7 @@
   "flow": {
     "config": "flow/channel.mk",
     "sdc": [
+      "constraints/dfi_grade_1100.sdc",
       "constraints/rhe_channel.func.sdc"
     ]
   },

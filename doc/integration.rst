@@ -596,7 +596,10 @@ Port timing
 
 The top's constraints are ``constraints/turriff_rhe.func.sdc`` and
 ``constraints/turriff_rhe.shift.sdc``, from which the hand-off writes the
-delivered files (see `Reading the SDC`_). They are arranged by clock and
+delivered files (see `Reading the SDC`_). The functional file takes the
+dfi_clk period and setup uncertainty from a grade file that is read ahead of
+it, ``constraints/dfi_grade_1100.sdc`` for the 1,100 MT/s grade, and stops
+with an error where none was read. They are arranged by clock and
 interface, and every exception carries its reason. Each input is driven by
 a ``sg13g2_buf_4`` and each output is loaded with 10 fF in both modes.
 

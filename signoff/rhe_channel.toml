@@ -10,7 +10,7 @@ gds = "build/rhe_channel/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rhe_channel.func.sdc"]
+sdc = ["constraints/dfi_grade_1100.sdc", "constraints/rhe_channel.func.sdc"]
 
 [[mode]]
 name = "shift"

@@ -10,7 +10,7 @@ gds = "build/turriff_rhe/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/turriff_rhe.func.sdc"]
+sdc = ["constraints/dfi_grade_1100.sdc", "constraints/turriff_rhe.func.sdc"]
 
 [[mode]]
 name = "shift"

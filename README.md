@@ -106,7 +106,7 @@ partition and the top, and the own checks that it runs on the same layouts.
 | `tb/` | Top-level testbench, DDR3 device model, host driver, scoreboard (`tb/README.rst`) |
 | `model/` | Python reference model and case generator; Murphi models of the DDR3 protocol and the activate pipeline |
 | `tests/cases/` | Inputs the project writes: generated bench cases, bad inputs for the own checks |
-| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`), and a file a speed grade with the dfi_clk period and setup uncertainty, read ahead of `func` |
 | `flow/` | Layout stages by level (`flow/channel/`, `flow/top/`), make fragments, own checks |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools (`tools/README.rst`) |
 | `signoff/` | Sign-off configurations, locked limits, pending list |
@@ -131,6 +131,7 @@ outside CI).
 | `make -j2 release THREADS=6` | `signoff run --release` on both levels of the build that `make signoff` made, side by side, each into `build/release/` (targets `release-channel`, `release-top`) |
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with a manifest, checked against the layouts (`runs/handoff.rst`) |
 | `make channel-final`, `make top-final` | One level to GDS |
+| `make ... GRADE=1333` | Any of these at the DDR3-1333 grade, with `constraints/dfi_grade_1333.sdc` read ahead of the functional constraints; the default `GRADE=1100` reads `dfi_grade_1100.sdc` |
 | `make model` | Murphi models |
 | `make bench-saturation` | Long testbench run outside sign-off and CI that drives one victim's exposure past `2**20 - 1` |
 | `make scan-shift reset-xcheck flat-timing channel-targets top-targets` | Own checks: scan shift through every chain, four-state reset check of the top RTL and netlist, flat timing across the hierarchy, clock insertion and skew, hold-repair area, grid shapes against the grid scripts, spare cells and decap |
