@@ -6,6 +6,15 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
+# dfi_clk speed grade: 1100 (1,100 MT/s) or 1333 (DDR3-1333)
+# Every reader of the functional constraints reads the grade file first.
+GRADE ?= 1100
+GRADE_SDC := constraints/dfi_grade_$(GRADE).sdc
+ifeq ($(wildcard $(GRADE_SDC)),)
+$(error GRADE=$(GRADE) has no grade file $(GRADE_SDC))
+endif
+export GRADE_SDC
+
 include tools/tools.mk
 include flow/channel.mk
 include flow/top.mk

@@ -50,10 +50,10 @@ channel-stamps:
 
 # Synthesis
 $(CHANNEL_BUILD)/synth.sums: channel-stamps
-	@$(STAMP) $@ --text "$(CHANNEL_RTL)" $(CHANNEL_RTL) $(CHANNEL_SDC) tools/synth.tcl tools/tools.mk
+	@$(STAMP) $@ --text "$(CHANNEL_RTL)" $(CHANNEL_RTL) $(GRADE_SDC) $(CHANNEL_SDC) tools/synth.tcl tools/tools.mk
 
 $(CHANNEL_NETLIST): $(CHANNEL_BUILD)/synth.sums
-	$(call channel_synthesize,$(@D),$(CHANNEL_SDC),$(CHANNEL_RTL))
+	$(call channel_synthesize,$(@D),$(GRADE_SDC),$(CHANNEL_SDC),$(CHANNEL_RTL))
 
 # Layout stages: name, the database or netlist that the stage starts from, the database that it saves
 # Scripts that a stage sources besides settings.tcl
@@ -61,7 +61,7 @@ CHANNEL_SOURCES_route := $(CHANNEL_FLOW)/dfi_hold.tcl
 
 define channel_stage
 $(CHANNEL_BUILD)/$(1).sums: $(2) channel-stamps
-	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) $(LAYOUT_SHARED) tools/pnr_stage.tcl tools/tools.mk
+	@$$(STAMP) $$@ $(2) $(GRADE_SDC) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) $(LAYOUT_SHARED) tools/pnr_stage.tcl tools/tools.mk
 
 $(CHANNEL_BUILD)/$(3).odb: $(CHANNEL_BUILD)/$(1).sums
 	$$(call channel_layout_stage,$(CHANNEL_FLOW)/$(1).tcl,$(CHANNEL_BUILD)/$(1).log)
@@ -103,7 +103,7 @@ $(CHANNEL_BUILD)/final.typ.spef $(CHANNEL_BUILD)/final.slow.spef $(CHANNEL_BUILD
 # Views for the top, one corner a session at that corner's parasitics; the slow session also writes the abstract
 CHANNEL_CORNER_SPEF := $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_BUILD)/final.$(corner).spef)
 $(CHANNEL_BUILD)/views.sums: $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) channel-stamps
-	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
+	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) $(GRADE_SDC) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
 
 define channel_view_rule
 $(CHANNEL_VIEWS)/rhe_channel_$(1).lib: $(CHANNEL_BUILD)/views.sums

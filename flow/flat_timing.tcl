@@ -61,6 +61,7 @@ if {$partition_spef ne "" && [file exists $partition_spef]} {
 # Constraints of the mode
 # FLAT_PERIOD_SCALE shortens every clock to try the check itself; sign-off runs leave it at 1.
 set scale [expr {[info exists env(FLAT_PERIOD_SCALE)] && $env(FLAT_PERIOD_SCALE) ne "" ? $env(FLAT_PERIOD_SCALE) : 1.0}]
+read_sdc $env(GRADE_SDC)
 set sdc_file constraints/turriff_rhe.$mode.sdc
 if {![file exists $sdc_file]} {
   error "flat timing: no constraints $sdc_file"
@@ -71,8 +72,8 @@ close $sdc
 if {$scale != 1.0} {
   set scaled {}
   foreach line [split $text \n] {
-    if {[regexp {^(\s*create_clock .*-period )([0-9.]+)(.*)$} $line -> head period tail]} {
-      set line "$head[expr {$period * $scale}]$tail"
+    if {[regexp {^(\s*create_clock .*-period )([0-9.]+|\$\w+)(.*)$} $line -> head period tail]} {
+      set line "$head[expr {[subst -nocommands $period] * $scale}]$tail"
     }
     lappend scaled $line
   }

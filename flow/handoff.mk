@@ -17,12 +17,12 @@ HANDOFF_SDC_TOLERANCE_NS := 0.010
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 
 # Constraints of one level, one mode and corner a session, as the timer holds them once it has read
-# them on the final layout: $(call handoff_resolve_sdc,LEVEL,LAYOUT,MODE,CONSTRAINTS,CORNER)
+# them on the final layout: $(call handoff_resolve_sdc,LEVEL,LAYOUT,MODE,CONSTRAINT_FILES,CORNER)
 # The port budgets count from a register near the mean clock arrival, which the constraints look up
 # with procedures of the sign-off installation. Its file defines them differently for the router,
 # which then chose other registers, so the timer that sign-off runs reads the constraints here.
 handoff_resolve_sdc = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(5) HANDOFF_DEF=$(2)/final.def HANDOFF_SPEF=$(2)/final.$(5).spef \
-  HANDOFF_CONSTRAINTS=$(4) HANDOFF_RESOLVED=$(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).sdc \
+  HANDOFF_CONSTRAINTS="$(4)" HANDOFF_RESOLVED=$(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).sdc \
   openroad -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff/resolve_sdc.tcl \
   > $(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)/sdc/$(1).$(3).$(5).log; exit 1; }
 
@@ -71,7 +71,7 @@ handoff-channel:
 	  | tee $(HANDOFF_CHANNEL)/hold_area.rpt
 	mkdir -p $(HANDOFF_WORK)/rhe_channel/sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),func,$(CHANNEL_SDC),$$corner); \
+	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),func,$(GRADE_SDC) $(CHANNEL_SDC),$$corner); \
 	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),shift,$(CHANNEL_SHIFT_SDC),$$corner); \
 	done
 	python3 flow/handoff/deliver_sdc.py --level rhe_channel --work $(HANDOFF_WORK)/rhe_channel/sdc \
@@ -107,7 +107,7 @@ handoff-top:
 	  | tee $(HANDOFF_TOP)/hold_area.rpt
 	mkdir -p $(HANDOFF_WORK)/turriff_rhe/sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),func,$(TOP_SDC),$$corner); \
+	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),func,$(GRADE_SDC) $(TOP_SDC),$$corner); \
 	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),shift,$(TOP_SHIFT_SDC),$$corner); \
 	done
 	python3 flow/handoff/deliver_sdc.py --level turriff_rhe --work $(HANDOFF_WORK)/turriff_rhe/sdc \

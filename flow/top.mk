@@ -48,16 +48,16 @@ top-stamps:
 
 # Synthesis
 $(TOP_BUILD)/synth.sums: $(TOP_VIEWS) top-stamps
-	@$(TOP_STAMP) $@ --text "$(TOP_RTL)" $(TOP_RTL) $(TOP_SDC) $(TOP_VIEWS) tools/synth_top.tcl tools/top.mk
+	@$(TOP_STAMP) $@ --text "$(TOP_RTL)" $(TOP_RTL) $(GRADE_SDC) $(TOP_SDC) $(TOP_VIEWS) tools/synth_top.tcl tools/top.mk
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth.sums
-	$(call top_synthesize,$@,$(TOP_SDC),$(TOP_PARTITION_VIEWS),$(TOP_RTL))
+	$(call top_synthesize,$@,$(GRADE_SDC),$(TOP_SDC),$(TOP_PARTITION_VIEWS),$(TOP_RTL))
 
 # Layout stages: name, the database or netlist that the stage starts from, the database that it
 # saves, and inputs of its own
 define top_stage
 $(TOP_BUILD)/$(1).sums: $(2) $(4) top-stamps
-	@$$(TOP_STAMP) $$@ $(2) $(TOP_SDC) $(4) $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/$(1).tcl $(LAYOUT_SHARED) tools/pnr_stage_top.tcl tools/top.mk
+	@$$(TOP_STAMP) $$@ $(2) $(GRADE_SDC) $(TOP_SDC) $(4) $(TOP_VIEWS) $(TOP_SETTINGS) flow/top/$(1).tcl $(LAYOUT_SHARED) tools/pnr_stage_top.tcl tools/top.mk
 
 $(TOP_BUILD)/$(3).odb: $(TOP_BUILD)/$(1).sums
 	$$(call top_layout_stage,flow/top/$(1).tcl,$(TOP_BUILD)/$(1).log,$(TOP_BUILD)/$(1).sums)

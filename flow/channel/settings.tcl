@@ -4,6 +4,7 @@ set design rhe_channel
 set build_dir $env(CHANNEL_BUILD)
 set netlist $env(CHANNEL_NETLIST)
 set sdc_file $env(CHANNEL_SDC)
+set grade_file $env(GRADE_SDC)
 
 # Kit
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -155,7 +156,7 @@ proc extract_stage {name} {
 # Behind the clock tree the port budgets count from the registers' mean clock arrival, so the
 # wires are estimated or extracted before the constraints are read.
 proc open_stage {stage {corners slow}} {
-  global build_dir sdc_file platform dont_use signal_layers
+  global build_dir grade_file sdc_file platform dont_use signal_layers
   read_kit $corners
   read_db $build_dir/$stage.odb
   source $platform/setRC.tcl
@@ -166,6 +167,7 @@ proc open_stage {stage {corners slow}} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
   }
+  read_sdc $grade_file
   read_sdc $sdc_file
   if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]

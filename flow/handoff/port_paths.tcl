@@ -59,18 +59,20 @@ if {$side eq "model"} {
 # The clocks, uncertainties, derates, hold exceptions of the resets and output load are those of the
 # functional constraints. The model's delay arcs carry no derate, while its checks were computed with
 # the derates of the session that wrote it, so the model side is derated as the flat side is.
+# The dfi_clk period and setup uncertainty are variables of the grade file, which is read first.
+read_sdc $env(GRADE_SDC)
 set sdc [open $env(HANDOFF_SDC)]
 set text [read $sdc]
 close $sdc
-set clocks [regexp -all -inline {create_clock -name (\S+) -period ([0-9.]+) \[get_ports (\S+)\]} $text]
+set clocks [regexp -all -inline {create_clock -name (\S+) -period ([0-9.]+|\$\w+) \[get_ports (\S+)\]} $text]
 if {![llength $clocks] || ![regexp {set_load ([0-9.]+) \[all_outputs\]} $text -> load]} {
   error "port paths: no clocks or no output load in $env(HANDOFF_SDC)"
 }
 foreach {match name period port} $clocks {
-  create_clock -name $name -period $period [get_ports $port]
+  create_clock -name $name -period [subst -nocommands $period] [get_ports $port]
 }
-foreach {match check value name} [regexp -all -inline {set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks (\S+)\]} $text] {
-  set_clock_uncertainty -$check $value [get_clocks $name]
+foreach {match check value name} [regexp -all -inline {set_clock_uncertainty -(setup|hold) ([0-9.]+|\$\w+) \[get_clocks (\S+)\]} $text] {
+  set_clock_uncertainty -$check [subst -nocommands $value] [get_clocks $name]
 }
 foreach {match line} [regexp -all -inline -line {^(set_timing_derate .*)$} $text] {
   eval $line

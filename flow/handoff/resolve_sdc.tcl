@@ -16,8 +16,11 @@ read_def $env(HANDOFF_DEF)
 read_spef $env(HANDOFF_SPEF)
 
 # Constraints, read behind the clock tree with the clocks propagated, as sign-off reads them
+# The functional files come with their grade file ahead of them.
 set ::clock_tree_built 1
-read_sdc $env(HANDOFF_CONSTRAINTS)
+foreach file $env(HANDOFF_CONSTRAINTS) {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp -digits 6 $env(HANDOFF_RESOLVED)
-puts "resolved: $level $env(HANDOFF_CONSTRAINTS) at the $corner corner"
+puts "resolved: $level [join $env(HANDOFF_CONSTRAINTS) {, }] at the $corner corner"

@@ -25,6 +25,7 @@ foreach line [split [read $source] \n] {
 close $source
 close $kept
 set ::clock_tree_built 1
+read_sdc $grade_file
 read_sdc $work/turriff_rhe_$corner.sdc
 set_propagated_clock [all_clocks]
 

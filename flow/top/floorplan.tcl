@@ -5,6 +5,7 @@ source [file dirname [info script]]/settings.tcl
 read_kit
 read_verilog $netlist
 link_design $design
+read_sdc $grade_file
 read_sdc $sdc_file
 set db [ord::get_db]
 set block [ord::get_db_block]

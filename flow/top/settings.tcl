@@ -4,6 +4,7 @@ set design turriff_rhe
 set build_dir $env(TOP_BUILD)
 set netlist $env(TOP_NETLIST)
 set sdc_file $env(TOP_SDC)
+set grade_file $env(GRADE_SDC)
 set views_dir $env(TOP_PARTITION_VIEWS)
 
 # Kit
@@ -174,11 +175,12 @@ proc extract_stage {name} {
 # Behind the clock tree the port budgets count from the registers' mean clock arrival, so the
 # wires are estimated or extracted before the constraints are read, and both modes are timed.
 proc open_stage {stage {corners slow}} {
-  global build_dir sdc_file platform dont_use signal_layers
+  global build_dir grade_file sdc_file platform dont_use signal_layers
   read_kit $corners
   read_db $build_dir/$stage.odb
   source $platform/setRC.tcl
   if {$stage in {floorplan scan_swap global_place scan_stitch detail_place}} {
+    read_sdc $grade_file
     read_sdc $sdc_file
   } else {
     set ::clock_tree_built 1
@@ -210,8 +212,9 @@ proc define_modes {corners} {
 }
 
 proc read_modes {} {
-  global sdc_file shift_sdc_file
+  global grade_file sdc_file shift_sdc_file
   set_mode func
+  read_sdc $grade_file
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   set_mode shift
