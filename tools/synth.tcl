@@ -1,7 +1,7 @@
-# Synthesis of rhe_channel: gatesyn tools/synth.tcl OUT_DIR SDC RTL_FILES..
+# Synthesis of rhe_channel: gatesyn tools/synth.tcl OUT_DIR GRADE_SDC SDC RTL_FILES..
 
-lassign $argv out_dir sdc_file
-set rtl_files [lrange $argv 2 end]
+lassign $argv out_dir grade_file sdc_file
+set rtl_files [lrange $argv 3 end]
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -30,6 +30,10 @@ set_clock_gating -off
 set_reset_inputs rst_n
 
 read_rtl -top rhe_channel {*}$rtl_files
+
+# An SDC file that gatesyn reads keeps its variables to itself and sees copies of the script's,
+# so the grade file is sourced here rather than read as constraints.
+source $grade_file
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

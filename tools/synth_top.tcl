@@ -1,8 +1,8 @@
-# Synthesis of turriff_rhe around the hardened partition: gatesyn tools/synth_top.tcl NETLIST SDC VIEWS_DIR RTL_FILES..
+# Synthesis of turriff_rhe around the hardened partition: gatesyn tools/synth_top.tcl NETLIST GRADE_SDC SDC VIEWS_DIR RTL_FILES..
 
-lassign $argv netlist sdc_file views_dir
+lassign $argv netlist grade_file sdc_file views_dir
 set out_dir [file dirname $netlist]/synth
-set rtl_files [lrange $argv 3 end]
+set rtl_files [lrange $argv 4 end]
 set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -32,6 +32,10 @@ set_reset_inputs {dfi_rst_n host_rst_n trace_rst_n}
 
 # The partition is placed as a hardened block with its own views
 read_rtl -top turriff_rhe -blackbox rhe_channel {*}$rtl_files
+
+# An SDC file that gatesyn reads keeps its variables to itself and sees copies of the script's,
+# so the grade file is sourced here rather than read as constraints.
+source $grade_file
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages

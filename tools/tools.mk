@@ -8,11 +8,11 @@ CHANNEL_SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Synthesis: $(call channel_synthesize,OUT_DIR,SDC,RTL_FILES)
+# Synthesis: $(call channel_synthesize,OUT_DIR,GRADE_SDC,SDC,RTL_FILES)
 # gatesyn ends with 0 only when its run record says pass.
 define channel_synthesize
 mkdir -p $(1)
-gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) $(4) > $(1)/synth.log 2>&1 \
   || { tail -20 $(1)/synth.log; exit 1; }
 grep -h "FLOW-040\|FLOW-046" $(1)/synth.log
 endef

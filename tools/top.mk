@@ -5,11 +5,11 @@ TOP_TOOLS_MK := 1
 
 TOP_THREADS := 3
 
-# Synthesis around the hardened partition: $(call top_synthesize,NETLIST,SDC,VIEWS_DIR,RTL_FILES)
+# Synthesis around the hardened partition: $(call top_synthesize,NETLIST,GRADE_SDC,SDC,VIEWS_DIR,RTL_FILES)
 # gatesyn ends with 0 only when its run record says pass.
 define top_synthesize
 mkdir -p $(dir $(1))synth
-gatesyn --run-record $(dir $(1))synth/run.json tools/synth_top.tcl $(1) $(2) $(3) $(4) \
+gatesyn --run-record $(dir $(1))synth/run.json tools/synth_top.tcl $(1) $(2) $(3) $(4) $(5) \
   > $(dir $(1))synth/synth.log 2>&1 || { tail -20 $(dir $(1))synth/synth.log; exit 1; }
 grep -h "FLOW-040\|FLOW-046" $(dir $(1))synth/synth.log
 endef
