@@ -21,6 +21,7 @@ include flow/top.mk
 include flow/checks.mk
 include model/model.mk
 include flow/handoff.mk
+include flow/grade.mk
 
 .PHONY: all ci ci-bench ci-coverage ci-mutants ci-function ci-function-top ci-function-channel \
   ci-bench-top ci-bench-channel ci-coverage-top ci-coverage-channel ci-mutants-top ci-mutants-channel \

@@ -28,7 +28,7 @@ CHANNEL_HOLD_SHARE := 0.10
 export CHANNEL_BUILD CHANNEL_NETLIST CHANNEL_SDC
 
 .PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-equivalence channel-picture channel-stamps \
-  channel-cts channel-route channel-final channel-views channel-targets
+  channel-cts channel-route channel-final channel-views channel-targets channel-path-classes
 
 channel-synth: $(CHANNEL_NETLIST)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
@@ -124,6 +124,15 @@ channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks
 	python3 flow/report_spares.py --def $(CHANNEL_BUILD)/final.def --settings $(CHANNEL_SETTINGS) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach sram,1P 2P,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef)
+
+# Worst setup paths by class on the placement as it stands, at the grade that GRADE names
+# It does not rebuild the placement, so a placement made at one grade can be timed at the other.
+CHANNEL_CLASSES := $(CHANNEL_BUILD)/reports/place_classes_$(GRADE).rpt
+
+channel-path-classes:
+	@test -s $(CHANNEL_BUILD)/place.odb || { echo "channel-path-classes: no $(CHANNEL_BUILD)/place.odb"; exit 1; }
+	CLASSES_REPORT=$(CHANNEL_CLASSES) $(call channel_layout_stage,$(CHANNEL_FLOW)/path_classes.tcl,$(CHANNEL_BUILD)/path_classes_$(GRADE).log)
+	cat $(CHANNEL_CLASSES)
 
 # Equivalence of the netlist at the end of global placement, scan stitched, with the RTL
 $(CHANNEL_BUILD)/equivalence.sums: $(CHANNEL_BUILD)/scan_stitch.odb channel-stamps

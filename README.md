@@ -132,6 +132,7 @@ outside CI).
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with a manifest, checked against the layouts (`runs/handoff.rst`) |
 | `make channel-final`, `make top-final` | One level to GDS |
 | `make ... GRADE=1333` | Any of these at the DDR3-1333 grade, with `constraints/dfi_grade_1333.sdc` read ahead of the functional constraints; the default `GRADE=1100` reads `dfi_grade_1100.sdc` |
+| `make trial-1333` | The partition synthesized and placed at the DDR3-1333 grade in `build/grade_1333/`, and its worst paths by class at both grades (`make channel-path-classes`, `runs/trial_1333_place.rst`) |
 | `make model` | Murphi models |
 | `make bench-saturation` | Long testbench run outside sign-off and CI that drives one victim's exposure past `2**20 - 1` |
 | `make scan-shift reset-xcheck flat-timing channel-targets top-targets` | Own checks: scan shift through every chain, four-state reset check of the top RTL and netlist, flat timing across the hierarchy, clock insertion and skew, hold-repair area, grid shapes against the grid scripts, spare cells and decap |
