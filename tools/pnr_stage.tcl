@@ -37,6 +37,9 @@ switch $stage {
   views {
     check_run {clocked timed}
   }
+  path_classes {
+    check_run {clocked timed}
+  }
   default {
     error "no checks are named for stage $stage"
   }
