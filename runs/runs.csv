@@ -91,3 +91,6 @@ signoff_call3,top,signoff,1.075,,0.085,,0,269235,,"same call; SIGNOFF PASS, 31 p
 release11,rhe_channel,release,0.349,,0.090,,0,632523,,"make release-channel THREADS=6 on the build of signoff_call3, beside the call's top run: SIGNOFF PASS, 30 passed, 43 min"
 release11,top,release,1.075,,0.085,,0,269235,,"make release-top THREADS=6 on the same build after the call: SIGNOFF PASS, 31 passed, 42 min"
 handoff11,both,handoff,,,,,,,,"make handoff on the build of signoff_call3: pass in 479 s; models within 7.1 ps of flat timing; 12 SDC files within 0.000005 ns of sign-off per port group; spoiled file fails"
+trial_1333_place,rhe_channel,synth,0.02,,,,,491852,,"DDR3-1333 grade (GRADE=1333, 6.000 ns); synthesis estimate; 32171 cells, 31361 logic, 4861 flops"
+trial_1333_place,rhe_channel,place,-0.203,-9.50,-0.43,,,610195,51.7,"GRADE=1333, ideal clocks; 96 endpoints miss, all SRAM reads (1P -0.118, 2P -0.203); core 1047.36 x 1572.48 um, not the frozen outline; same placement at 7.272 ns +0.907"
+trial_1333_place,rhe_channel,cts,-0.29,-8.04,0.05,,,638903,53.5,"GRADE=1333; the clock tree stage stops on slow setup (2P read), so no views and no top placement"
