@@ -767,6 +767,10 @@ north band. We give 60% of the period to the outside:
 
   left inside = 7.272 - 4.36 - 0.218 (setup uncertainty) = 2.69 ns
 
+The constraints take the period from the grade file, so the budget follows
+the grade. At DDR3-1333 it is 0.6 x 6.000 = 3.60 ns outside, which leaves
+6.000 - 3.60 - 0.180 = 2.22 ns inside.
+
 Both delays are taken against a clock with the partition registers'
 latency, which the top tree matches (see `dfi_clk insertion and skew`_).
 Flat timing across the hierarchy checks the whole path once, with hold at

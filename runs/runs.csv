@@ -94,3 +94,5 @@ handoff11,both,handoff,,,,,,,,"make handoff on the build of signoff_call3: pass 
 trial_1333_place,rhe_channel,synth,0.02,,,,,491852,,"DDR3-1333 grade (GRADE=1333, 6.000 ns); synthesis estimate; 32171 cells, 31361 logic, 4861 flops"
 trial_1333_place,rhe_channel,place,-0.203,-9.50,-0.43,,,610195,51.7,"GRADE=1333, ideal clocks; 96 endpoints miss, all SRAM reads (1P -0.118, 2P -0.203); core 1047.36 x 1572.48 um, not the frozen outline; same placement at 7.272 ns +0.907"
 trial_1333_place,rhe_channel,cts,-0.29,-8.04,0.05,,,638903,53.5,"GRADE=1333; the clock tree stage stops on slow setup (2P read), so no views and no top placement"
+grade_files_1100,rhe_channel,slack,0.349,,0.090,,,,,"GRADE=1100 with the grade files: layouts to GDS and hand-off identical to the commit before them; signoff --only slack PASS, as release 1.1 (runs/trial_1333_place.rst)"
+grade_files_1100,top,slack,1.075,,0.085,,,,,"same build; signoff --only slack PASS, as release 1.1"

@@ -241,12 +241,34 @@ Grade files at 1,100 MT/s
 -------------------------
 
 The grade files changed how the constraints are written, not what they
-constrain. On the release 1.1 routed layouts (slow corner, propagated
-clocks), the constraints that the timer wrote back from the old files and
-from ``dfi_grade_1100.sdc`` with the new functional files were identical at
-both levels, as were the worst slack, TNS and the top five paths of each
-group, setup and hold (partition +0.441 / +0.243 ns, top +0.408 / +0.002 ns).
-The hand-off's resolved constraints, the port path table of its check (flat
-side) and flat timing, also with the periods scaled by 0.9, were unchanged.
-A functional file read without a grade file stops the layout tool and
-fails synthesis, which was seen on both.
+constrain. We checked this in four ways.
+
+- On the release 1.1 routed layouts (slow corner, propagated clocks), the
+  constraints that the timer wrote back from the old files and from
+  ``dfi_grade_1100.sdc`` with the new functional files were identical at
+  both levels, as were the worst slack, TNS and the top five paths of each
+  group, setup and hold (partition +0.441 / +0.243 ns, top +0.408 /
+  +0.002 ns). Flat timing of the top with its partitions gave the same
+  report from the old and the new files, also with the periods scaled by 0.9.
+- Both levels were built at ``GRADE=1100`` to GDS, views and hand-off, once
+  from the commit before the grade files and once with them
+  (``make channel-final channel-views top-final handoff-channel
+  handoff-top``). Netlists, DEFs of every stage, Liberty views, abstracts,
+  flow reports and the delivered constraint files of both modes and all
+  corners were byte-identical, the SPEF files differed in their date line
+  only, and ``strmcmp`` found the GDS files equal. The hand-off's port path
+  tables (model and flat, slow corner) were identical too. The equivalence
+  proof of the stitched partition passed, and the early sign-off runs of
+  both levels passed.
+- Sign-off's slack check (``signoff run ... --only slack``) on these layouts,
+  with the grade file first in the func mode, gave the release 1.1 figures:
+  partition setup +0.349 ns and hold +0.090 ns, top +1.075 ns and
+  +0.085 ns.
+- A functional file read without a grade file stops the layout tool and
+  fails synthesis, which was seen on both. The port path check of the
+  previous commit, given the new top constraints, lost dfi_clk without an
+  error (every DFI port timed as ``none``), which is why it now reads the
+  grade file.
+
+Whole sign-off runs and the hand-off's comparison with them
+(``make handoff-check``) were not repeated.
