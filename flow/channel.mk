@@ -28,7 +28,7 @@ CHANNEL_HOLD_SHARE := 0.10
 export CHANNEL_BUILD CHANNEL_NETLIST CHANNEL_SDC
 
 .PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-equivalence channel-picture channel-stamps \
-  channel-cts channel-route channel-final channel-views channel-targets
+  channel-cts channel-route channel-final channel-views channel-targets channel-path-classes
 
 channel-synth: $(CHANNEL_NETLIST)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
@@ -50,10 +50,10 @@ channel-stamps:
 
 # Synthesis
 $(CHANNEL_BUILD)/synth.sums: channel-stamps
-	@$(STAMP) $@ --text "$(CHANNEL_RTL)" $(CHANNEL_RTL) $(CHANNEL_SDC) tools/synth.tcl tools/tools.mk
+	@$(STAMP) $@ --text "$(CHANNEL_RTL)" $(CHANNEL_RTL) $(GRADE_SDC) $(CHANNEL_SDC) tools/synth.tcl tools/tools.mk
 
 $(CHANNEL_NETLIST): $(CHANNEL_BUILD)/synth.sums
-	$(call channel_synthesize,$(@D),$(CHANNEL_SDC),$(CHANNEL_RTL))
+	$(call channel_synthesize,$(@D),$(GRADE_SDC),$(CHANNEL_SDC),$(CHANNEL_RTL))
 
 # Layout stages: name, the database or netlist that the stage starts from, the database that it saves
 # Scripts that a stage sources besides settings.tcl
@@ -61,7 +61,7 @@ CHANNEL_SOURCES_route := $(CHANNEL_FLOW)/dfi_hold.tcl
 
 define channel_stage
 $(CHANNEL_BUILD)/$(1).sums: $(2) channel-stamps
-	@$$(STAMP) $$@ $(2) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) $(LAYOUT_SHARED) tools/pnr_stage.tcl tools/tools.mk
+	@$$(STAMP) $$@ $(2) $(GRADE_SDC) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/$(1).tcl $(CHANNEL_SOURCES_$(1)) $(LAYOUT_SHARED) tools/pnr_stage.tcl tools/tools.mk
 
 $(CHANNEL_BUILD)/$(3).odb: $(CHANNEL_BUILD)/$(1).sums
 	$$(call channel_layout_stage,$(CHANNEL_FLOW)/$(1).tcl,$(CHANNEL_BUILD)/$(1).log)
@@ -103,7 +103,7 @@ $(CHANNEL_BUILD)/final.typ.spef $(CHANNEL_BUILD)/final.slow.spef $(CHANNEL_BUILD
 # Views for the top, one corner a session at that corner's parasitics; the slow session also writes the abstract
 CHANNEL_CORNER_SPEF := $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL_BUILD)/final.$(corner).spef)
 $(CHANNEL_BUILD)/views.sums: $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) channel-stamps
-	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
+	@$(STAMP) $@ $(CHANNEL_BUILD)/final.odb $(CHANNEL_CORNER_SPEF) $(GRADE_SDC) $(CHANNEL_SDC) $(CHANNEL_SETTINGS) $(CHANNEL_FLOW)/views.tcl tools/pnr_stage.tcl tools/tools.mk
 
 define channel_view_rule
 $(CHANNEL_VIEWS)/rhe_channel_$(1).lib: $(CHANNEL_BUILD)/views.sums
@@ -124,6 +124,15 @@ channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks
 	python3 flow/report_spares.py --def $(CHANNEL_BUILD)/final.def --settings $(CHANNEL_SETTINGS) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach sram,1P 2P,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef)
+
+# Worst setup paths by class on the placement as it stands, at the grade that GRADE names
+# It does not rebuild the placement, so a placement made at one grade can be timed at the other.
+CHANNEL_CLASSES := $(CHANNEL_BUILD)/reports/place_classes_$(GRADE).rpt
+
+channel-path-classes:
+	@test -s $(CHANNEL_BUILD)/place.odb || { echo "channel-path-classes: no $(CHANNEL_BUILD)/place.odb"; exit 1; }
+	CLASSES_REPORT=$(CHANNEL_CLASSES) $(call channel_layout_stage,$(CHANNEL_FLOW)/path_classes.tcl,$(CHANNEL_BUILD)/path_classes_$(GRADE).log)
+	cat $(CHANNEL_CLASSES)
 
 # Equivalence of the netlist at the end of global placement, scan stitched, with the RTL
 $(CHANNEL_BUILD)/equivalence.sums: $(CHANNEL_BUILD)/scan_stitch.odb channel-stamps
