@@ -194,6 +194,86 @@ From ``reports/place_classes_1333.rpt``::
   endpoints timed 15080, with negative slack 96
   SRAM read, 2P       -0.203        64  u_flip_log.u_sram_high.u_macro/B_DOUT[29] -> u_flip_log.flip_data[61]$_DFF_PP0_/D, ...
 
+Rerun on the RTL with the DDR3-1333 fixes
+-----------------------------------------
+
+The figures above come from the release 1.1 RTL. The bench's first runs at
+the DDR3-1333 timings then changed two lines of the activate and refresh
+control (hammer-phase PREs on phase 0, and the tRFC gate of REF and raw
+commands, ``runs/bench_ddr3_1333.rst``). The closure job starts from that
+RTL, so ``make trial-1333 THREADS=8 CHANNEL_THREADS=8`` was run again on it
+(commit ``813ae7a``, run trial_1333_place_b, 43 s).
+
+Synthesis gave 32,265 cells (31,300 logic, 4,861 flops) and 493,793 um2 of
+standard cells. Placement gave -0.21 ns worst setup, -9.41 ns TNS, -0.43
+ns hold before the tree and 52% utilization, again in a core larger than the
+frozen outline. The same 96 SRAM read data flops are the only misses.
+
+.. list-table:: Worst setup slack by class (ns), rerun on the fixed RTL
+   :header-rows: 1
+
+   * - Class
+     - 6.000 ns
+     - Missed
+     - Same placement at 7.272 ns
+     - Worst path at 6.000 ns
+   * - SRAM read, 1P
+     - -0.127
+     - 32
+     - +1.106
+     - ``A_DOUT[15]`` to ``u_hammer_list.read_data_q[15]``, SRAM 5.40, pin buffer 0.19
+   * - SRAM read, 2P
+     - -0.205
+     - 64
+     - +1.028
+     - ``u_sram_high`` ``B_DOUT[28]`` to ``u_flip_log.flip_data[60]``, SRAM 5.53, pin buffer 0.16
+   * - Activate loop
+     - +0.430
+     - 0
+     - +1.664
+     - ``g_bank[0].u_bank.bank_open`` to ``g_bank[6].u_bank.job_burst[2]``, 18 cells, arrival 5.04 ns
+   * - Read-tag logic
+     - +0.251
+     - 0
+     - +1.485
+     - ``u_rd_tag.memory_count[3]`` to ``u_rd_tag.discarding``, 32 cells, arrival 5.19 ns
+   * - DFI inputs
+     - +2.079
+     - 0
+     - +3.313
+     - ``dfi_rddata_valid[0]`` to ``rddata_valid_q``, one buffer
+   * - DFI outputs
+     - +1.604
+     - 0
+     - +2.838
+     - ``u_dfi_cmd.cs_n_q[0]`` to ``dfi_cs_n[0]``, 3 cells
+   * - North inputs
+     - +0.661
+     - 0
+     - +1.132
+     - ``cfg_req_addr[8]`` to ``cfg_addr_q[8]``, one buffer (0.78)
+   * - North outputs
+     - +0.023
+     - 0
+     - +0.494
+     - ``u_flip_log.flip_data[16]`` to ``flip_data[16]``, flop 0.78 and two buffers (0.84, 0.56)
+   * - Reset recovery
+     - +0.610
+     - 0
+     - +1.844
+     - ``reset_q`` to ``g_bank[7].u_bank.act_request/RESET_B``, 18 cells
+   * - Other register paths
+     - +0.153
+     - 0
+     - +1.387
+     - ``u_ctrl.state[2]`` to ``u_ctrl.context_timer[2][0]``, 32 cells, arrival 5.31 ns
+
+The classes moved by up to 0.1 ns against the first run, except the north
+outputs, whose worst path (a flip-log data flop to its port, with a slow
+unsized buffer of 0.84 ns) fell from +0.459 to +0.023 ns. That is placement
+of a changed netlist, not the two fixes, which touch none of these paths'
+cells. The class figures of this rerun are the ones the closure starts from.
+
 What this means for closure
 ---------------------------
 
