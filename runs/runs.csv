@@ -97,4 +97,4 @@ trial_1333_place,rhe_channel,cts,-0.29,-8.04,0.05,,,638903,53.5,"GRADE=1333; the
 grade_files_1100,rhe_channel,slack,0.349,,0.090,,,,,"GRADE=1100 with the grade files: layouts to GDS and hand-off identical to the commit before them; signoff --only slack PASS, as release 1.1 (runs/trial_1333_place.rst)"
 grade_files_1100,top,slack,1.075,,0.085,,,,,"same build; signoff --only slack PASS, as release 1.1"
 trial_1333_place_b,rhe_channel,synth,,,,,,493793,,"rerun of trial_1333_place on the RTL with the DDR3-1333 fixes (813ae7a); 32265 cells, 31300 logic, 4861 flops"
-trial_1333_place_b,rhe_channel,place,-0.21,-9.41,-0.43,,,852742,52,"GRADE=1333, ideal clocks; 96 endpoints miss, all SRAM reads (1P -0.127, 2P -0.205); north outputs +0.023; core not the frozen outline"
+trial_1333_place_b,rhe_channel,place,-0.21,-9.41,-0.43,,,610720,52,"GRADE=1333, ideal clocks; 96 endpoints miss, all SRAM reads (1P -0.127, 2P -0.205); north outputs +0.023; core not the frozen outline"
