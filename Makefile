@@ -76,19 +76,18 @@ ci-early-top: top-synth
 ci-floorplan: channel-gpl
 	python3 flow/check_floorplan.py --level rhe_channel --build $(BUILD)/rhe_channel --settings flow/channel/settings.tcl
 
-# Supply feed points of the IR-drop check at both levels, from the final layouts
+# Supply feed points of the IR-drop check at both levels, from the final layouts. Both speed grades
+# read the same feed points.
 power-sources: channel-final top-final
 	python3 flow/power_sources.py --top-def $(BUILD)/turriff_rhe/final.def --partition-def $(BUILD)/rhe_channel/final.def \
-	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml \
-	  $(if $(wildcard $(BUILD)/signoff/rhe_channel/report.json),--partition-report $(BUILD)/signoff/rhe_channel/report.json)
+	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml
 
 # Every level to GDS, the sign-off command on both, and the own checks
 # The top's IR drop counts each partition at the power of the partition's own run.
 signoff: channel-final channel-views top-final power-sources
 	signoff run signoff/rhe_channel.toml -j $(THREADS)
-	python3 flow/power_sources.py --top-def $(BUILD)/turriff_rhe/final.def --partition-def $(BUILD)/rhe_channel/final.def \
-	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml \
-	  --partition-report $(BUILD)/signoff/rhe_channel/report.json
+	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel/report.json --period-ns 7.272 \
+	  --power-out signoff/turriff_rhe.partition_power.toml
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
 

@@ -1,5 +1,5 @@
 # Sign-off of the top level with its four channel partitions
-include = ["signoff/turriff_rhe.limits.toml", "signoff/turriff_rhe.power.toml"]
+include = ["signoff/turriff_rhe.limits.toml", "signoff/turriff_rhe.power.toml", "signoff/turriff_rhe.partition_power.toml"]
 design = "design.json"
 patience = 4
 
