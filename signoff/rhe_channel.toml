@@ -1,12 +1,6 @@
 # Sign-off of the channel partition
-include = ["signoff/rhe_channel.limits.toml", "signoff/rhe_channel.power.toml"]
+include = ["signoff/rhe_channel.limits.toml", "signoff/rhe_channel.power.toml", "signoff/rhe_channel.common.toml"]
 design = "designs/rhe_channel.json"
-patience = 2
-
-[files]
-synth = "build/rhe_channel/synth/rhe_channel.v"
-def = "build/rhe_channel/final.def"
-gds = "build/rhe_channel/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,63 +10,10 @@ sdc = ["constraints/rhe_channel.func.sdc"]
 name = "shift"
 sdc = ["constraints/rhe_channel.shift.sdc"]
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Port budgets of the partition (specification, Sizes and margins): the
-# DFI budgets of the requirements, and 60% of the period outside on the
-# top-facing ports, which both levels register
-[[timing.port]]
-name = "dfi_rddata*"
-modes = ["func"]
-input_ns = [0.0, 2.9]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "dfi_init_complete"
-modes = ["func"]
-input_ns = [0.0, 2.9]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "dfi_*"
-modes = ["func"]
-output_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
-driver = "sg13g2_buf_4"
-load_ff = 10
-
+# Top-facing ports: both levels register them, so 60% of the 7.272 ns period lies outside
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.363]
 output_ns = [0.0, 4.363]
 driver = "sg13g2_buf_4"
 load_ff = 10
-
-[[allow]]
-what = "constant_output"
-names = ["dfi_wrdata_mask"]
-reason = "no byte is ever masked: the write mask is zero by specification (interface, DFI ports)"
-
-[[allow]]
-what = "unread_input"
-names = ["dfi_rddata_valid[1]", "dfi_rddata_valid[2]", "dfi_rddata_valid[3]"]
-reason = "the PHY raises all four valid bits together for a whole beat, so the channel reads bit 0 only (interface, DFI ports)"
