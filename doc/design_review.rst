@@ -341,3 +341,125 @@ severity is that of the fault for a chip built from release 1.0.
      - Minor
      - The README gives the command with its thread count and wall time.
      - run signoff_call3 (``runs/signoff.rst``)
+
+Speed grade DDR3-1333
+---------------------
+
+The plan for a DDR3-1333 grade (*Turriff-RHE specification*, section
+*Speed grades*) was reviewed from the requirements and the plan alone, and
+the release 1.1 testbench was run at a dfi_clk period of 6.000 ns. The rows
+below number that review's cases S1 to S6 in a series of their own, apart
+from the second review's S1 to S5 above. The rows after S6 are faults that
+the work on the grade found later. The grade is in preparation: its timing
+closure is a job of its own, so a row that needs placed and routed timing
+at 6.000 ns is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The release 1.1 testbench programs tRRD 6, tFAW 28, tRAS 21 and tRP
+       8 nCK. At tCK 1.5 ns these are under DDR3-1333's minimums, so a
+       sign-off of the faster grade on that bench would pass commands that
+       such a device refuses, and its 571 ACTs per 1,000 cycles exist only
+       because tFAW is 28.
+     - serious
+     - The bench takes the grade from the dfi_clk period, programs the
+       DDR3-1333 timings and mode registers at 6.000 ns, and holds every
+       command to the DDR3-1333 minimums whatever the registers say. The
+       faster grade's goal is 533.
+     - all twelve runs at 6.000 ns in the faster grade's configurations
+       (``--only lock,design,bench``, in CI), workload ``FIGURE
+       activates_per_kcycle 533``; the release 1.1 repair case at 6.000 ns
+       fails the minimums (``runs/bench_ddr3_1333.rst``)
+   * - S2
+     - The 2P read at 6.000 ns, slow corner, misses by about 0.11 ns, and
+       delaying the capture flops would break the 4.2 ns insertion and
+       the 0.6 ns skew.
+     - serious
+     - SRAM clock pins 0.2 to 0.3 ns early, inside the 0.6 ns skew; tree
+       budgeted at a nominal 3.8 ns.
+     - Planned: routed timing of every SRAM read, insertion and skew with
+       the SRAM pins, and SRAM input hold at the fast corner, in the
+       closure job. At placement the reads miss by 0.127 ns (1P) and 0.205
+       ns (2P), worse than the estimate by the SRAM pin buffers (run
+       trial_1333_place_b, ``runs/trial_1333_place.rst``)
+   * - S3
+     - Power and IR drop of the faster grade taken from activity at 7.272
+       ns understate its currents by 1.21 times, and the top's IR model
+       counted each partition at the 1,100 MT/s partition power.
+     - serious
+     - Sign-off applies each configuration's period to the bench, and the
+       faster grade's top counts each partition at the faster partition
+       run's own power (``make signoff-1333``).
+     - Planned: sign-off power and IR of both faster-grade configurations
+       once their layouts close at 6.000 ns
+   * - S4
+     - At V = 4 the partition has 4,861 flops against five chains of
+       1,000, so re-pipelining has 139 flops, and the partition's pins
+       cannot grow.
+     - minor
+     - Re-pipelining fits the 139 flops; utilization above 53% inside the
+       same outline is reported. The plan's other way out, longer chains,
+       is closed (see the row after S6).
+     - scan check and floorplan rules in CI (``flow/check_floorplan.py``,
+       chains of at most 1,000), scan shift simulation in ``make
+       signoff``; the trial synthesis kept 4,861 flops
+   * - S5
+     - The plan said a slipped ACT keeps the rate because tFAW is a whole
+       number of DFI cycles, which at 30 nCK it is not.
+     - minor
+     - Reason corrected in the plan. It was itself wrong: a PRE could not
+       take phase 0, so the PRE of an ACT on phase 0 moved onto the next
+       window's ACT slot and the workload gave 521 against 533. A
+       hammer-phase PRE now takes phase 0 (RTL).
+     - workload at 6.000 ns, 533; the device model's earliest-phase check
+       in every run (``runs/bench_ddr3_1333.rst``)
+   * - S6
+     - The release 1.1 bench at 6.000 ns passes 11 of its 12 runs;
+       test=refresh fails with ``ch0 register 047 reads 0``, the
+       REOPEN_COUNT of channel 0.
+     - serious
+     - Cause: the stimulus. Both flip-log fills came right after a REF had
+       closed the row, and such a close is not counted. The DDR3-1333
+       refresh case spreads the flips so that a REF leaves at most 32
+       records behind it. With that fixed, the run found a fault of the
+       design: a REF went out 128 nCK after another, inside tRFC. REF and
+       raw commands now wait for tRFC (RTL).
+     - test=refresh at both periods, REOPEN_COUNT checked; 16 to 32
+       counted closes at 5.95 to 6.05 ns (``runs/bench_ddr3_1333.rst``).
+       The 1,100 MT/s case is that of release 1.1 and keeps its weakness
+       (1 to 4 counted closes at 7.20 to 7.34 ns)
+   * - S7
+     - The plan lets chains grow beyond 1,000 flops if re-pipelining needs
+       more than 139, but the requirements allow no chain over 1,000
+       flops.
+     - minor
+     - The specification keeps the limit: re-pipelining fits in 139
+       flops, and anything beyond 39 uses the flop budget's reserve.
+     - ``flow/check_floorplan.py`` (chains) in CI
+   * - S8
+     - The floorplan sizes the partition's core from the synthesized cell
+       area, so the faster grade's netlist gave a core 2.88 um wider and
+       7.56 um taller than the frozen outline, which would not drop into
+       the integrator's floorplan.
+     - serious
+     - Planned: the closure job holds the release 1.1 outline fixed.
+     - Planned: the outline goals of the faster grade's configurations
+       (``die_area_um2``) and ``flow/check_floorplan.py`` on its layout;
+       seen in run trial_1333_place
+   * - S9
+     - The hand-off's port path check, given the constraints with the grade
+       as a variable, lost dfi_clk without an error and timed every DFI
+       port as unclocked.
+     - minor
+     - It reads the grade file ahead of the functional constraints, as
+       every other reader does.
+     - ``make handoff`` port path tables equal to release 1.1's
+       (``runs/trial_1333_place.rst``, grade files at 1,100 MT/s)
