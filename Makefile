@@ -25,63 +25,76 @@ include flow/grade.mk
 
 .PHONY: all ci ci-bench ci-coverage ci-mutants ci-function ci-function-top ci-function-channel \
   ci-bench-top ci-bench-channel ci-coverage-top ci-coverage-channel ci-mutants-top ci-mutants-channel \
-  ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-floorplan signoff release release-channel release-top \
-  handoff power-sources clean
+  ci-bench-top-1333 ci-bench-channel-1333 ci-coverage-top-1333 ci-coverage-channel-1333 \
+  ci-mutants-top-1333 ci-mutants-channel-1333 \
+  ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-early-channel-1333 ci-early-top-1333 ci-floorplan \
+  signoff signoff-1333 release release-channel release-top handoff power-sources clean
 
 all: channel-place top-place
 
-# CI: function checks at both levels, the partition through global placement,
-# its equivalence proof, early constraint checks and the floorplan rules
+# CI: function checks of both levels at both speed grades, the partition through global placement,
+# its equivalence proof, early constraint checks at both grades and the floorplan rules.
+# The DDR3-1333 grade's mutants would not fit CI's time, so they run in make signoff-1333.
 ci: ci-bench ci-mutants ci-layout
 
 # Every function check is a sign-off run of its own. Within one run the testbench builds queue
 # for the run's cores, and the top's mutants waited behind two of them. The shares fit the 15
-# cores of the CI machine (make -j5 ci): 6 for the top's mutants, 3 for the partition's, 1 for
-# each bench run and 4 for the layout stages, whose cores the two coverage runs take after them.
+# cores of the CI machine (make -j7 ci): 6 for the top's mutants, 3 for the partition's, 1 for
+# each of the four bench runs and 4 for the layout stages. The four coverage runs take 2 cores
+# each after the layout stages, when the bench runs are done.
 CI_MUTANTS_TOP_THREADS ?= 6
 CI_MUTANTS_CHANNEL_THREADS ?= 3
 CI_BENCH_THREADS ?= 1
 CI_COVERAGE_THREADS ?= 2
 
-ci-bench: ci-bench-top ci-bench-channel
-ci-coverage: ci-coverage-top ci-coverage-channel
+ci-bench: ci-bench-top ci-bench-channel ci-bench-top-1333 ci-bench-channel-1333
+ci-coverage: ci-coverage-top ci-coverage-channel ci-coverage-top-1333 ci-coverage-channel-1333
 ci-mutants: ci-mutants-top ci-mutants-channel
 ci-function: ci-function-top ci-function-channel
 ci-function-top: ci-bench-top ci-coverage-top ci-mutants-top
 ci-function-channel: ci-bench-channel ci-coverage-channel ci-mutants-channel
 
-ci-bench-top:
-	signoff run signoff/turriff_rhe.toml -j $(CI_BENCH_THREADS) --only lock,design,bench --out $(BUILD)/ci/turriff_rhe.bench
+# Function runs of one configuration: target suffix, configuration, cores for its mutants
+define ci_function_runs
+ci-bench-$(1):
+	signoff run signoff/$(2).toml -j $$(CI_BENCH_THREADS) --only lock,design,bench --out $$(BUILD)/ci/$(2).bench
 
-ci-bench-channel:
-	signoff run signoff/rhe_channel.toml -j $(CI_BENCH_THREADS) --only lock,design,bench --out $(BUILD)/ci/rhe_channel.bench
+ci-coverage-$(1):
+	signoff run signoff/$(2).toml -j $$(CI_COVERAGE_THREADS) --only coverage --out $$(BUILD)/ci/$(2).coverage
 
-ci-coverage-top:
-	signoff run signoff/turriff_rhe.toml -j $(CI_COVERAGE_THREADS) --only coverage --out $(BUILD)/ci/turriff_rhe.coverage
+ci-mutants-$(1):
+	signoff run signoff/$(2).toml -j $(3) --only mutants --out $$(BUILD)/ci/$(2).mutants
+endef
 
-ci-coverage-channel:
-	signoff run signoff/rhe_channel.toml -j $(CI_COVERAGE_THREADS) --only coverage --out $(BUILD)/ci/rhe_channel.coverage
+$(eval $(call ci_function_runs,top,turriff_rhe,$(CI_MUTANTS_TOP_THREADS)))
+$(eval $(call ci_function_runs,channel,rhe_channel,$(CI_MUTANTS_CHANNEL_THREADS)))
+$(eval $(call ci_function_runs,top-1333,turriff_rhe_1333,$(CI_MUTANTS_TOP_THREADS)))
+$(eval $(call ci_function_runs,channel-1333,rhe_channel_1333,$(CI_MUTANTS_CHANNEL_THREADS)))
 
-ci-mutants-top:
-	signoff run signoff/turriff_rhe.toml -j $(CI_MUTANTS_TOP_THREADS) --only mutants --out $(BUILD)/ci/turriff_rhe.mutants
-
-ci-mutants-channel:
-	signoff run signoff/rhe_channel.toml -j $(CI_MUTANTS_CHANNEL_THREADS) --only mutants --out $(BUILD)/ci/rhe_channel.mutants
-
-# Layout stages and their checks one at a time, then the coverage runs on the same cores
+# Layout stages and their checks one at a time, then the coverage runs on the cores that they and
+# the bench runs leave
 ci-layout:
 	$(MAKE) -j1 ci-flow ci-early ci-floorplan
-	$(MAKE) -j2 ci-coverage
+	$(MAKE) -j4 ci-coverage
 
 ci-flow: channel-gpl channel-equivalence
 
-ci-early: ci-early-channel ci-early-top
+# One layout serves both grades, so each grade's constraints are checked on the same placement and netlist.
+ci-early: ci-early-channel ci-early-top ci-early-channel-1333 ci-early-top-1333
 
 ci-early-channel: channel-gpl
 	signoff run signoff/rhe_channel.toml -j $(THREADS) --early $(BUILD)/rhe_channel/scan_stitch.def --out $(BUILD)/ci/rhe_channel.early
 
 ci-early-top: top-synth
 	signoff run signoff/turriff_rhe.toml -j $(THREADS) --early $(BUILD)/turriff_rhe/1_synth.v --out $(BUILD)/ci/turriff_rhe.early
+
+ci-early-channel-1333: channel-gpl
+	signoff run signoff/rhe_channel_1333.toml -j $(THREADS) --early $(BUILD)/rhe_channel/scan_stitch.def \
+	  --out $(BUILD)/ci/rhe_channel_1333.early
+
+ci-early-top-1333: top-synth
+	signoff run signoff/turriff_rhe_1333.toml -j $(THREADS) --early $(BUILD)/turriff_rhe/1_synth.v \
+	  --out $(BUILD)/ci/turriff_rhe_1333.early
 
 ci-floorplan: channel-gpl
 	python3 flow/check_floorplan.py --level rhe_channel --build $(BUILD)/rhe_channel --settings flow/channel/settings.tcl
@@ -100,6 +113,14 @@ signoff: channel-final channel-views top-final power-sources
 	  --power-out signoff/turriff_rhe.partition_power.toml
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
+
+# The DDR3-1333 grade on the same layouts: the partition's run, its power into the top's IR model,
+# then the top's run. These are whole runs, so the grade's mutants, which CI leaves out, run here.
+signoff-1333: channel-final channel-views top-final power-sources
+	signoff run signoff/rhe_channel_1333.toml -j $(THREADS)
+	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel_1333/report.json --period-ns 6.0 \
+	  --power-out signoff/turriff_rhe_1333.partition_power.toml
+	signoff run signoff/turriff_rhe_1333.toml -j $(THREADS)
 
 # The release bars on the levels that make signoff built, each into a folder of its own. The top's
 # run reads the partition's whole run of make signoff, so make -j2 release runs the two side by side.

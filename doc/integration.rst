@@ -335,12 +335,16 @@ Sign-off computes the drop at the typical corner, with the activity of the
 workload bench run and ideal supplies at fixed feed points. Because the
 chip's pads or bumps are not known here, ``flow/power_sources.py`` writes
 these points from the final layouts into ``signoff/turriff_rhe.power.toml``
-and ``signoff/rhe_channel.power.toml``. The top is fed at both ends of each
-TopMetal2 strap, half a strap width in from the die edge, and counts each
-partition at the power of the partition's own sign-off run. The partition
-is fed where the top's TopMetal2 straps cross its TopMetal1 pins, taken at
-u_channel0. Adding the worst drops of the two levels per rail gives an
-upper bound, since the worst points of the two levels need not meet.
+and ``signoff/rhe_channel.power.toml``, which both speed grades read. The top
+is fed at both ends of each TopMetal2 strap, half a strap width in from the
+die edge, and counts each partition at the power of the partition's own
+sign-off run at the same grade. The same script takes that figure from the
+partition's report into ``signoff/turriff_rhe.partition_power.toml``
+(``make signoff``) or ``signoff/turriff_rhe_1333.partition_power.toml``
+(``make signoff-1333``). The partition is fed where the top's TopMetal2
+straps cross its TopMetal1 pins, taken at u_channel0. Adding the worst drops
+of the two levels per rail gives an upper bound, since the worst points of
+the two levels need not meet.
 
 
 Spare cells and decap
