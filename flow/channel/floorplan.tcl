@@ -10,8 +10,9 @@ read_sdc $sdc_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Outline from the synthesized area
-# Flops are counted at the size of their scan twin, which the next stage swaps in.
+# Outline
+# The core is the frozen one. What the synthesized area would ask for is reported beside it, with
+# flops counted at the size of their scan twin, which the next stage swaps in.
 set cell_area 0.0
 set sram_area 0.0
 foreach inst [$block getInsts] {
@@ -33,10 +34,11 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set core_area [expr {($cell_area * $growth + $sram_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
-puts [format "outline: cells %.0f um2 (x %.2f), SRAMs %.0f um2, core %.2f x %.2f um" \
-  $cell_area $growth $sram_area $core_width $core_height]
+set derived_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width * $aspect / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+puts [format "outline: cells %.0f um2 (x %.2f), SRAMs %.0f um2, asking for a core of %.2f x %.2f um; frozen core %.2f x %.2f um" \
+  $cell_area $growth $sram_area $derived_width $derived_height $core_width $core_height]
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y

@@ -30,6 +30,9 @@ set aspect 1.5
 set growth 1.12
 set core_margin_x 4.80
 set core_margin_y 3.78
+# The outline is frozen as release 1.1 built it from these figures, so that an RTL change keeps the
+# partition's place in the top and the integrator's floorplan at both speed grades.
+set core_size {1044.48 1564.92}
 set sram_halo 40.0
 set sram_halo_density 30
 set sram_row_gap 4.0
