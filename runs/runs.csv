@@ -98,3 +98,5 @@ grade_files_1100,rhe_channel,slack,0.349,,0.090,,,,,"GRADE=1100 with the grade f
 grade_files_1100,top,slack,1.075,,0.085,,,,,"same build; signoff --only slack PASS, as release 1.1"
 trial_1333_place_b,rhe_channel,synth,,,,,,493793,,"rerun of trial_1333_place on the RTL with the DDR3-1333 fixes (813ae7a); 32265 cells, 31300 logic, 4861 flops"
 trial_1333_place_b,rhe_channel,place,-0.21,-9.41,-0.43,,,610720,52,"GRADE=1333, ideal clocks; 96 endpoints miss, all SRAM reads (1P -0.127, 2P -0.205); north outputs +0.023; core not the frozen outline"
+trial_1333_place_c,rhe_channel,synth,,,,,,493793,,"trial on the fixed RTL in the frozen outline (87dc266); 32265 cells, 31300 logic, 4861 flops; would ask for a core of 1048.80 x 1572.48 um"
+trial_1333_place_c,rhe_channel,place,-0.29,-12.76,-0.43,,,615820,52,"GRADE=1333, ideal clocks, frozen core 1044.48 x 1564.92 um; 125 endpoints miss: SRAM reads (1P -0.294, 2P -0.225) and 29 context timers (-0.204)"

@@ -194,22 +194,27 @@ From ``reports/place_classes_1333.rpt``::
   endpoints timed 15080, with negative slack 96
   SRAM read, 2P       -0.203        64  u_flip_log.u_sram_high.u_macro/B_DOUT[29] -> u_flip_log.flip_data[61]$_DFF_PP0_/D, ...
 
-Rerun on the RTL with the DDR3-1333 fixes
------------------------------------------
+Rerun on the RTL with the DDR3-1333 fixes and the frozen outline
+----------------------------------------------------------------
 
-The figures above come from the release 1.1 RTL. The bench's first runs at
-the DDR3-1333 timings then changed two lines of the activate and refresh
-control (hammer-phase PREs on phase 0, and the tRFC gate of REF and raw
-commands, ``runs/bench_ddr3_1333.rst``). The closure job starts from that
-RTL, so ``make trial-1333 THREADS=8 CHANNEL_THREADS=8`` was run again on it
-(commit ``813ae7a``, run trial_1333_place_b, 43 s).
+The figures above come from the release 1.1 RTL, in a core that the
+floorplan derived from the synthesized area. Two things then changed. The
+bench's first runs at the DDR3-1333 timings changed two lines of the
+activate and refresh control (``runs/bench_ddr3_1333.rst``), and with that
+RTL the derived core grew at 1,100 MT/s too, so the floorplan now takes the
+frozen release 1.1 core of 1044.48 x 1564.92 um (commit ``87dc266``). The
+closure job starts from both, so ``make trial-1333 THREADS=6
+CHANNEL_THREADS=6`` was run again on them (run trial_1333_place_c). A rerun
+on the fixed RTL in a derived core (trial_1333_place_b, commit ``813ae7a``)
+came within 0.1 ns of the first run in every class but the north outputs.
 
 Synthesis gave 32,265 cells (31,300 logic, 4,861 flops) and 493,793 um2 of
-standard cells. Placement gave -0.21 ns worst setup, -9.41 ns TNS, -0.43
-ns hold before the tree and 52% utilization, again in a core larger than the
-frozen outline. The same 96 SRAM read data flops are the only misses.
+standard cells, which would ask for a core of 1048.80 x 1572.48 um at 53%.
+Placement in the frozen core gave -0.29 ns worst setup, -12.76 ns TNS,
+-0.43 ns hold before the tree and 52% utilization. 125 endpoints miss:
+the 96 SRAM read data flops and 29 context timer flops of the control.
 
-.. list-table:: Worst setup slack by class (ns), rerun on the fixed RTL
+.. list-table:: Worst setup slack by class (ns), fixed RTL in the frozen outline (trial_1333_place_c)
    :header-rows: 1
 
    * - Class
@@ -218,61 +223,62 @@ frozen outline. The same 96 SRAM read data flops are the only misses.
      - Same placement at 7.272 ns
      - Worst path at 6.000 ns
    * - SRAM read, 1P
-     - -0.127
+     - -0.294
      - 32
-     - +1.106
-     - ``A_DOUT[15]`` to ``u_hammer_list.read_data_q[15]``, SRAM 5.40, pin buffer 0.19
+     - +0.940
+     - ``A_DOUT[13]`` to ``u_hammer_list.read_data_q[13]``, SRAM 5.39, pin buffer 0.18, an inverter pair 0.12
    * - SRAM read, 2P
-     - -0.205
+     - -0.225
      - 64
-     - +1.028
-     - ``u_sram_high`` ``B_DOUT[28]`` to ``u_flip_log.flip_data[60]``, SRAM 5.53, pin buffer 0.16
+     - +1.009
+     - ``u_sram_high`` ``B_DOUT[26]`` to ``u_flip_log.flip_data[58]``, SRAM 5.53, pin buffer 0.17
    * - Activate loop
-     - +0.430
+     - +0.467
      - 0
-     - +1.664
-     - ``g_bank[0].u_bank.bank_open`` to ``g_bank[6].u_bank.job_burst[2]``, 18 cells, arrival 5.04 ns
+     - +1.701
+     - ``u_act_arbiter.window_phase[1]`` to ``g_bank[0].u_bank.act_request``, 27 cells, arrival 4.98 ns
    * - Read-tag logic
-     - +0.251
+     - +0.154
      - 0
-     - +1.485
-     - ``u_rd_tag.memory_count[3]`` to ``u_rd_tag.discarding``, 32 cells, arrival 5.19 ns
+     - +1.388
+     - ``u_rd_tag.memory_count[3]`` to ``u_rd_tag.discarding``, 32 cells, arrival 5.30 ns
    * - DFI inputs
-     - +2.079
+     - +2.132
      - 0
-     - +3.313
-     - ``dfi_rddata_valid[0]`` to ``rddata_valid_q``, one buffer
+     - +3.366
+     - ``dfi_init_complete`` to ``init_complete_q``, one buffer (0.33)
    * - DFI outputs
-     - +1.604
+     - +1.623
      - 0
-     - +2.838
-     - ``u_dfi_cmd.cs_n_q[0]`` to ``dfi_cs_n[0]``, 3 cells
+     - +2.857
+     - ``u_wr_data.wrdata[113]`` to ``dfi_wrdata[113]``, flop 0.60, buffer 0.29
    * - North inputs
-     - +0.661
+     - +0.740
      - 0
-     - +1.132
-     - ``cfg_req_addr[8]`` to ``cfg_addr_q[8]``, one buffer (0.78)
+     - +1.211
+     - ``cfg_req_addr[7]`` to ``cfg_addr_q[7]``, one buffer (0.73)
    * - North outputs
-     - +0.023
+     - +0.152
      - 0
-     - +0.494
-     - ``u_flip_log.flip_data[16]`` to ``flip_data[16]``, flop 0.78 and two buffers (0.84, 0.56)
+     - +0.623
+     - ``u_flip_log.flip_data[12]`` to ``flip_data[12]``, two buffers (0.81, 0.66) and the flop (0.58)
    * - Reset recovery
-     - +0.610
+     - +0.281
      - 0
-     - +1.844
-     - ``reset_q`` to ``g_bank[7].u_bank.act_request/RESET_B``, 18 cells
+     - +1.515
+     - ``reset_q`` to ``u_flip_log.flip_data[34]/RESET_B``, 36 cells, arrival 5.33 ns
    * - Other register paths
-     - +0.153
-     - 0
-     - +1.387
-     - ``u_ctrl.state[2]`` to ``u_ctrl.context_timer[2][0]``, 32 cells, arrival 5.31 ns
+     - -0.204
+     - 29
+     - +1.030
+     - ``u_ctrl.state[2]`` to ``u_ctrl.context_timer[2][3]``, 35 cells, arrival 5.67 ns (and4_1 0.36, sdfrbpq_1 0.35)
 
-The classes moved by up to 0.1 ns against the first run, except the north
-outputs, whose worst path (a flip-log data flop to its port, with a slow
-unsized buffer of 0.84 ns) fell from +0.459 to +0.023 ns. That is placement
-of a changed netlist, not the two fixes, which touch none of these paths'
-cells. The class figures of this rerun are the ones the closure starts from.
+In the frozen core the 1P read loses another 0.17 ns, through an inverter
+pair that placement put behind its pin buffer, and the read contexts' open
+timers (``u_ctrl.context_timer``, 35 cells from the phase state) miss by
+0.204 ns. The two fixes touch none of these paths' cells, so the movement
+is placement of a changed netlist in a tighter core. The class figures of
+this rerun are the ones the closure starts from.
 
 What this means for closure
 ---------------------------
