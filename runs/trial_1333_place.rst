@@ -283,8 +283,12 @@ this rerun are the ones the closure starts from.
 What this means for closure
 ---------------------------
 
-The SRAM reads bind, as expected, and they are the only misses at placement.
-Both are worse than the margin worked out for the plan, by the SRAM pin
+The SRAM reads bind, as expected. In the first run they were the only misses
+at placement, and in the frozen core of run trial_1333_place_c the read
+contexts' open timers join them (-0.204 ns, 29 endpoints), so the control's
+timer update is a candidate for re-pipelining next to the reads. The
+paragraphs below give the first run's figures. Both reads are worse than
+the margin worked out for the plan, by the SRAM pin
 buffer that the placement stage puts on every pin of an SRAM stacked above
 another (0.16 to 0.19 ns), and by the scan flop's setup at the buffer's
 slew. The 1P read, which the plan expected to pass by about 0.02 ns, misses
@@ -319,7 +323,8 @@ Not run or not met
   flow change, which this trial leaves to the closure work.
 - Clocks are ideal in every figure above except that line. No clock tree,
   routing, extraction or fast corner was judged at 6.000 ns.
-- The core is larger than the frozen outline (see Placement).
+- The first run's core is larger than the frozen outline (see Placement);
+  run trial_1333_place_c uses the frozen one.
 - No sign-off run was made at 6.000 ns. The faster grade's sign-off
   configurations are written separately.
 
