@@ -387,9 +387,10 @@ at 6.000 ns is planned.
        budgeted at a nominal 3.8 ns.
      - Planned: routed timing of every SRAM read, insertion and skew with
        the SRAM pins, and SRAM input hold at the fast corner, in the
-       closure job. At placement the reads miss by 0.127 ns (1P) and 0.205
-       ns (2P), worse than the estimate by the SRAM pin buffers (run
-       trial_1333_place_b, ``runs/trial_1333_place.rst``)
+       closure job. At placement in the frozen outline the reads miss by
+       0.294 ns (1P) and 0.225 ns (2P), worse than the estimate by the
+       SRAM pin buffers (run trial_1333_place_c,
+       ``runs/trial_1333_place.rst``)
    * - S3
      - Power and IR drop of the faster grade taken from activity at 7.272
        ns understate its currents by 1.21 times, and the top's IR model
@@ -445,15 +446,16 @@ at 6.000 ns is planned.
        flops, and anything beyond 39 uses the flop budget's reserve.
      - ``flow/check_floorplan.py`` (chains) in CI
    * - S8
-     - The floorplan sizes the partition's core from the synthesized cell
+     - The floorplan sized the partition's core from the synthesized cell
        area, so the faster grade's netlist gave a core 2.88 um wider and
-       7.56 um taller than the frozen outline, which would not drop into
-       the integrator's floorplan.
+       7.56 um taller than the frozen outline, and the RTL fixes of S5 and
+       S6 grew the 1,100 MT/s die to 1,663,017 um2, over its goal of
+       1,660,000 and off the top's floorplan.
      - serious
-     - Planned: the closure job holds the release 1.1 outline fixed.
-     - Planned: the outline goals of the faster grade's configurations
-       (``die_area_um2``) and ``flow/check_floorplan.py`` on its layout;
-       seen in run trial_1333_place
+     - The floorplan takes the release 1.1 core, 1044.48 x 1564.92 um, and
+       reports the derived size beside it.
+     - the outline goals (``die_area_um2``) of sign-off at both levels;
+       ``flow/check_floorplan.py`` in CI; run trial_1333_place_c
    * - S9
      - The hand-off's port path check, given the constraints with the grade
        as a variable, lost dfi_clk without an error and timed every DFI
