@@ -109,7 +109,7 @@ power-sources: channel-final top-final
 # The top's IR drop counts each partition at the power of the partition's own run.
 signoff: channel-final channel-views top-final power-sources
 	signoff run signoff/rhe_channel.toml -j $(THREADS)
-	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel/report.json --period-ns 7.272 \
+	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel/report.json --configuration rhe_channel \
 	  --power-out signoff/turriff_rhe.partition_power.toml
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
@@ -118,7 +118,7 @@ signoff: channel-final channel-views top-final power-sources
 # then the top's run. These are whole runs, so the grade's mutants, which CI leaves out, run here.
 signoff-1333: channel-final channel-views top-final power-sources
 	signoff run signoff/rhe_channel_1333.toml -j $(THREADS)
-	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel_1333/report.json --period-ns 6.0 \
+	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel_1333/report.json --configuration rhe_channel_1333 \
 	  --power-out signoff/turriff_rhe_1333.partition_power.toml
 	signoff run signoff/turriff_rhe_1333.toml -j $(THREADS)
 
