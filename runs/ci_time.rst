@@ -246,3 +246,97 @@ coverage runs, after the layout stages, 253 s and 260 s.
 
 The aim of about 15 minutes is met on this machine when it is not shared.
 Beside other heavy jobs the same command took 18 minutes.
+
+Both speed grades
+-----------------
+
+CI now covers the DDR3-1333 grade too. ``make -j7 ci`` runs lock, design
+and bench of all four configurations (each on one core), the early
+constraint checks of both grades and coverage at both grades. The partition's
+early runs of both grades read the same scan-stitched placement and the top's
+the same synthesized netlist, because one layout serves both grades. The
+DDR3-1333 mutants are left to ``make signoff-1333``, whose whole runs include
+them.
+
+Run ``ci_grades`` was the CI entry in a fresh clone of commit ``868e498``
+with an empty build folder and an empty ``HOME``, timed by ``/usr/bin/time
+-v``. It passed in 872 s (14.5 minutes), every sign-off run and own check
+passing. The workload runs of the DDR3-1333 configurations ran at 6.000 ns
+and gave 533 activates per 1,000 DFI cycles, those of the 1,100 MT/s
+configurations 571 at 7.272 ns. Coverage was the same at both grades (top
+99.7% of lines and 98.3% of branches, partition 100% and 99.4%), and the
+1,100 MT/s mutants gave 96.7% and 80% at the top and 96.7% and 90% in the
+partition.
+
+.. list-table:: Run ci_grades, each sign-off run's end from the start of .ci/run
+   :header-rows: 1
+
+   * - Run
+     - Cores
+     - Check time
+     - Ends at
+   * - bench, four configurations
+     - 1 each
+     - 582 to 590 s
+     - 587 to 596 s
+   * - mutants, partition (1,100 MT/s)
+     - 3
+     - 670 s
+     - 676 s
+   * - mutants, top (1,100 MT/s)
+     - 6
+     - 818 s
+     - 823 s
+   * - early checks, partition and top (1,100 MT/s)
+     - 4
+     - 71 s, 81 s
+     - 128 s, 452 s
+   * - early checks, partition and top (DDR3-1333)
+     - 4
+     - 61 s, 37 s
+     - 515 s, 553 s
+   * - coverage, four configurations
+     - 2 each
+     - 272 to 277 s
+     - 866 to 872 s
+
+The layout stages, both grades' early runs and the floorplan rules ended at
+about 595 s, and the four coverage runs after them were the longest path. The
+top's early runs wait for the partition's views, and so for its whole flow.
+
+The machine was shared. A whole sign-off run of the partition from another
+build folder (DRC with the kit's extra rules, routing check, IR drop and
+mutant proofs) ran throughout. The one-minute load average had a median of
+19.0 and a peak of 23.2. From ``/proc/stat`` the machine was busy on 13.7
+cores on average, of which the CI command took 9.0 (7,848 s of CPU), so
+other jobs held about 4.7.
+
+The environment was emptied except for ``HOME`` and ``PATH`` and the
+machine's kit and flow variables (``FLOW_HOME``, ``PDK_ROOT``, ``PDK``,
+``PYTHON_EXE``), which CI keeps. A first attempt with only ``HOME`` and
+``PATH`` stopped in synthesis, whose script reads ``FLOW_HOME``; it was
+stopped and is not counted.
+
+Mutants of the DDR3-1333 grade
+------------------------------
+
+Run alone beside each other on five and three cores, the grade's mutants
+took 732 s (top) and 633 s (partition), 2,726 s and 1,620 s of CPU. Both
+passed (top 96.7% and 80%, partition 93.3% and 90%). Added to CI they
+would bring its CPU time to about 12,200 s. With about 10 cores free, as in
+run ``ci_grades``, that alone takes over 1,180 s, so they would not fit CI's
+20 minutes on a shared machine, and they stay in ``make signoff-1333``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Machine
+     - Whole CI
+   * - ci_grades
+     - ``868e498`` (both grades)
+     - ``.ci/run`` (``make -j7 ci``)
+     - beside a whole sign-off run of the partition (about 4.7 cores)
+     - 872 s
