@@ -28,13 +28,14 @@ include flow/grade.mk
   ci-bench-top-1333 ci-bench-channel-1333 ci-coverage-top-1333 ci-coverage-channel-1333 \
   ci-mutants-top-1333 ci-mutants-channel-1333 \
   ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-early-channel-1333 ci-early-top-1333 ci-floorplan \
-  signoff signoff-1333 release release-channel release-top handoff power-sources clean
+  signoff signoff-1333 signoff-1333-mutants release release-channel release-top handoff power-sources clean
 
 all: channel-place top-place
 
 # CI: function checks of both levels at both speed grades, the partition through global placement,
 # its equivalence proof, early constraint checks at both grades and the floorplan rules.
-# The DDR3-1333 grade's mutants would not fit CI's time, so they run in make signoff-1333.
+# The DDR3-1333 grade's mutants would not fit CI's time, so they run in make signoff (and in the
+# whole runs of make signoff-1333).
 ci: ci-bench ci-mutants ci-layout
 
 # Every function check is a sign-off run of its own. Within one run the testbench builds queue
@@ -113,9 +114,16 @@ signoff: channel-final channel-views top-final power-sources
 	  --power-out signoff/turriff_rhe.partition_power.toml
 	signoff run signoff/turriff_rhe.toml -j $(THREADS)
 	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
+	$(MAKE) signoff-1333-mutants
+
+# The DDR3-1333 grade's mutants, which would not fit CI's time, run with make signoff. They judge
+# the testbench at the grade's timings on the same RTL, so they need no layout.
+signoff-1333-mutants:
+	signoff run signoff/rhe_channel_1333.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/rhe_channel_1333.mutants
+	signoff run signoff/turriff_rhe_1333.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/turriff_rhe_1333.mutants
 
 # The DDR3-1333 grade on the same layouts: the partition's run, its power into the top's IR model,
-# then the top's run. These are whole runs, so the grade's mutants, which CI leaves out, run here.
+# then the top's run. These are whole runs, so the grade's mutants run here too.
 signoff-1333: channel-final channel-views top-final power-sources
 	signoff run signoff/rhe_channel_1333.toml -j $(THREADS)
 	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel_1333/report.json --configuration rhe_channel_1333 \
