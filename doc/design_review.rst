@@ -399,7 +399,11 @@ at 6.000 ns is planned.
      - Sign-off applies each configuration's period to the bench, and the
        faster grade's top counts each partition at the faster partition
        run's own power (``make signoff-1333``).
-     - Planned: sign-off power and IR of both faster-grade configurations
+     - The top's IR model at DDR3-1333 counts each partition at 33.225 mW,
+       from a power and IR run of ``rhe_channel_1333`` at 6.000 ns on the
+       1,100 MT/s partition layout (commit ``868e498``); no configuration
+       sets a power window in ns (specification, *Power at each grade*).
+       Planned: sign-off power and IR of both faster-grade configurations
        once their layouts close at 6.000 ns
    * - S4
      - At V = 4 the partition has 4,861 flops against five chains of

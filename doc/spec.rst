@@ -1099,6 +1099,28 @@ hammer-phase PRE due on phase 0 therefore takes it, and the workload
 measures 533 at this grade (``runs/bench_ddr3_1333.rst``). The protocol
 model already let a PRE take phase 0 where no column command wanted it.
 
+Power at each grade
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off takes power from the bench's workload run at the configuration's
+own dfi_clk period, so the faster grade's activity is that of a run at
+6.000 ns on the DDR3-1333 case. No configuration sets a power window
+(``from_ns`` and ``to_ns`` of the sign-off's power settings), so the
+activity is averaged over the whole run at both grades. No time in ns is
+written anywhere in the power settings, so none had to be scaled to the
+faster period. The workload runs 9,613 DFI
+cycles at 1,100 MT/s and 10,282 at DDR3-1333 (figure ``bench_cycles``).
+
+The top's IR drop counts each partition at the power of the partition's own
+sign-off run at the same grade: ``signoff/turriff_rhe.partition_power.toml``
+for 1,100 MT/s and ``signoff/turriff_rhe_1333.partition_power.toml`` for
+DDR3-1333, both written by ``flow/power_sources.py``. The faster file holds
+33.225 mW, from a run of power and IR drop alone of ``rhe_channel_1333`` on
+the 1,100 MT/s partition layout, against 28.730 mW at 7.272 ns in release
+1.1: 1.16 times, under the 1.21 ratio of the clocks, since leakage and the
+SRAMs' idle currents do not scale with the clock. ``make signoff-1333``
+writes it again from the partition's whole run once that layout closes.
+
 SRAM view at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
