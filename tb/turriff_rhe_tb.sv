@@ -403,10 +403,23 @@ module turriff_rhe_tb;
   endtask
 
   // Bring-up after a dfi reset: resync, DRAM levels and mode registers.
-  task automatic bring_up(bit precharge = 0, bit resync = 1);
+  // At DDR3-1333 the timing registers are written here, so that the run that asks for it reads their
+  // reset values first; at 1,100 MT/s the packet run reads them after bring-up, as in release 1.1.
+  task automatic bring_up(bit precharge = 0, bit resync = 1, bit check_reset_timings = 0);
     logic [31:0] value;
+    logic [31:0] values [$];
     if (resync) u_host.send_resync();
     for (int ch = 0; ch < 4; ch++) dram_reset_regs(ch);
+    if (grade == GRADE_1333 && check_reset_timings) begin
+      for (int ch = 0; ch < 4; ch++) begin
+        reg_read(ch, TIMING0, 3, values);
+        for (int i = 0; i < values.size(); i++) begin
+          if (values[i] !== reset_value(TIMING0 + i)) begin
+            fail($sformatf("ch%0d TIMING%0d reads %h after reset, expected %h", ch, i, values[i], reset_value(TIMING0 + i)));
+          end
+        end
+      end
+    end
     if (grade == GRADE_1333) begin
       for (int a = TIMING0; a <= TIMING2; a++) reg_write1(4'hF, a, grade_value(grade, a));
     end
@@ -808,7 +821,7 @@ module turriff_rhe_tb;
     logic [31:0] values [$];
     logic [31:0] value;
     int dropped = 0;
-    bring_up();
+    bring_up(.check_reset_timings(1));
     u_host.gap_percent = 30;
     u_host.ready_percent = 60;
     reg_write1(4'hF, SEED, 32'h0000_0001);
