@@ -255,8 +255,7 @@ and bench of all four configurations (each on one core), the early
 constraint checks of both grades and coverage at both grades. The partition's
 early runs of both grades read the same scan-stitched placement and the top's
 the same synthesized netlist, because one layout serves both grades. The
-DDR3-1333 mutants are left to ``make signoff-1333``, whose whole runs include
-them.
+DDR3-1333 mutants are left to ``make signoff`` (see below).
 
 Run ``ci_grades`` was the CI entry in a fresh clone of commit ``868e498``
 with an empty build folder and an empty ``HOME``, timed by ``/usr/bin/time
@@ -325,7 +324,20 @@ took 732 s (top) and 633 s (partition), 2,726 s and 1,620 s of CPU. Both
 passed (top 96.7% and 80%, partition 93.3% and 90%). Added to CI they
 would bring its CPU time to about 12,200 s. With about 10 cores free, as in
 run ``ci_grades``, that alone takes over 1,180 s, so they would not fit CI's
-20 minutes on a shared machine, and they stay in ``make signoff-1333``.
+20 minutes on a shared machine. They run in ``make signoff``, after the
+1,100 MT/s sign-off and the own checks (``make signoff-1333-mutants``), and
+in the whole runs of ``make signoff-1333``.
+
+The partition's 93.3% at DDR3-1333 against 96.7% at 1,100 MT/s came from one
+more survivor, 31 (``u_regs.t_rrd is never reset``). At 1,100 MT/s the packet
+run's register block read after bring-up sees the reset values, but at
+DDR3-1333 the bring-up writes the timing registers first, so no run read a
+reset value of tRRD. The packet run at DDR3-1333 now reads TIMING0 to TIMING2
+of every channel before they are written (commit ``ce8bef8``). A rerun of
+``signoff run signoff/rhe_channel_1333.toml -j 4 --only mutants`` on that bench
+(run mutants_1333_b, 454 s beside other jobs) passed with mutant 31 caught by
+``test=packet`` and the survivors of the 1,100 MT/s grade, 5, 104 and 109:
+96.7% of all mutants and 90% of the control mutants.
 
 .. list-table::
    :header-rows: 1
