@@ -143,3 +143,46 @@ ns (``MR0 0520 sets no CL 9 and WR 10 for DDR3-1333``), a period of 6.500 ns
 Not run here: gate-level runs, coverage and mutants at either grade (sign-off
 and CI run them), and the saturation run at DDR3-1333, whose case is written
 but whose make target runs the 1,100 MT/s grade only.
+
+Sign-off's bench check on all four configurations
+-------------------------------------------------
+
+``signoff run signoff/NAME.toml -j 2 --only lock,design,bench`` on
+``rhe_channel``, ``turriff_rhe``, ``rhe_channel_1333`` and
+``turriff_rhe_1333`` passed at commit ``fb9f5a0`` and again at commit
+``ce8bef8``, whose packet run at DDR3-1333 also reads the timing registers'
+reset values before the bring-up writes them. At ``ce8bef8``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Bench items
+     - activates_per_kcycle
+     - bench_cycles
+   * - ``rhe_channel``
+     - SIGNOFF PARTIAL, lock, design and bench pass
+     - 15 of 15
+     - 571
+     - 9,613
+   * - ``turriff_rhe``
+     - same
+     - 18 of 18
+     - 571
+     - 9,613
+   * - ``rhe_channel_1333``
+     - same
+     - 15 of 15
+     - 533
+     - 10,282
+   * - ``turriff_rhe_1333``
+     - same
+     - 18 of 18
+     - 533
+     - 10,282
+
+The new reset-value read was seen to fail on a bad design: in the partition's
+mutation check at DDR3-1333, mutant 31 (tRRD never reset) survived on the bench
+of ``fb9f5a0`` and was caught by ``test=packet`` on that of ``ce8bef8``
+(``runs/ci_time.rst``).
