@@ -20,7 +20,7 @@ turriff_rhe,bench_reads_per_kcycle,1000
 turriff_rhe,cell_area_um2,269235
 turriff_rhe,core_area_um2,8.8183e+06
 turriff_rhe,die_area_um2,8.84798e+06
-turriff_rhe,excepted_endpoints,5082
+turriff_rhe,excepted_endpoints,5068
 turriff_rhe,exceptions,25
 turriff_rhe,hold_slack_ns,0.084707
 turriff_rhe,max_delays_ns,65.272
