@@ -100,3 +100,7 @@ trial_1333_place_b,rhe_channel,synth,,,,,,493793,,"rerun of trial_1333_place on 
 trial_1333_place_b,rhe_channel,place,-0.21,-9.41,-0.43,,,610720,52,"GRADE=1333, ideal clocks; 96 endpoints miss, all SRAM reads (1P -0.127, 2P -0.205); north outputs +0.023; core not the frozen outline"
 trial_1333_place_c,rhe_channel,synth,,,,,,493793,,"trial on the fixed RTL in the frozen outline (87dc266); 32265 cells, 31300 logic, 4861 flops; would ask for a core of 1048.80 x 1572.48 um"
 trial_1333_place_c,rhe_channel,place,-0.29,-12.76,-0.43,,,615820,52,"GRADE=1333, ideal clocks, frozen core 1044.48 x 1564.92 um; 125 endpoints miss: SRAM reads (1P -0.294, 2P -0.225) and 29 context timers (-0.204)"
+signoff_call4,rhe_channel,signoff,0.277,,0.052,,0,641969,53.8,"one make signoff THREADS=8 call, clean clone of ce8bef8 (RTL with the DDR3-1333 fixes); SIGNOFF PASS, 30 passed"
+signoff_call4,top,signoff,1.137,,0.092,,0,269640,,"same call; SIGNOFF FAIL on record only (excepted_endpoints 5068 against 5082: seven antenna diodes fewer); 30 passed; figure renewed with --record --only exceptions"
+signoff_call5,rhe_channel,signoff,0.277,,0.052,,0,641969,53.8,"one make signoff THREADS=8 call, clean clone of 7aa598e; SIGNOFF PASS, 30 passed (58 min); own checks pass"
+signoff_call5,top,signoff,1.137,,0.092,,0,269640,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18 (39 min); IR 0.655% VDD, 0.667% VSS; hold repair 3.35%; flat DFI hold 0.065 in, 0.099 out"

@@ -4,10 +4,154 @@ Sign-off runs
 Both levels of release 1.1 are signed off by one ``make signoff THREADS=8``
 call from a clean clone with an empty build folder: ``signoff_call3`` at
 commit ``c5983a9`` gave SIGNOFF PASS on the partition and on the top, and
-its own checks passed. Release 1.0 rests on ``signoff_call2`` at commit
+its own checks passed. After the RTL fixes that the DDR3-1333 work found,
+``signoff_call5`` at commit ``7aa598e`` signed the 1,100 MT/s grade off
+again (next section). Release 1.0 rests on ``signoff_call2`` at commit
 ``f216ae2``, described further below. The earlier whole runs (``ch_whole``
 to ``top_whole3``) were started one by one, on the layouts before the top's
 wider grid and channel fix.
+
+After the DDR3-1333 fixes: the 1,100 MT/s grade again
+-----------------------------------------------------
+
+The testbench's first runs at the DDR3-1333 timings found two faults of the
+design that hold at both grades, and the RTL was changed for them (commits
+``e5712a2`` and ``87ea9d9``, ``runs/bench_ddr3_1333.rst``). The 1,100 MT/s
+grade was then signed off again by one ``make signoff THREADS=8`` call from
+a fresh clone with an empty build folder, made as for release 1.1. No
+release was made from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Call
+     - Commit
+     - Wall time
+     - Partition
+     - Top
+     - Own checks
+   * - ``signoff_call4``
+     - ``ce8bef8``
+     - 109 min to the top's verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 30 passed, record failed
+     - not reached
+   * - ``signoff_call5``
+     - ``7aa598e``
+     - 123 min
+     - SIGNOFF PASS, 30 passed (58 min)
+     - SIGNOFF PASS, 31 passed, record 18 of 18 (39 min)
+     - all pass (5 min); DDR3-1333 mutants pass (partition 96.7% / 90% in 373 s, top 96.7% / 80% in 600 s)
+
+The last lines of the four sign-off runs of ``signoff_call5``::
+
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+
+and of the DDR3-1333 mutants, ``rhe_channel_1333`` and then ``turriff_rhe_1333``::
+
+    PASS  mutants      2 of 2 items passed, 373 s
+    PASS  mutants      2 of 2 items passed, 600 s
+
+The two DDR3-1333 runs end in SIGNOFF PARTIAL, as any ``--only`` run does.
+
+``signoff_call4`` failed the top on its record alone, as ``signoff_call1``
+did before release 1.0::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 5068, recorded as 5082 (within 0.02)
+
+The 14 endpoints are seven antenna diodes. The router's antenna repair at
+the top found seven violations in its global route on the release 1.1
+layouts and none on the new ones, so seven ANTENNA cells are gone from the
+top. Their inputs are timing endpoints, on nets from functional inputs, and
+the shift mode's two exceptions on those inputs (``set_max_delay`` and
+``set_false_path -hold``) each covered them: 776 endpoints each in release
+1.1, 769 now. This was read from the exceptions check's endpoint lists of
+two runs of ``signoff run signoff/turriff_rhe.toml --only exceptions``, one
+on a rebuild of release 1.1 (``c5983a9``, 5,082 excepted endpoints, as
+recorded) and one on the build of the call (5,068). The figure was renewed
+with ``--record --only exceptions`` on that build (commit ``7aa598e``),
+and ``signoff_call5`` was made from a fresh clone of that commit.
+
+The call took 6 minutes for the two layouts, 58 for the partition's run,
+39 for the top's, 5 for the own checks and 16 for the DDR3-1333 mutants of
+both levels, which ``make signoff`` now runs last (``make
+signoff-1333-mutants``). Its clone had no changes after the call: the
+partition power file and the route pictures that it writes equal the
+committed ones. Two earlier attempts are not counted: one was lost when its machine was
+replaced during the top's run, and one was stopped 30 minutes in, to take
+the bench change of commit ``ce8bef8``.
+
+.. list-table:: Figures of signoff_call5 against signoff_call3 (release 1.1)
+   :header-rows: 1
+
+   * - Figure
+     - Partition 1.1
+     - Partition now
+     - Top 1.1
+     - Top now
+   * - Setup slack, func, slow (ns)
+     - 0.349
+     - 0.277
+     - 1.075
+     - 1.137
+   * - Hold slack, fast (ns)
+     - 0.090
+     - 0.052
+     - 0.085
+     - 0.092
+   * - Cells at synthesis
+     - 31,742
+     - 32,073
+     - 8,112
+     - 8,119
+   * - Wire length (m)
+     - 2.518
+     - 2.512
+     - 2.038
+     - 2.026
+   * - Power, typical (mW)
+     - 28.73
+     - 28.29
+     - 139.32
+     - 137.72
+   * - Static IR drop
+     - 0.071%
+     - 0.071% VDD, 0.062% VSS
+     - 0.655% VDD, 0.668% VSS
+     - 0.655% VDD, 0.667% VSS
+   * - Mutants, all / control
+     - 96.7% / 90%
+     - 96.7% / 90%
+     - 96.7% / 80%
+     - 96.7% / 80%
+   * - Coverage, lines / branches
+     - 100% / 99.4%
+     - 100% / 99.4%
+     - 99.7% / 98.3%
+     - 99.7% / 98.3%
+   * - dfi_clk insertion, slow (ns); skew with SRAM pins (ns)
+     - 1.541; 0.268
+     - 1.472; 0.262
+     - 3.005; 0.451
+     - 3.047; 0.516
+   * - Hold-repair cells, share of standard-cell area
+     - 0.43%
+     - 0.58%
+     - 1.68%
+     - 3.35%
+   * - Flat DFI hold, fast (ns), in / out
+     - n/a
+     - n/a
+     - 0.097 / 0.088
+     - 0.065 / 0.099
+
+The partition's worst setup path is now in the read-tag logic
+(``u_rd_tag.read_pointer[0]`` to ``u_rd_tag.head_random[15]``, 0.277 ns),
+and its worst hold is 0.052 ns at the fast corner. Flat DFI input hold fell
+to 0.065 ns (``ch2_dfi_rddata[54]``). Both pass; they are smaller margins
+than release 1.1 had, and the closure job at 6.000 ns starts from them.
 
 Release 1.1
 -----------

@@ -18,6 +18,20 @@ from a clean clone with an empty build folder, `signoff_call3` at commit
 checks passed (`runs/signoff.rst`). Release 1.1 rests on that call. What is
 still open is listed under [Open items](#open-items).
 
+**Since release 1.1:** a faster speed grade, DDR3-1333 (dfi_clk at 6.000
+ns), is in preparation and **not signed off**
+(see [DDR3-1333 grade](#ddr3-1333-grade-in-preparation)). Its testbench runs
+found two faults of the design that hold at both grades, and the RTL was
+changed for them. The 1,100 MT/s grade was then signed off again from a
+clean clone by one `make signoff THREADS=8` call, `signoff_call5` at
+commit `7aa598e`: SIGNOFF PASS on the partition (30 checks) and the top (31
+checks), the own checks passing, and the DDR3-1333 mutants passing at both
+levels, in 123 minutes (`runs/signoff.rst`, which also gives the figures
+that moved: partition setup 0.277 ns and hold 0.052 ns, top hold repair
+3.35%, flat DFI input hold 0.065 ns). No new release was made: `make
+release` and `make handoff` were not run on that build, and the figures
+below are those of release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is commit `c5983a9` (tag `release-1.1`). Its single
@@ -62,6 +76,38 @@ Delivered:
 - Integration notes (`doc/integration.rst`), specification, interface and
   design review (`doc/`), the testbench (`tb/`) and the run records
   (`runs/`).
+
+## DDR3-1333 grade (in preparation)
+
+The faster grade runs each channel's devices at DDR3-1333, dfi_clk at
+6.000 ns with 0.180 ns of setup uncertainty, from the same RTL and the same
+layout of each level, with the same outline and pin places
+(`doc/spec.rst`, section *Speed grades*). Its timing closure is a job of its
+own, which has not started: the grade is not signed off, and release 1.1 and
+the figures above are those of the 1,100 MT/s grade. What stands:
+
+| Item | State | Source |
+|---|---|---|
+| Specification: targets of both grades, DDR3-1333 register settings in nCK, derivations | written | `doc/spec.rst`, *Speed grades* |
+| Bench cases at both grades from one generator; 1,100 MT/s files byte for byte those of release 1.1 | written | `model/gen_cases.py`, `tests/cases/ddr3_1333/` |
+| Testbench: grade from the dfi_clk period that sign-off applies; DDR3-1333 timings, mode registers and device minimums at 6.000 ns | all 12 runs pass at 6.000 ns and at 7.272 ns | `tb/README.rst`, `runs/bench_ddr3_1333.rst` |
+| Refresh run at 6.000 ns (release 1.1 bench: `ch0 register 047 reads 0`) | cause found: a REF closed the row before each flip-log fill, which is not counted; case changed at DDR3-1333 | `runs/bench_ddr3_1333.rst` |
+| Design faults found by the runs at 6.000 ns | fixed in the RTL: hammer-phase PRE on phase 0 (`e5712a2`), REF and raw commands wait for tRFC (`87ea9d9`) | same |
+| Sustained activates per 1,000 DFI cycles at DDR3-1333 | 533 (goal at least 533) | bench run `workload`, sign-off bench at 6.000 ns |
+| Sign-off configurations `rhe_channel_1333`, `turriff_rhe_1333` | `--only lock,design,bench` passes on both | `signoff/*_1333.toml`, `constraints/dfi_grade_1333.sdc` |
+| Top's IR model at the grade's own partition power | 33.225 mW a partition, from a power and IR run at 6.000 ns on the 1,100 MT/s layout | `signoff/turriff_rhe_1333.partition_power.toml` |
+| Trial synthesis and placement of the partition at 6.000 ns (run trial_1333_place_c) | 32,265 cells, 4,861 flops; worst setup -0.29 ns, TNS -12.76 ns, 125 endpoints | `runs/trial_1333_place.rst` |
+| Mutants at DDR3-1333, in `make signoff` | partition 96.7% / 90%, top 96.7% / 80% in `signoff_call5` | `runs/signoff.rst`, `runs/ci_time.rst` |
+| Design review rows S1 to S9 | S1, S4 to S9 covered; S2, S3 planned for the closure | `doc/design_review.rst`, *Speed grade DDR3-1333* |
+
+Worst setup slack by class at placement in the frozen outline, slow corner,
+scan flops and clock gates in, 5% OCV and 0.180 ns uncertainty (run
+trial_1333_place_c): SRAM read 1P -0.294 ns, 2P -0.225 ns, other register
+paths (the read contexts' timers) -0.204 ns, north outputs +0.152 ns,
+read-tag logic +0.154 ns, reset recovery +0.281 ns, activate loop +0.467 ns,
+north inputs +0.740 ns, DFI outputs +1.623 ns, DFI inputs +2.132 ns. The
+partition has no host or pass-through ports; the top was not placed at
+6.000 ns, since the partition does not pass its clock tree stage there.
 
 ## Targets and measured results
 
@@ -126,8 +172,9 @@ outside CI).
 
 | Command | What it does |
 |---|---|
-| `make -j5 ci` | The test command that CI runs (`.ci/run`) on 15 cores: function checks of both levels, each check a sign-off run of its own, the partition through global placement, equivalence of that netlist, early constraint checks of both levels, floorplan and scan rules |
-| `make signoff THREADS=8` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, and the own checks; 99 minutes in `signoff_call3` (the default is `THREADS=4`) |
+| `make -j7 ci` | The test command that CI runs (`.ci/run`) on 15 cores: lock, design and bench of all four configurations (both levels at both grades), coverage at both grades, mutants at 1,100 MT/s, each a sign-off run of its own; the partition through global placement, equivalence of that netlist, early constraint checks of both levels at both grades, floorplan and scan rules |
+| `make signoff THREADS=8` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, the own checks, and the DDR3-1333 mutants of both levels (`make signoff-1333-mutants`), which do not fit CI's time; 123 minutes in `signoff_call5` (99 in `signoff_call3`, before the mutants were added; the default is `THREADS=4`) |
+| `make signoff-1333` | Whole sign-off runs of the DDR3-1333 configurations on the same layouts, with the partition's power written into the top's IR model in between; they cannot pass before the grade's timing closure |
 | `make -j2 release THREADS=6` | `signoff run --release` on both levels of the build that `make signoff` made, side by side, each into `build/release/` (targets `release-channel`, `release-top`) |
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with a manifest, checked against the layouts (`runs/handoff.rst`) |
 | `make channel-final`, `make top-final` | One level to GDS |
@@ -141,6 +188,27 @@ outside CI).
 
 `signoff/pending` is empty. The items below are limits of what was
 checked or modelled, and weaknesses found along the way.
+
+- **DDR3-1333 is not signed off.** Its timing closure has not started. At
+  placement in the frozen outline the partition misses by 0.294 ns (1P SRAM
+  read), 0.225 ns (2P SRAM read) and 0.204 ns (the read contexts' timers);
+  no clock tree, route, fast corner, power or IR drop of a layout closed at
+  6.000 ns exists, and the top was not placed at that period
+  (`runs/trial_1333_place.rst`). Design review rows S2 (SRAM clocks early
+  inside the skew) and S3 (sign-off power and IR at 6.000 ns) are planned
+  for the closure. `make signoff-1333` cannot pass until then.
+- **DDR3-1333 mutants** run in `make signoff`, not in CI, which has no room
+  for their 72 CPU minutes (`runs/ci_time.rst`). A partition mutant that left tRRD
+  unreset survived at DDR3-1333 only, since that grade's bring-up writes the
+  timing registers before any read; the packet run now reads their reset
+  values first, and the rerun caught it (96.7% / 90%, survivors 5, 104 and
+  109 as at 1,100 MT/s; `runs/ci_time.rst`).
+- **Refresh case at 1,100 MT/s.** The case is release 1.1's, byte for byte.
+  It passes, but most of channel 0's closes there come from a REF, which
+  REOPEN_COUNT does not count: at dfi_clk periods of 7.20 to 7.34 ns it
+  counted 1 to 4 closes, against 16 to 32 for the DDR3-1333 case at 5.95 to
+  6.05 ns. A latency change can make the 1,100 MT/s check fail without a
+  fault of the design (`runs/bench_ddr3_1333.rst`).
 
 - **Mutants.** Both levels pass (partition 96.7% and 90%, top 96.7% and
   80%). The partition's survivors 5 and 109 change no port. Survivor 104
@@ -181,8 +249,9 @@ checked or modelled, and weaknesses found along the way.
   from the register nearest the mean clock arrival of the top's own
   registers, flat timing from that of all registers, 51 ps apart at the
   fast corner. The partition's hold repair keeps 60 ps in hand on the DFI
-  paths, so both pass (flat 0.097 ns in, 0.088 ns out), but which
-  reference is right is not settled (`runs/dfi_hold.rst`).
+  paths, so both pass (flat 0.097 ns in, 0.088 ns out in release 1.1, 0.065
+  and 0.099 ns in `signoff_call5`), but which reference is right is not
+  settled (`runs/dfi_hold.rst`).
 - **Spares and decap.** There is no spare flop; an ECO builds a register
   from two spare MUX2 latches. The decap leaks 42 uW in each partition, five
   times its logic's leakage (0.15% of its power). At the top, 63 gaps of four
@@ -197,7 +266,12 @@ checked or modelled, and weaknesses found along the way.
   partition instances run one netlist, and after release only the ports are
   checked, since registers fed from unwritten SRAMs hold X
   (`runs/reset_xcheck_top.rst`).
-- **CI time.** The clean-checkout CI entry (`.ci/run`, `make -j5 ci`, each
+- **CI time.** With both grades, the clean-clone CI entry (`.ci/run`,
+  `make -j7 ci`) passed in 872 s at commit `868e498`, beside a whole
+  sign-off run of the partition in another build folder; its longest path
+  is the four coverage runs after the layout stages. No run on an idle
+  machine was made with both grades. Before the grade was added, the
+  clean-checkout CI entry (`.ci/run`, `make -j5 ci`, each
   function check a sign-off run of its own) passed in 667 s at commit
   `fee98de` with the machine otherwise nearly idle, against 1,116 s for the
   old command. Beside other heavy jobs it took 1,068 s, and at commit
@@ -209,5 +283,9 @@ checked or modelled, and weaknesses found along the way.
   so it needs those runs in `build/signoff/` (`runs/handoff_sdc.rst`). The
   Liberty models cover the functional mode only (`runs/handoff.rst`).
 - **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
-  there on. The two later changes to `rtl/` touch only assertion lines that
-  synthesis does not read (commits `5b526dd` and `7b5ab3a`).
+  there on. Four changes to `rtl/` have been made since. Two touch only
+  assertion lines that synthesis does not read (commits `5b526dd` and
+  `7b5ab3a`). Two change the function, for faults that the testbench found
+  at the DDR3-1333 timings and that apply at both grades (commits `e5712a2`
+  and `87ea9d9`, `runs/bench_ddr3_1333.rst`); release 1.1 does not have
+  them.
