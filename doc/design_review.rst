@@ -440,7 +440,9 @@ at 6.000 ns is planned.
      - test=refresh at both periods, REOPEN_COUNT checked; 16 to 32
        counted closes at 5.95 to 6.05 ns (``runs/bench_ddr3_1333.rst``).
        The 1,100 MT/s case is that of release 1.1 and keeps its weakness
-       (1 to 4 counted closes at 7.20 to 7.34 ns)
+       (1 to 4 counted closes at 7.20 to 7.34 ns). With both RTL fixes the
+       1,100 MT/s grade passed sign-off again in one ``make signoff`` call
+       (``signoff_call5``, ``runs/signoff.rst``)
    * - S7
      - The plan lets chains grow beyond 1,000 flops if re-pipelining needs
        more than 139, but the requirements allow no chain over 1,000
