@@ -352,3 +352,45 @@ of every channel before they are written (commit ``ce8bef8``). A rerun of
      - ``.ci/run`` (``make -j7 ci``)
      - beside a whole sign-off run of the partition (about 4.7 cores)
      - 872 s
+
+At the end of the grade's first step
+------------------------------------
+
+Run ``ci15`` was the CI entry in a fresh clone of commit ``7aa598e`` (both
+grades, the DDR3-1333 packet run's reset-value read), with an empty build
+folder and an empty ``HOME``, timed by ``/usr/bin/time -v``, in the same
+environment as run ``ci_grades``. It passed in 1,451 s (24.2 minutes), every
+sign-off run passing, and took 10,574 s of CPU. That is over CI's 20 minutes:
+the machine was shared with a whole ``make signoff THREADS=8`` call in another
+clone, whose partition run held eight threads throughout, and the one-minute
+load average stood at about 21 for most of the run. The four bench runs, on
+one core each, took 989 to 1,021 s against 582 to 590 s in run ``ci_grades``,
+the 1,100 MT/s mutants 1,159 s (partition) and 1,238 s (top), and the four
+coverage runs 419 to 444 s. Run ``ci16`` repeated it on the same commit, again a fresh clone with an
+empty build folder and an empty ``HOME``, once the sign-off call had ended and
+the machine was otherwise idle. It passed in 796 s (13.3 minutes) with 9,424
+s of CPU. The bench runs took 526 to 538 s, the 1,100 MT/s mutants 628 s
+(partition) and 695 s (top), the early runs 52 to 61 s, and the four coverage
+runs 276 to 288 s after the layout stages. CI's 20 minutes hold with 6.7
+minutes to spare on an idle machine of this size; on a machine shared with a
+sign-off call they did not (run ``ci15``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Machine
+     - Whole CI
+   * - ci15
+     - ``7aa598e`` (both grades)
+     - ``.ci/run`` (``make -j7 ci``)
+     - beside a ``make signoff THREADS=8`` call (load about 21)
+     - 1,451 s
+   * - ci16
+     - ``7aa598e`` (both grades)
+     - ``.ci/run`` (``make -j7 ci``)
+     - otherwise idle
+     - 796 s
+

@@ -267,10 +267,11 @@ checked or modelled, and weaknesses found along the way.
   checked, since registers fed from unwritten SRAMs hold X
   (`runs/reset_xcheck_top.rst`).
 - **CI time.** With both grades, the clean-clone CI entry (`.ci/run`,
-  `make -j7 ci`) passed in 872 s at commit `868e498`, beside a whole
-  sign-off run of the partition in another build folder; its longest path
-  is the four coverage runs after the layout stages. No run on an idle
-  machine was made with both grades. Before the grade was added, the
+  `make -j7 ci`) passed in 796 s at commit `7aa598e` on an otherwise idle
+  machine (run `ci16`), and in 1,451 s, over its 20 minutes, beside a
+  `make signoff THREADS=8` call (run `ci15`); its longest path is the four
+  coverage runs after the layout stages (`runs/ci_time.rst`). Before the
+  grade was added, the
   clean-checkout CI entry (`.ci/run`, `make -j5 ci`, each
   function check a sign-off run of its own) passed in 667 s at commit
   `fee98de` with the machine otherwise nearly idle, against 1,116 s for the
