@@ -84,7 +84,7 @@ The faster grade runs each channel's devices at DDR3-1333, dfi_clk at
 layout of each level, with the same outline and pin places
 (`doc/spec.rst`, section *Speed grades*). Its timing closure is a job of its
 own, which has not started: the grade is not signed off, and release 1.1 and
-the figures above are those of the 1,100 MT/s grade. What stands:
+the figures in the next section are those of the 1,100 MT/s grade. What stands:
 
 | Item | State | Source |
 |---|---|---|
