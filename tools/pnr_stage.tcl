@@ -40,6 +40,9 @@ switch $stage {
   path_classes {
     check_run {clocked timed}
   }
+  sram_timing {
+    check_run {clocked timed}
+  }
   default {
     error "no checks are named for stage $stage"
   }
