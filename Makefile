@@ -6,9 +6,10 @@ SHELL := /bin/bash
 BUILD := build
 THREADS ?= 4
 
-# dfi_clk speed grade: 1100 (1,100 MT/s) or 1333 (DDR3-1333)
+# dfi_clk speed grade of the layout: 1333 (DDR3-1333, 6.000 ns) or 1100 (1,100 MT/s, 7.272 ns). One layout at
+# the faster grade serves both grades.
 # Every reader of the functional constraints reads the grade file first.
-GRADE ?= 1100
+GRADE ?= 1333
 GRADE_SDC := constraints/dfi_grade_$(GRADE).sdc
 ifeq ($(wildcard $(GRADE_SDC)),)
 $(error GRADE=$(GRADE) has no grade file $(GRADE_SDC))
@@ -28,7 +29,8 @@ include flow/grade.mk
   ci-bench-top-1333 ci-bench-channel-1333 ci-coverage-top-1333 ci-coverage-channel-1333 \
   ci-mutants-top-1333 ci-mutants-channel-1333 \
   ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-early-channel-1333 ci-early-top-1333 ci-floorplan \
-  signoff signoff-1333 signoff-1333-mutants release release-channel release-top handoff power-sources clean
+  signoff signoff-1100 signoff-1333 signoff-channel-1100 signoff-channel-1333 \
+  signoff-top-1100 signoff-top-1333 release release-channel release-top handoff power-sources clean
 
 all: channel-place top-place
 
@@ -106,29 +108,34 @@ power-sources: channel-final top-final
 	python3 flow/power_sources.py --top-def $(BUILD)/turriff_rhe/final.def --partition-def $(BUILD)/rhe_channel/final.def \
 	  --instance u_channel0 --top-out signoff/turriff_rhe.power.toml --partition-out signoff/rhe_channel.power.toml
 
-# Every level to GDS, the sign-off command on both, and the own checks
-# The top's IR drop counts each partition at the power of the partition's own run.
+# Every level to GDS once at the faster grade, the sign-off command on both levels at both grades, and
+# the own checks at both grades. The two grades' runs go side by side, each on half of THREADS. The
+# top's IR drop counts each partition at the power of the partition's own run at the same grade.
+SIGNOFF_HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
 signoff: channel-final channel-views top-final power-sources
-	signoff run signoff/rhe_channel.toml -j $(THREADS)
-	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel/report.json --configuration rhe_channel \
-	  --power-out signoff/turriff_rhe.partition_power.toml
-	signoff run signoff/turriff_rhe.toml -j $(THREADS)
-	$(MAKE) scan-shift reset-xcheck flat-timing channel-targets top-targets
-	$(MAKE) signoff-1333-mutants
+	$(MAKE) -j2 THREADS=$(SIGNOFF_HALF_THREADS) signoff-channel-1100 signoff-channel-1333
+	$(MAKE) -j2 THREADS=$(SIGNOFF_HALF_THREADS) signoff-top-1100 signoff-top-1333
+	$(MAKE) scan-shift reset-xcheck channel-targets top-targets
+	$(MAKE) flat-timing FLAT_GRADE=1333
+	$(MAKE) flat-timing FLAT_GRADE=1100
 
-# The DDR3-1333 grade's mutants, which would not fit CI's time, run with make signoff. They judge
-# the testbench at the grade's timings on the same RTL, so they need no layout.
-signoff-1333-mutants:
-	signoff run signoff/rhe_channel_1333.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/rhe_channel_1333.mutants
-	signoff run signoff/turriff_rhe_1333.toml -j $(THREADS) --only mutants --out $(BUILD)/signoff/turriff_rhe_1333.mutants
+# Whole runs of one grade: the partition, its power into the top's IR model, then the top
+define signoff_grade
+signoff-channel-$(1):
+	signoff run signoff/rhe_channel$(2).toml -j $$(THREADS)
+	python3 flow/power_sources.py --partition-report $$(BUILD)/signoff/rhe_channel$(2)/report.json \
+	  --configuration rhe_channel$(2) --power-out signoff/turriff_rhe$(2).partition_power.toml
 
-# The DDR3-1333 grade on the same layouts: the partition's run, its power into the top's IR model,
-# then the top's run. These are whole runs, so the grade's mutants run here too.
-signoff-1333: channel-final channel-views top-final power-sources
-	signoff run signoff/rhe_channel_1333.toml -j $(THREADS)
-	python3 flow/power_sources.py --partition-report $(BUILD)/signoff/rhe_channel_1333/report.json --configuration rhe_channel_1333 \
-	  --power-out signoff/turriff_rhe_1333.partition_power.toml
-	signoff run signoff/turriff_rhe_1333.toml -j $(THREADS)
+signoff-top-$(1):
+	signoff run signoff/turriff_rhe$(2).toml -j $$(THREADS)
+
+signoff-$(1): channel-final channel-views top-final power-sources
+	$$(MAKE) signoff-channel-$(1)
+	$$(MAKE) signoff-top-$(1)
+endef
+$(eval $(call signoff_grade,1100,))
+$(eval $(call signoff_grade,1333,_1333))
 
 # The release bars on the levels that make signoff built, each into a folder of its own. The top's
 # run reads the partition's whole run of make signoff, so make -j2 release runs the two side by side.

@@ -28,7 +28,8 @@ CHANNEL_HOLD_SHARE := 0.10
 export CHANNEL_BUILD CHANNEL_NETLIST CHANNEL_SDC
 
 .PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-equivalence channel-picture channel-stamps \
-  channel-cts channel-route channel-final channel-views channel-targets channel-path-classes
+  channel-cts channel-route channel-final channel-views channel-targets channel-path-classes \
+  channel-sram-timing $(CHANNEL_SRAM_TIMING)
 
 channel-synth: $(CHANNEL_NETLIST)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
@@ -125,13 +126,34 @@ channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach sram,1P 2P,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef)
 
+# SRAM pins on the final layout as it stands, setup at the slow corner and hold at the fast one, at
+# both grades. It rebuilds nothing, so the one layout is timed at both periods.
+CHANNEL_SRAM_TIMING := $(foreach grade,1333 1100,$(foreach corner,slow fast,sram-timing-$(grade)-$(corner)))
+
+channel-sram-timing: $(CHANNEL_SRAM_TIMING)
+
+define channel_sram_timing_rule
+sram-timing-$(1)-$(2):
+	@for file in $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.$(2).spef constraints/dfi_grade_$(1).sdc; do \
+	  test -s $$$$file || { echo "channel-sram-timing: no $$$$file"; exit 1; }; done
+	@mkdir -p $(CHANNEL_BUILD)/reports
+	rm -f $(CHANNEL_BUILD)/reports/sram_timing_$(1)_$(2).rpt
+	GRADE_SDC=constraints/dfi_grade_$(1).sdc SRAM_TIMING_CORNER=$(2) SRAM_TIMING_REPORT=$(CHANNEL_BUILD)/reports/sram_timing_$(1)_$(2).rpt \
+	  $$(call channel_layout_stage,$(CHANNEL_FLOW)/sram_timing.tcl,$(CHANNEL_BUILD)/sram_timing_$(1)_$(2).log)
+	cat $(CHANNEL_BUILD)/reports/sram_timing_$(1)_$(2).rpt
+endef
+$(foreach grade,1333 1100,$(foreach corner,slow fast,$(eval $(call channel_sram_timing_rule,$(grade),$(corner)))))
+
 # Worst setup paths by class on the placement as it stands, at the grade that GRADE names
 # It does not rebuild the placement, so a placement made at one grade can be timed at the other.
-CHANNEL_CLASSES := $(CHANNEL_BUILD)/reports/place_classes_$(GRADE).rpt
+# CLASSES_STAGE names another stage's database (cts, route, final) for the same table behind the tree.
+CLASSES_STAGE ?= place
+CHANNEL_CLASSES := $(CHANNEL_BUILD)/reports/$(CLASSES_STAGE)_classes_$(GRADE).rpt
 
 channel-path-classes:
-	@test -s $(CHANNEL_BUILD)/place.odb || { echo "channel-path-classes: no $(CHANNEL_BUILD)/place.odb"; exit 1; }
-	CLASSES_REPORT=$(CHANNEL_CLASSES) $(call channel_layout_stage,$(CHANNEL_FLOW)/path_classes.tcl,$(CHANNEL_BUILD)/path_classes_$(GRADE).log)
+	@test -s $(CHANNEL_BUILD)/$(CLASSES_STAGE).odb || { echo "channel-path-classes: no $(CHANNEL_BUILD)/$(CLASSES_STAGE).odb"; exit 1; }
+	CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_REPORT=$(CHANNEL_CLASSES) \
+	  $(call channel_layout_stage,$(CHANNEL_FLOW)/path_classes.tcl,$(CHANNEL_BUILD)/path_classes_$(CLASSES_STAGE)_$(GRADE).log)
 	cat $(CHANNEL_CLASSES)
 
 # Equivalence of the netlist at the end of global placement, scan stitched, with the RTL

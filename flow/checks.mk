@@ -129,8 +129,13 @@ endif
 	  > $(RESET_XCHECK_TOP_DIR)/files.f
 	$(call checks_simulate,$(RESET_XCHECK_TOP_DIR),reset_xcheck_tb,reset xcheck)
 
-# Flat timing, each corner and mode in a session of its own
+# Flat timing, each corner and mode in a session of its own, at the grade that FLAT_GRADE names. It
+# needs no layout stage of that grade, so the one layout is timed at both grades.
 FLAT_PERIOD_SCALE ?= 1.0
+FLAT_GRADE ?= $(GRADE)
+FLAT_GRADE_SDC := constraints/dfi_grade_$(FLAT_GRADE).sdc
+FLAT_DIR := $(CHECKS_BUILD)/flat_timing/$(FLAT_GRADE)
+flat-timing: export GRADE_SDC = $(FLAT_GRADE_SDC)
 flat-timing: export FLAT_TOP_NETLIST = $(CHECKS_TOP_NETLIST)
 flat-timing: export FLAT_TOP_SPEF = $(CHECKS_TOP_SPEF)
 flat-timing: export FLAT_PARTITION_NETLIST = $(CHECKS_CHANNEL_NETLIST)
@@ -139,11 +144,13 @@ flat-timing: export FLAT_STAGES = top=$(CHECKS_TOP_STAGE) partition=$(CHECKS_CHA
 flat-timing: export FLAT_PERIOD_SCALE := $(FLAT_PERIOD_SCALE)
 
 flat-timing: checks-inputs $(CHECKS_TOP_NETLIST) $(foreach corner,slow fast,$(subst CORNER,$(corner),$(CHECKS_TOP_SPEF) $(CHECKS_CHANNEL_SPEF)))
-	mkdir -p $(CHECKS_BUILD)/flat_timing
+	@test -s $(FLAT_GRADE_SDC) || { echo "flat timing: no grade file $(FLAT_GRADE_SDC)"; exit 1; }
+	mkdir -p $(FLAT_DIR)
+	@echo "flat timing at $(FLAT_GRADE_SDC)"
 	@status=0; \
 	for corner in slow fast; do \
 	  for mode in func shift; do \
-	    report=$(CHECKS_BUILD)/flat_timing/$$corner.$$mode.rpt; \
+	    report=$(FLAT_DIR)/$$corner.$$mode.rpt; \
 	    rm -f $$report; \
 	    $(call checks_flat_timing,$$corner,$$mode,$$report,$${report%.rpt}.log) || status=1; \
 	    if [ -s $$report ]; then cat $$report; else tail -20 $${report%.rpt}.log; status=1; fi; \

@@ -24,7 +24,8 @@ TOP_VIEWS := $(TOP_PARTITION_VIEWS)/rhe_channel.lef $(foreach corner,slow fast t
 
 # Top shares of the targets (specification, dfi_clk insertion and skew, and the hold repair budget).
 # dfi_clk is held to them over the whole hierarchy, partition registers included.
-TOP_DFI_INSERTION_NS := 5.1
+# The DDR3-1333 grade allows dfi_clk 4.2 ns of insertion, against 5.1 ns at 1,100 MT/s.
+TOP_DFI_INSERTION_NS := $(if $(filter 1333,$(GRADE)),4.2,5.1)
 TOP_DFI_SKEW_NS := 0.8
 TOP_INSERTION_NS := 3.0
 TOP_SKEW_NS := 0.5

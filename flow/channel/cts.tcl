@@ -166,6 +166,70 @@ set_propagated_clock [all_clocks]
 
 set_flow_margins
 
+# SRAM clocks early
+# Read data leaves an SRAM 5.3 to 5.5 ns after its clock at the slow corner, so behind a balanced
+# tree the capture flops miss at 6.000 ns. Each SRAM clock pin that launches read data gets a clock
+# buffer of its own next to it, whose input then climbs the tree one level at a time until the read
+# paths keep the margin or it has climbed the set number of levels. Wired straight to a net higher up,
+# the pin saw a slew of 0.55 ns. The clock pins of the 2P SRAMs' write ports stay on their leaves.
+proc read_slack {pins} {
+  set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    error "no read path through [llength $pins] SRAM pins"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} {
+    continue
+  }
+  set read_pins {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend read_pins [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $read_pins]} {
+    continue
+  }
+  set clock_pin [$sram findITerm [expr {[$sram findITerm B_CLK] eq "NULL" ? "A_CLK" : "B_CLK"}]]
+  set before [read_slack $read_pins]
+
+  set leaf [$clock_pin getNet]
+  set name [string map {. _ / _} [$sram getName]]_clock
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
+  lassign [$clock_pin getAvgXY] found x y
+  $buffer setLocation $x [expr {[[$sram getBBox] yMin] - round(6.0 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm X] connect $net
+  $clock_pin disconnect
+  $clock_pin connect $net
+  set input [$buffer findITerm A]
+  estimate_parasitics -placement
+
+  set levels 0
+  while {[read_slack $read_pins] < $sram_read_margin && $levels < $sram_clock_levels} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [set above [[$driver getInst] findITerm A]] eq "NULL" || [$above getNet] eq "NULL"} {
+      break
+    }
+    set parent [$above getNet]
+    $input disconnect
+    $input connect $parent
+    estimate_parasitics -placement
+    incr levels
+  }
+  puts [format "SRAM clock %s/%s: read slack %.3f -> %.3f ns, own buffer on net %s, %d levels above the leaf" \
+    [$sram getName] [[$clock_pin getMTerm] getName] $before [read_slack $read_pins] [[$input getNet] getName] $levels]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Repair
 repair_design
 estimate_parasitics -placement

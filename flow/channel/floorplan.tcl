@@ -58,7 +58,7 @@ set_routing_layers -signal $signal_layers
 
 # SRAMs
 # The hammer list sits on top, right under the north band, and the two flip-log halves below it.
-# All three are flush with the west edge at R0, so their pins face the logic to the south.
+# All three stand at the west edge at R0, so their pins face the logic to the south.
 set srams {}
 foreach master $sram_masters {
   set named {}
@@ -76,22 +76,23 @@ foreach name $srams {
   set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   set y [expr {$core_y0 + floor(($y_top - $height - $core_y0) / $row_height) * $row_height}]
   $inst setOrient R0
-  $inst setLocation [expr {round($core_x0 * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setLocation [expr {round(($core_x0 + $sram_west_gap) * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "sram %s at (%.2f, %.2f), %.2f x %.2f um" $name $core_x0 $y $width $height]
+  puts [format "sram %s at (%.2f, %.2f), %.2f x %.2f um" $name [expr {$core_x0 + $sram_west_gap}] $y $width $height]
 
   # Halo
   # The ring round each SRAM, and so the channels between them, takes cells at a low density only.
   # That keeps the channels open for wires while the capture flops and buffers of the upper
   # SRAMs' pins can still sit next to them.
   create_blockage -max_density $sram_halo_density -region [list $core_x0 [expr {max($core_y0, $y - $sram_halo)}] \
-    [expr {$core_x0 + $width + $sram_halo}] [expr {min($core_y1, $y + $height + $sram_halo)}]]
+    [expr {$core_x0 + $sram_west_gap + $width + $sram_halo}] [expr {min($core_y1, $y + $height + $sram_halo)}]]
   set y_top [expr {$y - $sram_halo}]
 }
 
 # Rows stop short of the SRAMs, so no Metal1 rail runs along an SRAM edge or ends on it, and no
-# cell's NWell comes within the well spacing of the SRAMs' NWell and buried layer (3.2 um)
-cut_rows -halo_width_x $sram_row_gap -halo_width_y $sram_row_gap
+# cell's NWell comes within the well spacing of the SRAMs' NWell and buried layer (3.2 um). Across
+# the SRAMs the cut also takes the strip west of them.
+cut_rows -halo_width_x [expr {$sram_row_gap + $sram_west_gap}] -halo_width_y $sram_row_gap
 
 # Pins
 # South: the DFI, in the order of the data flow from west to east. Read data enters next to the

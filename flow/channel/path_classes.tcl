@@ -1,9 +1,12 @@
-# rhe_channel worst setup paths by class on the placed database, ideal clocks as the placement stage times them
+# rhe_channel worst setup paths by class on the database of one stage, timed as that stage times it
 
 source [file dirname [info script]]/settings.tcl
 
-open_stage place
-estimate_parasitics -placement
+set stage [expr {[info exists env(CLASSES_STAGE)] ? $env(CLASSES_STAGE) : "place"}]
+open_stage $stage
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
 # Start and end sets
@@ -95,7 +98,7 @@ proc describe {path_end} {
 # Every endpoint's worst path, for the count of misses and the last rows
 set everything [path_ends {} 1000000]
 if {![llength $everything]} {
-  error "path classes: no timed path in $build_dir/place.odb"
+  error "path classes: no timed path in $build_dir/$stage.odb"
 }
 set missed [dict create]
 foreach path_end $everything {
@@ -105,9 +108,9 @@ foreach path_end $everything {
 }
 
 set report [open $env(CLASSES_REPORT) w]
-puts $report "rhe_channel placed database [file normalize $build_dir/place.odb]"
+puts $report "rhe_channel $stage database [file normalize $build_dir/$stage.odb]"
 puts $report "grade [file tail $grade_file]: dfi_clk period $dfi_period ns, setup uncertainty $dfi_setup_uncertainty ns"
-puts $report "slow corner, ideal clocks, placement parasitics estimate, derates and case analysis of the functional constraints"
+puts $report "slow corner, [dict get {place {ideal clocks, placement parasitics estimate} cts {propagated clocks, placement parasitics estimate} route {propagated clocks, extracted parasitics} final {propagated clocks, extracted parasitics}} $stage], derates and case analysis of the functional constraints"
 puts $report "endpoints timed [llength $everything], with negative slack [dict size $missed]"
 puts $report ""
 puts $report [format "%-16s %9s %9s  %s" class "slack_ns" "missed" "worst path"]

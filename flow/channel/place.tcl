@@ -36,6 +36,18 @@ proc tied {net} {
   return 1
 }
 
+# Read data that goes straight into a capture flop fixed under its pin keeps that short wire, and
+# repair leaves it alone
+proc captured {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getPlacementStatus] eq "FIRM"
+        && [string match sg13g2_sdfrbp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set srams [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? $inst : ""}
 }] ""]
@@ -61,6 +73,9 @@ foreach sram $srams {
     if {[$iterm isOutputSignal] ? [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 : [tied $net]} {
       continue
     }
+    if {[$iterm isOutputSignal] && [captured $net]} {
+      continue
+    }
     lassign [$iterm getAvgXY] found x y
     set location [list [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu - 6.0}]]
     set pin [get_pins [$sram getName]/[[$iterm getMTerm] getName]]
@@ -74,6 +89,16 @@ foreach sram $srams {
     lappend pin_buffers $buffer
   }
 }
+set capture_nets {}
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [captured [$iterm getNet]]} {
+      lappend capture_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $capture_nets]
+puts "SRAM read data nets kept short: [llength $capture_nets]"
 detailed_placement
 set_dont_touch $pin_buffers
 foreach buffer $pin_buffers {

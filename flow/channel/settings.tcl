@@ -34,6 +34,11 @@ set core_margin_y 3.78
 # partition's place in the top and the integrator's floorplan at both speed grades.
 set core_size {1044.48 1564.92}
 set sram_halo 40.0
+# The SRAMs stand 9.6 um in from the west edge of the core, on the edge of the second gcell column
+# (7.2 um gcells from the die's edge), and that strip holds no rows. At 6.000 ns the read data
+# leaves the channels between the SRAMs from capture flops, and the strip is its second way out
+# besides their east ends. Flush with the edge, one gcell edge there overflowed on global routes.
+set sram_west_gap 9.6
 set sram_halo_density 30
 set sram_row_gap 4.0
 set north_band 80.0
@@ -67,6 +72,7 @@ array set scan_twin {
 # logic at global route; 0.56 spreads the cells over the free rows.
 set place_density 0.56
 set sram_pin_buffer sg13g2_buf_4
+set capture_rows 3
 set setup_margin 0.0
 
 # Spare cells
@@ -86,6 +92,12 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.30
+# The SRAM read paths should keep 0.2 ns behind the tree, which the route then eats into. Three
+# levels above the leaf, the SRAM's own buffer takes its clock pin up to about 0.3 ns ahead of the
+# registers, still inside the 0.6 ns skew.
+set sram_clock_buffer sg13g2_buf_8
+set sram_read_margin 0.20
+set sram_clock_levels 3
 
 # Reset and scan enable trees
 set fanout_tree_buffer sg13g2_buf_4
