@@ -170,8 +170,10 @@ set_flow_margins
 # Read data leaves an SRAM 5.3 to 5.5 ns after its clock at the slow corner, so behind a balanced
 # tree the capture flops miss at 6.000 ns. Each SRAM clock pin that launches read data gets a clock
 # buffer of its own next to it, whose input then climbs the tree one level at a time until the read
-# paths keep the margin or it has climbed the set number of levels. Wired straight to a net higher up,
-# the pin saw a slew of 0.55 ns. The clock pins of the 2P SRAMs' write ports stay on their leaves.
+# paths keep the margin. Buffers in series then take back what runs more than the set skew ahead of
+# the latest register, which leaves the top its share of the 0.8 ns across the hierarchy.
+# Wired straight to a net higher up, the pin saw a slew of 0.55 ns. The clock pins of the 2P SRAMs'
+# write ports stay on their leaves.
 proc read_slack {pins} {
   set paths [find_timing_paths -through $pins -path_delay max -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -179,6 +181,22 @@ proc read_slack {pins} {
   }
   return [get_property [lindex $paths 0] slack]
 }
+
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+  if {![regexp {\(dfi_clk \^\) r [0-9.]+:([0-9.]+)} $text -> late]} {
+    error "no dfi_clk arrival at $pin"
+  }
+  return $late
+}
+
+set latest_register 0.0
+foreach pin [all_registers -clock [get_clocks dfi_clk] -edge_triggered -clock_pins] {
+  if {![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    set latest_register [expr {max($latest_register, [late_arrival $pin])}]
+  }
+}
+puts [format "latest register clock arrival %.3f ns" $latest_register]
 
 foreach sram [$block getInsts] {
   if {![[$sram getMaster] isBlock]} {
@@ -194,6 +212,7 @@ foreach sram [$block getInsts] {
     continue
   }
   set clock_pin [$sram findITerm [expr {[$sram findITerm B_CLK] eq "NULL" ? "A_CLK" : "B_CLK"}]]
+  set clock_sta_pin [get_pins [$sram getName]/[[$clock_pin getMTerm] getName]]
   set before [read_slack $read_pins]
 
   set leaf [$clock_pin getNet]
@@ -212,19 +231,42 @@ foreach sram [$block getInsts] {
   estimate_parasitics -placement
 
   set levels 0
-  while {[read_slack $read_pins] < $sram_read_margin && $levels < $sram_clock_levels} {
+  while {[read_slack $read_pins] < $sram_read_margin} {
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || [set above [[$driver getInst] findITerm A]] eq "NULL" || [$above getNet] eq "NULL"} {
       break
     }
-    set parent [$above getNet]
     $input disconnect
-    $input connect $parent
+    $input connect [$above getNet]
     estimate_parasitics -placement
     incr levels
+    if {$levels >= $sram_clock_levels} {
+      break
+    }
   }
-  puts [format "SRAM clock %s/%s: read slack %.3f -> %.3f ns, own buffer on net %s, %d levels above the leaf" \
-    [$sram getName] [[$clock_pin getMTerm] getName] $before [read_slack $read_pins] [[$input getNet] getName] $levels]
+
+  # Past the skew, buffers in series ahead of the SRAM's own one give back the lead in steps of about
+  # 0.08 ns, finer than a level of the tree
+  set series 0
+  while {$latest_register - [late_arrival $clock_sta_pin] > $sram_clock_skew && $series < 4} {
+    set step [odb::dbNet_create $block ${name}_$series]
+    $step setSigType CLOCK
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_delay_$series]
+    $delay setLocation $x [expr {[[$sram getBBox] yMin] - round(6.0 * $dbu)}]
+    $delay setPlacementStatus PLACED
+    set source [$input getNet]
+    $input disconnect
+    $input connect $step
+    [$delay findITerm A] connect $source
+    [$delay findITerm X] connect $step
+    set input [$delay findITerm A]
+    estimate_parasitics -placement
+    incr series
+  }
+
+  puts [format "SRAM clock %s/%s: read slack %.3f -> %.3f ns, own buffer and %d more on net %s, %d levels above the leaf, %.3f ns ahead of the latest register" \
+    [$sram getName] [[$clock_pin getMTerm] getName] $before [read_slack $read_pins] $series [[$input getNet] getName] $levels \
+    [expr {$latest_register - [late_arrival $clock_sta_pin]}]]
 }
 global_connect
 detailed_placement

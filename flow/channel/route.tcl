@@ -48,6 +48,20 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 name_hold_cells $before
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# The incremental route keeps the first routes of every net that repair left alone, and the new
+# buffers' nets then crowd the strip west of the SRAMs. A full route of every net cleared that.
+set edges 0
+if {[file exists $reports/route_congestion_repair.rpt]} {
+  set channel [open $reports/route_congestion_repair.rpt]
+  set edges [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+if {$edges} {
+  puts "global route overflow after repair: $edges gcell edges, so every net is routed again"
+  file delete $reports/route_congestion_repair.rpt
+  global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion_repair.rpt -verbose
+}
 check_overflow $reports/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 

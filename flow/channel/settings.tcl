@@ -92,11 +92,12 @@ set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_max_skew 0.30
-# The SRAM read paths should keep 0.2 ns behind the tree, which the route then eats into. Three
-# levels above the leaf, the SRAM's own buffer takes its clock pin up to about 0.3 ns ahead of the
-# registers, still inside the 0.6 ns skew.
+# The SRAM read paths should keep 0.2 ns behind the tree, which the route then eats into. An SRAM
+# clock pin may run up to 0.48 ns ahead of the latest register. With 0.54 ns here the skew across the
+# hierarchy, SRAM pins included, was 0.804 ns at the slow corner (run closure_1333_g).
 set sram_clock_buffer sg13g2_buf_8
 set sram_read_margin 0.20
+set sram_clock_skew 0.48
 set sram_clock_levels 3
 
 # Reset and scan enable trees
