@@ -20,6 +20,10 @@ STAMP := python3 flow/stamp.py
 # Procedures that the stages of both levels source
 LAYOUT_SHARED := flow/spare_cells.tcl flow/decap.tcl
 
+# Outline and pins of release 1.1, which either grade's layout keeps so that it drops into the same
+# floorplan at the top (runs/closure_1333.rst says how the table was made)
+CHANNEL_RELEASE_PINS := runs/rhe_channel_pins_release_1.1.tsv
+
 # Partition shares of the dfi_clk targets (specification, dfi_clk insertion and skew), and the hold repair budget
 CHANNEL_INSERTION_NS := 2.0
 CHANNEL_SKEW_NS := 0.6
@@ -122,6 +126,7 @@ channel-targets: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/reports/clock_sinks
 	python3 flow/report_hold_area.py --share $(CHANNEL_HOLD_SHARE) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(CHANNEL_BUILD)/final.def
 	python3 flow/check_grid.py --def $(CHANNEL_BUILD)/final.def --settings $(CHANNEL_SETTINGS) --level rhe_channel
+	python3 flow/pin_table.py --def $(CHANNEL_BUILD)/final.def --reference $(CHANNEL_RELEASE_PINS)
 	python3 flow/report_spares.py --def $(CHANNEL_BUILD)/final.def --settings $(CHANNEL_SETTINGS) \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  $(foreach sram,1P 2P,--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_256x32_c2_bm_bist.lef)

@@ -202,3 +202,20 @@ Not run or not met
   them, and the layout of the sign-off call is built from it.
 - The flow's own slack figures above are not sign-off figures. The sign-off
   call's figures are in ``runs/signoff.rst``.
+
+Outline and pins against release 1.1
+------------------------------------
+
+Either grade's partition must drop into the integrator's floorplan, so the
+outline and every pin must be those of release 1.1. ``flow/pin_table.py``
+reads the DEF's die area and each pin's direction, shapes and place, and
+``runs/rhe_channel_pins_release_1.1.tsv`` is its table of release 1.1,
+written from ``scan_stitch.def`` of a build of commit ``c5983a9`` (the pins
+are placed in the floorplan stage and fixed from then on). The table equals
+the final DEF of that build too. ``make channel-targets`` compares the final
+DEF with it. On the layout of closure_1333_j the outline and all 554 pins,
+supplies included, are equal. Moved by one track (``--try-pin-move
+'cfg_req_addr[0]=480'``), a pin fails the comparison::
+
+  pins: pin cfg_req_addr[0]: INPUT Metal4 -130 -1000 130 1000 FIXED 21600 1571480 N against INPUT Metal4 -130 -1000 130 1000 FIXED 21120 1571480 N
+  pins: FAIL, 1 differences from runs/rhe_channel_pins_release_1.1.tsv
