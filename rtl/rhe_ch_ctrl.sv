@@ -477,6 +477,9 @@ module rhe_ch_ctrl (
   logic [3:0]  context_open;
   logic [3:0]  context_limit;
   logic [15:0] context_timer [4];
+  logic [3:0]  context_act;
+  logic [3:0]  context_open_now;
+  logic [15:0] context_timer_now [4];
   logic        full_pause;
   logic [3:0]  context_paused;
   logic [3:0]  context_free;
@@ -593,18 +596,35 @@ module rhe_ch_ctrl (
   end
 
   // Context state
-  logic [1:0] act_context;
-  logic       act_read;
+  logic [3:0] act_hit;
   logic [1:0] pre_context;
   logic       pre_read;
   logic       pre_unfinished;
 
-  assign act_context = bank_context[index_of(act_grant)];
-  assign act_read = kind == KIND_READ && |act_grant;
+  always_comb begin
+    act_hit = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (kind == KIND_READ && act_grant[b]) begin
+        act_hit[bank_context[b]] = 1'b1;
+      end
+    end
+  end
+
   assign pre_context = bank_context[pre_bank];
   assign pre_read = kind == KIND_READ && pre_valid;
   assign pre_unfinished = pre_read && !context_done[pre_context];
   assign count_reopen = pre_unfinished && (context_limit[pre_context] || full_pause);
+
+  // Open timers. The ACT grant comes late, so each context's ACT is registered
+  // (context_act) and the _now values give the open flag and timer exactly as
+  // they stood before. The limit ignores an ACT of its own cycle, which is safe
+  // because no context takes an ACT while open (a_act_not_open).
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      context_open_now[c] = context_act[c] || context_open[c];
+      context_timer_now[c] = context_act[c] ? 16'd0 : context_timer[c];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -624,6 +644,7 @@ module rhe_ch_ctrl (
       context_reopened <= '0;
       context_open <= '0;
       context_limit <= '0;
+      context_act <= '0;
       for (int c = 0; c < 4; c++) begin
         context_bank[c] <= '0;
         context_exposure[c] <= '0;
@@ -632,6 +653,9 @@ module rhe_ch_ctrl (
       end
     end else begin
       for (int c = 0; c < 4; c++) begin
+        context_act[c] <= act_hit[c] && !(pre_read && pre_context == 2'(c));
+        context_open[c] <= context_open_now[c];
+        context_timer[c] <= context_timer_now[c];
         if (context_available && |context_pick && free_index == 2'(c)) begin
           context_active[c] <= 1'b1;
           context_bank[c] <= index_of(context_pick);
@@ -643,12 +667,9 @@ module rhe_ch_ctrl (
           context_open[c] <= 1'b0;
           context_limit[c] <= 1'b0;
         end
-        if (act_read && act_context == 2'(c)) begin
-          context_open[c] <= 1'b1;
-          context_timer[c] <= '0;
-        end else if (context_open[c] && context_timer[c] != 16'hFFFF) begin
-          context_timer[c] <= context_timer[c] + 16'd1;
-          if (open_limit != 16'd0 && context_timer[c] + 16'd1 >= open_limit) begin
+        if (context_open_now[c] && context_timer_now[c] != 16'hFFFF) begin
+          context_timer[c] <= context_timer_now[c] + 16'd1;
+          if (open_limit != 16'd0 && context_timer_now[c] + 16'd1 >= open_limit) begin
             context_limit[c] <= 1'b1;
           end
         end
@@ -698,6 +719,7 @@ module rhe_ch_ctrl (
   a_walk_response: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) walk_rdata_valid |-> walk_sent_valid[1]);
   a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ref_valid && (col_valid || raw_issue)));
   a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_pass |-> bank_nb_request == 8'd0);
+  a_act_not_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (act_hit & context_open_now) == 4'd0);
 
   // Grants to other banks while a bank's request is held
   logic [3:0] nb_passed [8];
