@@ -68,13 +68,14 @@ module rhe_rd_tag (
   logic       source_row_odd;
   logic [4:0] memory_count_next;
   logic       head_valid_next;
+  logic [3:0] read_pointer_next;
+  logic [5:0] stored_after_pop;
 
   assign pop = beat_valid && head_valid;
   assign head_free = !head_valid || pop;
   // Every tag passes through the storage, so the head's random word is
   // worked out from registers only
   assign load_memory = head_free && memory_count != 5'd0;
-  assign source_context = memory[read_pointer];
   assign memory_count_next = memory_count + {4'd0, push_valid} - {4'd0, load_memory};
   assign head_valid_next = head_free ? load_memory : 1'b1;
 
@@ -89,6 +90,35 @@ module rhe_rd_tag (
     .burst  (source_burst),
     .random (source_random)
   );
+
+  // Room for another RD, registered from the tags held after this cycle's pop,
+  // with and without the push, so it equals the old sum of count and head.
+  assign stored_after_pop = {1'b0, memory_count} + {5'd0, head_valid} - {5'd0, pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else if (push_valid) begin
+      room <= stored_after_pop + 6'd1 < 6'(DEPTH);
+    end else begin
+      room <= stored_after_pop < 6'(DEPTH);
+    end
+  end
+
+  // Next tag out of the storage, kept in a register of its own
+  // (source_context equals memory[read_pointer] in every cycle), so the head's
+  // random word starts from a register and not from the storage's read mux.
+  assign read_pointer_next = read_pointer + {3'd0, load_memory};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_context <= '0;
+    end else if (push_valid && write_pointer == read_pointer_next) begin
+      source_context <= push_context;
+    end else begin
+      source_context <= memory[read_pointer_next];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,9 +138,7 @@ module rhe_rd_tag (
         memory[write_pointer] <= push_context;
         write_pointer <= write_pointer + 4'd1;
       end
-      if (load_memory) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
+      read_pointer <= read_pointer_next;
       if (load_memory) begin
         head_context <= source_context;
         head_burst <= source_burst;
@@ -126,7 +154,6 @@ module rhe_rd_tag (
   assign beat_context = head_context;
   assign beat_row = context_rows[16*head_context +: 16];
   assign beat_row_odd = head_row_odd;
-  assign room = ({1'b0, memory_count} + {5'd0, head_valid}) < 6'(DEPTH);
   assign beat_col = {head_burst, 3'b000};
   assign beat_random = head_random;
 
@@ -137,7 +164,7 @@ module rhe_rd_tag (
   logic       discard_beat;
   logic [3:0] pending;
   logic [4:0] in_flight_next [4];
-  logic       idle_next;
+  logic       drained_next;
 
   assign result_valid = pop;
   assign result_context = head_context;
@@ -155,7 +182,6 @@ module rhe_rd_tag (
   assign resume_burst = result_burst;
 
   always_comb begin
-    idle_next = 1'b1;
     for (int c = 0; c < 4; c++) begin
       in_flight_next[c] = in_flight[c];
       if (push_valid && push_context == 2'(c)) begin
@@ -164,13 +190,32 @@ module rhe_rd_tag (
       if (result_valid && result_context == 2'(c)) begin
         in_flight_next[c] = in_flight_next[c] - 5'd1;
       end
-      idle_next = idle_next && in_flight_next[c] == 5'd0;
     end
   end
 
+  // End of discarding. No RD is pushed while discarding (a_no_push_while_discarding),
+  // so the tags left after this cycle's beat are counted without the push,
+  // which keeps the late RD decision out of this flop.
   always_comb begin
+    drained_next = 1'b1;
     for (int c = 0; c < 4; c++) begin
-      context_idle[c] = in_flight[c] == 5'd0;
+      if (in_flight[c] != ((result_valid && result_context == 2'(c)) ? 5'd1 : 5'd0)) begin
+        drained_next = 1'b0;
+      end
+    end
+  end
+
+  // Idle contexts, registered with the same push and pop as in_flight, so
+  // context_idle equals in_flight == 0 in every cycle. A push always leaves
+  // its context busy, which keeps the RD decision to one gate in front of the flop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_idle <= '1;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        context_idle[c] <= !(push_valid && push_context == 2'(c))
+          && in_flight[c] == ((result_valid && result_context == 2'(c)) ? 5'd1 : 5'd0);
+      end
     end
   end
 
@@ -192,7 +237,7 @@ module rhe_rd_tag (
       end else if (discard_beat) begin
         pending[result_context] <= 1'b0;
       end
-      discarding <= rewind || (discarding && !idle_next);
+      discarding <= rewind || (discarding && !drained_next);
     end
   end
 
@@ -203,6 +248,9 @@ module rhe_rd_tag (
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
   a_beat_has_tag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) beat_valid |-> head_valid);
+  a_context_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) context_idle == {in_flight[3] == 5'd0, in_flight[2] == 5'd0, in_flight[1] == 5'd0, in_flight[0] == 5'd0});
+  a_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) room == (({1'b0, memory_count} + {5'd0, head_valid}) < 6'(DEPTH)));
+  a_source_context: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) source_context == memory[read_pointer]);
   a_no_push_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push_valid |-> (room && !discarding));
 `endif
 
