@@ -1,8 +1,8 @@
 // Neighbor finder. A request names a victim's logical row and which of its
 // neighbors is wanted, and the answer comes two cycles later: stage 1 maps
-// the victim to its physical row, stage 2 steps to the neighbor on 17 bits,
-// and stage 3 classifies it (edge, retired home, override or ordinary row)
-// and maps it back to a logical row. A row in the 16-bit range is the
+// the victim to its physical row, stage 2 steps to the neighbor on 17 bits
+// and maps it back to a logical row, and stage 3 classifies it (edge,
+// retired home, override or ordinary row). A row in the 16-bit range is the
 // retired home of a valid override exactly when its inverse image is that
 // override's logical row, so no table of homes is kept. The victim's own
 // logical row is not returned, because the asker already holds it.
@@ -45,6 +45,7 @@ module rhe_neighbor #(
 
   // Stage 1: victim physical row
   logic [15:0] victim_ordinary;
+  logic [15:0] next_inverse;
   logic [15:0] neighbor_inverse;
   logic        unused_request_swizzle_ok;
   logic [15:0] logical_hit;
@@ -60,6 +61,7 @@ module rhe_neighbor #(
   logic [TAG_WIDTH-1:0] s2_tag;
   logic [2:0]           s2_which;
   logic [17:0]          s2_neighbor;
+  logic [17:0]          next_neighbor;
 
   rhe_row_remap u_remap_request (
     .row_bits     (row_bits),
@@ -67,8 +69,8 @@ module rhe_neighbor #(
     .xor_mask     (xor_mask),
     .fwd_logical  (req_row),
     .fwd_physical (victim_ordinary),
-    .inv_physical (s2_neighbor[15:0]),
-    .inv_logical  (neighbor_inverse),
+    .inv_physical (next_neighbor[15:0]),
+    .inv_logical  (next_inverse),
     .swizzle_ok   (unused_request_swizzle_ok)
   );
 
@@ -125,21 +127,28 @@ module rhe_neighbor #(
     endcase
   end
 
+  // The inverse map is registered with the neighbor. Its settings are written
+  // only while the channel is idle, and no request is then in flight, so the
+  // registered inverse equals that of s2_neighbor whenever a response is valid.
+  assign next_neighbor = {1'b0, s1_victim} + step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
       s2_tag <= '0;
       s2_which <= '0;
       s2_neighbor <= '0;
+      neighbor_inverse <= '0;
     end else begin
       s2_valid <= s1_valid;
       s2_tag <= s1_tag;
       s2_which <= s1_which;
-      s2_neighbor <= {1'b0, s1_victim} + step;
+      s2_neighbor <= next_neighbor;
+      neighbor_inverse <= next_inverse;
     end
   end
 
-  // Stage 3: classify and map back
+  // Stage 3: classify
   logic [15:0] physical_hit;
   logic [15:0] physical_first;
   logic [15:0] home_hit;
@@ -203,5 +212,29 @@ module rhe_neighbor #(
   assign rsp_logical = neighbor_logical;
   assign rsp_skip_edge = is_neighbor && radius_ok && edge_skip;
   assign rsp_skip_repaired = is_neighbor && radius_ok && repaired_skip;
+
+  // Checks
+`ifndef SYNTHESIS
+  logic        reset_seen;
+  logic [15:0] check_inverse;
+  logic [15:0] check_unused_forward;
+  logic        check_unused_swizzle_ok;
+
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  rhe_row_remap u_remap_check (
+    .row_bits     (row_bits),
+    .swizzle      (swizzle),
+    .xor_mask     (xor_mask),
+    .fwd_logical  (16'd0),
+    .fwd_physical (check_unused_forward),
+    .inv_physical (s2_neighbor[15:0]),
+    .inv_logical  (check_inverse),
+    .swizzle_ok   (check_unused_swizzle_ok)
+  );
+
+  a_inverse_registered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) s2_valid |-> neighbor_inverse == check_inverse);
+`endif
 
 endmodule
