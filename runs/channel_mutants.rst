@@ -144,3 +144,29 @@ The whole sign-off runs ``ch_whole3`` and ``top_whole3`` (``runs/signoff.rst``)
 repeated every function check with this bench, gate-level runs and the
 top's mutation check included. Both passed, with the partition at 96.7% and
 90% and the same three survivors, and the top unchanged at 96.7% and 80%.
+
+After the DDR3-1333 re-pipelining
+---------------------------------
+
+The re-pipelining of the read tags, the control's open timers and the
+neighbor's inverse map (*Logic paths re-pipelined for 6.000 ns*) moved the
+draw. The partition's check at both grades gave 96.7% of all mutants (29 of
+30) and 85% of the control mutants (17 of 20), against 90% before. The three
+survivors of before remain, now numbered 5, 105 and 110. One survivor is
+new, at both grades::
+
+    note: survivor 104 (control): rtl/rhe_rd_tag.sv:202: 'result_context == 2'(c)' stuck at 0, in the logic of u_rd_tag.drained_next
+
+This is a weakness of the bench, to be fixed after release 2.0 by a better
+test. The mutant ends discarding only when no tag is in flight before the
+cycle's beat, not after it, so discarding lasts one cycle longer than it
+should after a rewind. No beat is in flight in that cycle and no RD may be
+pushed, so the first RD after the rewind can go out one DFI cycle later,
+and everything after it moves with it. Every run still passes with the
+mutant, because records, counters and the device model's timing checks
+hold either way, and no run checks the cycle at which RDs resume after a
+rewind. We found this by reading the RTL and did not
+simulate the mutant. Before the change the end of discarding was taken from
+the same next counts as ``in_flight``, so no single mutant changed one
+without the other. A step that checks the DFI cycle of the first RD after
+the last discarded beat of a rewind would catch it.

@@ -104,3 +104,11 @@ signoff_call4,rhe_channel,signoff,0.277,,0.052,,0,641969,53.8,"one make signoff 
 signoff_call4,top,signoff,1.137,,0.092,,0,269640,,"same call; SIGNOFF FAIL on record only (excepted_endpoints 5068 against 5082: seven antenna diodes fewer); 30 passed; figure renewed with --record --only exceptions"
 signoff_call5,rhe_channel,signoff,0.277,,0.052,,0,641969,53.8,"one make signoff THREADS=8 call, clean clone of 7aa598e; SIGNOFF PASS, 30 passed (58 min); own checks pass"
 signoff_call5,top,signoff,1.137,,0.092,,0,269640,,"same call; SIGNOFF PASS, 31 passed, record 18 of 18 (39 min); IR 0.655% VDD, 0.667% VSS; hold repair 3.35%; flat DFI hold 0.065 in, 0.099 out"
+rtl_1333_place_a,rhe_channel,place,-0.29,-12.76,-0.43,,,615820,52,"GRADE=1333, ideal clocks, frozen core, RTL of b483ff1: repeats trial_1333_place_c in every class; 125 endpoints miss (SRAM reads, 29 context timers at -0.204); 246 register endpoints under +0.35"
+rtl_1333_place_b,rhe_channel,place,-0.50,-25.22,-0.10,,,613369,52,"open timers and end of discarding re-pipelined; timers gone from the misses, neighbor answer into the banks left at -0.496 beside a 2P read at -0.504"
+rtl_1333_place_d,rhe_channel,place,-0.38,-10.49,-0.30,,,611529,52,"also inverse row map, next tag and room registered; 99 miss: SRAM reads and REOPEN_COUNT from in_flight (-0.076)"
+rtl_1333_place_e,rhe_channel,synth,,,,,,495092,,"RTL of 00884bf, netlist identical at 2f658dc; 32320 cells, 31325 logic, 4888 flops (+27)"
+rtl_1333_place_e,rhe_channel,place,-0.21,-9.36,-0.41,,,610629,52,"committed RTL; 96 miss, all SRAM reads (1P -0.098, 2P -0.211); read-tag +0.257, other +0.262, activate loop +0.528; 15 register endpoints under +0.35"
+rtl_1333_measure_a,rhe_channel,place,0.41,0.00,-0.45,,,618222,53,"RTL of b483ff1 with the SRAM reads as two-cycle paths (measurement only); read-tag +0.440, other +0.410"
+rtl_1333_measure_d,rhe_channel,place,0.45,0.00,-0.40,,,614923,52,"committed RTL, SRAM reads as two-cycle paths (measurement only); read-tag +0.532, other +0.450, activate loop +0.818"
+rtl_1333_checks,rhe_channel,signoff,,,,,,,,"2f658dc: lock, design and bench pass at both levels and grades; partition mutants 96.7% / 85% at both grades, new survivor 104 (end of discarding); channel-equivalence equivalent"
