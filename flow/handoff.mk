@@ -6,7 +6,8 @@ include tools/handoff.mk
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_MODES := func shift
+HANDOFF_GRADES := 1100 1333
+HANDOFF_GRADE_FILES := $(foreach grade,$(HANDOFF_GRADES),--grade $(grade)=constraints/dfi_grade_$(grade).sdc)
 HANDOFF_CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 
 # Largest difference in port slack between the top's Liberty model and flat timing
@@ -16,8 +17,12 @@ HANDOFF_TOLERANCE_NS := 0.020
 HANDOFF_SDC_TOLERANCE_NS := 0.010
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 
-# Constraints of one level, one mode and corner a session, as the timer holds them once it has read
-# them on the final layout: $(call handoff_resolve_sdc,LEVEL,LAYOUT,MODE,CONSTRAINT_FILES,CORNER)
+# Sign-off configuration of each grade, as a suffix to the level's name
+HANDOFF_SIGNOFF_1100 :=
+HANDOFF_SIGNOFF_1333 := _1333
+
+# Constraints of one level, one mode (func_GRADE or shift) and corner a session, as the timer holds them
+# once it has read them on the final layout: $(call handoff_resolve_sdc,LEVEL,LAYOUT,MODE,CONSTRAINT_FILES,CORNER)
 # The port budgets count from a register near the mean clock arrival, which the constraints look up
 # with procedures of the sign-off installation. Its file defines them differently for the router,
 # which then chose other registers, so the timer that sign-off runs reads the constraints here.
@@ -71,13 +76,13 @@ handoff-channel:
 	  | tee $(HANDOFF_CHANNEL)/hold_area.rpt
 	mkdir -p $(HANDOFF_WORK)/rhe_channel/sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),func,$(GRADE_SDC) $(CHANNEL_SDC),$$corner); \
+	  $(foreach grade,$(HANDOFF_GRADES),$(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),func_$(grade),constraints/dfi_grade_$(grade).sdc $(CHANNEL_SDC),$$corner); ) \
 	  $(call handoff_resolve_sdc,rhe_channel,$(CHANNEL_BUILD),shift,$(CHANNEL_SHIFT_SDC),$$corner); \
 	done
 	python3 flow/handoff/deliver_sdc.py --level rhe_channel --work $(HANDOFF_WORK)/rhe_channel/sdc \
-	  --source func=$(CHANNEL_SDC) --source shift=$(CHANNEL_SHIFT_SDC) $(HANDOFF_CHANNEL) \
+	  --source func=$(CHANNEL_SDC) --source shift=$(CHANNEL_SHIFT_SDC) $(HANDOFF_GRADE_FILES) $(HANDOFF_CHANNEL) \
 	  | tee $(HANDOFF_WORK)/rhe_channel/sdc/deliver.rpt
-	python3 flow/handoff/manifest.py --level rhe_channel --layout $(CHANNEL_BUILD) $(HANDOFF_CHANNEL)
+	python3 flow/handoff/manifest.py --level rhe_channel --layout $(CHANNEL_BUILD) --views-grade $(GRADE) $(HANDOFF_CHANNEL)
 
 # Top, whose own views are written here, one corner a session, on the partitions' views
 handoff-top: export HANDOFF_SETTINGS = flow/top/settings.tcl
@@ -107,13 +112,13 @@ handoff-top:
 	  | tee $(HANDOFF_TOP)/hold_area.rpt
 	mkdir -p $(HANDOFF_WORK)/turriff_rhe/sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),func,$(GRADE_SDC) $(TOP_SDC),$$corner); \
+	  $(foreach grade,$(HANDOFF_GRADES),$(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),func_$(grade),constraints/dfi_grade_$(grade).sdc $(TOP_SDC),$$corner); ) \
 	  $(call handoff_resolve_sdc,turriff_rhe,$(TOP_BUILD),shift,$(TOP_SHIFT_SDC),$$corner); \
 	done
 	python3 flow/handoff/deliver_sdc.py --level turriff_rhe --work $(HANDOFF_WORK)/turriff_rhe/sdc \
-	  --source func=$(TOP_SDC) --source shift=$(TOP_SHIFT_SDC) --partition rhe_channel $(HANDOFF_TOP) \
+	  --source func=$(TOP_SDC) --source shift=$(TOP_SHIFT_SDC) $(HANDOFF_GRADE_FILES) --partition rhe_channel $(HANDOFF_TOP) \
 	  | tee $(HANDOFF_WORK)/turriff_rhe/sdc/deliver.rpt
-	python3 flow/handoff/manifest.py --level turriff_rhe --layout $(TOP_BUILD) $(HANDOFF_TOP)
+	python3 flow/handoff/manifest.py --level turriff_rhe --layout $(TOP_BUILD) --views-grade $(GRADE) $(HANDOFF_TOP)
 
 # Views against their layouts
 # The abstracts against the DEFs' outlines and pins, and the top's models against flat timing of the
@@ -153,30 +158,49 @@ handoff-check: handoff-channel handoff-top handoff-sdc-check
 
 # Delivered constraints against sign-off
 # Each file is timed alone at its corner and compared with sign-off's session of the same mode and
-# corner. The comparison is also run once on a file with one input delay moved by 15 ps, which it must fail.
+# corner, the functional files of a grade with that grade's runs and the shift files with both. The
+# comparison is also run once on a file with one input delay moved by 15 ps, and once on the other
+# grade's file, and must fail on both.
 HANDOFF_SDC_CHECK := $(HANDOFF_WORK)/sdc_check
 HANDOFF_SDC_SPOILED := $(HANDOFF_SDC_CHECK)/spoiled
+
+# One delivered file of a level against one sign-off run:
+# $(call handoff_sdc_compare,LEVEL,MODE,CORNER,NAME,CONFIGURATION)
+# NAME is the file's mode as delivered (func_GRADE or shift), and the report is LEVEL.NAME.CORNER.CONFIGURATION.rpt.
+handoff_sdc_compare = sdc=$(HANDOFF_DIR)/$(1)/$(1).$(4).$(3).sdc; test -f $$sdc || sdc=$(HANDOFF_DIR)/$(1)/$(1).$(4).sdc; \
+  judged="--judged $(CHANNEL_BUILD)/final.def"; \
+  if [ $(1) = turriff_rhe ]; then judged="--judged $(TOP_BUILD)/final.def --judged $(TOP_PARTITION_VIEWS)/rhe_channel_$(3).lib"; fi; \
+  python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/$(5) --mode $(2) --corner $(3) --sdc $$sdc \
+    --slacks $(HANDOFF_SDC_CHECK)/$(1).$(4).$(3).tsv --tolerance $(HANDOFF_SDC_TOLERANCE_NS) $$judged \
+    | tee $(HANDOFF_SDC_CHECK)/$(1).$(4).$(3).$(5).rpt
 
 handoff-sdc-check: handoff-channel handoff-top
 	rm -rf $(HANDOFF_SDC_CHECK)
 	mkdir -p $(HANDOFF_SDC_CHECK)
-	for level in rhe_channel turriff_rhe; do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  sdc=$(HANDOFF_DIR)/$$level/$$level.$$mode.$$corner.sdc; test -f $$sdc || sdc=$(HANDOFF_DIR)/$$level/$$level.$$mode.sdc; \
-	  judged="--judged $(CHANNEL_BUILD)/final.def"; \
-	  if [ $$level = turriff_rhe ]; then \
-	    judged="--judged $(TOP_BUILD)/final.def --judged $(TOP_PARTITION_VIEWS)/rhe_channel_$$corner.lib"; fi; \
-	  $(call handoff_sdc_slack,$${level},$(HANDOFF_DIR)/$${level},$$sdc,$$corner,$(HANDOFF_SDC_CHECK)/$$level.$$mode.$$corner); \
-	  python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/$$level --mode $$mode --corner $$corner --sdc $$sdc \
-	    --slacks $(HANDOFF_SDC_CHECK)/$$level.$$mode.$$corner.tsv --tolerance $(HANDOFF_SDC_TOLERANCE_NS) $$judged \
-	    | tee $(HANDOFF_SDC_CHECK)/$$level.$$mode.$$corner.rpt; \
-	done; done; done
-	sdc=$(HANDOFF_TOP)/turriff_rhe.func.slow.sdc; test -f $$sdc || sdc=$(HANDOFF_TOP)/turriff_rhe.func.sdc; \
+	for level in rhe_channel turriff_rhe; do for corner in $(HANDOFF_CORNERS); do \
+	  for name in $(foreach grade,$(HANDOFF_GRADES),func_$(grade)) shift; do \
+	    sdc=$(HANDOFF_DIR)/$$level/$$level.$$name.$$corner.sdc; test -f $$sdc || sdc=$(HANDOFF_DIR)/$$level/$$level.$$name.sdc; \
+	    $(call handoff_sdc_slack,$${level},$(HANDOFF_DIR)/$${level},$$sdc,$$corner,$(HANDOFF_SDC_CHECK)/$$level.$$name.$$corner); \
+	  done; \
+	  $(foreach grade,$(HANDOFF_GRADES), \
+	    $(call handoff_sdc_compare,$${level},func,$${corner},func_$(grade),$${level}$(HANDOFF_SIGNOFF_$(grade))); \
+	    $(call handoff_sdc_compare,$${level},shift,$${corner},shift,$${level}$(HANDOFF_SIGNOFF_$(grade)));) \
+	done; done
+
+	sdc=$(HANDOFF_TOP)/turriff_rhe.func_1333.slow.sdc; test -f $$sdc || sdc=$(HANDOFF_TOP)/turriff_rhe.func_1333.sdc; \
 	  sed 's/^set_input_delay 4\.400000 \(.* -max .*\[get_ports {trace_in_data\[10\]}\]\)$$/set_input_delay 4.415000 \1/' \
 	  $$sdc > $(HANDOFF_SDC_SPOILED).sdc; \
 	  if cmp -s $$sdc $(HANDOFF_SDC_SPOILED).sdc; then echo "handoff-sdc-check: the input delay was not found to spoil"; exit 1; fi
 	$(call handoff_sdc_slack,turriff_rhe,$(HANDOFF_TOP),$(HANDOFF_SDC_SPOILED).sdc,slow,$(HANDOFF_SDC_SPOILED))
-	if python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/turriff_rhe --mode func --corner slow \
+	if python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/turriff_rhe_1333 --mode func --corner slow \
 	  --sdc $(HANDOFF_SDC_SPOILED).sdc --slacks $(HANDOFF_SDC_SPOILED).tsv --tolerance $(HANDOFF_SDC_TOLERANCE_NS) > $(HANDOFF_SDC_SPOILED).rpt; then \
 	  echo "handoff-sdc-check: the check passed a spoiled input delay"; exit 1; fi
 	grep -F "from trace_in_data[10]: sign-off" $(HANDOFF_SDC_SPOILED).rpt
+
+	sdc=$(HANDOFF_TOP)/turriff_rhe.func_1100.slow.sdc; test -f $$sdc || sdc=$(HANDOFF_TOP)/turriff_rhe.func_1100.sdc; \
+	  if python3 flow/handoff/check_views.py sdc --signoff $(HANDOFF_SIGNOFF)/turriff_rhe_1333 --mode func --corner slow \
+	    --sdc $$sdc --slacks $(HANDOFF_SDC_CHECK)/turriff_rhe.func_1100.slow.tsv --tolerance $(HANDOFF_SDC_TOLERANCE_NS) \
+	    > $(HANDOFF_SDC_CHECK)/other_grade.rpt; then \
+	  echo "handoff-sdc-check: the check passed the other grade's file"; exit 1; fi
+	grep -F "dfi_clk period: sign-off 6.000000, delivered 7.272000 ns" $(HANDOFF_SDC_CHECK)/other_grade.rpt
 	@echo "handoff-sdc-check: PASS"

@@ -23,6 +23,7 @@ are grouped as sign-off reports them, by check: paths from input ports by the ch
 and paths to output ports by their own check. Each group's worst slack and every endpoint must agree.
 The register that each clock's port budgets count from is named beside sign-off's choice, but not judged,
 since the slacks are. Each --judged file must be one that sign-off's run read, by name and SHA-256.
+A clock period that sign-off records must be the one in the file, which tells the speed grades apart.
 
 The --try options spoil one input in memory, to see the check fail. The sdc check is seen to fail on a
 spoiled constraint file instead.
@@ -360,8 +361,8 @@ def check_sdc(arguments):
     session, theirs, worst, ports, nearest = read_signoff_session(folder, arguments.mode, arguments.corner)
     ours = read_slack_table(arguments.slacks)
     with open(arguments.sdc) as source:
-        references = dict(re.findall(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]",
-                                     source.read()))
+        text = source.read()
+    references = dict(re.findall(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]", text))
     with open(folder / "report.json") as source:
         report = json.load(source)
     faults = []
@@ -372,6 +373,16 @@ def check_sdc(arguments):
         recorded = [value for key, value in report["inputs"].items() if pathlib.Path(key).name == pathlib.Path(path).name]
         if digest not in recorded:
             faults.append(f"{path} is not the file that sign-off judged")
+
+    # Clock periods, which tell the grades apart
+    periods = {clock: float(period) for clock, period in re.findall(r"^create_clock -name (\S+) -period (\S+) ", text, re.M)}
+    compared = []
+    for clock, period in sorted(periods.items()):
+        key = f"period_{clock}_ns"
+        if key in report["figures"]:
+            compared.append(f"{clock} {period:.3f} ns")
+            if abs(float(report["figures"][key]) - period) > 1e-6:
+                faults.append(f"{clock} period: sign-off {float(report['figures'][key]):.6f}, delivered {period:.6f} ns")
 
     # Sign-off's session against its own summary
     their_groups = port_groups(theirs, ports)
@@ -422,6 +433,7 @@ def check_sdc(arguments):
     for (kind, check), (count, signoff), (_, delivered), difference in rows:
         print(f"sdc: {kind} {check}, {count} endpoint{'s' if count != 1 else ''}: sign-off {signoff:.6f}, "
               f"delivered {delivered:.6f}, difference {difference:+.6f} ns")
+    print(f"sdc: periods that sign-off records: {', '.join(compared) or 'none of this file'}")
     for clock in sorted(set(references) | set(nearest)):
         mine, chosen = references.get(clock), nearest.get(clock)
         print(f"sdc: {clock} counts from {mine}" + (", as in sign-off" if mine == chosen else f", sign-off from {chosen}"))

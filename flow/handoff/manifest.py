@@ -2,7 +2,7 @@
 """Writes the manifest of one level's hand-off folder: each file with its size, SHA-256 and what it is,
 and the commit that the folder was built from.
 
-usage: manifest.py --level NAME --layout DIR FOLDER
+usage: manifest.py --level NAME --layout DIR --views-grade GRADE FOLDER
 """
 import argparse
 import datetime
@@ -12,29 +12,34 @@ import pathlib
 import subprocess
 import sys
 
+from deliver_sdc import CORNER_NAMES, GRADES
+
 # What each file is, by name; {level} stands for the level's name
 KINDS = [
     ("{level}.gds", "GDS, streamed and filled, the file that sign-off reads ([files] gds)"),
     ("{level}.lef", "LEF abstract: outline, pins and blockages"),
-    ("{level}_slow.lib", "Liberty model, slow corner (1.08 V, 125 C), functional mode"),
-    ("{level}_typ.lib", "Liberty model, typical corner (1.20 V, 25 C), functional mode"),
-    ("{level}_fast.lib", "Liberty model, fast corner (1.32 V, -40 C), functional mode"),
+    ("{level}_slow.lib", "Liberty model, slow corner (1.08 V, 125 C), functional mode, both grades (see above)"),
+    ("{level}_typ.lib", "Liberty model, typical corner (1.20 V, 25 C), functional mode, both grades (see above)"),
+    ("{level}_fast.lib", "Liberty model, fast corner (1.32 V, -40 C), functional mode, both grades (see above)"),
     ("{level}.v", "final netlist, fill included, without supply pins"),
     ("{level}.pwr.v", "final netlist, fill included, with supply pins"),
     ("{level}_typ.spef", "SPEF, typical RC: extraction of the final DEF with the kit's rules"),
     ("{level}_slow.spef", "SPEF, slow RC: as typical with every capacitance x1.12"),
     ("{level}_fast.spef", "SPEF, fast RC: as typical with every capacitance x0.88"),
-    ("{level}.func.sdc", "constraints, functional mode, written back by the timer, the same at every corner"),
-    ("{level}.shift.sdc", "constraints, scan shift, written back by the timer, the same at every corner"),
-    ("{level}.func.slow.sdc", "constraints, functional mode, written back by the timer at the slow corner"),
-    ("{level}.func.typ.sdc", "constraints, functional mode, written back by the timer at the typical corner"),
-    ("{level}.func.fast.sdc", "constraints, functional mode, written back by the timer at the fast corner"),
-    ("{level}.shift.slow.sdc", "constraints, scan shift, written back by the timer at the slow corner"),
-    ("{level}.shift.typ.sdc", "constraints, scan shift, written back by the timer at the typical corner"),
-    ("{level}.shift.fast.sdc", "constraints, scan shift, written back by the timer at the fast corner"),
     ("clock*.rpt", "clock insertion and skew against the level's targets"),
     ("hold_area.rpt", "hold repair area against the level's share"),
 ]
+
+# Constraints, the functional mode once per grade
+for grade, grade_name in GRADES.items():
+    what = f"constraints, functional mode at {grade_name}, written back by the timer"
+    KINDS.append((f"{{level}}.func_{grade}.sdc", f"{what}, the same at every corner"))
+    KINDS += [(f"{{level}}.func_{grade}.{corner}.sdc", f"{what} at the {CORNER_NAMES[corner].split(' (')[0]}")
+              for corner in CORNER_NAMES]
+KINDS.append(("{level}.shift.sdc", "constraints, scan shift, both grades, written back by the timer, the same at every corner"))
+KINDS += [(f"{{level}}.shift.{corner}.sdc",
+           f"constraints, scan shift, both grades, written back by the timer at the {CORNER_NAMES[corner].split(' (')[0]}")
+          for corner in CORNER_NAMES]
 
 
 def describe(name, level):
@@ -52,6 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description="manifest of a hand-off folder")
     parser.add_argument("--level", required=True)
     parser.add_argument("--layout", required=True, help="folder of the layout that the views come from")
+    parser.add_argument("--views-grade", required=True, choices=GRADES, help="the grade file that the models were written with")
     parser.add_argument("folder")
     arguments = parser.parse_args()
 
@@ -72,6 +78,10 @@ def main():
         f"# hand-off of {arguments.level}, from the layout in {arguments.layout}",
         f"# commit {commit}, work tree {'clean' if not changes else f'with {len(changes)} uncommitted changes'}",
         f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
+        f"# one layout and one set of views for both grades ({', '.join(GRADES.values())}); "
+        f"the functional constraints come once per grade, as {arguments.level}.func_GRADE",
+        f"# the Liberty models were written at {GRADES[arguments.views_grade]}; the grade reaches only their dfi_clk "
+        f"minimum_period, which includes that grade's setup uncertainty, and every other value is the same at both",
     ]
     lines.append("file\tbytes\tsha256\twhat")
     for path in files:
