@@ -433,7 +433,7 @@ def check_sdc(arguments):
     for (kind, check), (count, signoff), (_, delivered), difference in rows:
         print(f"sdc: {kind} {check}, {count} endpoint{'s' if count != 1 else ''}: sign-off {signoff:.6f}, "
               f"delivered {delivered:.6f}, difference {difference:+.6f} ns")
-    print(f"sdc: periods that sign-off records: {', '.join(compared) or 'none of this file'}")
+    print(f"sdc: clock periods of the file that sign-off also records: {', '.join(compared) or 'none'}")
     for clock in sorted(set(references) | set(nearest)):
         mine, chosen = references.get(clock), nearest.get(clock)
         print(f"sdc: {clock} counts from {mine}" + (", as in sign-off" if mine == chosen else f", sign-off from {chosen}"))

@@ -80,8 +80,9 @@ def main():
         f"# written {datetime.datetime.now(datetime.timezone.utc).strftime('%Y-%m-%d %H:%M UTC')}",
         f"# one layout and one set of views for both grades ({', '.join(GRADES.values())}); "
         f"the functional constraints come once per grade, as {arguments.level}.func_GRADE",
-        f"# the Liberty models were written at {GRADES[arguments.views_grade]}; the grade reaches only their dfi_clk "
-        f"minimum_period, which includes that grade's setup uncertainty, and every other value is the same at both",
+        f"# the Liberty models were written at {GRADES[arguments.views_grade]} and serve both grades, since the grade "
+        f"moves only their dfi_clk minimum_period, by the difference in setup uncertainty, and no other value beyond "
+        f"its last digit",
     ]
     lines.append("file\tbytes\tsha256\twhat")
     for path in files:
