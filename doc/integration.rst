@@ -602,8 +602,9 @@ The top's constraints are ``constraints/turriff_rhe.func.sdc`` and
 ``constraints/turriff_rhe.shift.sdc``, from which the hand-off writes the
 delivered files (see `Reading the SDC`_). The functional file takes the
 dfi_clk period and setup uncertainty from a grade file that is read ahead of
-it, ``constraints/dfi_grade_1100.sdc`` for the 1,100 MT/s grade, and stops
-with an error where none was read. They are arranged by clock and
+it, ``constraints/dfi_grade_1100.sdc`` for the 1,100 MT/s grade or
+``constraints/dfi_grade_1333.sdc`` for DDR3-1333, and stops with an error
+where none was read. They are arranged by clock and
 interface, and every exception carries its reason. Each input is driven by
 a ``sg13g2_buf_4`` and each output is loaded with 10 fF in both modes.
 
@@ -655,7 +656,7 @@ a ``sg13g2_buf_4`` and each output is loaded with 10 fF in both modes.
      - ``scan_out``
      - none
      -
-     - Maximum delay 7.272 ns, no hold check
+     - Maximum delay of one dfi_clk period, no hold check
    * - shift
      - ``scan_in`` in, ``scan_out`` out
      - scan_clk
@@ -672,9 +673,9 @@ a ``sg13g2_buf_4`` and each output is loaded with 10 fF in both modes.
      - Held at 1
      -
 
-The crossings between dfi_clk and host_clk are bounded by 7.272 ns with no
-hold check, and the only host_clk to trace_clk path (the scan hop through a
-lockup latch) by 8.0 ns in the functional mode.
+The crossings between dfi_clk and host_clk are bounded by one dfi_clk
+period with no hold check, and the only host_clk to trace_clk path (the
+scan hop through a lockup latch) by 8.0 ns in the functional mode.
 
 Reading the SDC
 ~~~~~~~~~~~~~~~
@@ -701,7 +702,8 @@ the clock pin of the register nearest the mean arrival at that corner. The
 files source nothing and call no procedure, so a timer reads them with the
 level's netlist and the SPEF of the same corner, and at the top with the
 partition's Liberty view of that corner. Each file begins with a few
-comment lines that name its source, mode and corner. The reasons for the
+comment lines that name its sources, mode and corner, and for the
+functional mode the grade and dfi_clk period. The reasons for the
 exceptions stay in the source files and in the table above.
 
 .. list-table:: Delivered constraints of each level, ``LEVEL`` being ``rhe_channel`` or ``turriff_rhe``
@@ -711,22 +713,26 @@ exceptions stay in the source files and in the table above.
      - Files
      - Read with
    * - slow (1.08 V, 125 C, maximum RC)
-     - ``LEVEL.func.slow.sdc``, ``LEVEL.shift.slow.sdc``
+     - ``LEVEL.func_1100.slow.sdc``, ``LEVEL.func_1333.slow.sdc``,
+       ``LEVEL.shift.slow.sdc``
      - ``LEVEL.v``, ``LEVEL_slow.spef``, and at the top ``rhe_channel_slow.lib``
    * - typical (1.20 V, 25 C)
-     - ``LEVEL.func.typ.sdc``, ``LEVEL.shift.typ.sdc``
+     - ``LEVEL.func_1100.typ.sdc``, ``LEVEL.func_1333.typ.sdc``,
+       ``LEVEL.shift.typ.sdc``
      - ``LEVEL.v``, ``LEVEL_typ.spef``, and at the top ``rhe_channel_typ.lib``
    * - fast (1.32 V, -40 C, minimum RC)
-     - ``LEVEL.func.fast.sdc``, ``LEVEL.shift.fast.sdc``
+     - ``LEVEL.func_1100.fast.sdc``, ``LEVEL.func_1333.fast.sdc``,
+       ``LEVEL.shift.fast.sdc``
      - ``LEVEL.v``, ``LEVEL_fast.spef``, and at the top ``rhe_channel_fast.lib``
 
 The reference register is chosen at each corner, and it differs between
 the corners in every level and mode, so each has one file per corner.
 Where the three corners give the same file, ``make handoff`` writes a
-single ``LEVEL.MODE.sdc`` instead. Apart from the reference pins, the
-files of one mode hold the same constraints.
+single ``LEVEL.func_GRADE.sdc`` or ``LEVEL.shift.sdc`` instead. Apart from
+the reference pins, the files of one mode and grade hold the same
+constraints.
 
-.. list-table:: Reference registers of the delivered files (run handoff_sdc, on the final layouts that sign-off judged)
+.. list-table:: Reference registers of the delivered files (run handoff_grades_b, on the final layouts that sign-off judged at both grades)
    :header-rows: 1
 
    * - Level and mode
@@ -736,41 +742,91 @@ files of one mode hold the same constraints.
      - fast
    * - rhe_channel, func and shift
      - dfi_clk, in shift scan_clk
-     - ``u_ctrl.refresh_timer[10]``
-     - ``u_victim_table.g_bank[0].exposure_q[3][16]``
-     - ``u_victim_table.g_bank[4].exposure_q[3][15]``
+     - ``u_victim_table.g_bank[6].exposure_q[0][6]``
+     - ``g_bank[0].u_bank.job_logical[2]``
+     - ``g_bank[6].u_bank.rounds_left[25]``
    * - turriff_rhe, func
      - dfi_clk
-     - ``u_sequencer.response_in_data[111]``
-     - ``u_response_fifo.storage[3][16]``
-     - ``u_merge.in_data[189]``
+     - ``u_sequencer.pending[0]``
+     - ``u_merge.in_data[121]``
+     - ``u_response_fifo.storage[3][25]``
    * - turriff_rhe, func
      - host_clk
-     - ``u_host_rx.entry[1][6]``
-     - ``u_host_tx.job_entry[3][12]``
-     - ``u_command_fifo.storage[4][17]``
+     - ``u_command_fifo.storage[0][26]``
+     - ``u_result_buffer.captured[1][8]``
+     - ``u_command_fifo.storage[1][8]``
    * - turriff_rhe, func
      - trace_clk
-     - ``u_trace_pipe.out_data[69]``
-     - ``u_trace_pipe.out_data[88]``
-     - ``u_trace_pipe.out_valid``
+     - ``u_trace_pipe.out_data[33]``
+     - ``u_trace_pipe.stage_data[92]``
+     - ``u_trace_pipe.stage_data[8]``
    * - turriff_rhe, shift
      - scan_clk
-     - ``u_sequencer.cfg_req_addr[3]``
-     - ``u_sequencer.cfg_req_addr[3]``
-     - ``u_sequencer.cfg_req_addr[8]``
+     - ``u_merge.in_data[49]``
+     - ``u_merge.in_data[49]``
+     - ``u_merge.in_data[100]``
 
-These are the registers that sign-off chose, except at the partition's
-fast corner, where sign-off chose ``g_bank[5].u_bank.victim_row[14]``. The
-distances of the two registers from the mean differ by less than 0.001 ps,
-and the last digits of the SPEF decide between them. Their clock arrivals
-differ by less than 0.01 ps.
+The choice rests on clock arrivals only, so both grades' functional files
+name the same registers. They are the registers that sign-off chose in
+every level, grade, mode and corner. On an earlier layout (run
+handoff_sdc) the partition's fast corner chose another register than
+sign-off, whose distance from the mean differed by less than 0.001 ps,
+and the last digits of the SPEF can decide between such registers.
 
 The reference registers and their clock arrival lie inside the block, so
 a chip timer that reads these files needs the block's netlist and SPEF,
 not its Liberty model. With that reference, the PHY's side of the DFI paths
 must be timed with the block's insertion included. The mean arrivals are
 listed under `Measured figures`_.
+
+Choosing the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block runs dfi_clk at either of two grades. Both come from one layout
+per level, closed at 6.000 ns, so the GDS, LEF, netlists, SPEF and Liberty
+models in the hand-off are the same for both, and so are the clock and
+hold-repair reports. The chip team chooses the grade only by the
+functional SDC that it reads. Scan shift reads no grade, and its one file
+per corner serves both.
+
+.. list-table:: Functional constraints by grade
+   :header-rows: 1
+
+   * - Grade
+     - dfi_clk period
+     - Setup uncertainty
+     - Files to read
+   * - 1,100 MT/s
+     - 7.272 ns
+     - 0.2182 ns
+     - ``LEVEL.func_1100.CORNER.sdc``
+   * - DDR3-1333
+     - 6.000 ns
+     - 0.180 ns
+     - ``LEVEL.func_1333.CORNER.sdc``
+
+The DFI budgets are the same at both grades, 3.3 ns out and 2.9 ns in,
+because they come from the PHY's own delays. The block's share of the cycle
+shrinks instead. At DDR3-1333 a DFI output must leave within
+6.000 - 3.3 - 0.180 = 2.52 ns of its reference, against 3.75 ns at
+1,100 MT/s. The host and pass-through clocks do not change.
+
+At DDR3-1333 the PHY is assumed to capture our launches when dfi_clk
+reaches every sink within 4.2 ns, the same 70% of the cycle as the 5.1 ns
+at 1,100 MT/s. There is no PHY data for 666.67 MHz, so the chip team must
+confirm this limit against the PHY's timing at that clock (*Turriff-RHE
+specification*, section *Speed grades*). The layout was built to 4.2 ns,
+and the delivered ``clock_dfi.rpt`` measures the top against it. The
+margin that chip integration may add in front of the block's dfi_clk pin
+is therefore smaller at DDR3-1333 by 0.9 ns.
+
+The Liberty models were written with the DDR3-1333 grade file. The grade
+reaches only their dfi_clk minimum_period arc, which includes the grade's
+setup uncertainty. Models written at 1,100 MT/s read 0.038 ns higher there
+(5.891 against 5.853 ns in the partition at the slow corner). Apart from
+one pulse-width value that moved in its last digit, every other value was
+the same, so one set serves both grades (run record *Hand-off SDC*, section
+*Both speed grades*).
 
 
 Hand-off set
@@ -813,9 +869,10 @@ LVS and gate-level simulation need the partition's set as well.
        Liberty models of each corner were timed with the SPEF of the same
        corner.
    * - SDC
-     - ``<level>.func.<corner>.sdc``, ``<level>.shift.<corner>.sdc``, the
-       constraints of both modes as the timer holds them at each corner
-       (see `Reading the SDC`_)
+     - ``<level>.func_1100.<corner>.sdc``, ``<level>.func_1333.<corner>.sdc``,
+       ``<level>.shift.<corner>.sdc``, the constraints of both modes as the
+       timer holds them at each corner, the functional mode once per grade
+       (see `Reading the SDC`_ and `Choosing the speed grade`_)
      - Timing the block through its netlist and SPEF, to check that the
        chip leaves the block its budgets, and the scan paths in shift
    * - Hold-repair area report
@@ -852,10 +909,10 @@ both levels*).
 It also times each delivered SDC file alone, in a timer session that reads
 only the hand-off's netlist, SPEF and Liberty files, and compares the slack
 at every endpoint and the worst slack of each port group with sign-off's
-own timing of the same mode and corner. They must agree within 0.010 ns,
-so ``make handoff`` needs the sign-off runs of the same final layouts in
-``build/signoff/``. In run handoff_sdc they agreed within 0.001 ns (run
-record *Hand-off SDC*).
+own timing of the same grade, mode and corner. They must agree within
+0.010 ns, so ``make handoff`` needs the sign-off runs of both grades on the
+same final layouts in ``build/signoff/``. In run handoff_grades_b they
+agreed within 0.001 ns at both grades (run record *Hand-off SDC*).
 
 
 Measured figures
