@@ -300,3 +300,206 @@ Open
   the source file.
 - The files name registers of these layouts, and the check only compares
   them with the sign-off runs found in the build folder.
+
+
+Both speed grades
+-----------------
+
+The layout of each level is now built once, at DDR3-1333, and signed off at
+both grades, but ``make handoff`` still resolved the functional constraints
+with the grade file of the build alone. A chip team that runs the block at
+1,100 MT/s had no file for it. The hand-off now delivers the functional
+constraints once per grade and the scan shift constraints once, with the
+grade in the file name::
+
+    LEVEL.func_1100.CORNER.sdc    LEVEL.func_1333.CORNER.sdc    LEVEL.shift.CORNER.sdc
+
+Each functional file is resolved from its grade file and the level's
+functional file, and its header names the grade and the dfi_clk period,
+which ``deliver_sdc.py`` checks against the grade file. Shift reads no
+grade variable, and its header says that it serves both grades. The
+script decides this from the source itself, so a shift file that one day
+reads ``$dfi_period`` would be looked for per grade and fail until the
+rules deliver it so. ``handoff-sdc-check`` compares each grade's functional
+files with the sign-off runs of that grade (``rhe_channel`` and
+``turriff_rhe`` for 1,100 MT/s, ``rhe_channel_1333`` and
+``turriff_rhe_1333`` for DDR3-1333) and the shift files with both. It
+also compares the clock periods in the file with those that sign-off
+records in ``report.json``, so a file of the wrong grade fails on its
+period as well as on its slacks.
+
+Runs
+~~~~
+
+The four sign-off runs came first, one after the other on three threads,
+on the layouts in the build folder::
+
+    signoff run signoff/CONFIGURATION.toml -j 3 --only slack --out build/signoff/CONFIGURATION
+
+``--only slack`` leaves everything the check reads: the sessions'
+``sta.tsv`` under ``timing/MODE/CORNER``, and in ``report.json`` the
+slack figures, the output setup and hold items, the clock periods and the
+SHA-256 of the inputs. The slack check passed in all four (42 of 42 items
+in the partition's runs, 45 of 45 in the top's), in 204, 170, 82 and 84 s.
+
+``make -n handoff-levels`` listed no layout stage. Run handoff_grades_a
+was one ``make handoff-levels`` at commit 1a79582 and handoff_grades_b one
+at f5d4e78, both with a clean work tree, and both passed with the same
+figures. The tables are those of handoff_grades_b, whose manifests name
+f5d4e78, clean::
+
+    manifest: 21 files in build/handoff/rhe_channel, commit f5d4e788c23f, clean
+    manifest: 22 files in build/handoff/turriff_rhe, commit f5d4e788c23f, clean
+    handoff-sdc-check: PASS
+    handoff-check: PASS
+
+Results
+~~~~~~~
+
+Each delivered file against each sign-off run that it was compared with.
+The setup and hold columns are sign-off's worst slack of the session.
+*Group* is the largest difference of the delivered file's worst slack
+from sign-off's over the port groups and both whole-session figures, and
+*Endpoint* the largest at any single endpoint. The tolerance is 0.010 ns.
+
+===========  =====  =====  ======  ================  =========  ==========  =========  ==========  =============
+Level        Grade  Mode   Corner  Sign-off run      Endpoints  Setup (ns)  Hold (ns)  Group (ns)  Endpoint (ns)
+===========  =====  =====  ======  ================  =========  ==========  =========  ==========  =============
+rhe_channel  1100   func   slow    rhe_channel           30160    0.850141   0.194285   +0.000001   -0.000008
+rhe_channel  1100   func   typ     rhe_channel           30160    1.554452   0.106837   +0.000000   +0.000001
+rhe_channel  1100   func   fast    rhe_channel           30160    1.932128   0.044292   +0.000001   -0.000004
+rhe_channel  1333   func   slow    rhe_channel_1333      30160    0.147863   0.194285   +0.000001   -0.000008
+rhe_channel  1333   func   typ     rhe_channel_1333      30160    1.083852   0.106837   +0.000000   +0.000001
+rhe_channel  1333   func   fast    rhe_channel_1333      30160    1.461528   0.044292   +0.000001   -0.000004
+rhe_channel  -      shift  slow    rhe_channel           20390   12.959539   0.194285   +0.000003   -0.000010
+rhe_channel  -      shift  slow    rhe_channel_1333      20390   12.959539   0.194285   +0.000003   -0.000010
+rhe_channel  -      shift  typ     rhe_channel           20390   13.663850   0.106837   +0.000001   +0.000002
+rhe_channel  -      shift  typ     rhe_channel_1333      20390   13.663850   0.106837   +0.000001   +0.000002
+rhe_channel  -      shift  fast    rhe_channel           20390   14.041534   0.044292   -0.000003   +0.000008
+rhe_channel  -      shift  fast    rhe_channel_1333      20390   14.041534   0.044292   -0.000003   +0.000008
+turriff_rhe  1100   func   slow    turriff_rhe           18572    1.754158   0.172252   -0.000002   -0.000193
+turriff_rhe  1100   func   typ     turriff_rhe           18572    2.754577   0.089334   +0.000000   +0.000001
+turriff_rhe  1100   func   fast    turriff_rhe           18572    2.959775   0.049529   -0.000001   +0.000008
+turriff_rhe  1333   func   slow    turriff_rhe_1333      18572    0.520357   0.172252   -0.000002   -0.000193
+turriff_rhe  1333   func   typ     turriff_rhe_1333      18572    1.778401   0.089334   +0.000001   +0.000001
+turriff_rhe  1333   func   fast    turriff_rhe_1333      18572    2.081460   0.049529   +0.000001   +0.000004
+turriff_rhe  -      shift  slow    turriff_rhe           12107   15.230864   0.424918   -0.000012   -0.000187
+turriff_rhe  -      shift  slow    turriff_rhe_1333      12107   15.230864   0.424918   -0.000012   -0.000187
+turriff_rhe  -      shift  typ     turriff_rhe           12107   16.687743   0.250031   +0.000001   +0.000002
+turriff_rhe  -      shift  typ     turriff_rhe_1333      12107   16.687743   0.250031   +0.000001   +0.000002
+turriff_rhe  -      shift  fast    turriff_rhe           12107   17.488812   0.131132   -0.000008   +0.000009
+turriff_rhe  -      shift  fast    turriff_rhe_1333      12107   17.488812   0.131132   -0.000008   +0.000009
+===========  =====  =====  ======  ================  =========  ==========  =========  ==========  =============
+
+All 24 comparisons passed. The largest difference at one endpoint is
+0.000193 ns, at ``u_sequencer.response_in_data[22]`` in the top's slow
+corner, and no group is off by more than 0.000012 ns. Hold and the shift
+figures are the same at both grades, as they should be on one layout. The
+functional files of the two grades differ only in what the grade file sets:
+the period, the setup uncertainty, at the top the maximum delays of one
+dfi_clk period (``dfi_rst_n``, ``scan_out`` and the dfi_clk and host_clk
+crossings) and in the partition the north-edge budgets of 60% of the
+period (4.363200 against 3.600000 ns). Both grades name the same reference
+register at every corner, and it is the one that sign-off chose in every
+report.
+
+Spoiled inputs
+~~~~~~~~~~~~~~
+
+The spoiled input delay now goes into ``turriff_rhe.func_1333.slow.sdc``
+and is compared with ``turriff_rhe_1333``. The check failed on it as
+before::
+
+    sdc: u_trace_pipe.stage_data[10]$_DFF_PP0_/D setup from trace_in_data[10]: sign-off 2.485180, delivered 2.470180 ns
+    sdc: FAIL, 1 differences
+
+The group line is missing because ``trace_in_data[10]`` no longer carries
+the worst input setup path on this layout (that is 1.394952 ns). A second
+test compares the 1,100 MT/s file's slow table with the DDR3-1333 run,
+which must fail too::
+
+    sdc: dfi_clk period: sign-off 6.000000, delivered 7.272000 ns
+    sdc: inputs setup: sign-off 1.394952, delivered 2.348061 ns
+    sdc: outputs output setup: sign-off 1.214405, delivered 2.448205 ns
+    sdc: FAIL, 6497 differences
+
+We also tried a few bad inputs by hand on the work files of
+handoff_grades_a, and each failed. With the two grade files swapped,
+``deliver_sdc.py`` stopped on ``rhe_channel.func_1100.slow.sdc: dfi_clk
+period 7.272, grade file 6.0``. With one grade left out it stopped on the
+list of grades, and with ``rhe_channel.func_1333.typ.sdc`` removed it
+reported the file ``missing or empty``. A copy of the partition's shift
+file whose period read ``$dfi_period`` was looked for as
+``rhe_channel.shift_1100.slow.sdc`` and failed. ``manifest.py`` refused a
+folder holding a file of the old name, ``rhe_channel.func.slow.sdc``.
+
+Views at the two grades
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's models (``flow/handoff/top_views.tcl``) and the partition's
+views (``flow/channel/views.tcl``) read the grade file. To see what it
+changes, we wrote both at both grades into a scratch folder
+(``build/grade_views``), from the same final layouts and corner SPEF, the
+partition's through its own script with the build folder linked in, and the
+top's on the partition's views of the same grade. The views at DDR3-1333
+were byte for byte those of the build, and the abstracts were the same at
+both grades. The Liberty models differ in one value, the dfi_clk
+``minimum_period``, which the model takes as the worst register path plus
+the clock's setup uncertainty. It is 0.0382 ns lower at DDR3-1333, which is
+0.2182 - 0.180:
+
+=========  ======  ==========  =========  ==========
+Model      Corner  1,100 MT/s  DDR3-1333  Difference
+=========  ======  ==========  =========  ==========
+partition  slow    5.89080     5.85260    0.03820
+partition  typ     3.79750     3.75930    0.03820
+partition  fast    2.47787     2.43967    0.03820
+top        slow    5.51784     5.47964    0.03820
+top        typ     3.36938     3.33118    0.03820
+top        fast    2.24559     2.20739    0.03820
+=========  ======  ==========  =========  ==========
+
+Besides these, one pulse-width value of the partition's typical model
+moved in its last digit (0.25957 against 0.25958 ns). We therefore
+deliver one set of views for both grades, the one that the layout flow
+writes and that sign-off judged at both grades. The manifests and the
+integration notes say so. A chip timer at 1,100 MT/s reads a minimum
+period 0.038 ns lower than a model of that grade would give, against
+1.38 ns of room under 7.272 ns.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+==============================================  ==============  ======================
+Item                                            Before          After
+==============================================  ==============  ======================
+Delivered SDC files per level                   6, one grade    9, both grades
+Files in the folders, partition / top           18 / 19         21 / 22
+Sessions resolving constraints, both levels     12              18
+Delivered files compared with sign-off          12              24 comparisons of 18
+Failing tests of the SDC check                  1               2
+``make handoff-levels`` on three threads        527 s           786 s
+==============================================  ==============  ======================
+
+The time went to the partition's written-back constraints (297 s for nine
+sessions), the top's (124 s) and the check (304 s for eighteen files,
+13 s for the spoiled one).
+
+Open
+~~~~
+
+- ``make handoff`` itself was not run, only ``handoff-levels`` on the
+  layouts that the sign-off runs above judged. Those runs were
+  ``--only slack``. No whole sign-off run was made for this change.
+- The model against flat comparison (``handoff-check``) runs at the
+  layout's grade only, DDR3-1333. It was not run at 1,100 MT/s.
+- The views' grade dependence was measured once, by hand, and is not
+  checked by ``make handoff``.
+- The top's model gives dfi_clk a minimum period of 5.480 ns at the slow
+  corner, below the partition's own 5.853 ns, so it does not carry the
+  partition view's limit. Both grades' periods lie above either figure,
+  but a chip timer that relies on the top's model alone for the period
+  check would miss the partition's.
+- The top's sign-off at 1,100 MT/s reads partition views written at
+  DDR3-1333, as the committed configuration asks. Only their minimum
+  period is affected, by 0.038 ns.

@@ -98,6 +98,7 @@ the figures in the next section are those of the 1,100 MT/s grade. What stands:
 | Top's IR model at the grade's own partition power | 33.225 mW a partition, from a power and IR run at 6.000 ns on the 1,100 MT/s layout | `signoff/turriff_rhe_1333.partition_power.toml` |
 | Trial synthesis and placement of the partition at 6.000 ns (run trial_1333_place_c) | 32,265 cells, 4,861 flops; worst setup -0.29 ns, TNS -12.76 ns, 125 endpoints | `runs/trial_1333_place.rst` |
 | Mutants at DDR3-1333, in `make signoff` | partition 96.7% / 90%, top 96.7% / 80% in `signoff_call5` | `runs/signoff.rst`, `runs/ci_time.rst` |
+| Hand-off at both grades: functional SDC once per grade (`LEVEL.func_1100`, `LEVEL.func_1333`), shift once, one set of views | each file within 0.001 ns of its own grade's sign-off slack (run handoff_grades_b) | run record *Hand-off SDC*, section *Both speed grades*; integration notes, *Choosing the speed grade* |
 | Design review rows S1 to S9 | S1, S4 to S9 covered; S2, S3 planned for the closure | `doc/design_review.rst`, *Speed grade DDR3-1333* |
 
 Worst setup slack by class at placement in the frozen outline, slow corner,
