@@ -37,7 +37,10 @@ set port_band_gap 0.84
 set port_buffer sg13g2_buf_2
 set sram_channel 40.0
 set sram_gap 400.0
-set sram_halo 5.0
+# At 5 um one gcell edge at an SRAM's lower west corner, where the gcell row is part blocked by the
+# SRAM, overflowed by a track on global routes (run closure_1333_k). The wider cut keeps cells and
+# their pins off that row.
+set sram_halo 10.0
 set pin_layer Metal4
 set track_x 0.48
 set track_y 0.42
