@@ -116,7 +116,7 @@ SIGNOFF_HALF_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff: channel-final channel-views top-final power-sources
 	$(MAKE) -j2 THREADS=$(SIGNOFF_HALF_THREADS) signoff-channel-1100 signoff-channel-1333
 	$(MAKE) -j2 THREADS=$(SIGNOFF_HALF_THREADS) signoff-top-1100 signoff-top-1333
-	$(MAKE) scan-shift reset-xcheck channel-targets top-targets channel-sram-timing
+	$(MAKE) scan-shift reset-xcheck channel-targets top-targets channel-sram-timing channel-sram-timing-spoiled
 	$(MAKE) flat-timing FLAT_GRADE=1333
 	$(MAKE) flat-timing FLAT_GRADE=1100
 

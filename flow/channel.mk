@@ -33,7 +33,7 @@ export CHANNEL_BUILD CHANNEL_NETLIST CHANNEL_SDC
 
 .PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-check channel-equivalence channel-picture channel-stamps \
   channel-cts channel-route channel-final channel-views channel-targets channel-path-classes \
-  channel-sram-timing $(CHANNEL_SRAM_TIMING)
+  channel-sram-timing channel-sram-timing-spoiled sram-timing-short $(CHANNEL_SRAM_TIMING)
 
 channel-synth: $(CHANNEL_NETLIST)
 channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
@@ -148,6 +148,17 @@ sram-timing-$(1)-$(2):
 	cat $(CHANNEL_BUILD)/reports/sram_timing_$(1)_$(2).rpt
 endef
 $(foreach grade,1333 1100,$(foreach corner,slow fast,$(eval $(call channel_sram_timing_rule,$(grade),$(corner)))))
+
+# The same report with a dfi_clk period that the SRAM reads cannot meet must fail
+channel-sram-timing-spoiled:
+	@test -s $(CHANNEL_BUILD)/final.odb || { echo "channel-sram-timing-spoiled: no $(CHANNEL_BUILD)/final.odb"; exit 1; }
+	@mkdir -p $(CHANNEL_BUILD)/reports
+	if $(MAKE) --no-print-directory sram-timing-short; then echo "channel-sram-timing-spoiled: a 5.700 ns period passed"; exit 1; fi
+	grep "read data" $(CHANNEL_BUILD)/reports/sram_timing_short_slow.rpt
+
+sram-timing-short:
+	GRADE_SDC=tests/cases/dfi_grade_short.sdc SRAM_TIMING_CORNER=slow SRAM_TIMING_REPORT=$(CHANNEL_BUILD)/reports/sram_timing_short_slow.rpt \
+	  $(call channel_layout_stage,$(CHANNEL_FLOW)/sram_timing.tcl,$(CHANNEL_BUILD)/sram_timing_short_slow.log)
 
 # Worst setup paths by class on the placement as it stands, at the grade that GRADE names
 # It does not rebuild the placement, so a placement made at one grade can be timed at the other.
