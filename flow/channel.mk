@@ -162,13 +162,15 @@ sram-timing-short:
 
 # Worst setup paths by class on the placement as it stands, at the grade that GRADE names
 # It does not rebuild the placement, so a placement made at one grade can be timed at the other.
-# CLASSES_STAGE names another stage's database (cts, route, final) for the same table behind the tree.
+# CLASSES_STAGE names another stage's database (cts, route, final) for the same table behind the tree,
+# and CLASSES_SPEF a SPEF to time it on, such as final.slow.spef at sign-off's maximum RC.
 CLASSES_STAGE ?= place
-CHANNEL_CLASSES := $(CHANNEL_BUILD)/reports/$(CLASSES_STAGE)_classes_$(GRADE).rpt
+CLASSES_SPEF ?=
+CHANNEL_CLASSES := $(CHANNEL_BUILD)/reports/$(CLASSES_STAGE)_classes_$(GRADE)$(if $(CLASSES_SPEF),_$(basename $(notdir $(CLASSES_SPEF)))).rpt
 
 channel-path-classes:
 	@test -s $(CHANNEL_BUILD)/$(CLASSES_STAGE).odb || { echo "channel-path-classes: no $(CHANNEL_BUILD)/$(CLASSES_STAGE).odb"; exit 1; }
-	CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_REPORT=$(CHANNEL_CLASSES) \
+	CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SPEF=$(CLASSES_SPEF) CLASSES_REPORT=$(CHANNEL_CLASSES) \
 	  $(call channel_layout_stage,$(CHANNEL_FLOW)/path_classes.tcl,$(CHANNEL_BUILD)/path_classes_$(CLASSES_STAGE)_$(GRADE).log)
 	cat $(CHANNEL_CLASSES)
 

@@ -7,6 +7,10 @@ open_stage $stage
 if {$stage eq "place"} {
   estimate_parasitics -placement
 }
+# Sign-off times the slow corner on the SPEF of its maximum RC, which CLASSES_SPEF can name
+if {[info exists env(CLASSES_SPEF)] && $env(CLASSES_SPEF) ne ""} {
+  read_spef $env(CLASSES_SPEF)
+}
 set block [ord::get_db_block]
 
 # Start and end sets
@@ -110,7 +114,7 @@ foreach path_end $everything {
 set report [open $env(CLASSES_REPORT) w]
 puts $report "rhe_channel $stage database [file normalize $build_dir/$stage.odb]"
 puts $report "grade [file tail $grade_file]: dfi_clk period $dfi_period ns, setup uncertainty $dfi_setup_uncertainty ns"
-puts $report "slow corner, [dict get {place {ideal clocks, placement parasitics estimate} cts {propagated clocks, placement parasitics estimate} route {propagated clocks, extracted parasitics} final {propagated clocks, extracted parasitics}} $stage], derates and case analysis of the functional constraints"
+puts $report "[expr {[info exists env(CLASSES_SPEF)] && $env(CLASSES_SPEF) ne "" ? "parasitics of $env(CLASSES_SPEF), " : ""}]slow corner, [dict get {place {ideal clocks, placement parasitics estimate} cts {propagated clocks, placement parasitics estimate} route {propagated clocks, extracted parasitics} final {propagated clocks, extracted parasitics}} $stage], derates and case analysis of the functional constraints"
 puts $report "endpoints timed [llength $everything], with negative slack [dict size $missed]"
 puts $report ""
 puts $report [format "%-16s %9s %9s  %s" class "slack_ns" "missed" "worst path"]
