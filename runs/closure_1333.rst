@@ -56,86 +56,93 @@ Burn-down by class
 ------------------
 
 Worst setup slack (ns) of each class and the endpoints that miss, partition
-at 6.000 ns, slow corner (``make channel-path-classes CLASSES_STAGE=...``).
-Placement is timed with ideal clocks, the clock tree stage with propagated
-clocks on estimated wires, and the route and final stages on extracted
-wires. The ECO column is empty because no violation was left after the route
-stage, so no ECO stage was run.
+at 6.000 ns, slow corner (``make channel-path-classes CLASSES_STAGE=...``),
+on the layout that was signed off (run closure_1333_k, the re-pipelined RTL
+of ``runs/rtl_1333_paths.rst``). Placement is timed with ideal clocks, the
+clock tree stage with propagated clocks on estimated wires, and the route
+and final stages on extracted wires at nominal RC. The last column times
+the final layout on sign-off's SPEF of maximum RC (``CLASSES_SPEF``), which
+gives the sign-off run's worst slack within 3 ps. No violation was left
+after the route stage, so no ECO stage was run.
 
-.. list-table:: Partition burn-down, trial_1333_place_c to closure_1333_j
+.. list-table:: Partition burn-down, trial_1333_place_c to the signed-off layout
    :header-rows: 1
 
    * - Class
      - Trial placement
-     - Placement (j)
-     - Clock tree (j)
-     - Route (j)
-     - Final (j)
+     - Placement (k)
+     - Clock tree (k)
+     - Route and final (k)
+     - Final, maximum RC (k)
    * - SRAM read, 1P
      - -0.294 (32)
      - +0.080
-     - +0.278
-     - +0.207
-     - +0.207
+     - +0.232
+     - +0.166
+     - +0.157
    * - SRAM read, 2P
      - -0.225 (64)
      - -0.043 (64)
+     - +0.191
+     - +0.177
      - +0.193
-     - +0.248
-     - +0.248
    * - Activate loop
      - +0.467
-     - +0.543
-     - +0.559
-     - +0.494
-     - +0.494
+     - +0.464
+     - +0.714
+     - +0.714
+     - +0.593
    * - Read-tag logic
      - +0.154
-     - +0.327
-     - +0.158
-     - +0.297
-     - +0.297
+     - +0.390
+     - +0.249
+     - +0.247
+     - +0.189
    * - DFI inputs
      - +2.132
-     - +2.204
-     - +2.070
-     - +1.764
-     - +1.764
+     - +1.685
+     - +1.540
+     - +1.724
+     - +1.679
    * - DFI outputs
      - +1.623
-     - +1.206
-     - +1.144
-     - +1.337
-     - +1.337
+     - +1.356
+     - +1.231
+     - +1.423
+     - +1.357
    * - North inputs
      - +0.740
-     - +0.665
-     - +0.326
-     - +0.420
-     - +0.420
+     - +0.811
+     - +0.681
+     - +0.775
+     - +0.672
    * - North outputs
      - +0.152
-     - +0.260
-     - +0.397
-     - +0.608
-     - +0.608
+     - +0.174
+     - +0.386
+     - +0.555
+     - +0.351
    * - Reset recovery
      - +0.281
-     - +0.664
-     - +0.280
-     - +0.456
-     - +0.456
+     - +0.115
+     - +0.289
+     - +0.478
+     - +0.348
    * - Other (context timers in the trial)
      - -0.204 (29)
-     - -0.055 (3)
-     - +0.214
-     - +0.224
-     - +0.224
+     - +0.243
+     - +0.271
+     - +0.297
+     - +0.050
 
-The three misses of the last row at placement in closure_1333_j end in the
-bank schedulers' ``entry_active`` from ``u_neighbor.s2_neighbor``; repair
-behind the tree closed them. The sign-off column of the table is in
-``runs/signoff.rst``.
+The worst path at sign-off is in the last row: a configuration register of
+the row remap (``u_regs.override_phy[4][9]``) into a bank scheduler's
+``act_request``, 18 cells, ending in a ``sg13g2_nor4_1`` with a 0.85 ns slew
+and 0.53 ns of setup at the flop. It keeps +0.297 ns on the flow's nominal
+RC and +0.050 ns on the maximum RC, so the flow's repair does not see how
+little it keeps. The same classes on layout j, the RTL before the
+re-pipelining, were within 0.1 ns of these behind the tree, with the 2P
+read at +0.248 ns and the read-tag logic at +0.297 ns after the route.
 
 Runs
 ----
@@ -193,13 +200,33 @@ Runs
        0.464 ns, insertion 1.464 ns, 55% utilization. Top final +0.71 ns
        setup, +0.04 ns hold, dfi_clk insertion 2.936 ns and skew 0.633 ns
        with SRAM pins
+   * - closure_1333_j sign-off
+     - ``signoff run`` of ``rhe_channel_1333`` on layout j
+     - 29 checks passed, setup +0.148 ns, hold +0.044 ns; the record check
+       failed, since ``runs/signoff.csv`` had no row for the configuration
+   * - closure_1333_k
+     - The re-pipelined RTL (4,888 flops), same flow
+     - Partition final +0.17 ns setup, +0.06 ns hold, skew with SRAM pins
+       0.407 ns, insertion 1.511 ns, hold repair 0.61%. Top stopped at
+       global route: one gcell edge over by a track at the lower west
+       corner of SRAM ``u_result_buffer.u_sram2``
+   * - closure_1333_l
+     - Top SRAM halo 10 um in place of 5
+     - Top routed clean: final +0.54 ns setup, +0.06 ns hold, dfi_clk
+       insertion 3.064 ns, skew 0.661 ns with SRAM pins, hold repair 2.22%.
+       This pair (k, l) is the layout that was signed off
 
 Not run or not met
 ------------------
 
 - Runs a to j were made on the RTL of release 1.1 with the DDR3-1333
   fixes. The re-pipelined RTL (``runs/rtl_1333_paths.rst``) came after
-  them, and the layout of the sign-off call is built from it.
+  them, and layouts k and l are built from it. A rebuild of k and l in the
+  default build folder with the same thread counts gave byte-identical
+  DEFs and netlists at both levels.
+- The flow's repair times on nominal RC, sign-off's slow corner on 1.12
+  times the capacitance. The partition's worst path lost 0.25 ns between
+  the two, and sign-off passed it with +0.053 ns at 6.000 ns.
 - The flow's own slack figures above are not sign-off figures. The sign-off
   call's figures are in ``runs/signoff.rst``.
 

@@ -112,3 +112,21 @@ rtl_1333_place_e,rhe_channel,place,-0.21,-9.36,-0.41,,,610629,52,"committed RTL;
 rtl_1333_measure_a,rhe_channel,place,0.41,0.00,-0.45,,,618222,53,"RTL of b483ff1 with the SRAM reads as two-cycle paths (measurement only); read-tag +0.440, other +0.410"
 rtl_1333_measure_d,rhe_channel,place,0.45,0.00,-0.40,,,614923,52,"committed RTL, SRAM reads as two-cycle paths (measurement only); read-tag +0.532, other +0.450, activate loop +0.818"
 rtl_1333_checks,rhe_channel,signoff,,,,,,,,"2f658dc: lock, design and bench pass at both levels and grades; partition mutants 96.7% / 85% at both grades, new survivor 104 (end of discarding); channel-equivalence equivalent"
+closure_1333_a,rhe_channel,cts,0.16,0.00,0.05,,,,54,"GRADE=1333; capture flops fixed under the SRAM read-data pins, no buffer on read data; placement 1P +0.080, 2P -0.043; SRAM read clocks moved straight up the tree; 103 hold cells"
+closure_1333_a,rhe_channel,route,,,,1,,,,"first global route: 1 gcell edge over by one track in the strip west of the SRAMs (flush with the core's west edge)"
+closure_1333_b,rhe_channel,route,,,,57,,,,"region adjustment 0.5 on the strip west of the SRAMs: capacity 16 -> 2 tracks"
+closure_1333_c,rhe_channel,route,,,,46,,,,"region adjustment 0.0 on the strip"
+closure_1333_d,rhe_channel,route,,,,1,,,,"Metal2 held back 0.05 instead of 0.10: same edge, one track over"
+closure_1333_e,rhe_channel,route,,,,1,,,,"SRAMs 7.2 um in from the west edge, rows in the strip: first route clean, 1 edge over after repair"
+closure_1333_f,rhe_channel,route,,,,3,,,,"SRAMs 14.4 um in, rows in the strip: cells placed in the strip crowd it"
+closure_1333_g0,rhe_channel,cts,,,,,,,,"SRAMs 7.2 um in, no rows in the strip; SRAM clocks two levels up with no own buffer: B_CLK slew 0.55 ns (limit 0.38), stage stopped"
+closure_1333_g,rhe_channel,final,0.17,0.00,0.06,0,0,,55,"SRAMs 9.6 um in, no rows in the strip; read clocks on own buffers; skew with SRAM pins 0.558 ns"
+closure_1333_g,top,final,0.46,0.00,0.03,0,0,,,"on closure_1333_g partition views; dfi_clk skew with SRAM pins 0.804 ns, over 0.8"
+closure_1333_h,rhe_channel,route,,,,4,,,,"SRAM clock climb capped at 0.48 ns ahead of the latest register by levels: one level, 2P read +0.055 behind the tree; 4 edges over after repair"
+closure_1333_i,rhe_channel,route,,,,,,,,"series buffers after the climb, full route when repair leaves overflow: stopped by an error in the fallback script"
+closure_1333_j,rhe_channel,final,0.21,0.00,0.05,0,0,,55,"fallback fixed; skew with SRAM pins 0.464 ns, insertion 1.464 ns"
+closure_1333_j,top,final,0.71,0.00,0.04,0,0,,,"dfi_clk insertion 2.936 ns, skew with SRAM pins 0.633 ns"
+closure_1333_j_signoff,rhe_channel,signoff,0.148,,0.044,,0,652070,,"signoff run rhe_channel_1333 on the closure_1333_j layout: 29 passed, failed record only (no row for rhe_channel_1333 yet)"
+closure_1333_k,rhe_channel,final,0.17,0.00,0.06,0,0,,55,"re-pipelined RTL (4,888 flops); skew with SRAM pins 0.407 ns, insertion 1.511 ns; hold repair 0.61%"
+closure_1333_k,top,route,,,,1,,,,"top on the k partition views, SRAM halo 5 um: one gcell edge over at SRAM u_sram2's lower west corner"
+closure_1333_l,top,final,0.54,0.00,0.06,0,0,267339,,"top SRAM halo 10 um; dfi_clk insertion 3.064 ns, skew with SRAM pins 0.661 ns; hold repair 2.22%"
