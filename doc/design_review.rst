@@ -350,9 +350,8 @@ The plan for a DDR3-1333 grade (*Turriff-RHE specification*, section
 the release 1.1 testbench was run at a dfi_clk period of 6.000 ns. The rows
 below number that review's cases S1 to S6 in a series of their own, apart
 from the second review's S1 to S5 above. The rows after S6 are faults that
-the work on the grade found later. The grade is in preparation: its timing
-closure is a job of its own, so a row that needs placed and routed timing
-at 6.000 ns is planned.
+the work on the grade found later, and S10 to S12 are the changes that its
+timing closure made to the plan.
 
 .. list-table::
    :header-rows: 1
@@ -385,12 +384,17 @@ at 6.000 ns is planned.
      - serious
      - SRAM clock pins 0.2 to 0.3 ns early, inside the 0.6 ns skew; tree
        budgeted at a nominal 3.8 ns.
-     - Planned: routed timing of every SRAM read, insertion and skew with
-       the SRAM pins, and SRAM input hold at the fast corner, in the
-       closure job. At placement in the frozen outline the reads miss by
-       0.294 ns (1P) and 0.225 ns (2P), worse than the estimate by the
-       SRAM pin buffers (run trial_1333_place_c,
-       ``runs/trial_1333_place.rst``)
+     - Closed at 6.000 ns on the one layout of each level
+       (``runs/closure_1333.rst``). The capture flops are fixed under the
+       read-data pins with no buffer between, and each read clock has a
+       buffer of its own that takes it 0.31 to 0.45 ns ahead of the latest
+       register. Sign-off of ``rhe_channel_1333`` passes its slack check
+       with +0.053 ns setup and +0.054 ns hold on the layout of the
+       sign-off call. The SRAM pin groups keep positive setup at the slow
+       corner and hold at the fast corner at both grades (``make
+       channel-sram-timing``). Skew with SRAM pins 0.407 ns in the
+       partition and 0.661 ns across the hierarchy, insertion 3.064 ns
+       (runs closure_1333_k and _l, ``flow/report_clock.py``)
    * - S3
      - Power and IR drop of the faster grade taken from activity at 7.272
        ns understate its currents by 1.21 times, and the top's IR model
@@ -399,12 +403,12 @@ at 6.000 ns is planned.
      - Sign-off applies each configuration's period to the bench, and the
        faster grade's top counts each partition at the faster partition
        run's own power (``make signoff-1333``).
-     - The top's IR model at DDR3-1333 counts each partition at 33.225 mW,
-       from a power and IR run of ``rhe_channel_1333`` at 6.000 ns on the
-       1,100 MT/s partition layout (commit ``868e498``); no configuration
-       sets a power window in ns (specification, *Power at each grade*).
-       Planned: sign-off power and IR of both faster-grade configurations
-       once their layouts close at 6.000 ns
+     - Both faster-grade configurations take power and IR drop from their
+       own runs at 6.000 ns on the closed layouts: the partition 33.150 mW,
+       and the top's IR model counts each partition at that figure
+       (``signoff/turriff_rhe_1333.partition_power.toml``, written by
+       ``make signoff`` from the partition's run). Figures of the sign-off
+       call in ``runs/signoff.rst``
    * - S4
      - At V = 4 the partition has 4,861 flops against five chains of
        1,000, so re-pipelining has 139 flops, and the partition's pins
@@ -471,3 +475,32 @@ at 6.000 ns is planned.
        every other reader does.
      - ``make handoff`` port path tables equal to release 1.1's
        (``runs/trial_1333_place.rst``, grade files at 1,100 MT/s)
+   * - S10
+     - At 6.000 ns the capture flops of the SRAM reads sit in the 40 um
+       channels between the stacked SRAMs, and with the SRAMs flush with
+       the core's west edge the strip beside them overflowed on global
+       routes.
+     - minor
+     - The SRAMs stand 9.6 um in from the west edge, with no rows in that
+       strip. The outline and pins stay those of release 1.1.
+     - routed partition, no overflow (run closure_1333_k);
+       ``flow/pin_table.py`` in ``make channel-targets``: outline and 554
+       pins equal to release 1.1's
+   * - S11
+     - The read contexts' open timers, the read-tag logic and the neighbor
+       finder's answer into the banks were short at 6.000 ns.
+     - serious
+     - Re-pipelined in the RTL with every port cycle-exact (27 flops,
+       4,888 in all). Two of the changes rest on facts of the rest of the
+       design, each stated as an assertion: no context takes an ACT while
+       open (``a_act_not_open``), and the remap settings change only while
+       the channel is idle (``a_inverse_registered``).
+     - the locked testbench at both grades and levels, the assertions in
+       every run; mutants 96.7% / 85% at both grades, one new survivor
+       listed in ``runs/channel_mutants.rst`` (``runs/rtl_1333_paths.rst``)
+   * - S12
+     - On the views of the re-pipelined partition, one gcell edge at the
+       lower west corner of a top SRAM overflowed by a track.
+     - minor
+     - The top's SRAM halo is 10 um, up from 5.
+     - routed top, no overflow (run closure_1333_l)

@@ -1049,6 +1049,22 @@ partition. The SRAMs' address, data and enable setups have room for the
 earlier clock, and their holds at the fast corner get easier by the same
 amount.
 
+The layout does it in two steps (``runs/closure_1333.rst``). First, the
+flop that captures each read-data bit is fixed in the rows right under its
+pin before global placement, and the read-data net gets no buffer. The pin
+buffer and inverter pair that placement had put on that wire cost 0.28 to
+0.31 ns. Second, behind the clock tree each SRAM clock pin that launches
+read data (1P ``A_CLK``, 2P ``B_CLK``) gets a clock buffer of its own, whose
+input climbs the tree until the read paths keep 0.20 ns. Buffers in series
+then hold the pin within 0.48 ns of the partition's latest register, which
+leaves the top its share of the 0.8 ns. The 2P write clocks stay on their
+leaves. On the layout that was signed off (run closure_1333_k), the clock
+tree stage left the 2P read clocks 0.39 and 0.45 ns ahead of the latest
+register on estimated wires, and the 1P one 0.31 ns. The SRAMs stand 9.6 um
+in from the core's west edge, with no rows in that strip, so that read data
+from the capture flops in the channels between the SRAMs has a second way
+past them.
+
 Flops and chains
 ~~~~~~~~~~~~~~~~
 
@@ -1066,6 +1082,9 @@ and pins stay. Longer chains would keep the pins but break the limit of
 1,000 flops per chain, so they are not an option unless that limit
 changes. The added cells raise utilization above 53% inside the same
 outline, and each layout run of the faster grade reports the figure.
+
+The re-pipelining for 6.000 ns took 27 flops (``runs/rtl_1333_paths.rst``),
+so the partition has 4,888 and its chains keep 112 spare places.
 
 Activate rate
 ~~~~~~~~~~~~~
