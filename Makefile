@@ -30,7 +30,7 @@ include flow/grade.mk
   ci-mutants-top-1333 ci-mutants-channel-1333 \
   ci-layout ci-flow ci-early ci-early-channel ci-early-top ci-early-channel-1333 ci-early-top-1333 ci-floorplan \
   signoff signoff-1100 signoff-1333 signoff-channel-1100 signoff-channel-1333 \
-  signoff-top-1100 signoff-top-1333 release release-channel release-top handoff power-sources clean
+  signoff-top-1100 signoff-top-1333 release release-channel release-top release-channel-1333 release-top-1333 handoff power-sources clean
 
 all: channel-place top-place
 
@@ -137,15 +137,17 @@ endef
 $(eval $(call signoff_grade,1100,))
 $(eval $(call signoff_grade,1333,_1333))
 
-# The release bars on the levels that make signoff built, each into a folder of its own. The top's
-# run reads the partition's whole run of make signoff, so make -j2 release runs the two side by side.
-release: release-channel release-top
+# The release bars on the levels that make signoff built, at both grades, each into a folder of its own.
+# A top's run reads its partition's whole run of make signoff, so make -j4 release runs all four side by side.
+release: release-channel release-top release-channel-1333 release-top-1333
 
-release-channel:
-	signoff run signoff/rhe_channel.toml -j $(THREADS) --release --out $(BUILD)/release/rhe_channel
+release-channel release-top release-channel-1333 release-top-1333: release-%:
+	signoff run signoff/$(release_configuration_$*).toml -j $(THREADS) --release --out $(BUILD)/release/$(release_configuration_$*)
 
-release-top:
-	signoff run signoff/turriff_rhe.toml -j $(THREADS) --release --out $(BUILD)/release/turriff_rhe
+release_configuration_channel := rhe_channel
+release_configuration_top := turriff_rhe
+release_configuration_channel-1333 := rhe_channel_1333
+release_configuration_top-1333 := turriff_rhe_1333
 
 clean:
 	rm -rf $(BUILD)/*
