@@ -214,3 +214,49 @@ device model as a missing beat (``no write beat 2 cycles after its WR``),
 which is what the probe hit on the design itself when its reset came 100
 or 150 cycles after the START. A step with such a reset needs the device
 model to drop the beats that the reset cuts off first.
+
+After the re-pipelining for 6.000 ns
+------------------------------------
+
+The RTL changes of the DDR3-1333 closure (``runs/rtl_1333_paths.rst``)
+moved the lines that the top's check draws from, so its numbers and draws
+changed. In the whole runs of ``signoff_record6`` (``runs/signoff.rst``)
+the top's check gave 93.3% (28 of 30) and 85% (17 of 20) at both grades,
+with the same five survivors at 7.272 and 6.000 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Status
+   * - 14 (all)
+     - ``rhe_neighbor.sv:189``, bit 0 of the constant ``i`` inverted in
+       one of the compares ``5'(i) >= row_bits`` that build ``above_mask``
+     - new, a weakness of the testbench (below)
+   * - 19 (all)
+     - ``queue_burst`` of channel 1's write data never reset
+     - as survivor 19 above
+   * - 94 (control)
+     - channel 2 does not clear a read context's exposure when it gives
+       the context out
+     - as survivor 94 above
+   * - 105 (control)
+     - the sequencer checks the credit of the other channel of a pair
+     - as survivor 106 above
+   * - 108 (control)
+     - a start does not clear ``job_valid`` in bank 0 of channel 0, in the
+       logic of bank 2's ``job_context``
+     - as survivor 109 above, the same start logic
+
+Survivor 14 is new. ``above_mask`` marks the neighbor row bits at and
+above ROW_BITS, and a neighbor with any of them set lies past the last row
+and is skipped as an edge. The mutant compares bit ``i`` as if it were bit
+``i`` xor 1, so the mask differs only when ROW_BITS is the odd one of the
+two, and then only for a neighbor that steps past the last row by exactly
+that bit. We have not simulated the mutant. From the RTL, a run catches it
+only with ROW_BITS at that value and a victim on the last row or the one
+below it, which none of the twelve runs of the locked testbench has at the
+compare that the draw took. It is listed here as a weakness of the
+testbench, to be closed with a better test once the testbench is no longer
+locked, after release 2.0. The design was not changed for it.
