@@ -394,3 +394,32 @@ sign-off call they did not (run ``ci15``).
      - otherwise idle
      - 796 s
 
+
+On the layout closed at 6.000 ns
+--------------------------------
+
+Run ``ci17`` was the CI entry in a fresh clone of commit ``eabb602`` (the
+re-pipelined RTL and the layout flow at 6.000 ns), with an empty build
+folder and the environment emptied except for ``PATH``, an empty ``HOME``
+and the kit's two paths. It ran at a lowered priority (``nice -n 5``) beside
+the two top runs of ``signoff_record6`` at ``-j 7`` each and the start of
+the call ``signoff_call6`` at ``THREADS=14``, so the machine carried about
+twice its cores. It passed in 2,080 s (34.7 minutes). Its layout stages now
+build the partition at 6.000 ns, since the default grade of the layout is
+DDR3-1333. No run on an otherwise idle machine was made on this commit, so
+whether CI keeps its 20 minutes there is not known. The last idle figure is
+796 s in run ``ci16`` on the layout flow before the closure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Machine
+     - Whole CI
+   * - ci17
+     - ``eabb602`` (closed at 6.000 ns)
+     - ``.ci/run`` (``make -j7 ci``)
+     - beside two whole top runs and a ``make signoff THREADS=14`` call, lowered priority
+     - 2,080 s
