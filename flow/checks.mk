@@ -130,12 +130,13 @@ endif
 	$(call checks_simulate,$(RESET_XCHECK_TOP_DIR),reset_xcheck_tb,reset xcheck)
 
 # Flat timing, each corner and mode in a session of its own, at the grade that FLAT_GRADE names. It
-# needs no layout stage of that grade, so the one layout is timed at both grades.
+# needs no layout stage of that grade, so the one layout is timed at both grades. The grade file goes to
+# the timing sessions alone: a target-specific GRADE_SDC would reach the layout stages behind the
+# prerequisites too, and rebuilt the layout at the other grade in signoff_call6.
 FLAT_PERIOD_SCALE ?= 1.0
 FLAT_GRADE ?= $(GRADE)
 FLAT_GRADE_SDC := constraints/dfi_grade_$(FLAT_GRADE).sdc
 FLAT_DIR := $(CHECKS_BUILD)/flat_timing/$(FLAT_GRADE)
-flat-timing: export GRADE_SDC = $(FLAT_GRADE_SDC)
 flat-timing: export FLAT_TOP_NETLIST = $(CHECKS_TOP_NETLIST)
 flat-timing: export FLAT_TOP_SPEF = $(CHECKS_TOP_SPEF)
 flat-timing: export FLAT_PARTITION_NETLIST = $(CHECKS_CHANNEL_NETLIST)
@@ -152,7 +153,7 @@ flat-timing: checks-inputs $(CHECKS_TOP_NETLIST) $(foreach corner,slow fast,$(su
 	  for mode in func shift; do \
 	    report=$(FLAT_DIR)/$$corner.$$mode.rpt; \
 	    rm -f $$report; \
-	    $(call checks_flat_timing,$$corner,$$mode,$$report,$${report%.rpt}.log) || status=1; \
+	    GRADE_SDC=$(FLAT_GRADE_SDC) $(call checks_flat_timing,$$corner,$$mode,$$report,$${report%.rpt}.log) || status=1; \
 	    if [ -s $$report ]; then cat $$report; else tail -20 $${report%.rpt}.log; status=1; fi; \
 	  done; \
 	done; \
