@@ -835,11 +835,11 @@ negligible beside a hammer phase.
 Speed grades
 ------------
 
-Release 1.1 is signed off at 1,100 MT/s, with the DRAM clock at 550 MHz and
-dfi_clk at 7.272 ns. A second grade runs the devices at DDR3-1333, with the
-DRAM clock at 666.67 MHz and dfi_clk at 6.000 ns. That grade is in
-preparation and not signed off. Every release 1.1 figure in this document
-is a figure of the 1,100 MT/s grade.
+The design runs at two grades: 1,100 MT/s, with the DRAM clock at 550 MHz
+and dfi_clk at 7.272 ns, and DDR3-1333, with the DRAM clock at 666.67 MHz
+and dfi_clk at 6.000 ns. Release 1.1 signed off the first only, and release
+2.0 signs off both (`Measured at each grade`_). A release 1.1 figure
+elsewhere in this document is a figure of the 1,100 MT/s grade.
 
 Both grades come from one RTL and one layout per level, closed at the faster
 clock, so one GDS serves both and either grade drops into the same
@@ -1134,11 +1134,11 @@ The top's IR drop counts each partition at the power of the partition's own
 sign-off run at the same grade: ``signoff/turriff_rhe.partition_power.toml``
 for 1,100 MT/s and ``signoff/turriff_rhe_1333.partition_power.toml`` for
 DDR3-1333, both written by ``flow/power_sources.py``. The faster file holds
-33.225 mW, from a run of power and IR drop alone of ``rhe_channel_1333`` on
-the 1,100 MT/s partition layout, against 28.730 mW at 7.272 ns in release
-1.1: 1.16 times, under the 1.21 ratio of the clocks, since leakage and the
-SRAMs' idle currents do not scale with the clock. ``make signoff-1333``
-writes it again from the partition's whole run once that layout closes.
+33.150 mW from the whole run of ``rhe_channel_1333`` on the layout closed at
+6.000 ns, against 28.322 mW at 7.272 ns on the same layout: 1.17 times,
+under the 1.21 ratio of the clocks, since leakage and the SRAMs' idle
+currents do not scale with the clock. ``make signoff`` writes both files
+from the partitions' runs before the tops' runs read them.
 
 SRAM view at the fast corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1168,6 +1168,54 @@ fast-corner hold slack into the SRAM inputs is slightly optimistic by an
 amount we cannot state. Hold into the SRAM inputs is also checked at the
 slow corner, with that view's larger requirements, and at the faster grade
 the early SRAM clocks add 0.2 to 0.3 ns of hold margin on these inputs.
+
+
+Measured at each grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were closed at 6.000 ns and built once, and all four sign-off
+configurations judged those layouts in one ``make signoff`` call
+(``signoff_call6``, ``runs/signoff.rst``). The figures of that call:
+
+.. list-table:: Measured at each grade, signoff_call6
+   :header-rows: 1
+
+   * - Figure
+     - Partition, 1,100 MT/s
+     - Partition, DDR3-1333
+     - Top, 1,100 MT/s
+     - Top, DDR3-1333
+   * - Setup slack, slow corner
+     - +0.937 ns
+     - +0.053 ns
+     - +1.642 ns
+     - +0.408 ns
+   * - Hold slack, fast corner
+     - +0.054 ns
+     - +0.054 ns
+     - +0.050 ns
+     - +0.050 ns
+   * - Power, typical corner, workload
+     - 28.32 mW
+     - 33.15 mW
+     - 137.87 mW
+     - 159.90 mW
+   * - Static IR drop, worst net
+     - 0.076%
+     - 0.092%
+     - 0.659%
+     - 0.766%
+   * - Sustained ACTs per 1,000 DFI cycles
+     -
+     -
+     - 571
+     - 533
+
+The clock trees, areas and layout figures are those of the one layout:
+dfi_clk insertion 1.511 ns in the partition and 3.064 ns across the
+hierarchy (4.2 ns allowed at DDR3-1333), skew with SRAM pins 0.407 and
+0.661 ns, hold repair 0.61% and 2.22% of the cell area, and the partition
+at 54.4% utilization with its spares, in release 1.1's outline.
 
 
 Protocol models

@@ -1,15 +1,131 @@
 Sign-off runs
 =============
 
-Both levels of release 1.1 are signed off by one ``make signoff THREADS=8``
-call from a clean clone with an empty build folder: ``signoff_call3`` at
-commit ``c5983a9`` gave SIGNOFF PASS on the partition and on the top, and
-its own checks passed. After the RTL fixes that the DDR3-1333 work found,
+Release 2.0 signs off both speed grades on one layout of each level, closed
+at 6.000 ns: the call ``signoff_call6`` at commit ``982878e`` gave SIGNOFF
+PASS on all four configurations (next section). Both levels of release 1.1
+are signed off by one ``make signoff THREADS=8`` call from a clean clone
+with an empty build folder: ``signoff_call3`` at commit ``c5983a9`` gave
+SIGNOFF PASS on the partition and on the top, and its own checks passed. After the RTL fixes that the DDR3-1333 work found,
 ``signoff_call5`` at commit ``7aa598e`` signed the 1,100 MT/s grade off
 again (next section). Release 1.0 rests on ``signoff_call2`` at commit
 ``f216ae2``, described further below. The earlier whole runs (``ch_whole``
 to ``top_whole3``) were started one by one, on the layouts before the top's
 wider grid and channel fix.
+
+Release 2.0: both grades on the layout closed at 6.000 ns
+---------------------------------------------------------
+
+Both levels were closed at 6.000 ns (``runs/closure_1333.rst``) and are
+built once, at the DDR3-1333 grade. Four sign-off configurations judge
+that one layout of each level: ``rhe_channel`` and ``turriff_rhe`` at
+1,100 MT/s, ``rhe_channel_1333`` and ``turriff_rhe_1333`` at DDR3-1333.
+``make signoff`` runs each grade's partition and then its top, the two
+grades side by side on half of the threads each, and then the own checks
+at both grades.
+
+Record
+~~~~~~
+
+The figures of ``runs/signoff.csv`` had to be renewed for the new layout,
+and the faster grade had none. On the layouts of runs closure_1333_k and
+_l, built in the default build folder with the flow's own thread counts,
+the four whole runs were made with ``--record``, each grade's partition and
+then its top, the two grades side by side at ``-j 7`` each (run
+``signoff_record6``, commit ``4e6c2eb`` with the record still to be
+written). All four gave SIGNOFF PASS with 29 and 30 checks passed and the
+record check not applicable, and the file and both grades' partition power
+for the top's IR model were committed from them (``982878e``).
+
+.. list-table:: signoff_record6
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold (ns)
+     - Power
+     - IR drop, VDD / VSS
+   * - ``rhe_channel``
+     - SIGNOFF PASS, 29 passed
+     - +0.937, +0.054
+     - 28.32 mW
+     - 0.076% / 0.052%
+   * - ``rhe_channel_1333``
+     - SIGNOFF PASS, 29 passed
+     - +0.053, +0.054
+     - 33.15 mW
+     - 0.092% / 0.062%
+   * - ``turriff_rhe``
+     - SIGNOFF PASS, 30 passed
+     - +1.642, +0.050
+     - 137.87 mW
+     - 0.644% / 0.659%
+   * - ``turriff_rhe_1333``
+     - SIGNOFF PASS, 30 passed
+     - +0.408, +0.050
+     - 159.90 mW
+     - 0.751% / 0.766%
+
+The call
+~~~~~~~~
+
+``signoff_call6`` was one ``make signoff THREADS=14`` in a fresh clone of
+commit ``982878e`` with an empty build folder. It built both levels at
+6.000 ns, and the DEFs and netlists equal those of the record's build. The
+two partition runs ran side by side at ``-j 7`` and passed at 66 minutes,
+the two top runs at 128 minutes, and the own checks at the DDR3-1333 grade
+and the flat timing at 6.000 ns passed by 134 minutes::
+
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rhe_channel_1333: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS turriff_rhe_1333: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed in all four. The call did not end on its own. Its
+last step, ``make flat-timing FLAT_GRADE=1100``, began to synthesize and
+lay out the partition again at 1,100 MT/s, because the flat-timing target
+exported the grade file to its prerequisites as well, and so to the layout
+stages' checksums. The call was stopped in that rebuild's clock tree stage,
+134.8 minutes after its start, so it does not count as a whole pass of
+``make signoff``. After the fix (commit ``6d0bf52``, the grade file goes
+to the timing sessions alone), ``make flat-timing FLAT_GRADE=1100`` on the
+main build, whose layout equals the call's, passed in all four sessions
+without rebuilding anything. The call's own clone was then rebuilt to its
+layout of 6.000 ns from the same commit plus the fix, which changes no
+layout input.
+
+.. list-table:: Own checks of signoff_call6
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``
+     - pass: 5 partition chains (978, 978, 978, 978, 976 flops) and all 24
+       chains through the top, no mismatch, no DFI clamp violation
+   * - ``make reset-xcheck``
+     - pass: top RTL, partition netlist, and the top's netlist with 21,975
+       registers, none left unreset
+   * - ``make channel-targets``
+     - pass: dfi_clk insertion 1.511 ns, skew with SRAM pins 0.407 ns;
+       hold repair 0.61%; grid; outline and 554 pins equal to release
+       1.1's; 500 spares (1.24%), decap 1.83 nF, 54.40% utilization
+   * - ``make top-targets``
+     - pass: floorplan rules 16 of 16; dfi_clk insertion 3.064 ns and skew
+       0.661 ns with SRAM pins (4.2 and 0.8 ns); host_clk 1.132 / 0.197
+       ns, trace_clk 1.786 / 0.048 ns; hold repair 2.22%; grid; 200
+       spares (1.40%), decap 3.11 nF
+   * - ``make channel-sram-timing``
+     - pass at both grades: worst read data +0.157 ns at 6.000 ns and
+       +1.391 ns at 7.272 ns; worst SRAM input hold +0.128 ns (fast
+       corner); and the spoiled 5.700 ns period failed as it must
+   * - ``make flat-timing FLAT_GRADE=1333``
+     - pass, 4 sessions: dfi_clk setup +0.050 ns (the partition's worst
+       path, in channel 3); DFI hold at the fast corner +0.111 ns in,
+       +0.112 ns out
+   * - ``make flat-timing FLAT_GRADE=1100``
+     - not completed in the call (above); on the main build after the
+       fix: pass, 4 sessions, dfi_clk setup +1.284 ns, DFI hold +0.111 ns
+       in, +0.112 ns out
 
 After the DDR3-1333 fixes: the 1,100 MT/s grade again
 -----------------------------------------------------

@@ -2,148 +2,132 @@
 
 Turriff-RHE is the row-hammer and disturbance test engine of a DRAM
 characterization chip, built in IHP SG13G2. It drives four x16 DDR3 devices
-through DFI 1:4 PHYs at 137.5 MHz (dfi_clk), hammers chosen victim rows at
-the rate that tFAW allows, counts every neighbor activation that each
-victim sees, reads the victims back and logs every flipped bit with its
-exposure. One channel partition (`rhe_channel`) is hardened once and placed
-four times under the top (`turriff_rhe`), which holds the host packet
-interface, the phase sequencer, the flip-log merge, the result buffer and
-the eye-scan trace pass-through.
+through DFI 1:4 PHYs, hammers chosen victim rows at the rate that tFAW
+allows, counts every neighbor activation that each victim sees, reads the
+victims back and logs every flipped bit with its exposure. One channel
+partition (`rhe_channel`) is hardened once and placed four times under the
+top (`turriff_rhe`), which holds the host packet interface, the phase
+sequencer, the flip-log merge, the result buffer and the eye-scan trace
+pass-through. It runs at two speed grades from one RTL and one layout per
+level: 1,100 MT/s with dfi_clk at 137.5 MHz (7.272 ns), and DDR3-1333 with
+dfi_clk at 166.67 MHz (6.000 ns).
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: signed off at both levels.** One `make signoff THREADS=8` call
-from a clean clone with an empty build folder, `signoff_call3` at commit
-`c5983a9`, gave SIGNOFF PASS on the partition and on the top, and the own
-checks passed (`runs/signoff.rst`). Release 1.1 rests on that call. What is
-still open is listed under [Open items](#open-items).
+**Status: both grades signed off at both levels.** Both levels were closed
+at 6.000 ns and built once to GDS. One `make signoff THREADS=14` call from a
+clean clone with an empty build folder, `signoff_call6` at commit
+`982878e`, ran all four sign-off configurations on those layouts and gave
+SIGNOFF PASS on each (the partitions at 66 minutes, the tops at 128), and
+its own checks at the DDR3-1333 grade passed by 134 minutes. Its last step,
+flat timing at 1,100 MT/s, began to rebuild the layout at that grade through
+a fault in the Makefile and was stopped; after the fix (`6d0bf52`) it passed
+on the same layout (`runs/signoff.rst`). Release 2.0 is commit `6d0bf52`,
+the call's commit with that fix, which changes no layout input; later
+commits change documents only. The release bars and the hand-off on the
+call's build are in `runs/signoff.rst`. What is still open is listed under
+[Open items](#open-items).
 
-**Since release 1.1:** a faster speed grade, DDR3-1333 (dfi_clk at 6.000
-ns), is in preparation and **not signed off**
-(see [DDR3-1333 grade](#ddr3-1333-grade-in-preparation)). Its testbench runs
-found two faults of the design that hold at both grades, and the RTL was
-changed for them. The 1,100 MT/s grade was then signed off again from a
-clean clone by one `make signoff THREADS=8` call, `signoff_call5` at
-commit `7aa598e`: SIGNOFF PASS on the partition (30 checks) and the top (31
-checks), the own checks passing, and the DDR3-1333 mutants passing at both
-levels, in 123 minutes (`runs/signoff.rst`, which also gives the figures
-that moved: partition setup 0.277 ns and hold 0.052 ns, top hold repair
-3.35%, flat DFI input hold 0.065 ns). No new release was made: `make
-release` and `make handoff` were not run on that build, and the figures
-below are those of release 1.1.
+| Grade | Configuration, partition | Configuration, top | dfi_clk | Status |
+|---|---|---|---|---|
+| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | signed off (`signoff_call6`) |
+| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | signed off (`signoff_call6`) |
 
-## Release 1.1
-
-Release 1.1 is commit `c5983a9` (tag `release-1.1`). Its single
-`make signoff THREADS=8` call `signoff_call3` took 99 minutes from an
-empty build folder and gave SIGNOFF PASS on the partition (30 checks)
-and the top (31 checks), with the own checks passing. `make release`
-on that build gave SIGNOFF PASS at both levels (partition 30 checks, top 31, without the kit's
-extra DRC rules as a release of over 10,000 cells runs), and `make handoff`
-passed its checks in 8 minutes (`runs/signoff.rst`). Later commits change
-only documents, a comment in the top's floorplan script and the routed top
-picture. The RTL is the same as in release 1.0. What changed:
-
-| Change | Release 1.0 (`signoff_call2`) | Release 1.1 (`signoff_call3`) |
-|---|---|---|
-| Spare cells for metal-only ECOs (`runs/spare_decap.rst`) | none | partition 25 clusters, 500 cells (1.29%); top 10 clusters, 200 cells (1.38%); listed in `runs/spare_cells_*.tsv` |
-| Decap, placed before detailed routing | none, plain fill | partition 1.90 nF in 687,534 um2, top 3.20 nF in 1,146,612 um2, against 1.47 and 1.29 nF needed; leakage +42 and +71 uW |
-| VSS strap on TopMetal2 along the top's south edge (`runs/top_edge_strap.rst`) | 3.0 um at y = 2.0 um, unexplained | taken out; TopMetal2 clear up to 15.9 um; every grid wire from a line of its script |
-| Delivered SDC (`runs/handoff_sdc.rst`) | sources the sign-off procedures | written back per level, mode and corner; worst port-group difference to sign-off 0.000005 ns (limit 0.010) |
-| Flat DFI hold at the fast corner (`runs/dfi_hold.rst`) | 0.022 ns in, 0.065 ns out | 0.097 ns in, 0.088 ns out |
-| Four-state reset check (`runs/reset_xcheck_top.rst`) | top RTL, partition netlist | also the top's final netlist with the partition's, every register checked |
-| Hold-repair area, partition / top | 0.21% / 2.72% | 0.43% / 1.68% |
-| Static IR drop of the top, VDD / VSS | 0.665% / 0.446% | 0.655% / 0.668% (the strap had joined the port band's VSS rail) |
-| Setup slack, partition / top | 0.360 / 0.919 ns | 0.349 / 1.075 ns |
-| `make signoff` wall time | 76 min at `THREADS=8` | 99 min at `THREADS=8` |
-
-Release 1.0 (commit `f216ae2`, tag `release-1.0`) stays buildable from its
-tag; its single `make signoff` call `signoff_call2` took 76 minutes at
-`THREADS=8`, and `make release` on it passed at both levels.
-
-Delivered:
-
-- RTL of both levels (`rtl/`), frozen at commit `42759a6`, with two later
-  changes to simulation-only assertion lines (`doc/spec.rst`).
-- Constraints of both modes (`constraints/`), layout scripts (`flow/`) and
-  the tool steps (`tools/`), from which `make signoff` rebuilds and judges
-  both levels from a clean checkout.
-- `make handoff`: GDS, LEF, Liberty at the slow, typical and fast corners,
-  netlists with and without supply pins, SPEF at the three RC corners, the
-  SDC of both modes at each corner as the timer holds them, the clock and
-  hold-repair reports and a manifest, for each level under `build/handoff/`
-  (`runs/handoff.rst`, `runs/handoff_sdc.rst`).
-- Integration notes (`doc/integration.rst`), specification, interface and
-  design review (`doc/`), the testbench (`tb/`) and the run records
-  (`runs/`).
-
-## DDR3-1333 grade (in preparation)
-
-The faster grade runs each channel's devices at DDR3-1333, dfi_clk at
-6.000 ns with 0.180 ns of setup uncertainty, from the same RTL and the same
-layout of each level, with the same outline and pin places
-(`doc/spec.rst`, section *Speed grades*). Its timing closure is a job of its
-own, which has not started: the grade is not signed off, and release 1.1 and
-the figures in the next section are those of the 1,100 MT/s grade. What stands:
-
-| Item | State | Source |
-|---|---|---|
-| Specification: targets of both grades, DDR3-1333 register settings in nCK, derivations | written | `doc/spec.rst`, *Speed grades* |
-| Bench cases at both grades from one generator; 1,100 MT/s files byte for byte those of release 1.1 | written | `model/gen_cases.py`, `tests/cases/ddr3_1333/` |
-| Testbench: grade from the dfi_clk period that sign-off applies; DDR3-1333 timings, mode registers and device minimums at 6.000 ns | all 12 runs pass at 6.000 ns and at 7.272 ns | `tb/README.rst`, `runs/bench_ddr3_1333.rst` |
-| Refresh run at 6.000 ns (release 1.1 bench: `ch0 register 047 reads 0`) | cause found: a REF closed the row before each flip-log fill, which is not counted; case changed at DDR3-1333 | `runs/bench_ddr3_1333.rst` |
-| Design faults found by the runs at 6.000 ns | fixed in the RTL: hammer-phase PRE on phase 0 (`e5712a2`), REF and raw commands wait for tRFC (`87ea9d9`) | same |
-| Sustained activates per 1,000 DFI cycles at DDR3-1333 | 533 (goal at least 533) | bench run `workload`, sign-off bench at 6.000 ns |
-| Sign-off configurations `rhe_channel_1333`, `turriff_rhe_1333` | `--only lock,design,bench` passes on both | `signoff/*_1333.toml`, `constraints/dfi_grade_1333.sdc` |
-| Top's IR model at the grade's own partition power | 33.225 mW a partition, from a power and IR run at 6.000 ns on the 1,100 MT/s layout | `signoff/turriff_rhe_1333.partition_power.toml` |
-| Trial synthesis and placement of the partition at 6.000 ns (run trial_1333_place_c) | 32,265 cells, 4,861 flops; worst setup -0.29 ns, TNS -12.76 ns, 125 endpoints | `runs/trial_1333_place.rst` |
-| Mutants at DDR3-1333, in `make signoff` | partition 96.7% / 90%, top 96.7% / 80% in `signoff_call5` | `runs/signoff.rst`, `runs/ci_time.rst` |
-| Hand-off at both grades: functional SDC once per grade (`LEVEL.func_1100`, `LEVEL.func_1333`), shift once, one set of views | each file within 0.001 ns of its own grade's sign-off slack (run handoff_grades_b) | run record *Hand-off SDC*, section *Both speed grades*; integration notes, *Choosing the speed grade* |
-| Design review rows S1 to S9 | S1, S4 to S9 covered; S2, S3 planned for the closure | `doc/design_review.rst`, *Speed grade DDR3-1333* |
-
-Worst setup slack by class at placement in the frozen outline, slow corner,
-scan flops and clock gates in, 5% OCV and 0.180 ns uncertainty (run
-trial_1333_place_c): SRAM read 1P -0.294 ns, 2P -0.225 ns, other register
-paths (the read contexts' timers) -0.204 ns, north outputs +0.152 ns,
-read-tag logic +0.154 ns, reset recovery +0.281 ns, activate loop +0.467 ns,
-north inputs +0.740 ns, DFI outputs +1.623 ns, DFI inputs +2.132 ns. The
-partition has no host or pass-through ports; the top was not placed at
-6.000 ns, since the partition does not pass its clock tree stage there.
+The integration notes (`doc/integration.rst`, section *Choosing the speed
+grade*) say which delivered constraint files belong to each grade. The
+layouts, views and GDS are the same for both.
 
 ## Targets and measured results
 
-Figures come from the single `make signoff THREADS=8` call `signoff_call3`
-at commit `c5983a9` (`runs/signoff.rst`): its sign-off runs of the
-partition and the top, and the own checks that it runs on the same layouts.
+Every figure comes from the call `signoff_call6` (`runs/signoff.rst`): its
+four sign-off runs and the own checks that it runs on the same layouts. The
+one exception is flat timing at 1,100 MT/s, run after the call on a build
+whose DEFs and netlists equal the call's.
+Where one figure serves both grades (hold, clocks, area, layout rules), it
+stands in both columns.
 
-| Target (requirements) | Limit | Partition `rhe_channel` | Top `turriff_rhe` | Source |
-|---|---|---|---|---|
-| Setup at slow corner, 5% OCV, 3% uncertainty | >= 0 | +0.349 ns | +1.075 ns | sign-off slack |
-| Hold, slow and fast, func and shift | >= 0 | +0.090 ns | +0.085 ns | sign-off slack |
-| Flat timing across the hierarchy, both modes, slow and fast, each corner's RC | >= 0 | | pass (4 sessions; dfi_clk setup 0.348 ns; DFI hold 0.097 ns in, 0.088 ns out) | `make flat-timing` |
-| DFI budgets 3.3 ns out, 2.9 ns in; host 5.0 ns; pass-through 4.4 ns | as stated | pass | pass | sign-off sdc, slack |
-| Pass-through: exactly two register stages | 2 | | 2 (every bit) | bench run `trace` |
-| dfi_clk skew in the partition / across the hierarchy | 0.6 / 0.8 ns | 0.268 ns with SRAM pins | 0.451 ns with SRAM pins | `flow/report_clock.py` |
-| host_clk, trace_clk skew | 0.5 ns | | 0.163, 0.064 ns with SRAM pins | same |
-| dfi_clk insertion to every sink | 5.1 ns | 1.541 ns (partition alone) | 3.005 ns | same |
-| host_clk, trace_clk insertion | 3.0 ns | | 1.069, 1.867 ns | same |
-| Hold-repair cells | 10% of cell area | 0.43% | 1.68% | `flow/report_hold_area.py` |
-| Partition outline 1.5:1 at 53% utilization | 1.5, 53% | 1044.48 x 1564.92 um core (1.498); 53.2% functional cells and SRAMs, 53.5% with the spares | | `flow/report_spares.py`, sign-off placement |
-| Outline goals (die area) | 1,660,000 / 8,860,000 um2 | 1,657,520 um2 | 8,847,976 um2 | sign-off goals |
-| Partitions in a row on the south edge, channels | <= 40 um | | 39.84 um (all three); die 4416.48 x 2003.40 um | `flow/check_floorplan.py --level turriff_rhe` |
-| Spare cells (specification, 1 to 2%) | | 500 in 25 clusters (1.29%) | 200 in 10 clusters (1.38%) | `flow/report_spares.py` |
-| Decap | | 1.90 nF (1.47 nF needed) | 3.20 nF (1.29 nF needed) | same |
-| Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 973 | 4 chains, at most 607, 2 lockup latches | `make scan-shift` (all 24 chains through the top pass) |
-| Signal layers Metal1-Metal5; grids | as stated | pass; every grid wire from its script | pass; every grid wire from its script | sign-off routing, grid; `flow/check_grid.py` |
-| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.071%, fed where the top's TopMetal2 crosses the pins | 0.655% VDD, 0.668% VSS, fed from the die edge, partitions at 28.73 mW each | sign-off ir with `power.sources` |
-| DRC, LVS | clean | pass (DRC with the kit's extra rules) | pass (DRC without the kit's extra rules) | sign-off drc, lvs |
-| Power, typical corner, bench workload | | 28.73 mW | 139.32 mW with the four partitions | sign-off power |
-| Sustained activates per 1,000 DFI cycles | >= 571 | | 571 | bench run `workload` |
-| Cells at synthesis | plan 17,000 / 13,000 | 31,742 (4,861 flops, V = 4) | 8,112 (2,423 flops) | sign-off size |
-| Line and branch coverage | 90% | 100% / 99.4% | 99.7% / 98.3% | sign-off coverage |
-| Mutants: all / control | 85% / 70% | 96.7% / 90% | 96.7% / 80% | sign-off mutants (`runs/channel_mutants.rst`, `runs/top_mutants.rst`) |
-| Gate-level simulation | every run, four starts | pass, 24 of 24 | pass, 24 of 24 | sign-off gatesim |
-| Four-state reset check | no control output unknown | pass on the final netlist | pass on the RTL and on the final netlist with the partition's (21,867 registers) | `make reset-xcheck` |
+| Target (requirements) | Limit | Partition, 1,100 MT/s | Partition, DDR3-1333 | Top, 1,100 MT/s | Top, DDR3-1333 | Source |
+|---|---|---|---|---|---|---|
+| dfi_clk period, setup uncertainty | 7.272 / 6.000 ns, 3% | 7.272 ns, 0.218 ns | 6.000 ns, 0.180 ns | 7.272 ns, 0.218 ns | 6.000 ns, 0.180 ns | grade files |
+| Setup at slow corner, 5% OCV | >= 0 | +0.937 ns | +0.053 ns | +1.642 ns | +0.408 ns | sign-off slack |
+| Hold, every corner, func and shift | >= 0 | +0.054 ns | +0.054 ns | +0.050 ns | +0.050 ns | sign-off slack |
+| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | | pass, 4 sessions: dfi_clk setup +1.284 ns, DFI hold +0.111 ns in, +0.112 ns out | pass, 4 sessions: dfi_clk setup +0.050 ns, DFI hold +0.111 ns in, +0.112 ns out | `make flat-timing` |
+| DFI budgets 3.3 ns out, 2.9 ns in; host 5.0 ns; pass-through 4.4 ns | as stated | pass | pass | pass | pass | sign-off sdc, slack |
+| SRAM pins: setup slow, hold fast | >= 0 | read data +1.391 ns, hold +0.128 ns | read data +0.157 ns, hold +0.128 ns | | | `make channel-sram-timing` |
+| dfi_clk insertion to every sink | 5.1 / 4.2 ns | 1.511 ns (partition alone) | 1.511 ns | 3.064 ns | 3.064 ns | `flow/report_clock.py` |
+| dfi_clk skew with SRAM pins, partition / hierarchy | 0.6 / 0.8 ns | 0.407 ns | 0.407 ns | 0.661 ns | 0.661 ns | same |
+| host_clk, trace_clk insertion and skew | 3.0, 0.5 ns | | | 1.132 / 1.786 ns, 0.197 / 0.048 ns | the same | same |
+| Hold-repair cells | 10% of cell area | 0.61% | 0.61% | 2.22% | 2.22% | `flow/report_hold_area.py` |
+| Outline and pins | release 1.1's | equal, 554 pins | equal | 4416.48 x 2003.40 um | the same | `flow/pin_table.py`, `flow/check_floorplan.py` |
+| Outline goals (die area) | 1,660,000 / 8,860,000 um2 | 1,657,520 um2 | 1,657,520 um2 | 8,847,976 um2 | 8,847,976 um2 | sign-off goals |
+| Utilization of the partition core | reported | 54.4% with spares | 54.4% | | | sign-off placement |
+| Partitions in a row on the south edge, channels | <= 40 um | | | 39.84 um | 39.84 um | `flow/check_floorplan.py` |
+| Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 978 | 5 chains, at most 978 | 4 chains, at most 607, 2 lockup latches | the same | `make scan-shift` |
+| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.076% | 0.092% | 0.644% VDD, 0.659% VSS | 0.751% VDD, 0.766% VSS | sign-off ir |
+| Power, typical corner, bench workload | | 28.32 mW | 33.15 mW | 137.87 mW | 159.90 mW | sign-off power |
+| Sustained activates per 1,000 DFI cycles | 571 / 533 | | | 571 | 533 | sign-off goals, bench run `workload` |
+| DRC, LVS | clean | pass | pass | pass | pass | sign-off drc, lvs |
+| Cells at synthesis | plan 17,000 / 13,000 | 32,320 (4,888 flops) | 32,320 | 8,083 (2,423 flops) | 8,083 | sign-off size |
+| Line and branch coverage | 90% | 100% / 99.4% | 100% / 99.4% | 99.7% / 98.4% | 99.7% / 98.4% | sign-off coverage |
+| Mutants: all / control | 85% / 70% | 96.7% / 85% | 96.7% / 85% | 93.3% / 85% | 93.3% / 85% | sign-off mutants |
+| Gate-level simulation | every run, four starts | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
+| Four-state reset check | no control output unknown | pass | | pass | | `make reset-xcheck` |
+
+## Release 2.0
+
+Release 2.0 is commit `6d0bf52`: the layout and RTL of `signoff_call6` (commit `982878e`) with the flat-timing fix, which changes no layout input.
+Against release 1.1 it adds the DDR3-1333 grade on the same outline and
+pins, so either grade drops into the integrator's floorplan. What changed:
+
+| Change | Release 1.1 (`signoff_call3`) | Release 2.0 (`signoff_call6`) |
+|---|---|---|
+| Speed grades signed off | 1,100 MT/s | 1,100 MT/s and DDR3-1333, one layout per level |
+| Layout closed at | 7.272 ns | 6.000 ns (`runs/closure_1333.rst`) |
+| SRAM read path | pin buffer on each read-data pin, balanced clocks | capture flop fixed under the pin, no buffer; read clocks 0.31 to 0.45 ns early on buffers of their own |
+| RTL | release 1.0's | two faults fixed (`e5712a2`, `87ea9d9`), and the read contexts' timers, read-tag logic and neighbor inverse map re-pipelined with every port cycle-exact (`runs/rtl_1333_paths.rst`) |
+| Partition flops, cells at synthesis | 4,861, 31,742 | 4,888, 32,320 |
+| Partition setup at 7.272 ns / 6.000 ns | +0.349 ns / none | +0.937 ns / +0.053 ns |
+| Top setup at 7.272 ns / 6.000 ns | +1.075 ns / none | +1.642 ns / +0.408 ns |
+| Hold, partition / top | +0.090 / +0.085 ns | +0.054 / +0.050 ns |
+| dfi_clk skew with SRAM pins, partition / hierarchy | 0.268 / 0.451 ns | 0.407 / 0.661 ns |
+| Hold-repair area, partition / top | 0.43% / 1.68% | 0.61% / 2.22% |
+| Partition utilization | 53.5% with spares | 54.4% with spares |
+| Delivered SDC | one grade | the functional constraints of each grade at each corner, and scan shift once (`runs/handoff_sdc.rst`) |
+| `make signoff` | 99 min at `THREADS=8`, two configurations | 134 min at `THREADS=14` to the last own check but one, four configurations |
+
+Known faults of release 1.1 and release 1.0, both fixed in release 2.0 and
+found by the testbench at the DDR3-1333 timings (`runs/bench_ddr3_1333.rst`):
+
+- **A hammer-phase PRE could not take phase 0** (fixed in `e5712a2`). At
+  DDR3-1333 timings the PRE of an ACT on phase 0 moved onto the next tFAW
+  window's ACT slot, and the workload gave 521 activates per 1,000 cycles
+  against 533. At 1,100 MT/s the ACTs fall on even clocks and their PREs on
+  odd ones, so the rate there was not affected.
+- **REF and raw commands did not wait for tRFC** (fixed in `87ea9d9`). A
+  channel that held a due REF through the hammer phase could send a second
+  REF 128 nCK after the first, inside tRFC. No run at 7.272 ns met it, but
+  nothing in release 1.1 prevents it at that grade either.
+
+Release 1.1 is commit `c5983a9` (tag `release-1.1`) and rests on
+`signoff_call3`; release 1.0 is commit `f216ae2` (tag `release-1.0`) and
+rests on `signoff_call2` (`runs/signoff.rst`). Both sign off the 1,100 MT/s
+grade only.
+
+Delivered:
+
+- RTL of both levels (`rtl/`), constraints of both modes and a file for
+  each grade (`constraints/`), layout scripts (`flow/`) and the tool steps
+  (`tools/`), from which `make signoff` rebuilds and judges both levels from
+  a clean checkout.
+- `make handoff`: GDS, LEF, Liberty at the slow, typical and fast corners,
+  netlists with and without supply pins, SPEF at the three RC corners, the
+  functional SDC of each grade and the scan-shift SDC at each corner as the
+  timer holds them, the clock and hold-repair reports and a manifest, for
+  each level under `build/handoff/` (`runs/handoff.rst`,
+  `runs/handoff_sdc.rst`).
+- Integration notes (`doc/integration.rst`), specification, interface and
+  design review (`doc/`), the testbench (`tb/`) and the run records
+  (`runs/`).
 
 ## Layout of the repository
 
@@ -174,120 +158,95 @@ outside CI).
 | Command | What it does |
 |---|---|
 | `make -j7 ci` | The test command that CI runs (`.ci/run`) on 15 cores: lock, design and bench of all four configurations (both levels at both grades), coverage at both grades, mutants at 1,100 MT/s, each a sign-off run of its own; the partition through global placement, equivalence of that netlist, early constraint checks of both levels at both grades, floorplan and scan rules |
-| `make signoff THREADS=8` | Every level from a clean checkout to GDS, then `signoff run` on the partition and the top, the own checks, and the DDR3-1333 mutants of both levels (`make signoff-1333-mutants`), which do not fit CI's time; 123 minutes in `signoff_call5` (99 in `signoff_call3`, before the mutants were added; the default is `THREADS=4`) |
-| `make signoff-1333` | Whole sign-off runs of the DDR3-1333 configurations on the same layouts, with the partition's power written into the top's IR model in between; they cannot pass before the grade's timing closure |
-| `make -j2 release THREADS=6` | `signoff run --release` on both levels of the build that `make signoff` made, side by side, each into `build/release/` (targets `release-channel`, `release-top`) |
-| `make handoff` | The hand-off views of both levels into `build/handoff/`, with a manifest, checked against the layouts (`runs/handoff.rst`) |
+| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns, then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call6` reached its last own check in 134 minutes (the default is `THREADS=4`) |
+| `make signoff-1100`, `make signoff-1333` | The whole runs of one grade on the same layouts, with the partition's power written into that grade's top IR model in between |
+| `make -j4 release THREADS=3` | `signoff run --release` on all four configurations of the build that `make signoff` made, each into `build/release/` |
+| `make handoff` | The hand-off views of both levels into `build/handoff/`, with the constraints of each grade and a manifest, checked against the layouts and the sign-off runs (`runs/handoff.rst`, `runs/handoff_sdc.rst`) |
 | `make channel-final`, `make top-final` | One level to GDS |
-| `make ... GRADE=1333` | Any of these at the DDR3-1333 grade, with `constraints/dfi_grade_1333.sdc` read ahead of the functional constraints; the default `GRADE=1100` reads `dfi_grade_1100.sdc` |
-| `make trial-1333` | The partition synthesized and placed at the DDR3-1333 grade in `build/grade_1333/`, and its worst paths by class at both grades (`make channel-path-classes`, `runs/trial_1333_place.rst`) |
+| `make ... GRADE=1100` | The layout stages at the 1,100 MT/s grade, with `constraints/dfi_grade_1100.sdc` read ahead of the functional constraints; the default `GRADE=1333` builds the layout that both grades sign off |
+| `make trial-1333`, `make channel-path-classes` | The partition synthesized and placed in `build/grade_1333/`, and its worst paths by class at any stage (`CLASSES_STAGE`, `CLASSES_SPEF`; `runs/trial_1333_place.rst`, `runs/closure_1333.rst`) |
 | `make model` | Murphi models |
 | `make bench-saturation` | Long testbench run outside sign-off and CI that drives one victim's exposure past `2**20 - 1` |
-| `make scan-shift reset-xcheck flat-timing channel-targets top-targets` | Own checks: scan shift through every chain, four-state reset check of the top RTL and netlist, flat timing across the hierarchy, clock insertion and skew, hold-repair area, grid shapes against the grid scripts, spare cells and decap |
+| `make scan-shift reset-xcheck channel-targets top-targets channel-sram-timing` and `make flat-timing FLAT_GRADE=1333` (or `1100`) | Own checks: scan shift through every chain, four-state reset check of the top RTL and netlist, clock insertion and skew, hold-repair area, grid shapes against the grid scripts, spare cells and decap, the partition's outline and pins against release 1.1, SRAM pin timing at both grades, and flat timing across the hierarchy at the named grade |
 
 ## Open items
 
 `signoff/pending` is empty. The items below are limits of what was
 checked or modelled, and weaknesses found along the way.
 
-- **DDR3-1333 is not signed off.** Its timing closure has not started. At
-  placement in the frozen outline the partition misses by 0.294 ns (1P SRAM
-  read), 0.225 ns (2P SRAM read) and 0.204 ns (the read contexts' timers);
-  no clock tree, route, fast corner, power or IR drop of a layout closed at
-  6.000 ns exists, and the top was not placed at that period
-  (`runs/trial_1333_place.rst`). Design review rows S2 (SRAM clocks early
-  inside the skew) and S3 (sign-off power and IR at 6.000 ns) are planned
-  for the closure. `make signoff-1333` cannot pass until then.
-- **DDR3-1333 mutants** run in `make signoff`, not in CI, which has no room
-  for their 72 CPU minutes (`runs/ci_time.rst`). A partition mutant that left tRRD
-  unreset survived at DDR3-1333 only, since that grade's bring-up writes the
-  timing registers before any read; the packet run now reads their reset
-  values first, and the rerun caught it (96.7% / 90%, survivors 5, 104 and
-  109 as at 1,100 MT/s; `runs/ci_time.rst`).
-- **Refresh case at 1,100 MT/s.** The case is release 1.1's, byte for byte.
-  It passes, but most of channel 0's closes there come from a REF, which
-  REOPEN_COUNT does not count: at dfi_clk periods of 7.20 to 7.34 ns it
-  counted 1 to 4 closes, against 16 to 32 for the DDR3-1333 case at 5.95 to
-  6.05 ns. A latency change can make the 1,100 MT/s check fail without a
-  fault of the design (`runs/bench_ddr3_1333.rst`).
-
-- **Mutants.** Both levels pass (partition 96.7% and 90%, top 96.7% and
-  80%). The partition's survivors 5 and 109 change no port. Survivor 104
-  turns the neighbor finder's round-robin pick into a fixed order; the
-  specification now bounds the wait (seven grants, section *Pipeline*) and
-  a simulation-only assertion catches the mutant in the bench, but the
-  mutation check simulates the RTL without assertions, so it still counts
-  as a survivor (`runs/channel_mutants.rst`). The top's five were worked
-  through from the RTL and a port comparison in simulation: three change no
-  port, one changes `dfi_wrdata` only while `dfi_wrdata_en` is low, and one
-  changes only the latency of register read responses, which the interface
-  leaves free (`runs/top_mutants.rst`). None was proved equivalent by the
-  command.
+- **Setup margin at DDR3-1333.** The partition passes at 6.000 ns with
+  +0.053 ns (a remap configuration register into a bank's `act_request`,
+  ending in a weak NOR4 with a 0.85 ns slew). The flow's repair times on
+  nominal RC and sign-off's slow corner on 1.12 times the capacitance, and
+  that path lost 0.25 ns between the two (`runs/closure_1333.rst`). Flat
+  timing across the hierarchy shows the same path with about the same
+  margin. The flow does not yet repair at sign-off's RC.
+- **The 4.2 ns insertion limit** at DDR3-1333 is an assumption about the
+  PHY's capture window (specification, *Speed grades*), to be confirmed
+  against the PHY's timing at 666.67 MHz. The layout has 3.064 ns.
+- **The top's Liberty model** gives dfi_clk a minimum period of 5.480 ns,
+  below the partition's own 5.853 ns; both grades clear both, but an
+  integrator reading the top's model alone would not see the partition's
+  limit (`runs/handoff_sdc.rst`).
+- **New mutant survivors.** The re-pipelining added one survivor in the
+  partition (104, the end of discarding one cycle late after a rewind) and
+  one in the top's draw (14, the neighbor's edge mask), both weaknesses of
+  the testbench, which was locked for this release. Both are listed with
+  their analysis (`runs/channel_mutants.rst`, `runs/top_mutants.rst`); the
+  better tests follow release 2.0. The partition's control score fell from
+  90% to 85% and the top's all-modules score from 96.7% to 93.3%, both
+  above their bars.
+- **DDR3-1333 mutants** run in the faster grade's whole runs of `make
+  signoff`, not in CI, which has no room for their 72 CPU minutes
+  (`runs/ci_time.rst`).
+- **Refresh case at 1,100 MT/s.** The case is release 1.1's, byte for byte,
+  and passed on release 2.0's RTL. Most of channel 0's closes there come
+  from a REF, which REOPEN_COUNT does not count: at dfi_clk periods of 7.20
+  to 7.34 ns it counted 1 to 4 closes, against 16 to 32 for the DDR3-1333
+  case. A latency change can make the 1,100 MT/s check fail without a fault
+  of the design (`runs/bench_ddr3_1333.rst`).
 - **Bench gaps.** The channel's start_while_busy error (unreachable from
   the host), the timing side of a one-domain reset (only the function is
-  simulated), and a dfi reset in the middle of a write phase (the device
-  model reports the write beats that the reset cuts off, so it needs to
-  drop them first) are not covered. Exposure saturation is covered by
-  `make bench-saturation`, outside sign-off and CI
+  simulated), and a dfi reset in the middle of a write phase are not
+  covered. Exposure saturation is covered by `make bench-saturation`,
+  outside sign-off and CI, at 1,100 MT/s only
   (`runs/exposure_saturation.rst`).
-- **Size.** The partition synthesizes to 31,742 cells (4,861 flops) against
-  the planned 17,000, and the top to 8,112 against 13,000. Neither was padded
-  or cut. V = 4 is the only value inside the 4,900-flop scan budget.
+- **Size.** The partition synthesizes to 32,320 cells (4,888 flops)
+  against the planned 17,000, and the top to 8,083 against 13,000. Neither
+  was padded or cut. V = 4 is the only value inside the 4,900-flop scan
+  budget, and the five chains of 1,000 keep 112 spare places.
 - **IR drop feed points** are a model of the chip: the top is fed at both
   ends of its TopMetal2 straps on the die edge, and the partition where the
   top's straps cross its pins (`flow/power_sources.py`). The chip's real
-  pads or bumps are not known here. With 6.0 um TopMetal2 straps the top
-  drops 0.655% on VDD and 0.668% on VSS (was 1.26% with 2.2 um straps,
-  `runs/top_grid.rst`).
+  pads or bumps are not known here.
 - **Top DRC** runs without the kit's extra rules (`[decks] extra_rules =
-  false` in `signoff/turriff_rhe.toml`, as a release of over 10,000 cells
-  does). A run with them on the final top of release 1.0 (same DEF as
-  `signoff_call2`, `patience = 16`) had not finished after 3 hours 30 minutes,
-  its deck of extra rules running on one core (`runs/signoff.rst`); none was
-  tried on release 1.1, whose decap adds to the top's rows. The partition's
-  DRC includes them.
+  false`, as a release of over 10,000 cells does). A run with them on the
+  top of release 1.0 had not finished after 3 hours 30 minutes
+  (`runs/signoff.rst`); none was tried since. The partition's DRC includes
+  them.
 - **DFI hold reference.** Sign-off at the top counts the DFI port budget
   from the register nearest the mean clock arrival of the top's own
-  registers, flat timing from that of all registers, 51 ps apart at the
-  fast corner. The partition's hold repair keeps 60 ps in hand on the DFI
-  paths, so both pass (flat 0.097 ns in, 0.088 ns out in release 1.1, 0.065
-  and 0.099 ns in `signoff_call5`), but which reference is right is not
-  settled (`runs/dfi_hold.rst`).
+  registers, flat timing from that of all registers. Both pass, but which
+  reference is right is not settled (`runs/dfi_hold.rst`).
 - **Spares and decap.** There is no spare flop; an ECO builds a register
-  from two spare MUX2 latches. The decap leaks 42 uW in each partition, five
-  times its logic's leakage (0.15% of its power). At the top, 63 gaps of four
-  sites or more, which the hold repair on extracted wires opened after
-  routing, hold fill rather than decap. The metal-only ECO that uses the
-  spares has not been tried (`runs/spare_decap.rst`).
-- **South-edge strap.** Why the grid builder lays it was found only by
-  leaving grid lines out; the floorplan stage takes it out by its width
-  (`runs/top_edge_strap.rst`).
+  from two spare MUX2 latches. The metal-only ECO that uses the spares has
+  not been tried (`runs/spare_decap.rst`).
 - **Reset check.** It runs without delays, so reset recovery, removal and
-  glitches on the reset tree are left to the timing checks; all four
-  partition instances run one netlist, and after release only the ports are
-  checked, since registers fed from unwritten SRAMs hold X
+  glitches on the reset tree are left to the timing checks
   (`runs/reset_xcheck_top.rst`).
-- **CI time.** With both grades, the clean-clone CI entry (`.ci/run`,
-  `make -j7 ci`) passed in 796 s at commit `7aa598e` on an otherwise idle
-  machine (run `ci16`), and in 1,451 s, over its 20 minutes, beside a
-  `make signoff THREADS=8` call (run `ci15`); its longest path is the four
-  coverage runs after the layout stages (`runs/ci_time.rst`). Before the
-  grade was added, the
-  clean-checkout CI entry (`.ci/run`, `make -j5 ci`, each
-  function check a sign-off run of its own) passed in 667 s at commit
-  `fee98de` with the machine otherwise nearly idle, against 1,116 s for the
-  old command. Beside other heavy jobs it took 1,068 s, and at commit
-  `4d3c377` of release 1.1, beside a sign-off run, 767 s
-  (`runs/ci_time.rst`), so a shared or slower CI machine has less margin.
-- **Hand-off.** The delivered SDC files need no part of the sign-off
-  installation, but they name reference registers of the final layouts, and
-  `make handoff` checks them against the sign-off runs of the same layouts,
-  so it needs those runs in `build/signoff/` (`runs/handoff_sdc.rst`). The
-  Liberty models cover the functional mode only (`runs/handoff.rst`).
-- **RTL freeze** is declared at commit `42759a6`; coverage runs in CI from
-  there on. Four changes to `rtl/` have been made since. Two touch only
-  assertion lines that synthesis does not read (commits `5b526dd` and
-  `7b5ab3a`). Two change the function, for faults that the testbench found
-  at the DDR3-1333 timings and that apply at both grades (commits `e5712a2`
-  and `87ea9d9`, `runs/bench_ddr3_1333.rst`); release 1.1 does not have
-  them.
+- **CI time.** On the layout closed at 6.000 ns the clean-clone CI entry
+  (`.ci/run`, `make -j7 ci`) passed in 2,080 s in run `ci17`, at a lowered
+  priority beside two whole top runs and a sign-off call, so about twice
+  the machine's cores. No idle run was made on that commit; the last idle
+  figure is 796 s (run `ci16`, before the closure), so CI holds its 20
+  minutes only on an unshared machine, if at all now (`runs/ci_time.rst`).
+- **Hand-off.** The delivered SDC files name reference registers of the
+  final layouts, and `make handoff` checks them against the sign-off runs
+  of the same layouts, so it needs those runs in `build/signoff/`
+  (`runs/handoff_sdc.rst`). The Liberty models cover the functional mode
+  only, and the model-against-flat check runs at DDR3-1333, the layout's
+  grade (`runs/handoff.rst`).
+- **RTL freeze** was declared at commit `42759a6`. Since then the RTL
+  changed for the two faults of release 1.1 (`e5712a2`, `87ea9d9`) and for
+  the re-pipelining at 6.000 ns (`0b73a48`, `c108681`, `2f658dc`); two
+  other commits touched only assertion lines (`5b526dd`, `7b5ab3a`).
