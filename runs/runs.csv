@@ -130,3 +130,11 @@ closure_1333_j_signoff,rhe_channel,signoff,0.148,,0.044,,0,652070,,"signoff run 
 closure_1333_k,rhe_channel,final,0.17,0.00,0.06,0,0,,55,"re-pipelined RTL (4,888 flops); skew with SRAM pins 0.407 ns, insertion 1.511 ns; hold repair 0.61%"
 closure_1333_k,top,route,,,,1,,,,"top on the k partition views, SRAM halo 5 um: one gcell edge over at SRAM u_sram2's lower west corner"
 closure_1333_l,top,final,0.54,0.00,0.06,0,0,267339,,"top SRAM halo 10 um; dfi_clk insertion 3.064 ns, skew with SRAM pins 0.661 ns; hold repair 2.22%"
+signoff_record6,rhe_channel,signoff,0.937,,0.054,,0,647137,54.4,"whole run with --record on the closure_1333_k layout, -j 7 beside the 1333 chain; SIGNOFF PASS, 29 passed; power 28.32 mW, IR 0.076%"
+signoff_record6,rhe_channel_1333,signoff,0.053,,0.054,,0,647137,54.4,"same layout at 6.000 ns; SIGNOFF PASS, 29 passed; power 33.15 mW, IR 0.092%; worst path u_regs.override_phy[4][9] -> g_bank[6].u_bank.act_request"
+signoff_record6,top,signoff,1.642,,0.050,,0,267339,,"turriff_rhe on the closure_1333_l layout; SIGNOFF PASS, 30 passed; power 137.87 mW, IR 0.659%"
+signoff_record6,top_1333,signoff,0.408,,0.050,,0,267339,,"turriff_rhe_1333; SIGNOFF PASS, 30 passed; power 159.90 mW, IR 0.766%; partitions at 33.150 mW"
+signoff_call6,rhe_channel,signoff,0.937,,0.054,,0,647137,54.4,"one make signoff THREADS=14 call, clean clone of 982878e; SIGNOFF PASS, 30 passed (66 min, beside the 1333 partition); same DEFs and netlists as signoff_record6"
+signoff_call6,rhe_channel_1333,signoff,0.053,,0.054,,0,647137,54.4,"same call; SIGNOFF PASS, 30 passed (66 min)"
+signoff_call6,top,signoff,1.642,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (at 128 min); flat timing at 1,100 MT/s not completed in the call (Makefile fault, fixed in 6d0bf52), passed after on the same layout: setup 1.284, DFI hold 0.111 in, 0.112 out"
+signoff_call6,top_1333,signoff,0.408,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (at 128 min); own checks at DDR3-1333 pass by 134 min; flat setup 0.050, DFI hold 0.111 in, 0.112 out"
