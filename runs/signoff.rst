@@ -125,7 +125,13 @@ layout input.
    * - ``make flat-timing FLAT_GRADE=1100``
      - not completed in the call (above); on the main build after the
        fix: pass, 4 sessions, dfi_clk setup +1.284 ns, DFI hold +0.111 ns
-       in, +0.112 ns out
+       in, +0.112 ns out; the same figures again in the call's own clone,
+       once its partition had been rebuilt at 6.000 ns
+
+In that rebuild the synthesis netlist came out byte-identical, and the
+stages behind it saw no change in their inputs, so the final DEF, netlist
+and GDS of the call stayed as they were: their hashes equal the inputs
+that the call's sign-off runs recorded in their reports.
 
 After the DDR3-1333 fixes: the 1,100 MT/s grade again
 -----------------------------------------------------
