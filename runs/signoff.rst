@@ -133,6 +133,35 @@ stages behind it saw no change in their inputs, so the final DEF, netlist
 and GDS of the call stayed as they were: their hashes equal the inputs
 that the call's sign-off runs recorded in their reports.
 
+Release bars and hand-off on the build of signoff_call6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the call's clone, at commit ``6d0bf52`` (the call's commit with the
+flat-timing fix), once its partition had been rebuilt to the call's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - ``make handoff``
+     - pass: abstracts against the DEFs (pins of both levels), the top's
+       models against flat timing at every corner (worst difference 7.4
+       ps, tolerance 20 ps), the 18 delivered SDC files (each level's
+       functional mode at both grades and scan shift, at three corners)
+       against the matching sign-off runs (largest difference 0.000388 ns,
+       tolerance 0.010 ns), and each spoiled input failing
+     - 21 min, beside the four release runs
+   * - ``make -j4 release THREADS=3``
+     - not finished: the four runs were started at 21:48 side by side and
+       stopped at 22:40 after 52 minutes, with 14 of the 34 checks of
+       ``rhe_channel`` reported (drc and lvs among them), 10 of
+       ``rhe_channel_1333``, 9 of ``turriff_rhe`` and 11 of
+       ``turriff_rhe_1333``; every reported check passed or was not
+       applicable, and none failed
+     - stopped after 52 min
+
 After the DDR3-1333 fixes: the 1,100 MT/s grade again
 -----------------------------------------------------
 

@@ -24,8 +24,10 @@ flat timing at 1,100 MT/s, began to rebuild the layout at that grade through
 a fault in the Makefile and was stopped; after the fix (`6d0bf52`) it passed
 on the same layout (`runs/signoff.rst`). Release 2.0 is commit `6d0bf52`,
 the call's commit with that fix, which changes no layout input; later
-commits change documents only. The release bars and the hand-off on the
-call's build are in `runs/signoff.rst`. What is still open is listed under
+commits change documents only. On the call's build `make handoff` passed,
+and `make release` was started but had not finished when the session
+ended, so the release bars of version 2.0 have not been shown
+(`runs/signoff.rst`). What is still open is listed under
 [Open items](#open-items).
 
 | Grade | Configuration, partition | Configuration, top | dfi_clk | Status |
@@ -173,6 +175,22 @@ outside CI).
 
 `signoff/pending` is empty. The items below are limits of what was
 checked or modelled, and weaknesses found along the way.
+
+- **Release bars.** `make release` (`signoff run --release` on all four
+  configurations) was started on the call's build, four runs side by side
+  at `THREADS=3` beside the hand-off, and was stopped unfinished before the
+  session ended. It was stopped at 22:40 after 52 minutes, with 14 of the
+  34 checks of `rhe_channel` reported (drc and lvs among them), 10 of
+  `rhe_channel_1333`, 9 of `turriff_rhe` and 11 of `turriff_rhe_1333`;
+  every reported check passed or was not applicable, and none failed. It
+  must be run to the end on a build of
+  release 2.0 before the release is handed over.
+- **The sign-off call was stopped in its last step.** `signoff_call6` gave
+  its four SIGNOFF PASS verdicts and passed every own check but flat timing
+  at 1,100 MT/s, which a fault of the Makefile turned into a rebuild of the
+  layout at that grade. After the fix the check passed on the same layout,
+  but no `make signoff` call has yet run from start to end at commit
+  `6d0bf52` (`runs/signoff.rst`).
 
 - **Setup margin at DDR3-1333.** The partition passes at 6.000 ns with
   +0.053 ns (a remap configuration register into a bank's `act_request`,
