@@ -139,3 +139,7 @@ signoff_call6,rhe_channel_1333,signoff,0.053,,0.054,,0,647137,54.4,"same call; S
 signoff_call6,top,signoff,1.642,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (at 128 min); flat timing at 1,100 MT/s not completed in the call (Makefile fault, fixed in 6d0bf52), passed after on the same layout: setup 1.284, DFI hold 0.111 in, 0.112 out"
 signoff_call6,top_1333,signoff,0.408,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (at 128 min); own checks at DDR3-1333 pass by 134 min; flat setup 0.050, DFI hold 0.111 in, 0.112 out"
 top_antenna_strict,top,antenna,,,,,0,,,"kit antenna deck with the higher-metal exemption taken out, on the merged top GDS of signoff_call6's layout; 0 items in 31 categories, 5,084 s at one thread; a probe layout with a gate protected only on Metal2 is flagged by it and passed by the kit's deck"
+signoff_call7,rhe_channel,signoff,0.937,,0.054,,0,647137,54.4,"one make signoff THREADS=14 call, clean clone of 8fe4a50, ended on its own in 8,062 s; SIGNOFF PASS, 30 passed (65 min); final DEFs equal to signoff_call6's"
+signoff_call7,rhe_channel_1333,signoff,0.053,,0.054,,0,647137,54.4,"same call; SIGNOFF PASS, 30 passed (71 min)"
+signoff_call7,top,signoff,1.642,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (126 min); flat timing at 1,100 MT/s: setup 1.284, DFI hold 0.111 in, 0.112 out"
+signoff_call7,top_1333,signoff,0.408,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (127 min); own checks at both grades pass by 134.4 min; flat setup 0.050, DFI hold 0.111 in, 0.112 out"

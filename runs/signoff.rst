@@ -2,8 +2,11 @@ Sign-off runs
 =============
 
 Release 2.0 signs off both speed grades on one layout of each level, closed
-at 6.000 ns: the call ``signoff_call6`` at commit ``982878e`` gave SIGNOFF
-PASS on all four configurations (next section). Both levels of release 1.1
+at 6.000 ns: the call ``signoff_call7`` at commit ``8fe4a50`` ran from
+end to end without a stop and gave SIGNOFF PASS on all four configurations,
+and its own checks at both grades passed (next section). The call before it,
+``signoff_call6`` at ``982878e``, gave the same verdicts and figures but was
+stopped in its last own check by a fault in the Makefile. Both levels of release 1.1
 are signed off by one ``make signoff THREADS=8`` call from a clean clone
 with an empty build folder: ``signoff_call3`` at commit ``c5983a9`` gave
 SIGNOFF PASS on the partition and on the top, and its own checks passed. After the RTL fixes that the DDR3-1333 work found,
@@ -132,6 +135,62 @@ In that rebuild the synthesis netlist came out byte-identical, and the
 stages behind it saw no change in their inputs, so the final DEF, netlist
 and GDS of the call stayed as they were: their hashes equal the inputs
 that the call's sign-off runs recorded in their reports.
+
+The whole call: signoff_call7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff_call7`` was one ``make signoff THREADS=14`` in a fresh clone of
+commit ``8fe4a50`` (the flat-timing fix of ``6d0bf52`` and records only
+since ``982878e``) with an empty build folder, started at 22:56:33 on
+2026-12-21. It built both levels once at 6.000 ns and ended on its own at
+01:10:55 with exit status 0: 8,062 s, 134.4 minutes. Its final DEFs are
+equal by hash to those of ``signoff_call6`` and of the record's build. For
+its first 85 minutes one more single-thread job ran beside it at lowered
+priority (``runs/top_antenna_strict.rst``). The partition runs reported at
+65 and 71 minutes, the top runs at 126 and 127 minutes::
+
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rhe_channel_1333: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS turriff_rhe_1333: 31 passed; not applicable: frozen, rebuilt, faults
+
+The record check passed in all four (17 and 18 items). Setup and hold, in
+ns, from the four reports: ``rhe_channel`` +0.937 / +0.054,
+``rhe_channel_1333`` +0.053 / +0.054, ``turriff_rhe`` +1.642 / +0.050,
+``turriff_rhe_1333`` +0.408 / +0.050; power 28.32, 33.15, 137.87 and
+159.90 mW. All equal ``signoff_call6``'s.
+
+.. list-table:: Own checks of signoff_call7
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift``
+     - pass: 5 partition chains (978, 978, 978, 978, 976 flops) and all 24
+       chains through the top, no mismatch, no DFI clamp violation
+   * - ``make reset-xcheck``
+     - pass: top RTL, partition netlist, and the top's netlist with 21,975
+       registers, none left unreset
+   * - ``make channel-targets``
+     - pass: dfi_clk insertion 1.511 ns, skew with SRAM pins 0.407 ns;
+       hold repair 0.61%; grid; outline and 554 pins equal to release
+       1.1's; 500 spares (1.24%), decap 1.83 nF, 54.40% utilization
+   * - ``make top-targets``
+     - pass: floorplan rules 16 of 16; dfi_clk insertion 3.064 ns and skew
+       0.661 ns with SRAM pins; host_clk 1.132 / 0.197 ns, trace_clk
+       1.786 / 0.048 ns; hold repair 2.22%; grid; 200 spares (1.40%),
+       decap 3.11 nF
+   * - ``make channel-sram-timing``
+     - pass at both grades: worst read data +0.157 ns at 6.000 ns and
+       +1.391 ns at 7.272 ns; worst SRAM input hold +0.128 ns at the
+       fast corner at both grades; the spoiled 5.700 ns period failed as
+       it must (4 pin groups miss)
+   * - ``make flat-timing FLAT_GRADE=1333``
+     - pass, 4 sessions: dfi_clk setup +0.050 ns; DFI hold at the fast
+       corner +0.111 ns in, +0.112 ns out
+   * - ``make flat-timing FLAT_GRADE=1100``
+     - pass, 4 sessions, with no rebuild: dfi_clk setup +1.284 ns; DFI
+       hold at the fast corner +0.111 ns in, +0.112 ns out
 
 Release bars and hand-off on the build of signoff_call6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
