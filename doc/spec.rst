@@ -1175,9 +1175,10 @@ Measured at each grade
 
 Both levels were closed at 6.000 ns and built once, and all four sign-off
 configurations judged those layouts in one ``make signoff`` call
-(``signoff_call6``, ``runs/signoff.rst``). The figures of that call:
+(``signoff_call7``, ``runs/signoff.rst``; the call before it,
+``signoff_call6``, gave the same figures). The figures of that call:
 
-.. list-table:: Measured at each grade, signoff_call6
+.. list-table:: Measured at each grade, signoff_call7
    :header-rows: 1
 
    * - Figure

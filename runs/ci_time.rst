@@ -423,3 +423,25 @@ whether CI keeps its 20 minutes there is not known. The last idle figure is
      - ``.ci/run`` (``make -j7 ci``)
      - beside two whole top runs and a ``make signoff THREADS=14`` call, lowered priority
      - 2,080 s
+
+At release 2.0
+--------------
+
+The CI service's own run of ``.ci/run`` on the landed commit ``8fe4a50``
+(release 2.0's commit) reported a pass in 901 s. That figure is the
+service's; the load of its machine at the time is not known here. No run of
+the CI entry was made on this machine at that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Machine
+     - Whole CI
+   * - CI service, at landing
+     - ``8fe4a50`` (release 2.0)
+     - ``.ci/run``
+     - the service's, load not known
+     - 901 s
