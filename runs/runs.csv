@@ -143,3 +143,8 @@ signoff_call7,rhe_channel,signoff,0.937,,0.054,,0,647137,54.4,"one make signoff 
 signoff_call7,rhe_channel_1333,signoff,0.053,,0.054,,0,647137,54.4,"same call; SIGNOFF PASS, 30 passed (71 min)"
 signoff_call7,top,signoff,1.642,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (126 min); flat timing at 1,100 MT/s: setup 1.284, DFI hold 0.111 in, 0.112 out"
 signoff_call7,top_1333,signoff,0.408,,0.050,,0,267339,,"same call; SIGNOFF PASS, 31 passed (127 min); own checks at both grades pass by 134.4 min; flat setup 0.050, DFI hold 0.111 in, 0.112 out"
+release_call7,rhe_channel,release,0.937,,0.054,,0,647137,54.4,"make -j4 release THREADS=3 on signoff_call7's build (8fe4a50); SIGNOFF PASS with the release bars, 30 passed; whole make release 6,773 s"
+release_call7,rhe_channel_1333,release,0.053,,0.054,,0,647137,54.4,"same make release; SIGNOFF PASS, 30 passed"
+release_call7,top,release,1.642,,0.050,,0,267339,,"same make release; SIGNOFF PASS, 31 passed"
+release_call7,top_1333,release,0.408,,0.050,,0,267339,,"same make release; SIGNOFF PASS, 31 passed"
+handoff_call7,both,handoff,,,,,,,,"make handoff on signoff_call7's build: pass in 903 s; model against flat worst 7.4 ps, delivered SDC against sign-off worst 0.000388 ns"

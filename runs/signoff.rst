@@ -192,6 +192,41 @@ ns, from the four reports: ``rhe_channel`` +0.937 / +0.054,
      - pass, 4 sessions, with no rebuild: dfi_clk setup +1.284 ns; DFI
        hold at the fast corner +0.111 ns in, +0.112 ns out
 
+Release bars and hand-off on the build of signoff_call7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the call's clone, at commit ``8fe4a50``, right after the call ended, with
+nothing rebuilt (the final DEFs kept the call's times and hashes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Wall time
+   * - ``make -j4 release THREADS=3``
+     - pass: ``signoff run --release`` of all four configurations side by
+       side, each into ``build/release/``, exit status 0::
+
+           SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+           SIGNOFF PASS rhe_channel_1333: 30 passed; not applicable: frozen, rebuilt, levels, faults
+           SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+           SIGNOFF PASS turriff_rhe_1333: 31 passed; not applicable: frozen, rebuilt, faults
+
+       setup / hold +0.937 / +0.054, +0.053 / +0.054, +1.642 / +0.050 and
+       +0.408 / +0.050 ns, power and IR drop as in the call. Each run notes
+       that the kit's extra DRC rules were not run, as for any release of
+       over 10,000 cells (see *Top DRC with the kit's extra rules* below for
+       the one run of them on the top)
+     - 6,773 s (01:19 to 03:12), the runs reporting at 108 to 112 minutes
+   * - ``make handoff``
+     - pass: pins of both abstracts against the DEFs (554 and 1,881 pins);
+       the top's models against flat timing at every corner (worst
+       difference 7.4 ps, tolerance 20 ps); the 18 delivered SDC files
+       against the matching sign-off runs of the call (largest difference
+       0.000388 ns, tolerance 0.010 ns); each spoiled input failing
+     - 903 s, beside the first 15 minutes of the release runs
+
 Release bars and hand-off on the build of signoff_call6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
