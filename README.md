@@ -14,26 +14,22 @@ dfi_clk at 166.67 MHz (6.000 ns).
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: both grades signed off at both levels.** Both levels were closed
-at 6.000 ns and built once to GDS. One `make signoff THREADS=14` call from a
-clean clone with an empty build folder, `signoff_call6` at commit
-`982878e`, ran all four sign-off configurations on those layouts and gave
-SIGNOFF PASS on each (the partitions at 66 minutes, the tops at 128), and
-its own checks at the DDR3-1333 grade passed by 134 minutes. Its last step,
-flat timing at 1,100 MT/s, began to rebuild the layout at that grade through
-a fault in the Makefile and was stopped; after the fix (`6d0bf52`) it passed
-on the same layout (`runs/signoff.rst`). Release 2.0 is commit `6d0bf52`,
-the call's commit with that fix, which changes no layout input; later
-commits change documents only. On the call's build `make handoff` passed,
-and `make release` was started but had not finished when the session
-ended, so the release bars of version 2.0 have not been shown
-(`runs/signoff.rst`). What is still open is listed under
-[Open items](#open-items).
+**Status: both grades signed off at both levels; release 2.0 is commit
+`8fe4a50`.** Both levels were closed at 6.000 ns and built once to GDS. One
+`make signoff THREADS=14` call from a clean clone of `8fe4a50` with an
+empty build folder, `signoff_call7`, ran all four sign-off configurations on
+those layouts, gave SIGNOFF PASS on each (the partitions at 65 and 71
+minutes, the tops at 126 and 127), passed every own check at both grades
+and ended on its own in 134.4 minutes. On that call's build
+`make handoff` passed in 15 minutes, and `make -j4 release THREADS=3`
+gave SIGNOFF PASS with the release bars on all four configurations in 113
+minutes (`runs/signoff.rst`). Later commits change records and documents only.
+What is still open is listed under [Open items](#open-items).
 
 | Grade | Configuration, partition | Configuration, top | dfi_clk | Status |
 |---|---|---|---|---|
-| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | signed off (`signoff_call6`) |
-| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | signed off (`signoff_call6`) |
+| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | signed off (`signoff_call7`) |
+| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | signed off (`signoff_call7`) |
 
 The integration notes (`doc/integration.rst`, section *Choosing the speed
 grade*) say which delivered constraint files belong to each grade. The
@@ -41,10 +37,8 @@ layouts, views and GDS are the same for both.
 
 ## Targets and measured results
 
-Every figure comes from the call `signoff_call6` (`runs/signoff.rst`): its
-four sign-off runs and the own checks that it runs on the same layouts. The
-one exception is flat timing at 1,100 MT/s, run after the call on a build
-whose DEFs and netlists equal the call's.
+Every figure comes from the call `signoff_call7` (`runs/signoff.rst`): its
+four sign-off runs and the own checks that it ran on the same layouts.
 Where one figure serves both grades (hold, clocks, area, layout rules), it
 stands in both columns.
 
@@ -77,11 +71,11 @@ stands in both columns.
 
 ## Release 2.0
 
-Release 2.0 is commit `6d0bf52`: the layout and RTL of `signoff_call6` (commit `982878e`) with the flat-timing fix, which changes no layout input.
+Release 2.0 is commit `8fe4a50`, the commit of `signoff_call7`.
 Against release 1.1 it adds the DDR3-1333 grade on the same outline and
 pins, so either grade drops into the integrator's floorplan. What changed:
 
-| Change | Release 1.1 (`signoff_call3`) | Release 2.0 (`signoff_call6`) |
+| Change | Release 1.1 (`signoff_call3`) | Release 2.0 (`signoff_call7`) |
 |---|---|---|
 | Speed grades signed off | 1,100 MT/s | 1,100 MT/s and DDR3-1333, one layout per level |
 | Layout closed at | 7.272 ns | 6.000 ns (`runs/closure_1333.rst`) |
@@ -95,7 +89,7 @@ pins, so either grade drops into the integrator's floorplan. What changed:
 | Hold-repair area, partition / top | 0.43% / 1.68% | 0.61% / 2.22% |
 | Partition utilization | 53.5% with spares | 54.4% with spares |
 | Delivered SDC | one grade | the functional constraints of each grade at each corner, and scan shift once (`runs/handoff_sdc.rst`) |
-| `make signoff` | 99 min at `THREADS=8`, two configurations | 134 min at `THREADS=14` to the last own check but one, four configurations |
+| `make signoff` | 99 min at `THREADS=8`, two configurations | 134.4 min at `THREADS=14`, four configurations |
 
 Known faults of release 1.1 and release 1.0, both fixed in release 2.0 and
 found by the testbench at the DDR3-1333 timings (`runs/bench_ddr3_1333.rst`):
@@ -110,8 +104,8 @@ found by the testbench at the DDR3-1333 timings (`runs/bench_ddr3_1333.rst`):
   REF 128 nCK after the first, inside tRFC. No run at 7.272 ns met it, but
   nothing in release 1.1 prevents it at that grade either.
 
-Release 1.1 is commit `c5983a9` (tag `release-1.1`) and rests on
-`signoff_call3`; release 1.0 is commit `f216ae2` (tag `release-1.0`) and
+Release 1.1 is commit `c5983a9` and rests on
+`signoff_call3`; release 1.0 is commit `f216ae2` and
 rests on `signoff_call2` (`runs/signoff.rst`). Both sign off the 1,100 MT/s
 grade only.
 
@@ -160,7 +154,7 @@ outside CI).
 | Command | What it does |
 |---|---|
 | `make -j7 ci` | The test command that CI runs (`.ci/run`) on 15 cores: lock, design and bench of all four configurations (both levels at both grades), coverage at both grades, mutants at 1,100 MT/s, each a sign-off run of its own; the partition through global placement, equivalence of that netlist, early constraint checks of both levels at both grades, floorplan and scan rules |
-| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns, then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call6` reached its last own check in 134 minutes (the default is `THREADS=4`) |
+| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns, then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call7` ran from end to end in 134.4 minutes (the default is `THREADS=4`) |
 | `make signoff-1100`, `make signoff-1333` | The whole runs of one grade on the same layouts, with the partition's power written into that grade's top IR model in between |
 | `make -j4 release THREADS=3` | `signoff run --release` on all four configurations of the build that `make signoff` made, each into `build/release/` |
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with the constraints of each grade and a manifest, checked against the layouts and the sign-off runs (`runs/handoff.rst`, `runs/handoff_sdc.rst`) |
@@ -175,22 +169,6 @@ outside CI).
 
 `signoff/pending` is empty. The items below are limits of what was
 checked or modelled, and weaknesses found along the way.
-
-- **Release bars.** `make release` (`signoff run --release` on all four
-  configurations) was started on the call's build, four runs side by side
-  at `THREADS=3` beside the hand-off, and was stopped unfinished before the
-  session ended. It was stopped at 22:40 after 52 minutes, with 14 of the
-  34 checks of `rhe_channel` reported (drc and lvs among them), 10 of
-  `rhe_channel_1333`, 9 of `turriff_rhe` and 11 of `turriff_rhe_1333`;
-  every reported check passed or was not applicable, and none failed. It
-  must be run to the end on a build of
-  release 2.0 before the release is handed over.
-- **The sign-off call was stopped in its last step.** `signoff_call6` gave
-  its four SIGNOFF PASS verdicts and passed every own check but flat timing
-  at 1,100 MT/s, which a fault of the Makefile turned into a rebuild of the
-  layout at that grade. After the fix the check passed on the same layout,
-  but no `make signoff` call has yet run from start to end at commit
-  `6d0bf52` (`runs/signoff.rst`).
 
 - **Setup margin at DDR3-1333.** The partition passes at 6.000 ns with
   +0.053 ns (a remap configuration register into a bank's `act_request`,
@@ -252,12 +230,17 @@ checked or modelled, and weaknesses found along the way.
 - **Reset check.** It runs without delays, so reset recovery, removal and
   glitches on the reset tree are left to the timing checks
   (`runs/reset_xcheck_top.rst`).
-- **CI time.** On the layout closed at 6.000 ns the clean-clone CI entry
-  (`.ci/run`, `make -j7 ci`) passed in 2,080 s in run `ci17`, at a lowered
-  priority beside two whole top runs and a sign-off call, so about twice
-  the machine's cores. No idle run was made on that commit; the last idle
-  figure is 796 s (run `ci16`, before the closure), so CI holds its 20
-  minutes only on an unshared machine, if at all now (`runs/ci_time.rst`).
+- **CI time.** The CI service reported `.ci/run` passing in 901 s on
+  release 2.0's commit `8fe4a50`, on a machine whose load is not known
+  here. On this machine the last run of the entry was `ci17` (2,080 s at a
+  lowered priority beside sign-off runs, about twice the machine's cores);
+  no idle run was made on the layout closed at 6.000 ns
+  (`runs/ci_time.rst`).
+- **Antennas across the partitions' edges.** The kit's antenna deck with
+  its exemption for protection joined only on a higher metal taken out
+  found no item in the top's GDS; it was run once outside make, is not a make
+  target, and its probe covered a join on Metal2 only
+  (`runs/top_antenna_strict.rst`).
 - **Hand-off.** The delivered SDC files name reference registers of the
   final layouts, and `make handoff` checks them against the sign-off runs
   of the same layouts, so it needs those runs in `build/signoff/`
