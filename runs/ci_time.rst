@@ -429,8 +429,17 @@ At release 2.0
 
 The CI service's own run of ``.ci/run`` on the landed commit ``8fe4a50``
 (release 2.0's commit) reported a pass in 901 s. That figure is the
-service's; the load of its machine at the time is not known here. No run of
-the CI entry was made on this machine at that commit.
+service's; the load of its machine at the time is not known here.
+
+Run ``ci18`` was the CI entry in a fresh clone of commit ``ab0134b``
+(release 2.0's commit with records and documents changed only), with an
+empty build folder and the environment emptied except for ``PATH``, an
+empty ``HOME`` and the kit's two paths, on this machine with nothing else
+running (03:17 to 03:36 on 2026-12-22). It passed, exit status 0, in
+1,138 s (19.0 minutes): 14 sign-off runs of CI, none failed. That is 342 s
+over the last idle run before the closure (``ci16``, 796 s); the layout
+stages of CI now build the partition at 6.000 ns, and it stays inside 20
+minutes with 62 s to spare.
 
 .. list-table::
    :header-rows: 1
@@ -445,3 +454,8 @@ the CI entry was made on this machine at that commit.
      - ``.ci/run``
      - the service's, load not known
      - 901 s
+   * - ci18
+     - ``ab0134b`` (release 2.0 and records)
+     - ``.ci/run`` (``make -j7 ci``)
+     - otherwise idle
+     - 1,138 s

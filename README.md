@@ -230,12 +230,12 @@ checked or modelled, and weaknesses found along the way.
 - **Reset check.** It runs without delays, so reset recovery, removal and
   glitches on the reset tree are left to the timing checks
   (`runs/reset_xcheck_top.rst`).
-- **CI time.** The CI service reported `.ci/run` passing in 901 s on
-  release 2.0's commit `8fe4a50`, on a machine whose load is not known
-  here. On this machine the last run of the entry was `ci17` (2,080 s at a
-  lowered priority beside sign-off runs, about twice the machine's cores);
-  no idle run was made on the layout closed at 6.000 ns
-  (`runs/ci_time.rst`).
+- **CI time.** On an otherwise idle machine the clean-clone CI entry
+  (`.ci/run`, `make -j7 ci`) passed in 1,138 s (run `ci18`, commit
+  `ab0134b`, release 2.0 with records only), against 796 s before the
+  closure at 6.000 ns, whose layout stages CI now runs; the CI service
+  reported 901 s on `8fe4a50` (`runs/ci_time.rst`). With other jobs on
+  the machine it takes longer (2,080 s in `ci17`).
 - **Antennas across the partitions' edges.** The kit's antenna deck with
   its exemption for protection joined only on a higher metal taken out
   found no item in the top's GDS; it was run once outside make, is not a make
