@@ -148,3 +148,4 @@ release_call7,rhe_channel_1333,release,0.053,,0.054,,0,647137,54.4,"same make re
 release_call7,top,release,1.642,,0.050,,0,267339,,"same make release; SIGNOFF PASS, 31 passed"
 release_call7,top_1333,release,0.408,,0.050,,0,267339,,"same make release; SIGNOFF PASS, 31 passed"
 handoff_call7,both,handoff,,,,,,,,"make handoff on signoff_call7's build: pass in 903 s; model against flat worst 7.4 ps, delivered SDC against sign-off worst 0.000388 ns"
+ci18,ci,ci,,,,,,,,"clean clone of ab0134b, empty HOME, idle machine; .ci/run passed in 1,138 s"
