@@ -33,6 +33,11 @@ module rhe_tb_dram
   // A due REF waits for open rows to reach tRAS, tWR or tRTP and then tRP.
   localparam longint REFRESH_SLACK = 40;
 
+  // DDR3 waits after a mode register write and after a short and a long ZQ calibration, in nCK
+  localparam longint T_MOD    = 12;
+  localparam longint T_ZQCS   = 64;
+  localparam longint T_ZQOPER = 256;
+
   logic [31:0] regs [0:127];
 
   // The bench sets the grade before the first command.
@@ -43,7 +48,6 @@ module rhe_tb_dram
   int     round_trip = 6;
   int     phase = PHASE_IDLE;
   int     threshold = 1 << 20;
-  bit     raw_expected = 0;
   bit     pattern_check = 1;
   bit     enabled = 0;
 
@@ -57,6 +61,21 @@ module rhe_tb_dram
   longint     write_time [8];
   longint     act_history [$];
   longint     ref_time = NEVER;
+  longint     mrs_time = NEVER;
+  longint     zq_time = NEVER;
+  bit         zq_long = 0;
+
+  // RAW_CMD writes not yet seen on the bus, oldest first: {ras_n, cas_n, we_n, bank, address}
+  bit [21:0]  raw_queue [$];
+  bit [7:0]   raw_open = '0;
+
+  // A due REF may wait for a row that a raw ACT opened, and until this DFI cycle for the wait
+  // that a raw command asks for.
+  longint     hold_release = NEVER;
+
+  // The channel may still send one REF that fell due just before REFRESH was written 0.
+  longint     refresh_stop = NEVER;
+  bit         refresh_stop_ref = 0;
 
   // data and disturbance
   logic [127:0] memory [bit [28:0]];
@@ -80,6 +99,7 @@ module rhe_tb_dram
   longint act_total = 0;
   longint ref_total = 0;
   longint mrs_total = 0;
+  longint raw_total = 0;
   longint read_total = 0;
   longint write_total = 0;
   longint command_total = 0;
@@ -93,6 +113,7 @@ module rhe_tb_dram
   longint phase_last_act = -1;
   longint phase_refs [$];
   longint refresh_base = 0;
+  longint last_ref_cycle = NEVER;
   bit     refresh_late = 0;
   logic [31:0] last_mrs;
 
@@ -119,11 +140,25 @@ module rhe_tb_dram
 
   // bench controls
   function automatic void set_reg(int address, logic [31:0] value);
-    regs[address] = value;
     if (address == REFRESH) begin
+      if (regs[REFRESH][15:0] != 0 && value[15:0] == 0) begin
+        refresh_stop = cycle;
+        refresh_stop_ref = 1;
+      end else if (value[15:0] != 0) begin
+        refresh_stop_ref = 0;
+      end
       refresh_base = cycle;
       refresh_late = 0;
     end
+    regs[address] = value;
+  endfunction
+
+  function automatic void expect_raw(logic [2:0] code, int bank, logic [15:0] address);
+    raw_queue.push_back({code, 3'(bank), address});
+  endfunction
+
+  function automatic int raw_left();
+    return raw_queue.size();
   endfunction
 
   function automatic void clear_data();
@@ -277,25 +312,94 @@ module rhe_tb_dram
     end
   endfunction
 
+  function automatic longint zq_wait();
+    return zq_long ? T_ZQOPER : T_ZQCS;
+  endfunction
+
   // An ACT on phase p > 0 must have been held off phase p - 1 by a command there or a timing
   // rule. tRC counts as at least 12 nCK, as the channel takes it.
   function automatic bit act_could_be_earlier(longint earlier, int bank);
     longint rc = t_rc() < 12 ? 12 : t_rc();
     if (earlier - act_time[bank] < rc || earlier - pre_time[bank] < t_rp() || earlier - ref_time < t_rfc()) return 0;
+    if (earlier - mrs_time < T_MOD || earlier - zq_time < zq_wait()) return 0;
     if (act_history.size() > 0 && earlier - act_history[$] < t_rrd()) return 0;
     if (act_history.size() >= 4 && earlier - act_history[$-3] < t_faw()) return 0;
     return 1;
   endfunction
 
+  function automatic string describe(bit [21:0] command);
+    logic [15:0] address = command[15:0];
+    int bank = int'(command[18:16]);
+    case (command[21:19])
+      3'b011:  return $sformatf("ACT bank %0d row %h", bank, address);
+      3'b010:  return address[10] ? "PRE all" : $sformatf("PRE bank %0d", bank);
+      3'b101:  return $sformatf("RD bank %0d column %0d", bank, address[9:0]);
+      3'b100:  return $sformatf("WR bank %0d column %0d", bank, address[9:0]);
+      3'b001:  return $sformatf("REF address %h", address);
+      3'b000:  return $sformatf("MRS bank %0d value %h", bank, address);
+      3'b110:  return address[10] ? "ZQCL" : "ZQCS";
+      default: return "NOP";
+    endcase
+  endfunction
+
+  // A command equal to the oldest RAW_CMD write not yet seen is that raw command.
+  function automatic bit take_raw(bit [21:0] command);
+    if (raw_queue.size() == 0 || raw_queue[0] != command) return 0;
+    void'(raw_queue.pop_front());
+    raw_total++;
+    return 1;
+  endfunction
+
+  // MRS, ZQ and NOP come only from RAW_CMD, once each and in the order written. One that matches
+  // a later write shows the writes before it lost, and those are dropped so that each is reported once.
+  function automatic void take_raw_only(bit [21:0] command);
+    if (take_raw(command)) return;
+    if (raw_queue.size() == 0) begin
+      fail($sformatf("%s that the bench did not ask for", describe(command)));
+      return;
+    end
+    fail($sformatf("%s where RAW_CMD %s came next", describe(command), describe(raw_queue[0])));
+    foreach (raw_queue[i]) begin
+      if (raw_queue[i] == command) begin
+        repeat (i + 1) void'(raw_queue.pop_front());
+        raw_total++;
+        break;
+      end
+    end
+  endfunction
+
+  // No command but a NOP may fall inside tMOD, tZQCS, tZQoper or tRFC of an earlier command.
+  function automatic void check_waits(string name, longint now);
+    if (now - mrs_time < T_MOD) fail($sformatf("tMOD: %s %0d nCK after MRS", name, now - mrs_time));
+    if (now - zq_time < zq_wait()) begin
+      fail($sformatf("%s: %s %0d nCK after %s", zq_long ? "tZQoper" : "tZQCS", name, now - zq_time,
+                     zq_long ? "ZQCL" : "ZQCS"));
+    end
+    if (now - ref_time < t_rfc()) fail($sformatf("tRFC: %s %0d nCK after REF", name, now - ref_time));
+  endfunction
+
+  // MRS, ZQ and REF need every bank precharged and tRP met.
+  function automatic void check_idle(string name, longint now);
+    if (any_open()) fail($sformatf("%s with a bank open", name));
+    for (int b = 0; b < 8; b++) begin
+      if (now - pre_time[b] < t_rp()) fail($sformatf("tRP: %s %0d nCK after PRE of bank %0d", name, now - pre_time[b], b));
+    end
+  endfunction
+
+  function automatic void hold_until(longint now_release);
+    longint release_cycle = (now_release + 3) / 4;
+    if (release_cycle > hold_release) hold_release = release_cycle;
+  endfunction
+
   // commands
-  task automatic command_act(int p, longint now, int bank, int row);
+  task automatic command_act(int p, longint now, int bank, int row, bit raw);
     if (p > 0 && !phase_used[p-1] && act_could_be_earlier(now - 1, bank)) begin
       fail($sformatf("ACT to bank %0d on phase %0d, where phase %0d was free and legal", bank, p, p - 1));
     end
+    check_waits("ACT", now);
     if (bank_open[bank]) fail($sformatf("ACT to open bank %0d", bank));
     if (now - act_time[bank] < t_rc()) fail($sformatf("tRC: bank %0d ACT %0d nCK after ACT", bank, now - act_time[bank]));
     if (now - pre_time[bank] < t_rp()) fail($sformatf("tRP: bank %0d ACT %0d nCK after PRE", bank, now - pre_time[bank]));
-    if (now - ref_time < t_rfc()) fail($sformatf("tRFC: ACT %0d nCK after REF", now - ref_time));
     if (act_history.size() > 0 && now - act_history[$] < t_rrd()) begin
       fail($sformatf("tRRD: ACT %0d nCK after the previous ACT", now - act_history[$]));
     end
@@ -311,6 +415,13 @@ module rhe_tb_dram
     open_row[bank] = row;
     open_cycle[bank] = cycle;
     act_time[bank] = now;
+
+    // A raw ACT disturbs its neighbors in the device, but the channel does not count it.
+    if (raw) begin
+      raw_open[bank] = 1;
+      disturb(bank, row);
+      return;
+    end
     act_total++;
     if (phase_first_act < 0) phase_first_act = cycle;
     phase_last_act = cycle;
@@ -333,10 +444,24 @@ module rhe_tb_dram
     pre_time[bank] = now;
   endtask
 
+  task automatic command_pre(longint now, int bank, logic [15:0] address, bit raw);
+    check_waits("PRE", now);
+    if (address[10]) begin
+      for (int b = 0; b < 8; b++) close_bank(now, b);
+    end else begin
+      close_bank(now, bank);
+    end
+    if (!raw) return;
+    if (address[10]) raw_open = '0;
+    else raw_open[bank] = 0;
+    hold_until(now + t_rp());
+  endtask
+
   task automatic command_column(int p, longint now, int bank, logic [15:0] address, bit write);
     bit [28:0] key;
     int column = int'(address[9:0]);
     if (p != 0) fail($sformatf("%s on phase %0d", write ? "WR" : "RD", p));
+    check_waits(write ? "WR" : "RD", now);
     if (!bank_open[bank]) begin
       fail($sformatf("%s to closed bank %0d", write ? "WR" : "RD", bank));
       return;
@@ -369,16 +494,25 @@ module rhe_tb_dram
     end
   endtask
 
-  task automatic command_ref(int p, longint now);
+  // The channel's own REF carries address 0. A due REF may wait for the hold of a raw command or
+  // for a row that a raw ACT opened, and one may still come just after REFRESH is written 0.
+  task automatic command_ref(int p, longint now, logic [15:0] address, bit raw);
     if (p != 0) fail($sformatf("REF on phase %0d", p));
-    if (any_open()) fail("REF with a bank open");
-    for (int b = 0; b < 8; b++) begin
-      if (now - pre_time[b] < t_rp()) fail($sformatf("tRP: REF %0d nCK after PRE of bank %0d", now - pre_time[b], b));
-    end
-    if (now - ref_time < t_rfc()) fail($sformatf("tRFC: REF %0d nCK after REF", now - ref_time));
-    if (t_refi() == 0 && !raw_expected) fail("REF while REFRESH.tREFI is 0");
+    check_idle("REF", now);
+    check_waits("REF", now);
     ref_time = now;
+    if (raw) begin
+      hold_until(now + t_rfc());
+      return;
+    end
+    if (address != 0) fail($sformatf("REF with address %h that the bench did not ask for", address));
+    if (t_refi() == 0) begin
+      longint allowed = hold_release > refresh_stop ? hold_release : refresh_stop;
+      if (!refresh_stop_ref || cycle > allowed + REFRESH_SLACK) fail("REF while REFRESH.tREFI is 0");
+      refresh_stop_ref = 0;
+    end
     ref_total++;
+    last_ref_cycle = cycle;
     phase_refs.push_back(cycle);
     refresh_base = cycle;
     refresh_late = 0;
@@ -386,8 +520,9 @@ module rhe_tb_dram
 
   task automatic command_mrs(int p, longint now, int bank, logic [15:0] address);
     if (p != 0) fail($sformatf("MRS on phase %0d", p));
-    if (any_open()) fail("MRS with a bank open");
-    if (!raw_expected) fail("MRS that the bench did not ask for");
+    take_raw_only({3'b000, 3'(bank), address});
+    check_idle("MRS", now);
+    check_waits("MRS", now);
     if (grade == GRADE_1333 && bank == 0 && ({address[6:4], address[2]} != 4'b1010 || address[11:9] != 3'b101)) begin
       fail($sformatf("MR0 %h sets no CL 9 and WR 10 for DDR3-1333", address));
     end
@@ -396,6 +531,25 @@ module rhe_tb_dram
     end
     mrs_total++;
     last_mrs = {13'd0, 3'(bank), address};
+    mrs_time = now;
+    hold_until(now + T_MOD);
+  endtask
+
+  // ZQCL (A10 = 1) and ZQCS
+  task automatic command_zq(int p, longint now, int bank, logic [15:0] address);
+    string name = address[10] ? "ZQCL" : "ZQCS";
+    if (p != 0) fail($sformatf("%s on phase %0d", name, p));
+    take_raw_only({3'b110, 3'(bank), address});
+    check_idle(name, now);
+    check_waits(name, now);
+    zq_time = now;
+    zq_long = address[10];
+    hold_until(now + zq_wait());
+  endtask
+
+  task automatic command_nop(int p, int bank, logic [15:0] address);
+    if (p != 0) fail($sformatf("NOP on phase %0d", p));
+    take_raw_only({3'b111, 3'(bank), address});
   endtask
 
   // The DFI outputs are flops, so the falling edge sees what the rising edge launched.
@@ -433,23 +587,18 @@ module rhe_tb_dram
         3'b011: begin
           if (acts_this_cycle > 0) fail("two ACTs in one DFI cycle");
           acts_this_cycle++;
-          command_act(p, now, bank, int'(address));
+          command_act(p, now, bank, int'(address), take_raw({code, 3'(bank), address}));
         end
-        3'b010: begin
-          if (address[10]) begin
-            for (int b = 0; b < 8; b++) close_bank(now, b);
-          end else begin
-            close_bank(now, bank);
-          end
-        end
+        3'b010: command_pre(now, bank, address, take_raw({code, 3'(bank), address}));
         3'b101: begin
           read_this_cycle = 1;
           command_column(p, now, bank, address, 0);
         end
         3'b100: command_column(p, now, bank, address, 1);
-        3'b001: command_ref(p, now);
+        3'b001: command_ref(p, now, address, take_raw({code, 3'(bank), address}));
         3'b000: command_mrs(p, now, bank, address);
-        default: fail($sformatf("unexpected command code %b on phase %0d", code, p));
+        3'b110: command_zq(p, now, bank, address);
+        default: command_nop(p, bank, address);
       endcase
     end
 
@@ -491,9 +640,9 @@ module rhe_tb_dram
       end
     end
 
-    // refresh spacing
-    if (t_refi() != 0 && !refresh_late && !(phase == PHASE_HAMMER && !regs[REFRESH][16])
-        && cycle - refresh_base > t_refi() + REFRESH_SLACK) begin
+    // refresh spacing, from the last REF or from the end of a raw command's hold, whichever is later
+    if (t_refi() != 0 && !refresh_late && !(phase == PHASE_HAMMER && !regs[REFRESH][16]) && raw_open == 0
+        && cycle - refresh_base > t_refi() + REFRESH_SLACK && cycle > hold_release + REFRESH_SLACK) begin
       fail($sformatf("no REF for %0d cycles with tREFI %0d", cycle - refresh_base, t_refi()));
       refresh_late = 1;
     end

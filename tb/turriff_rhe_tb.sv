@@ -274,12 +274,16 @@ module turriff_rhe_tb;
     end
   endfunction
 
-  function automatic void dram_raw_expected(int ch, bit value);
+  function automatic void dram_expect_raw(int ch, logic [2:0] code, int bank, logic [15:0] address);
+    `RHE_TB_ON_DRAM(ch, expect_raw(code, bank, address))
+  endfunction
+
+  function automatic int dram_raw_left(int ch);
     case (ch)
-      0: u_dram0.raw_expected = value;
-      1: u_dram1.raw_expected = value;
-      2: u_dram2.raw_expected = value;
-      default: u_dram3.raw_expected = value;
+      0: return u_dram0.raw_left();
+      1: return u_dram1.raw_left();
+      2: return u_dram2.raw_left();
+      default: return u_dram3.raw_left();
     endcase
   endfunction
 
@@ -382,24 +386,33 @@ module turriff_rhe_tb;
     end
   endtask
 
-  // RAW_CMD in each channel of the mask; waits until every device saw it.
-  task automatic raw_command(logic [3:0] mask, logic [2:0] code, int bank, logic [15:0] address);
-    longint previous [4];
-    for (int ch = 0; ch < 4; ch++) begin
-      previous[ch] = dram_commands(ch);
-      if (mask[ch]) dram_raw_expected(ch, 1);
-    end
-    reg_write1(mask, RAW_CMD, {address, 9'd0, 3'(bank), 1'b0, code}, 0);
+  function automatic logic [31:0] raw_word(logic [2:0] code, int bank, logic [15:0] address);
+    return {address, 9'd0, 3'(bank), 1'b0, code};
+  endfunction
+
+  // Waits until every device of the mask has seen the RAW_CMD writes sent to it.
+  task automatic wait_raw_done(logic [3:0] mask, string what, int limit = 400);
     for (int ch = 0; ch < 4; ch++) begin
       int waited = 0;
       if (!mask[ch]) continue;
-      while (dram_commands(ch) == previous[ch] && waited < 400) begin
+      while (dram_raw_left(ch) > 0 && waited < limit) begin
         @(posedge dfi_clk);
         waited++;
       end
-      if (dram_commands(ch) == previous[ch]) fail($sformatf("ch%0d: RAW_CMD %b issued no command", ch, code));
-      dram_raw_expected(ch, 0);
+      if (dram_raw_left(ch) > 0) begin
+        fail($sformatf("ch%0d: %0d of the RAW_CMD writes of %s never reached the DFI bus", ch, dram_raw_left(ch), what));
+        `RHE_TB_ON_DRAM(ch, raw_queue.delete())
+      end
     end
+  endtask
+
+  // RAW_CMD in each channel of the mask; waits until every device saw it.
+  task automatic raw_command(logic [3:0] mask, logic [2:0] code, int bank, logic [15:0] address);
+    for (int ch = 0; ch < 4; ch++) begin
+      if (mask[ch]) dram_expect_raw(ch, code, bank, address);
+    end
+    reg_write1(mask, RAW_CMD, raw_word(code, bank, address), 0);
+    wait_raw_done(mask, $sformatf("command %b", code));
   endtask
 
   // Bring-up after a dfi reset: resync, DRAM levels and mode registers.
