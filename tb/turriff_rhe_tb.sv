@@ -812,9 +812,116 @@ module turriff_rhe_tb;
     run_script("repair");
   endtask
 
+  task automatic wait_own_ref(output longint at);
+    longint previous = dram_refs(0);
+    int waited = 0;
+    while (dram_refs(0) == previous && waited < 1000) begin
+      @(posedge dfi_clk);
+      waited++;
+    end
+    if (dram_refs(0) == previous) fail($sformatf("ch0 issued no REF in 1,000 cycles with tREFI %0d", dram_reg(0, REFRESH)[15:0]));
+    at = u_dram0.last_ref_cycle;
+  endtask
+
+  // The mode register set of a bring-up and a ZQCL, sent back to back while REFs fall due every 60
+  // to 120 cycles. Each write must reach the DFI bus once and in order, even when a REF and its
+  // tRFC hold the first one back.
+  task automatic raw_sequence_under_refresh();
+    int order [4] = '{2, 3, 1, 0};
+    int failed = 0;
+    for (int round = 0; round < 12; round++) begin
+      int errors_before = total_errors();
+      for (int ch = 0; ch < 4; ch++) begin
+        reg_write1(4'(1 << ch), REFRESH, 32'(60 + (round * 17 + ch * 29) % 61));
+      end
+      dfi_cycles((round * 37) % 120);
+      for (int ch = 0; ch < 4; ch++) begin
+        foreach (order[i]) dram_expect_raw(ch, 3'b000, order[i], mode_register(grade, order[i]));
+        dram_expect_raw(ch, 3'b110, 0, 16'h0400);
+      end
+      foreach (order[i]) reg_write1(4'hF, RAW_CMD, raw_word(3'b000, order[i], mode_register(grade, order[i])), 0);
+      reg_write1(4'hF, RAW_CMD, raw_word(3'b110, 0, 16'h0400), 0);
+      wait_raw_done(4'hF, "a mode register sequence", 2000);
+      dfi_cycles(70);
+      if (total_errors() != errors_before) failed++;
+    end
+    $display("mode register sequences under refresh: errors in %0d of 12 rounds", failed);
+  endtask
+
+  // Raw MRS, ZQCS, ZQCL and REF, each landing 1 to 24 cycles before a REF of channel 0 falls due,
+  // then raw ACT and PRE pairs around that REF. The other channels start their REF timers a few
+  // cycles apart, so the same writes land elsewhere in their periods. The channel must hold its
+  // REF for each command's wait, and while a raw ACT's row is open.
+  task automatic raw_commands_near_refresh();
+    int refi = int'(dram_reg(0, TIMING2)[8:0]) / 4 + 60;
+    int ras_cycles = (int'(dram_reg(0, TIMING0)[21:16]) + 3) / 4;
+    logic [2:0] codes [4] = '{3'b000, 3'b110, 3'b110, 3'b001};
+    int banks [4] = '{1, 0, 0, 0};
+    logic [15:0] addresses [4];
+    longint last_ref;
+    longint start;
+    int latency;
+    int pairs_failed = 0;
+    addresses = '{mode_register(grade, 1), 16'h0000, 16'h0400, 16'h0ABC};
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_write1(4'(1 << ch), REFRESH, 32'(refi));
+      dfi_cycles(5);
+    end
+
+    // write-to-bus latency of a raw NOP, clear of any REF and its tRFC
+    wait_own_ref(last_ref);
+    dfi_cycles(int'(dram_reg(0, TIMING2)[8:0]) / 4 + 4);
+    dram_expect_raw(0, 3'b111, 0, 16'h0000);
+    start = u_dram0.cycle;
+    reg_write1(4'h1, RAW_CMD, raw_word(3'b111, 0, 16'h0000), 0);
+    wait_raw_done(4'h1, "a NOP");
+    latency = int'(u_dram0.cycle - start);
+    $display("RAW_CMD reaches the DFI bus %0d cycles after its write, tREFI %0d", latency, refi);
+
+    wait_own_ref(last_ref);
+    foreach (codes[k]) begin
+      int failed = 0;
+      for (int lead = 1; lead <= 24; lead++) begin
+        int errors_before = total_errors();
+        while (u_dram0.cycle < last_ref + refi - lead - latency) @(posedge dfi_clk);
+        for (int ch = 0; ch < 4; ch++) dram_expect_raw(ch, codes[k], banks[k], addresses[k]);
+        reg_write1(4'hF, RAW_CMD, raw_word(codes[k], banks[k], addresses[k]), 0);
+        wait_raw_done(4'hF, "a command near a REF");
+        dfi_cycles(80);
+        wait_own_ref(last_ref);
+        if (total_errors() != errors_before) failed++;
+      end
+      $display("raw %s near a REF: errors in %0d of 24 cases", u_dram0.describe({codes[k], 3'(banks[k]), addresses[k]}), failed);
+    end
+
+    for (int lead = 1; lead <= 24; lead++) begin
+      int errors_before = total_errors();
+      int bank = lead % 8;
+      logic [15:0] row = 16'h0100 + 16'(lead);
+      logic [15:0] close = lead % 3 == 0 ? 16'h0400 : 16'h0000;
+      while (u_dram0.cycle < last_ref + refi - lead - latency) @(posedge dfi_clk);
+      for (int ch = 0; ch < 4; ch++) dram_expect_raw(ch, 3'b011, bank, row);
+      reg_write1(4'hF, RAW_CMD, raw_word(3'b011, bank, row), 0);
+      wait_raw_done(4'hF, "an ACT near a REF");
+      dfi_cycles(ras_cycles);
+      for (int ch = 0; ch < 4; ch++) dram_expect_raw(ch, 3'b010, bank, close);
+      reg_write1(4'hF, RAW_CMD, raw_word(3'b010, bank, close), 0);
+      wait_raw_done(4'hF, "a PRE near a REF");
+      dfi_cycles(40);
+      wait_own_ref(last_ref);
+      if (total_errors() != errors_before) pairs_failed++;
+    end
+    $display("raw ACT and PRE around a REF: errors in %0d of 24 pairs", pairs_failed);
+  endtask
+
   task automatic test_refresh();
     bring_up();
     run_script("refresh");
+    raw_sequence_under_refresh();
+    raw_commands_near_refresh();
+    reg_write1(4'hF, REFRESH, 32'h0);
+    dfi_cycles(100);
+    check_counters("raw commands");
   endtask
 
   task automatic test_wrlat();
