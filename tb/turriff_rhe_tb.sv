@@ -796,9 +796,95 @@ module turriff_rhe_tb;
     run_script("workload");
   endtask
 
+  // Channel 0 alone reads two rows of four bursts back inverted, 1,024 records. The host leaves
+  // them in the result buffer and polls the status word, whose record count must rise by at
+  // least half a record a DFI cycle. Then the records are read and checked as usual.
+  task automatic flip_drain_rate();
+    logic [31:0] values [$];
+    logic [31:0] status;
+    logic [31:0] seed = 32'h2468_ACE1;
+    int victims [2][2] = '{'{2, 16'h1357}, '{5, 16'h2468}};
+    int count;
+    int first_count = -1;
+    int last_count = -1;
+    longint first_cycle;
+    longint last_cycle;
+    int polls = 0;
+    int loops = 0;
+    real rate;
+
+    reg_write1(4'h1, REFRESH, 32'h0);
+    reg_write1(4'h1, OPEN_LIMIT, reset_value(OPEN_LIMIT));
+    reg_write1(4'h1, GEOMETRY, (32'd3 << 16) | 32'd16);
+    reg_write1(4'h1, PATTERN, 32'd3);
+    reg_write1(4'h1, SEED, seed);
+    for (int a = REMAP_XOR; a <= SWIZZLE_HI; a++) reg_write1(4'h1, a, reset_value(a));
+    for (int k = 0; k < 16; k++) values.push_back(32'h0);
+    reg_write(4'h1, OVERRIDE_LOG, values);
+    values.delete();
+    foreach (victims[v]) values.push_back(list_entry(victims[v][0], victims[v][1], 1));
+    reg_write(4'h1, LIST_BASE, values);
+    reg_write1(4'h1, LIST, 32'h0000_0100);
+    u_dram0.clear_data();
+    run_phase(4'h1, PHASE_WRITE);
+    reg_write1(4'h1, PATTERN, 32'h13);
+
+    foreach (victims[v]) begin
+      for (int column = 0; column < 32; column += 8) begin
+        logic [127:0] beat = ~pattern_beat(3, seed, victims[v][1], column);
+        for (int b = 0; b < 128; b++) begin
+          u_scoreboard.add({2'd0, 3'(victims[v][0]), 16'(victims[v][1]), 10'(column), 7'(b), beat[b], 25'd0});
+        end
+      end
+    end
+
+    u_dram0.begin_phase(PHASE_READ);
+    u_scoreboard.new_phase();
+    u_host.send_word(header(OP_START, 4'h1, 0, PHASE_READ));
+    do begin
+      read_status(status);
+      count = int'(status[15:6]);
+      polls++;
+      if (first_count < 0 && count >= 32) begin
+        first_count = count;
+        first_cycle = u_dram0.cycle;
+      end
+      if (first_count >= 0 && count <= 480) begin
+        last_count = count;
+        last_cycle = u_dram0.cycle;
+      end
+    end while (count < 480 && polls < 2000);
+    if (last_count - first_count < 200) begin
+      fail($sformatf("ch0 flip records: the result buffer rose only from %0d to %0d records", first_count, last_count));
+    end else begin
+      rate = real'(last_count - first_count) / real'(last_cycle - first_cycle);
+      $display("ch0 flip records reach the result buffer at %0.3f a DFI cycle (%0d in %0d cycles)", rate,
+               last_count - first_count, last_cycle - first_cycle);
+      if (rate < 0.5) fail($sformatf("ch0 flip records reach the result buffer at %0.3f a DFI cycle, under 0.5", rate));
+    end
+
+    // drain
+    forever begin
+      loops++;
+      read_results(31, count);
+      if (count > 0) continue;
+      read_status(status);
+      if (status[4:0] == 0 && status[15:6] == 0 && u_scoreboard.expected_left == 0) break;
+      if (loops > 5000) begin
+        fail("read phase of the drain test never finished");
+        break;
+      end
+      host_cycles(20);
+    end
+    u_dram0.end_phase();
+    u_scoreboard.check_complete("drain rate read phase");
+    check_counters("drain rate");
+  endtask
+
   task automatic test_flips();
     bring_up();
     run_script("flips");
+    flip_drain_rate();
   endtask
 
   task automatic test_invert();
