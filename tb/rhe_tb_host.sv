@@ -5,6 +5,7 @@ module rhe_tb_host
   input  logic        clk,
   input  logic        host_rst_n,
   input  logic        dfi_rst_n,
+  input  logic        scan_mode,
   output logic        host_in_valid,
   input  logic        host_in_ready,
   output logic [31:0] host_in_data,
@@ -24,6 +25,7 @@ module rhe_tb_host
 
   realtime last_edge = 0;
   realtime host_reset_fall = -1;
+  realtime scan_end = -1;
   int      dfi_reset_edges = 0;
 
   initial begin
@@ -107,7 +109,7 @@ module rhe_tb_host
   logic        held_valid = 0;
   logic [31:0] held_data;
   always @(negedge clk) begin
-    if (held_valid && host_rst_n && dfi_rst_n) begin
+    if (held_valid && host_rst_n && dfi_rst_n && !scan_mode) begin
       if (host_out_valid !== 1'b1 || host_out_data !== held_data) begin
         fail("host_out_valid or host_out_data changed while host_out_ready was 0");
       end
@@ -118,19 +120,25 @@ module rhe_tb_host
       words_received++;
       if (trace_words) $display("%0t host out %h", $realtime, host_out_data);
     end
-    held_valid = host_out_valid === 1'b1 && host_out_ready !== 1'b1 && host_rst_n && dfi_rst_n;
+    held_valid = host_out_valid === 1'b1 && host_out_ready !== 1'b1 && host_rst_n && dfi_rst_n && !scan_mode;
     held_data = host_out_data;
   end
 
   // Ports stay closed during a reset of either domain. The host half learns of a dfi reset
-  // through a two-flop synchronizer, so it gets three edges before it must close.
+  // through a two-flop synchronizer, so it gets three edges before it must close. While
+  // scan_mode is 1 the design holds every reset inactive and its host side runs on scan_clk, so
+  // nothing is checked, and a reset asserted then takes effect when scan_mode falls.
   always @(posedge clk) begin
     last_edge = $realtime;
   end
 
+  always @(negedge scan_mode) begin
+    scan_end = $realtime;
+  end
+
   always @(negedge clk) begin
-    dfi_reset_edges = dfi_rst_n ? 0 : dfi_reset_edges + 1;
-    if (host_rst_n === 1'b0 || dfi_reset_edges > 3) begin
+    dfi_reset_edges = dfi_rst_n || scan_mode ? 0 : dfi_reset_edges + 1;
+    if (!scan_mode && (host_rst_n === 1'b0 || dfi_reset_edges > 3)) begin
       if (host_in_ready !== 1'b0) fail("host_in_ready is not 0 during a reset");
       if (host_out_valid !== 1'b0) fail("host_out_valid is not 0 during a reset");
     end
@@ -144,8 +152,9 @@ module rhe_tb_host
   // picosecond so that the edge bookkeeping of the same time step has run.
   always @(host_in_ready or host_out_valid or host_out_data) begin
     realtime changed = $realtime;
+    bit in_scan = scan_mode;
     #0.001;
-    if (changed > 100.0 && changed != last_edge && changed != host_reset_fall) begin
+    if (changed > 100.0 && changed != last_edge && changed != host_reset_fall && changed != scan_end && !in_scan) begin
       fail($sformatf("host-side output changed at %0t, away from a host_clk edge", changed));
     end
   end

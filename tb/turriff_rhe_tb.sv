@@ -142,6 +142,7 @@ module turriff_rhe_tb;
     .clk            (host_clk),
     .host_rst_n     (host_rst_n),
     .dfi_rst_n      (dfi_rst_n),
+    .scan_mode      (scan_mode),
     .host_in_valid  (host_in_valid),
     .host_in_ready  (host_in_ready),
     .host_in_data   (host_in_data),
@@ -150,9 +151,14 @@ module turriff_rhe_tb;
     .host_out_data  (host_out_data)
   );
 
+  // The pass-through shifts on scan_clk in shift mode, where nothing at its ports is defined, so its
+  // checker pauses. It sees the reset as the design does, held inactive while scan_mode is 1.
+  wire trace_check_clk = trace_clk & !scan_mode;
+  wire trace_check_rst_n = trace_rst_n | scan_mode;
+
   rhe_tb_trace u_trace (
-    .clk             (trace_clk),
-    .trace_rst_n     (trace_rst_n),
+    .clk             (trace_check_clk),
+    .trace_rst_n     (trace_check_rst_n),
     .trace_in_valid  (trace_in_valid),
     .trace_in_data   (trace_in_data),
     .trace_out_valid (trace_out_valid),
@@ -1391,6 +1397,72 @@ module turriff_rhe_tb;
     u_scoreboard.received_per_channel = '{0, 0, 0, 0};
   endtask
 
+  // A scan shift that begins while a hammer phase runs in every channel. The DFI controls must
+  // stay clamped through the shift. Every domain's reset follows it, and the block must then come
+  // up again and run a case cleanly.
+  task automatic scan_during_hammer();
+    int shift_cycles = $urandom_range(1200, 20);
+    logic [31:0] values [$];
+    start_long_hammer();
+    u_host.reading_paused = 1;
+
+    // A register write that the channels refuse while the phase runs is still reaching them when
+    // the shift begins, so their input registers change during the shift.
+    for (int i = 0; i < 32; i++) values.push_back($urandom);
+    reg_write(4'hF, OVERRIDE_LOG, values, 0);
+
+    // scan_mode changes while scan_clk is low, so that no clock mux makes an extra rising edge, and
+    // while trace_clk is low, so that the pass-through checker's gated clock makes none either
+    do begin
+      @(negedge trace_clk);
+      #0.5;
+    end while (scan_clk);
+    scan_mode = 1;
+    scan_en = 1;
+    $display("scan shift of %0d cycles at %0t", shift_cycles, $realtime);
+    repeat (shift_cycles) begin
+      @(negedge scan_clk);
+      scan_in = 24'($urandom);
+      check_dfi_reset_levels("scan shift");
+    end
+    @(negedge scan_clk);
+    scan_en = 0;
+
+    dfi_rst_n = 0;
+    host_rst_n = 0;
+    trace_rst_n = 0;
+    u_host.abort = 1;
+    for (int ch = 0; ch < 4; ch++) begin
+      `RHE_TB_ON_DRAM(ch, end_phase())
+      dram_reset_regs(ch);
+    end
+    #100;
+
+    // Here scan_clk must be high for the same reason.
+    do begin
+      @(negedge trace_clk);
+      #0.5;
+    end while (!scan_clk);
+    scan_mode = 0;
+    scan_in = '0;
+    #60;
+    dfi_rst_n = 1;
+    #7.1;
+    host_rst_n = 1;
+    #3.9;
+    trace_rst_n = 1;
+    dfi_cycles(8);
+    check_dfi_reset_levels("after the scan shift and the resets");
+
+    u_host.abort = 0;
+    u_host.reading_paused = 0;
+    u_host.received.delete();
+    reset_counts();
+    bring_up(1);
+    reset_counts();
+    run_script("small");
+  endtask
+
   task automatic test_reset_dfi();
     logic [31:0] status;
     longint trace_before;
@@ -1448,6 +1520,7 @@ module turriff_rhe_tb;
     bring_up(1, 0);
     reset_counts();
     run_script("small");
+    scan_during_hammer();
   endtask
 
   task automatic test_reset_host();
