@@ -372,8 +372,13 @@ module rhe_tb_dram
   function automatic void check_waits(string name, longint now);
     if (now - mrs_time < T_MOD) fail($sformatf("tMOD: %s %0d nCK after MRS", name, now - mrs_time));
     if (now - zq_time < zq_wait()) begin
-      fail($sformatf("%s: %s %0d nCK after %s", zq_long ? "tZQoper" : "tZQCS", name, now - zq_time,
-                     zq_long ? "ZQCL" : "ZQCS"));
+      string wait_name = "tZQCS";
+      string zq_name = "ZQCS";
+      if (zq_long) begin
+        wait_name = "tZQoper";
+        zq_name = "ZQCL";
+      end
+      fail($sformatf("%s: %s %0d nCK after %s", wait_name, name, now - zq_time, zq_name));
     end
     if (now - ref_time < t_rfc()) fail($sformatf("tRFC: %s %0d nCK after REF", name, now - ref_time));
   endfunction
