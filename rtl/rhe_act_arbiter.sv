@@ -1,7 +1,7 @@
 // Activate loop. Every cycle we pick at most one bank for an ACT and place it on
 // the earliest DRAM clock phase that its own tRC/tRP, the channel's tRRD/tFAW
-// window, the REF hold and the phases already taken by column commands, PREs
-// and REF allow. Banks tied on the earliest phase are served round robin from
+// window, the hold after a REF or raw command and the phases already taken by
+// column commands, PREs and REF allow. Banks tied on the earliest phase are served round robin from
 // the bank after the last pick. The window (last ACT for tRRD, last four for
 // tFAW) and the round-robin pointer are updated in the same cycle.
 //
@@ -10,6 +10,7 @@
 module rhe_act_arbiter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic [5:0]  t_rrd,
   input  logic [5:0]  t_faw,
@@ -23,6 +24,7 @@ module rhe_act_arbiter (
   input  logic [7:0]  act_block,
   input  logic [3:0]  phase_taken,
   input  logic        ref_issue,
+  input  logic [8:0]  raw_hold,
   output logic        rfc_done,
 
   output logic        act_valid,
@@ -174,6 +176,8 @@ module rhe_act_arbiter (
   always_comb begin
     if (ref_issue) begin
       ref_next = (t_rfc > 9'd4) ? {1'b0, t_rfc} - 10'd4 : 10'd0;
+    end else if (raw_hold > 9'd4) begin
+      ref_next = {1'b0, raw_hold} - 10'd4;
     end else if (ref_wait > 10'd3) begin
       ref_next = ref_wait - 10'd4;
     end else begin
@@ -232,15 +236,16 @@ module rhe_act_arbiter (
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (act_grant & (act_grant - 8'd1)) == 8'd0);
-  a_grant_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (act_grant != 8'd0) == act_valid);
-  a_free_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> !phase_taken[act_phase]);
-  a_no_act_with_ref: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) ref_issue |-> !act_valid);
-  a_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> (rrd_wait <= 7'(act_phase) && faw_wait[3] <= 7'(act_phase) && ref_wait <= 10'(act_phase)));
+  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) (act_grant & (act_grant - 8'd1)) == 8'd0);
+  a_grant_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) (act_grant != 8'd0) == act_valid);
+  a_free_phase: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) act_valid |-> !phase_taken[act_phase]);
+  a_no_act_with_ref: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) ref_issue |-> !act_valid);
+  a_window: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) act_valid |-> (rrd_wait <= 7'(act_phase) && faw_wait[3] <= 7'(act_phase) && ref_wait <= 10'(act_phase)));
 `endif
 
 endmodule

@@ -15,6 +15,7 @@ module rhe_bank_sched #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   input  logic        start,
   input  logic        run,
@@ -403,14 +404,15 @@ module rhe_bank_sched #(
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_act_closed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_grant |-> !bank_open);
-  a_pre_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) pre_grant |-> bank_open);
-  a_col_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) col_grant |-> (bank_open && col_wait <= 7'd8));
-  a_no_col_and_pre: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(col_grant && pre_grant));
+  a_act_closed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) act_grant |-> !bank_open);
+  a_pre_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) pre_grant |-> bank_open);
+  a_col_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) col_grant |-> (bank_open && col_wait <= 7'd8));
+  a_no_col_and_pre: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !(col_grant && pre_grant));
 `endif
 
 endmodule

@@ -7,6 +7,7 @@
 module rhe_ch_ctrl (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
 
   // Phase port
   input  logic         start_valid,
@@ -23,6 +24,8 @@ module rhe_ch_ctrl (
   input  logic [6:0]   last_burst,
   input  logic [5:0]   t_wr,
   input  logic [5:0]   t_rtp,
+  input  logic [5:0]   t_rp,
+  input  logic [8:0]   t_rfc,
   input  logic [3:0]   cwl,
   input  logic         swizzle_ok,
 
@@ -37,8 +40,14 @@ module rhe_ch_ctrl (
   output logic         count_reopen,
 
   // Raw command
-  input  logic         raw_request,
+  input  logic         raw_pending,
+  input  logic         raw_ras_n,
+  input  logic         raw_cas_n,
+  input  logic         raw_we_n,
+  input  logic [2:0]   raw_bank,
+  input  logic         raw_a10,
   output logic         raw_issue,
+  output logic [8:0]   raw_hold,
 
   // Hammer list
   output logic         walk_valid,
@@ -195,6 +204,7 @@ module rhe_ch_ctrl (
   logic       start_accept;
   logic       start_refuse;
   logic       load_refuse;
+  logic       done_second;
 
   assign busy = state != STATE_IDLE;
   assign bank_run = state == STATE_RUN;
@@ -218,6 +228,7 @@ module rhe_ch_ctrl (
       kind <= KIND_WRITE;
       phase_busy <= 1'b0;
       phase_done <= 1'b0;
+      done_second <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -249,7 +260,10 @@ module rhe_ch_ctrl (
         end
       endcase
       phase_busy <= start_accept || (busy && !load_refuse && !run_complete);
-      phase_done <= start_refuse || load_refuse || run_complete;
+      // Each event gets a cycle of its own. A refused start that meets a phase end or a refused
+      // load moves one pulse to the next cycle.
+      phase_done <= start_refuse || load_refuse || run_complete || done_second;
+      done_second <= (start_refuse && (load_refuse || run_complete || done_second)) || (done_second && (load_refuse || run_complete));
     end
   end
 
@@ -392,7 +406,7 @@ module rhe_ch_ctrl (
   end
 
   // Refresh
-  logic        raw_pending;
+  logic [7:0]  raw_open;
   logic [15:0] refresh_timer;
   logic        refresh_due;
   logic        refresh_allowed;
@@ -430,7 +444,7 @@ module rhe_ch_ctrl (
       end
       case (refresh_state)
         REFRESH_IDLE: begin
-          if (refresh_due && refresh_allowed && !raw_pending) begin
+          if (refresh_due && refresh_allowed && !raw_pending && raw_open == 8'd0) begin
             refresh_state <= REFRESH_HOLD;
           end
         end
@@ -455,13 +469,38 @@ module rhe_ch_ctrl (
   // Raw commands go out only while the channel is idle and no REF is under way
   assign raw_issue = raw_pending && !busy && refresh_state == REFRESH_IDLE && rfc_done;
 
+  // The activate loop holds every later command, raw ones too, for a raw MRS's
+  // tMOD, a ZQCS's tZQCS, a ZQCL's tZQoper, a REF's tRFC and a PRE's tRP. A row
+  // that a raw ACT opened keeps our REF back until a raw PRE closes it.
+  localparam logic [8:0] HOLD_MRS = 9'd12;
+  localparam logic [8:0] HOLD_ZQCS = 9'd64;
+  localparam logic [8:0] HOLD_ZQCL = 9'd256;
+
+  logic [2:0] raw_code;
+
+  assign raw_code = {raw_ras_n, raw_cas_n, raw_we_n};
+
+  always_comb begin
+    case (raw_code)
+      3'b000: raw_hold = HOLD_MRS;
+      3'b110: raw_hold = raw_a10 ? HOLD_ZQCL : HOLD_ZQCS;
+      3'b001: raw_hold = t_rfc;
+      3'b010: raw_hold = {3'd0, t_rp};
+      default: raw_hold = 9'd0;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_pending <= 1'b0;
-    end else if (raw_request) begin
-      raw_pending <= 1'b1;
-    end else if (raw_issue) begin
-      raw_pending <= 1'b0;
+      raw_open <= '0;
+    end else if (raw_issue && raw_code == 3'b011) begin
+      raw_open[raw_bank] <= 1'b1;
+    end else if (raw_issue && raw_code == 3'b010) begin
+      if (raw_a10) begin
+        raw_open <= '0;
+      end else begin
+        raw_open[raw_bank] <= 1'b0;
+      end
     end
   end
 
@@ -712,14 +751,17 @@ module rhe_ch_ctrl (
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_walk_response: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) walk_rdata_valid |-> walk_sent_valid[1]);
-  a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ref_valid && (col_valid || raw_issue)));
-  a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) load_pass |-> bank_nb_request == 8'd0);
-  a_act_not_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (act_hit & context_open_now) == 4'd0);
+  a_walk_response: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) walk_rdata_valid |-> walk_sent_valid[1]);
+  a_done_second: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !(done_second && start_refuse && (load_refuse || run_complete)));
+  a_ref_after_raw_close: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) ref_valid |-> raw_open == 8'd0);
+  a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !(ref_valid && (col_valid || raw_issue)));
+  a_loader_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) load_pass |-> bank_nb_request == 8'd0);
+  a_act_not_open: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) (act_hit & context_open_now) == 4'd0);
 
   // Grants to other banks while a bank's request is held
   logic [3:0] nb_passed [8];
@@ -729,7 +771,7 @@ module rhe_ch_ctrl (
     end
   end
   for (genvar b = 0; b < 8; b++) begin : g_nb_wait
-    a_nb_wait: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) nb_passed[b] <= 4'd7);
+    a_nb_wait: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) nb_passed[b] <= 4'd7);
   end
 `endif
 

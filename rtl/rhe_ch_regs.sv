@@ -8,6 +8,7 @@ module rhe_ch_regs #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         scan_en,
 
   // Requests and answers
@@ -45,7 +46,8 @@ module rhe_ch_regs #(
   input  logic         count_ref,
 
   // Raw command
-  output logic         raw_valid,
+  output logic         raw_pending,
+  input  logic         raw_issue,
   output logic         raw_ras_n,
   output logic         raw_cas_n,
   output logic         raw_we_n,
@@ -124,14 +126,6 @@ module rhe_ch_regs #(
   assign head_write = req_write;
   assign head_addr = req_addr;
   assign head_wdata = req_wdata;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_credit <= 1'b0;
-    end else begin
-      req_credit <= head_valid;
-    end
-  end
 
   // Decode
   logic       is_list;
@@ -350,24 +344,51 @@ module rhe_ch_regs #(
     end
   end
 
-  // Raw command
+  // Raw command queue. A RAW_CMD write keeps its credit until its command is
+  // decided, so the top can never have more than two commands waiting here.
+  logic        raw_write;
+  logic [21:0] raw_entry [2];
+  logic        raw_write_index;
+  logic        raw_read_index;
+  logic [1:0]  raw_count;
+
+  assign raw_write = reg_write && reg_addr == ADDR_RAW_CMD && !busy;
+  assign raw_pending = raw_count != 2'd0;
+  assign {raw_address, raw_bank, raw_ras_n, raw_cas_n, raw_we_n} = raw_entry[raw_read_index];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      raw_valid <= 1'b0;
-      raw_we_n <= 1'b1;
-      raw_cas_n <= 1'b1;
-      raw_ras_n <= 1'b1;
-      raw_bank <= '0;
-      raw_address <= '0;
+      raw_write_index <= 1'b0;
+      raw_read_index <= 1'b0;
+      raw_count <= '0;
+      raw_entry[0] <= 22'h7;
+      raw_entry[1] <= 22'h7;
     end else begin
-      raw_valid <= reg_write && reg_addr == ADDR_RAW_CMD && !busy;
-      if (reg_write && reg_addr == ADDR_RAW_CMD) begin
-        raw_we_n <= head_wdata[0];
-        raw_cas_n <= head_wdata[1];
-        raw_ras_n <= head_wdata[2];
-        raw_bank <= head_wdata[6:4];
-        raw_address <= head_wdata[31:16];
+      if (raw_write) begin
+        raw_entry[raw_write_index] <= {head_wdata[31:16], head_wdata[6:4], head_wdata[2], head_wdata[1], head_wdata[0]};
+        raw_write_index <= !raw_write_index;
       end
+      if (raw_issue) begin
+        raw_read_index <= !raw_read_index;
+      end
+      raw_count <= raw_count + {1'b0, raw_write} - {1'b0, raw_issue};
+    end
+  end
+
+  // Credits. When a served request and an issued raw command both free one
+  // in the same cycle, the second pulse follows in the next cycle.
+  logic [1:0] credit_owed;
+  logic [1:0] credit_due;
+
+  assign credit_due = credit_owed + {1'b0, head_valid && !raw_write} + {1'b0, raw_issue};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_owed <= '0;
+      req_credit <= 1'b0;
+    end else begin
+      credit_owed <= credit_due - {1'b0, credit_due != 2'd0};
+      req_credit <= credit_due != 2'd0;
     end
   end
 
@@ -516,11 +537,13 @@ module rhe_ch_regs #(
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_list_answer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (answer_valid[1] && answer_list[1]) |-> list_rdata_valid);
+  a_raw_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) raw_write |-> raw_count != 2'd2);
+  a_list_answer: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) (answer_valid[1] && answer_list[1]) |-> list_rdata_valid);
 `endif
 
 endmodule

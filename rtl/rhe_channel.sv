@@ -133,7 +133,8 @@ module rhe_channel #(
   logic         count_rewind;
   logic         count_reopen;
   logic         count_ref;
-  logic         raw_request;
+  logic         raw_pending;
+  logic         raw_issue;
   logic         raw_ras_n;
   logic         raw_cas_n;
   logic         raw_we_n;
@@ -177,6 +178,7 @@ module rhe_channel #(
   ) u_regs (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_mode            (scan_mode),
     .scan_en              (scan_en),
     .req_valid            (cfg_valid_q),
     .req_write            (cfg_write_q),
@@ -206,7 +208,8 @@ module rhe_channel #(
     .count_rewind         (count_rewind),
     .count_reopen         (count_reopen),
     .count_ref            (count_ref),
-    .raw_valid            (raw_request),
+    .raw_pending          (raw_pending),
+    .raw_issue            (raw_issue),
     .raw_ras_n            (raw_ras_n),
     .raw_cas_n            (raw_cas_n),
     .raw_we_n             (raw_we_n),
@@ -302,6 +305,7 @@ module rhe_channel #(
   ) u_neighbor (
     .clk                 (clk),
     .rst_n               (reset_n),
+    .scan_mode           (scan_mode),
     .row_bits            (row_bits),
     .blast_radius        (blast_radius),
     .swizzle             (swizzle),
@@ -345,6 +349,7 @@ module rhe_channel #(
   ) u_victim_table (
     .clk           (clk),
     .rst_n         (reset_n),
+    .scan_mode     (scan_mode),
     .scan_en       (scan_en),
     .blast_radius      (blast_radius),
     .row_bits          (row_bits),
@@ -424,6 +429,7 @@ module rhe_channel #(
     ) u_bank (
       .clk                  (clk),
       .rst_n                (reset_n),
+      .scan_mode            (scan_mode),
       .start                (bank_start),
       .run                  (bank_run),
       .kind                 (kind),
@@ -485,11 +491,13 @@ module rhe_channel #(
   // Activate loop
   logic [3:0] phase_taken;
   logic       ref_issue;
+  logic [8:0] raw_hold_issue;
   logic       rfc_done;
 
   rhe_act_arbiter u_act_arbiter (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_mode    (scan_mode),
     .t_rrd        (t_rrd),
     .t_faw        (t_faw),
     .t_rfc        (t_rfc),
@@ -501,6 +509,7 @@ module rhe_channel #(
     .act_block    (act_block),
     .phase_taken  (phase_taken),
     .ref_issue    (ref_issue),
+    .raw_hold     (raw_hold_issue),
     .rfc_done     (rfc_done),
     .act_valid    (act_valid),
     .act_grant    (act_grant),
@@ -546,7 +555,7 @@ module rhe_channel #(
   logic [2:0]   pre_bank;
   logic [1:0]   pre_phase;
   logic         ref_valid;
-  logic         raw_issue;
+  logic [8:0]   raw_hold;
   logic         rd_push_valid;
   logic [1:0]   rd_push_context;
   logic         rd_room;
@@ -576,6 +585,7 @@ module rhe_channel #(
   rhe_ch_ctrl u_ctrl (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .scan_mode            (scan_mode),
     .start_valid          (start_q),
     .start_kind           (kind_q),
     .phase_busy           (phase_busy),
@@ -588,6 +598,8 @@ module rhe_channel #(
     .last_burst           (last_burst),
     .t_wr                 (t_wr),
     .t_rtp                (t_rtp),
+    .t_rp                 (t_rp),
+    .t_rfc                (t_rfc),
     .cwl                  (cwl),
     .swizzle_ok           (swizzle_ok),
     .busy                 (busy),
@@ -598,8 +610,14 @@ module rhe_channel #(
     .set_bad_kind         (set_bad_kind),
     .count_ref            (count_ref),
     .count_reopen         (count_reopen),
-    .raw_request          (raw_request),
+    .raw_pending          (raw_pending),
+    .raw_ras_n            (raw_ras_n),
+    .raw_cas_n            (raw_cas_n),
+    .raw_we_n             (raw_we_n),
+    .raw_bank             (raw_bank),
+    .raw_a10              (raw_address[10]),
     .raw_issue            (raw_issue),
+    .raw_hold             (raw_hold),
     .walk_valid           (walk_valid),
     .walk_index           (walk_index),
     .walk_ready           (walk_ready),
@@ -711,8 +729,10 @@ module rhe_channel #(
     .raw_we_n         (raw_we_n),
     .raw_bank         (raw_bank),
     .raw_address      (raw_address),
+    .raw_hold         (raw_hold),
     .phase_taken      (phase_taken),
     .ref_issue        (ref_issue),
+    .raw_hold_issue   (raw_hold_issue),
     .act_valid        (act_valid),
     .act_phase        (act_phase),
     .act_bank         (act_bank),
@@ -744,6 +764,7 @@ module rhe_channel #(
   rhe_wr_data u_wr_data (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .write_phase  (write_phase),
     .wrlat        (wrlat),
@@ -770,6 +791,7 @@ module rhe_channel #(
   rhe_rd_tag u_rd_tag (
     .clk            (clk),
     .rst_n          (reset_n),
+    .scan_mode      (scan_mode),
     .push_valid     (rd_push_valid),
     .push_context   (rd_push_context),
     .room           (rd_room),

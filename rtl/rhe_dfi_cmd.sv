@@ -22,10 +22,12 @@ module rhe_dfi_cmd (
   input  logic        raw_we_n,
   input  logic [2:0]  raw_bank,
   input  logic [15:0] raw_address,
+  input  logic [8:0]  raw_hold,
 
   // Loop
   output logic [3:0]  phase_taken,
   output logic        ref_issue,
+  output logic [8:0]  raw_hold_issue,
   input  logic        act_valid,
   input  logic [1:0]  act_phase,
   input  logic [2:0]  act_bank,
@@ -62,6 +64,7 @@ module rhe_dfi_cmd (
     logic [15:0] first_address;
     logic        read;
     logic        refresh;
+    logic [8:0]  raw_hold;
     logic        pre_valid;
     logic [2:0]  pre_bank;
     logic [1:0]  pre_phase;
@@ -95,6 +98,7 @@ module rhe_dfi_cmd (
       decided.first_we_n = raw_we_n;
       decided.first_bank = raw_bank;
       decided.first_address = raw_address;
+      decided.raw_hold = raw_hold;
     end
     decided.pre_valid = pre_valid;
     decided.pre_bank = pre_bank;
@@ -119,6 +123,7 @@ module rhe_dfi_cmd (
   end
 
   assign ref_issue = plan[1].refresh;
+  assign raw_hold_issue = plan[1].raw_hold;
 
   // Command word
   logic [63:0] address_next;
@@ -207,13 +212,14 @@ module rhe_dfi_cmd (
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_act_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> !phase_taken[act_phase]);
-  a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(col_valid && ref_valid) && !(col_valid && raw_valid) && !(ref_valid && raw_valid));
-  a_pre_not_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(plan[1].pre_valid && plan[1].first_valid && plan[1].pre_phase == 2'd0));
+  a_act_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) act_valid |-> !phase_taken[act_phase]);
+  a_one_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !(col_valid && ref_valid) && !(col_valid && raw_valid) && !(ref_valid && raw_valid));
+  a_pre_not_first: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !(plan[1].pre_valid && plan[1].first_valid && plan[1].pre_phase == 2'd0));
 `endif
 
 endmodule

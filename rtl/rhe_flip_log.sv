@@ -1,7 +1,8 @@
 // Flip log: a 256 x 64 FIFO in two 2P SRAMs, drained to the top against
-// flip credits. A record is read from the SRAMs only while a credit is held,
-// and the read data is registered straight into flip_data, so a record
-// leaves two cycles after its read is decided.
+// four flip credits. A record is read from the SRAMs only while a credit is
+// held, and the read data is registered straight into flip_data, so a record
+// leaves two cycles after its read is decided. A credit comes back seven
+// cycles after it was spent, so four keep more than half a record a cycle going.
 module rhe_flip_log (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,7 +19,7 @@ module rhe_flip_log (
 
   logic [8:0]  write_pointer;
   logic [8:0]  read_pointer;
-  logic [1:0]  credits;
+  logic [2:0]  credits;
   logic        credit_return;
   logic        read_issued;
   logic        push;
@@ -27,7 +28,7 @@ module rhe_flip_log (
   logic [31:0] read_high;
 
   assign push = push_valid && !full;
-  assign send = credits != 2'd0 && count != 9'd0;
+  assign send = credits != 3'd0 && count != 9'd0;
   assign count = write_pointer - read_pointer;
   assign full = write_pointer[7:0] == read_pointer[7:0] && write_pointer[8] != read_pointer[8];
 
@@ -73,10 +74,10 @@ module rhe_flip_log (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
-      credits <= 2'd2;
+      credits <= 3'd4;
     end else begin
       credit_return <= flip_ready;
-      credits <= credits + {1'b0, credit_return} - {1'b0, send};
+      credits <= credits + {2'b0, credit_return} - {2'b0, send};
     end
   end
 

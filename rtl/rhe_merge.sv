@@ -1,4 +1,4 @@
-// Flip-log merge. Each channel's records are registered at the port and held in a two-entry FIFO,
+// Flip-log merge. Each channel's records are registered at the port and held in a four-entry FIFO,
 // one entry for each of the channel's flip credits, and a pop returns the credit as a flip_ready
 // pulse. The FIFOs are served round robin, one record a cycle while the result buffer has room,
 // and the channel number is put into bits 63:62 on the way out.
@@ -15,10 +15,10 @@ module rhe_merge (
 
   logic [3:0]       in_valid;
   logic [3:0][61:0] in_data;
-  logic [61:0]      entry [4][2];
-  logic [3:0]       write_index;
-  logic [3:0]       read_index;
-  logic [3:0][1:0]  count;
+  logic [61:0]      entry [4][4];
+  logic [3:0][1:0]  write_index;
+  logic [3:0][1:0]  read_index;
+  logic [3:0][2:0]  count;
   logic [3:0]       not_empty;
   logic [3:0]       pop;
   logic [1:0]       last;
@@ -42,7 +42,7 @@ module rhe_merge (
   // channel FIFOs
   always_comb begin
     for (int ch = 0; ch < 4; ch++) begin
-      not_empty[ch] = count[ch] != 2'd0;
+      not_empty[ch] = count[ch] != 3'd0;
     end
   end
 
@@ -52,10 +52,10 @@ module rhe_merge (
       read_index  <= '0;
       count       <= '0;
     end else begin
-      write_index <= write_index ^ in_valid;
-      read_index  <= read_index ^ pop;
       for (int ch = 0; ch < 4; ch++) begin
-        count[ch] <= count[ch] + 2'(in_valid[ch]) - 2'(pop[ch]);
+        write_index[ch] <= write_index[ch] + 2'(in_valid[ch]);
+        read_index[ch]  <= read_index[ch] + 2'(pop[ch]);
+        count[ch]       <= count[ch] + 3'(in_valid[ch]) - 3'(pop[ch]);
       end
     end
   end
@@ -63,8 +63,9 @@ module rhe_merge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int ch = 0; ch < 4; ch++) begin
-        entry[ch][0] <= '0;
-        entry[ch][1] <= '0;
+        for (int i = 0; i < 4; i++) begin
+          entry[ch][i] <= '0;
+        end
       end
     end else begin
       for (int ch = 0; ch < 4; ch++) begin

@@ -11,6 +11,7 @@ module rhe_neighbor #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_mode,
 
   input  logic [4:0]           row_bits,
   input  logic                 blast_radius,
@@ -215,6 +216,7 @@ module rhe_neighbor #(
 
   // Checks
 `ifndef SYNTHESIS
+  // Judged from the first reset on, and not while scan_mode is 1, when every flop shifts
   logic        reset_seen;
   logic [15:0] check_inverse;
   logic [15:0] check_unused_forward;
@@ -234,7 +236,7 @@ module rhe_neighbor #(
     .swizzle_ok   (check_unused_swizzle_ok)
   );
 
-  a_inverse_registered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) s2_valid |-> neighbor_inverse == check_inverse);
+  a_inverse_registered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) s2_valid |-> neighbor_inverse == check_inverse);
 `endif
 
 endmodule

@@ -10,6 +10,7 @@
 module rhe_rd_tag (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
 
   // RD decisions
   input  logic        push_valid,
@@ -243,15 +244,16 @@ module rhe_rd_tag (
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_beat_has_tag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) beat_valid |-> head_valid);
-  a_context_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) context_idle == {in_flight[3] == 5'd0, in_flight[2] == 5'd0, in_flight[1] == 5'd0, in_flight[0] == 5'd0});
-  a_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) room == (({1'b0, memory_count} + {5'd0, head_valid}) < 6'(DEPTH)));
-  a_source_context: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) source_context == memory[read_pointer]);
-  a_no_push_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) push_valid |-> (room && !discarding));
+  a_beat_has_tag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) beat_valid |-> head_valid);
+  a_context_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) context_idle == {in_flight[3] == 5'd0, in_flight[2] == 5'd0, in_flight[1] == 5'd0, in_flight[0] == 5'd0});
+  a_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) room == (({1'b0, memory_count} + {5'd0, head_valid}) < 6'(DEPTH)));
+  a_source_context: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) source_context == memory[read_pointer]);
+  a_no_push_while_discarding: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) push_valid |-> (room && !discarding));
 `endif
 
 endmodule

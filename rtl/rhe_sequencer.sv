@@ -7,6 +7,7 @@
 module rhe_sequencer (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_mode,
   input  logic            link_up,
 
   input  logic            command_valid,
@@ -207,6 +208,9 @@ module rhe_sequencer (
         if (send_mask[ch]) begin
           cfg_req_write[ch] <= send_write;
           cfg_req_addr[ch]  <= request_address;
+        end
+        // Write data only: while reads go out the FIFO is empty, and its word is not yet written
+        if (send_mask[ch] && send_write) begin
           cfg_req_wdata[ch] <= command_data;
         end
         if (start_decide & mask[ch]) begin
@@ -240,5 +244,14 @@ module rhe_sequencer (
   assign response_valid = (response_arrived & ~discard) | status_push;
   assign response_data  = status_push ? {refused_count, 18'd0, last_refused, pending != 4'd0, busy_in}
                                       : response_in_data[read_channel];
+
+  // Checks
+`ifndef SYNTHESIS
+  // Judged from the first reset on, and not while scan_mode is 1, when every flop shifts
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+  a_wdata_written: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !$stable(cfg_req_wdata) |-> $past(send_write && command_valid));
+`endif
 
 endmodule

@@ -9,6 +9,7 @@ module rhe_victim_table #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        scan_en,
 
   input  logic         blast_radius,
@@ -297,13 +298,14 @@ module rhe_victim_table #(
   // Checks
   // tRC is taken as at least 12 nCK, so ACTs to one bank are three cycles apart or more
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_one_act_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) act_valid |-> !(s1_valid && s1_bank == act_bank) && !(s2_valid && s2_bank == act_bank));
-  a_no_update_during_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(s2_valid && (load_valid || load_begin || load_prune)));
-  a_one_clear: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (s2_clear & (s2_clear - 1'b1)) == '0);
+  a_one_act_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) act_valid |-> !(s1_valid && s1_bank == act_bank) && !(s2_valid && s2_bank == act_bank));
+  a_no_update_during_load: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !(s2_valid && (load_valid || load_begin || load_prune)));
+  a_one_clear: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) (s2_clear & (s2_clear - 1'b1)) == '0);
 `endif
 
 endmodule

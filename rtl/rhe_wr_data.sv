@@ -6,6 +6,7 @@
 module rhe_wr_data (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_mode,
   input  logic         scan_en,
 
   input  logic         write_phase,
@@ -162,11 +163,12 @@ module rhe_wr_data (
 
   // Checks
 `ifndef SYNTHESIS
-  // The checks hold from the first reset on: from a power-up state that no reset has set they judge nothing.
+  // The checks hold from the first reset on: from a power-up state that no reset has set they judge
+  // nothing. Nor do they judge while scan_mode is 1, when every flop shifts, since a reset must follow.
   logic reset_seen;
   initial reset_seen = 1'b0;
   always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
-  a_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !gate_enable |-> !wrdata_valid);
+  a_drained: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_mode) !gate_enable |-> !wrdata_valid);
 `endif
 
 endmodule

@@ -344,6 +344,7 @@ module turriff_rhe (
   rhe_sequencer u_sequencer (
     .clk            (dfi_clock),
     .rst_n          (dfi_reset_n),
+    .scan_mode      (scan_mode),
     .link_up        (host_up_at_dfi),
     .command_valid  (command_valid),
     .command_data   (command_data),
