@@ -407,6 +407,8 @@ module rhe_ch_ctrl (
 
   // Refresh
   logic [7:0]  raw_open;
+  logic [1:0]  raw_recent;
+  logic        hold_done;
   logic [15:0] refresh_timer;
   logic        refresh_due;
   logic        refresh_allowed;
@@ -420,8 +422,10 @@ module rhe_ch_ctrl (
 
   assign refresh_allowed = !(bank_run && kind == KIND_HAMMER && !refresh_in_hammer);
   assign all_ref_ready = &bank_ref_ready;
-  // A REF due right after the last one waits for its tRFC too.
-  assign ref_valid = refresh_state == REFRESH_HOLD && all_ref_ready && rfc_done;
+  // A REF or raw command reaches the loop's hold two cycles after it is decided. A REF covers
+  // those cycles with its SENT and LAST states, a raw command with raw_recent.
+  assign hold_done = rfc_done && raw_recent == 2'd0;
+  assign ref_valid = refresh_state == REFRESH_HOLD && all_ref_ready && hold_done;
   assign count_ref = ref_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -467,7 +471,7 @@ module rhe_ch_ctrl (
   assign col_pause = refresh_state != REFRESH_IDLE;
 
   // Raw commands go out only while the channel is idle and no REF is under way
-  assign raw_issue = raw_pending && !busy && refresh_state == REFRESH_IDLE && rfc_done;
+  assign raw_issue = raw_pending && !busy && refresh_state == REFRESH_IDLE && hold_done;
 
   // The activate loop holds every later command, raw ones too, for a raw MRS's
   // tMOD, a ZQCS's tZQCS, a ZQCL's tZQoper, a REF's tRFC and a PRE's tRP. A row
@@ -488,6 +492,14 @@ module rhe_ch_ctrl (
       3'b010: raw_hold = {3'd0, t_rp};
       default: raw_hold = 9'd0;
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_recent <= '0;
+    end else begin
+      raw_recent <= {raw_recent[0], raw_issue};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

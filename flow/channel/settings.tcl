@@ -115,9 +115,11 @@ set sram_hold_margin 0.10
 # Signals may use Metal1 to Metal5, but the router starts at Metal2 and leaves Metal1 to the cells'
 # pins and rails. The capacity held back is small, since the channel mouths east of the flip log
 # overflowed on global routes with more held back. With the DFI hold cells, 0.15 on Metal2 left one
-# edge beside the lowest SRAM a track over after the repair on global routes.
+# edge beside the lowest SRAM a track over after the repair on global routes, and 0.10 on Metal2
+# and Metal3 left five edges by the registers one or two tracks over the held-back capacity after
+# the clock tree, each with free tracks.
 set route_layers Metal2-Metal5
-array set route_adjustment {Metal2 0.10 Metal3 0.10 Metal4 0.05 Metal5 0.0}
+array set route_adjustment {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.0}
 # Sign-off times the slow corner at 1.12 times the extracted capacitance, and the detailed router
 # lengthens some nets past their global routes, so design repair on global routes keeps 15% of each
 # capacitance limit in hand.
