@@ -644,6 +644,8 @@ module turriff_rhe_tb;
 
   task automatic check_counters(string where);
     logic [31:0] values [$];
+    logic [31:0] refs;
+    longint refs_before;
     for (int ch = 0; ch < 4; ch++) begin
       reg_read(ch, ACT_COUNT, 2, values);
       if (values.size() == 2) begin
@@ -656,7 +658,14 @@ module turriff_rhe_tb;
                          u_scoreboard.received_per_channel[ch]));
         end
       end
-      expect_reg(ch, REF_COUNT, 32'(dram_refs(ch)));
+
+      // REFs may still fall due. The channel counts a REF when it decides it, a few cycles before
+      // the device sees it, so one may be counted between the request and the response.
+      refs_before = dram_refs(ch);
+      reg_read1(ch, REF_COUNT, refs);
+      if (refs < 32'(refs_before) || refs > 32'(dram_refs(ch))) begin
+        fail($sformatf("%s: ch%0d REF_COUNT %0d, the device saw %0d to %0d", where, ch, refs, refs_before, dram_refs(ch)));
+      end
     end
   endtask
 
