@@ -99,8 +99,8 @@ so where a run covers only part of its case.
        sends about 250 random MRS commands and reset_n toggles to the
        DRAM.
      - serious
-     - scan_mode clamps the DFI controls after their registers, and a dfi
-       reset follows every shift.
+     - scan_mode clamps the DFI controls after their registers, and every
+       domain is reset after a shift.
      - ``make scan-shift`` on the routed partition and the placed top (every
        chain, DFI clamp watched on both scan_clk edges), and shift-mode
        timing in runs channel_route and top_route
@@ -174,16 +174,19 @@ so where a run covers only part of its case.
        asynchronously. Simulation and static timing both miss it.
      - serious
      - The other domain's reset reaches a crossing half as a request
-       through a two-flop synchronizer, held until acknowledged, and
-       clears it on its own clock. The pointer synchronizers have three
+       through a two-flop synchronizer and clears it on its own clock.
+       Each reset lasts at least four cycles of every functional clock,
+       so the request is not missed. The pointer synchronizers have three
        flops, so the clear comes before any pointer jump.
      - reset_dfi (dfi_rst_n alone 0.2 ns before a host_clk edge) and
        reset_host, with the host port checks of every run. They check the
        function only: host-side outputs move only on host_clk edges, the
        ports are closed during resets, and traffic recovers. The timing of
        the clear against the setup window and the pointer synchronizers is
-       not simulated, and no run of sign-off's crossing check is recorded
-       yet.
+       not simulated. Sign-off's crossing check finds the listed scheme's
+       structure for every crossing in the netlist (crossings 7 of 7 at the
+       top in signoff_call2, and passed in signoff_call7, run record
+       *Sign-off runs*).
    * - S2
      - Repaired rows had no physical address of their own. A spare above
        the last row lost its neighbors, and a spare inside the range

@@ -494,8 +494,19 @@ No order is required between the three resets. Each can be asserted alone
 at any time, and host_in_ready and host_out_valid stay 0 until both the dfi
 and host domains are out of reset, so the host interface takes no transfer
 while either half of a crossing is in reset. While scan_mode is 1 the
-synchronizers hold every reset inactive, and a dfi reset must follow every
-shift.
+synchronizers hold every reset inactive. A shift loads the host and trace
+flops as well as the dfi ones, so every domain must be reset after a
+shift. A dfi reset alone would leave, for example, the dropped-header count
+as shifted, and the pass-through would put out its two shifted stages,
+trace_out_valid included, before new words.
+
+The channel takes one beat for each RD and keeps no RD across a dfi reset.
+The PHY returns one beat for each RD that carries rddata_en and no other,
+and its read path is reset with dfi_rst_n, so that no beat of an earlier
+RD returns after a dfi reset. The DRAM itself is not reset, and keeps any
+row that was open when a dfi reset or a shift cut a phase, while the
+channel starts again with every bank taken as closed. Close such rows with
+a raw PRE all (RAW_CMD with A10 = 1, after tRAS) before the next start.
 
 .. list-table:: A reset of one domain alone, at the ports (from *Turriff-RHE interface*, section *Resets*)
    :header-rows: 1
@@ -569,7 +580,8 @@ registers (cs_n, cke and reset_n at 1, odt, wrdata_en, rddata_en and
 init_start at 0), so a shift never sends a command to the DRAM. The other
 DFI outputs can change with the shifted data while every phase is a
 deselect. scan_en selects the scan inputs and opens the clock gates,
-and it stays 1 for the whole shift.
+and it stays 1 for the whole shift. Every domain must be reset after a
+shift, and the DRAM keeps any row that was open (see `Resets`_).
 
 Top chains 0 and 1 hold dfi_clk flops only. Chain 2 passes from dfi_clk to
 host_clk and chain 3 from host_clk to trace_clk, each through a lockup

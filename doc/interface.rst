@@ -139,7 +139,7 @@ dfi_address, ``[3p+2:3p]`` of dfi_bank and bit p of each command strobe.
    * - dfi_rddata, dfi_rddata_valid
      - in
      - 128, 4
-     - One returned burst; valid is all ones for a beat, zero otherwise
+     - One returned burst; valid is all ones for a beat, zero otherwise. The PHY returns one beat for each RD that carries rddata_en and no other, and no beat of an RD sent before a dfi reset comes after it.
    * - dfi_init_complete
      - in
      - 1
@@ -637,7 +637,9 @@ Resets
      - Channels and the top's dfi side return to idle, the DFI command bus
        is deselected, and the result buffer and both crossings are emptied.
        host_in_ready and host_out_valid are 0 until the reset is over in
-       both domains.
+       both domains. The DRAM keeps any row that was open, while the
+       channel takes every bank as closed. Close such rows with a raw PRE
+       all (A10 = 1, after tRAS) before the next start.
    * - host_rst_n
      - Both crossings and the result buffer are emptied, and the decoder
        hunts. A running phase continues. host_in_ready and host_out_valid

@@ -390,7 +390,8 @@ functional clock root to scan_clk through a clock mux at the top
 every reset inactive. scan_mode also clamps the partition's DFI control
 outputs after their registers (cs_n, cke and reset_n high, odt, wrdata_en,
 rddata_en and init_start low), so a shift never sends a command to the
-DRAM. A dfi reset must follow every shift. The partition has one clock
+DRAM. A shift loads every flop of every domain, so every domain must be
+reset after a shift. The partition has one clock
 port, dfi_clk, and its shift-mode constraints call the clock on that port
 scan_clk.
 
@@ -404,11 +405,11 @@ interface*, section *Resets*.
 The crossings need care when only one domain is reset, because the other
 domain keeps sampling them. Each half of a crossing is reset at once by its
 own domain's reset. The other domain's reset reaches it only as a request
-through a two-flop synchronizer, and the half is then cleared on its own
-clock. The request is held until the surviving domain acknowledges it, so a
-reset pulse shorter than two cycles of the other clock is not lost. The
-Gray pointer synchronizers have three flops, one more than the reset path,
-so the clear always comes before any pointer that the reset moved. For
+through a plain two-flop synchronizer, with no acknowledge, and the half
+is then cleared on its own clock. The required four cycles of every
+functional clock keep the request from being missed. The Gray pointer
+synchronizers have three flops, one more than the reset path, so the clear
+always comes before any pointer that the reset moved. For
 example, if dfi_rst_n alone falls just before a host_clk edge, host_in_ready
 falls on a host_clk edge two cycles later, and the decoder and the host
 both see the same last word taken. A running phase is not disturbed by a
