@@ -376,7 +376,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x46
      - REWIND_COUNT
      - ro
-     - Read passes rewound (go-back-N) [15:0], saturating at 0xFFFF
+     - Beats that found the mismatch buffer full and rewound their pass [15:0], saturating at 0xFFFF
      - 0
    * - 0x47
      - REOPEN_COUNT
@@ -396,7 +396,8 @@ given in the last column; timing reset values are those of DDR3-1066 at
 
 ACT_COUNT and FLIP_COUNT wrap at 2**32. Every counter is cleared by a dfi
 reset only. A wrlat
-above 4 acts as 4.
+above 4 acts as 4. RAW_CMD and addresses not in the table read as 0. Writes
+to 0x30 to 0x7F other than ERROR do nothing, also while a phase runs.
 
 The hammer list is written at cfg address 0x100 + entry. An entry is
 {bank [31:29], logical row [28:13], repeat [12:0]}. Reads of the list
@@ -445,11 +446,15 @@ a slot in its bank. If a bank would need more than VICTIMS_PER_BANK slots,
 the start is refused with too_many_victims; phase_done pulses and no
 command is issued (phase_busy is 1 for the length of the load). The table
 is loaded again at each start, and the exposure of a victim that stays
-listed is kept; a victim new to the table starts at 0. A start with
-bad_kind or bad_swizzle is refused at once. LIST.first above LIST.last is
+listed is kept; a victim new to the table starts at 0. A refused load
+leaves the table as loaded: victims no longer listed are dropped, new ones
+that found a slot start at 0, and STATUS victims loaded counts them. A
+start with bad_kind or bad_swizzle is refused at once, and a start of kind
+3 sets bad_kind alone. LIST.first above LIST.last is
 an empty list, and an entry whose ``repeat << repeat_shift`` is 0 is not
-hammered. A phase ends when every bank is closed, every returned beat is
-compared and every record has left for the flip log.
+hammered. A phase ends once every bank's last PRE is decided, every
+returned beat is compared and every record has left for the flip log (see
+phase_done for that PRE).
 
 * **Write phase.** For each entry, in list order within its bank, the
   channel writes the aggressor rows of the victim (nearest first: P-1,
@@ -462,7 +467,8 @@ compared and every record has left for the flip log.
 * **Read phase.** For each entry, the victim row is opened, its exposure
   is copied into a read context and cleared, every burst is read and
   compared with the pattern (inverted when compare_invert is 1), and one
-  flip record is sent for each differing bit.
+  flip record is sent for each differing bit. A victim listed twice is read
+  and logged twice.
 
 Exposure: every ACT that the activate loop issues carries its bank and
 physical row (commands from RAW_CMD are not counted). Each victim of that bank at distance 1 or 2 (within blast_radius, on
@@ -503,7 +509,7 @@ Flip record
    * - 25
      - Expected value
    * - 24:5
-     - Exposure copied when the row was first opened in this read phase
+     - Exposure copied when this entry's read first opened the row
    * - 4:0
      - Flags: saturated exposure [0], row was reopened [1], others 0
 
@@ -516,9 +522,10 @@ Read compare and rewinds
 Each RD pushes a tag into a 16-entry FIFO, and only tag room gates RD
 issue. A beat with differences goes into a two-entry mismatch buffer and
 the serializer sends one record a cycle from it. A beat with differences
-that finds the buffer full rewinds its read pass to its column: the beats
-after it that are in flight are discarded, and RDs restart from that
-column. When the flip log is full, or the row has been open for
+that finds the buffer full rewinds its read pass to its column. The beats
+after it that are in flight, of every context, are discarded, each context
+resumes at its first discarded beat, and RDs restart once the last of them
+has returned. When the flip log is full, or the row has been open for
 OPEN_LIMIT cycles, the row is precharged after its beats in flight and
 opened again later with the same read context. A row paused for a full
 flip log reopens once the log holds fewer than 128 records. No flip is lost
@@ -599,10 +606,13 @@ words. A header word is:
      - The response carries up to address[4:0] records (0 means 31) from the result buffer, as many as it holds
 
 Opcodes 6 and 7 are invalid. REG_READ with not exactly one channel in the
-mask, or with length 0, is invalid too. Payload words of START, STATUS and
+mask, or with length 0, is invalid too. Register address bit 7 is ignored
+(0x80 + r is register r). Payload words of START, STATUS and
 READ_RESULTS are read and ignored. Addresses step by one and wrap at 256.
 Packets are carried out one at a time and answered in order; REG_WRITE,
-LIST_WRITE and START have no response. A START with mask 0 does nothing.
+LIST_WRITE and START have no response. A START with mask 0 starts nothing.
+While the sequencer is busy it is refused and counted like any other
+START, and otherwise it clears last start refused.
 
 A response has a header of the same format (opcode and address echoed,
 mask of the request, length of the response payload) and its payload. A
@@ -618,8 +628,10 @@ its check bits or has an invalid opcode (a resync word too) is dropped,
 counted and starts a hunt. The count is cleared by a host reset only. So no leftover payload word is ever executed.
 
 Status word: channel busy [3:0], sequencer busy [4], last start refused
-[5], records in the result buffer [15:6], dropped headers [23:16]
-(saturating), refused starts [31:24] (saturating).
+[5] (by the sequencer, as busy), records in the result buffer [15:6],
+dropped headers [23:16] (saturating), refused starts [31:24] (saturating).
+A channel's own refusal (kind 3, bad swizzle, too many victims) leaves bit
+5 at 0. The refused-start count and bit 5 are cleared by a dfi reset only.
 
 The sequencer is busy from an accepted START until every channel of its
 mask has pulsed phase_done. It refuses, and counts, a START that comes

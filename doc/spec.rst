@@ -242,11 +242,14 @@ serializer writes one 64-bit record per flipped bit straight into the flip
 log, one record per cycle.
 
 A beat with differences that finds the mismatch buffer full rewinds its
-read pass. Its column becomes the resume column, the later beats of the
-same context that are in flight are marked and discarded as they return,
-and RDs restart from the resume column. Reading a row again is safe
-because the flipped cells keep their values. Beats of other contexts in
-flight are kept.
+read pass. Its column becomes the resume column, the later beats in
+flight, of every context, are discarded as they return, and each context
+resumes at its first discarded beat. No RD is issued until the last of
+them has returned. Reading a row again is safe because the flipped cells
+keep their values. For example, with context 1 at bursts 40 to 43 and
+context 2 at bursts 0 to 5 in flight, a full buffer at burst 41 of context
+1 sets context 1 back to 41 and context 2 back to 0, and REWIND_COUNT
+counts one.
 
 A row is closed in the read phase when the flip log is full, when it has
 been open for OPEN_LIMIT cycles, or when a REF is due. It stops issuing
@@ -806,10 +809,16 @@ Tag FIFO and read contexts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RDs go out at most one per DFI cycle, so the tags in flight equal the read
-round trip in cycles. The 16-entry tag FIFO keeps RDs flowing for a round
-trip of up to 16 cycles, twice the 5 to 8 cycles we expect from the port
-registers and the PHY, and leaves room for a longer programmed read
-latency.
+round trip in cycles. A tag is pushed when its RD is decided, three cycles
+before the RD is at the DFI port, and popped in the cycle after its beat
+was at the port, once the input register holds it. The room flag is
+registered, which costs one cycle more. The 16 tags therefore keep RDs
+flowing without a gap for a PHY round trip of up to 11 DFI cycles, from
+the RD at the DFI port to its beat at the port (16 with the block's own
+registers). That is more than the 5 to 8 cycles we expect from the PHY.
+At a longer round trip R, 16 RDs go out in every R + 5 cycles, so a row
+of 128 bursts takes 135 cycles instead of 128 at R = 12, and 163 at
+R = 16.
 
 Only one row is read at a time, because RDs share phase 0. Four read
 contexts allow one row being read, the next victim opened ahead of it so
@@ -1002,9 +1011,10 @@ for up to 511, CWL 4 bits for up to 15 and tREFI 16 bits for up to 65,535.
 CWL is 7 at both grades, because tCK is 1.818 ns and 1.5 ns, both in the
 range that the standard gives CWL 7. wrlat therefore stays at 2 DFI cycles.
 The design has no CL register. Read data returns after the PHY's read
-round trip, which is 5 to 8 DFI cycles in the testbench at both grades (36
-to 58 ns at 7.272 ns, 30 to 48 ns at 6.000 ns), well within the 16-entry
-tag FIFO (see `Tag FIFO and read contexts`_).
+round trip, which is 5 to 8 DFI cycles at the ports in the testbench at
+both grades (36 to 58 ns at 7.272 ns, 30 to 48 ns at 6.000 ns), within the
+11 cycles for which RDs flow without a gap (see `Tag FIFO and read
+contexts`_).
 
 Clock and port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
