@@ -131,7 +131,7 @@ dfi_address, ``[3p+2:3p]`` of dfi_bank and bit p of each command strobe.
    * - dfi_rddata_en
      - out
      - 4
-     - All ones in the cycle of each RD command
+     - All ones in the cycle of each RD of a read phase. A RD or WR from RAW_CMD is a bare command, with no rddata_en and no write beat.
    * - dfi_init_start
      - out
      - 1
@@ -212,7 +212,7 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - cfg_req_ready
      - out
      - 1
-     - Credit return: one pulse for each request served (the partition serves a request in the cycle after it registers it)
+     - Credit return: one pulse for each request served (the partition serves a request in the cycle after it registers it). A RAW_CMD write accepted while idle returns its credit only when its command is decided, two cycles before the command is at the DFI port. Two credits that fall due in one cycle come back in successive cycles.
    * - cfg_rsp_valid, cfg_rsp_data
      - out
      - 1, 32
@@ -232,7 +232,7 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - phase_done
      - out
      - 1
-     - One-cycle pulse when a phase ends, or when a start is refused
+     - One-cycle pulse for each phase end, refused start or refused load. When two fall in one cycle, it is high in that cycle and the next. The last PRE of a hammer or read phase can reach the DFI port one cycle after the pulse.
    * - flip_valid, flip_data
      - out
      - 1, 64
@@ -240,12 +240,16 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - flip_ready
      - in
      - 1
-     - Credit return: one pulse for each record that the top takes out of its two-entry FIFO for this channel
+     - Credit return: one pulse for each record that the top takes out of its four-entry FIFO for this channel
 
-The top holds two cfg credits for each channel and the partition holds two
-flip credits. The top sends phase_start only when both cfg credits of that
-channel are back, so every earlier register write has taken effect. A sender sends only while it holds a credit, so neither FIFO
-can overflow. Credits are restored to two by the reset of the dfi domain.
+The top holds two cfg credits for each channel and the partition holds four
+flip credits. The partition has room for two raw commands, and since a
+RAW_CMD write keeps its credit until its command is decided, the top can
+never have more than two waiting. The top sends phase_start only when both
+cfg credits of that channel are back, so every earlier register write has
+taken effect and every earlier raw command has gone out. A sender sends
+only while it holds a credit, so neither FIFO can overflow. The reset of
+the dfi domain restores both counts in full.
 
 Channel registers
 -----------------
@@ -281,7 +285,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x03
      - REFRESH
      - rw
-     - tREFI in DFI cycles [15:0] (0 disables), refresh_in_hammer [16]
+     - tREFI in DFI cycles [15:0] (0 disables. Below N = (tRCD + tRP + tRAS + tRC + tRRD + tFAW + tWR + tRTP + tRFC + CWL) / 4, rounded up, + R + 16 DFI cycles, with R the read round trip at the DFI ports in DFI cycles, a phase may never end), refresh_in_hammer [16]
      - 0, 0
    * - 0x04
      - OPEN_LIMIT
@@ -326,7 +330,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x0C
      - RAW_CMD
      - w
-     - Issues one command on phase 0 when idle: we_n [0], cas_n [1], ras_n [2], bank [6:4], address [31:16]
+     - Each write is one command on phase 0 when idle, in the order written (see `Refresh and raw commands`_): we_n [0], cas_n [1], ras_n [2], bank [6:4], address [31:16]
      -
    * - 0x0D
      - INIT
@@ -356,7 +360,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x42
      - ACT_COUNT
      - ro
-     - ACTs issued since reset, every phase
+     - ACTs issued since reset, every phase (not those from RAW_CMD)
      - 0
    * - 0x43
      - FLIP_COUNT
@@ -386,7 +390,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x48
      - REF_COUNT
      - ro
-     - REF commands issued [15:0], saturating at 0xFFFF
+     - REF commands issued (not those from RAW_CMD) [15:0], saturating at 0xFFFF
      - 0
    * - 0x49
      - PARAMS
@@ -531,8 +535,8 @@ opened again later with the same read context. A row paused for a full
 flip log reopens once the log holds fewer than 128 records. No flip is lost
 and none is sent twice.
 
-Refresh
-~~~~~~~
+Refresh and raw commands
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 When REFRESH.tREFI is not zero, a REF falls due every tREFI DFI cycles. It
 is issued while the channel is idle, and during the write and read phases.
@@ -541,13 +545,28 @@ due REF blocks new ACTs, the open banks are precharged (a write row after
 its current burst, a read row after its beats in flight), and once tRP and
 tRC are met in every bank and tRFC has passed since the last REF, the REF
 is issued on phase 0. ACTs resume after tRFC, and the interrupted rows
-reopen at the burst or read context where they stopped. At most one due REF is held; one held back in the hammer
-phase is issued when the phase ends. tRC values below 12 nCK are taken as
-12, so that two ACTs to one bank are never in the exposure update together.
+reopen at the burst or read context where they stopped. At most one due
+REF is held, and one held back in the hammer phase is issued when the
+phase ends. tRC values below 12 nCK are taken as 12, so that two ACTs to
+one bank are never in the exposure update together.
 
-RAW_CMD issues its command only while the channel is idle (after any REF
-in progress and its tRFC). Its timing is the host's responsibility, and it changes no
-bank state, timer or exposure.
+Writing 0 to tREFI stops refresh. A REF already due still goes out, within
+max(tRFC, 256) / 4, rounded up, + 4 DFI cycles of the write at the cfg
+port. It is dropped instead if, when the write takes effect, a raw command
+is still waiting or a row that a raw ACT opened is still open.
+
+Each RAW_CMD write is one command, sent on phase 0 while the channel is
+idle, in the order written, after any REF in progress and its tRFC. The
+channel holds every later command (its own REF and ACTs, and later raw
+commands) for 12 nCK (tMOD) after a raw MRS, 64 nCK (tZQCS) after a raw
+ZQCS (RAS and CAS high, WE low, A10 = 0), 256 nCK (tZQoper) after a raw
+ZQCL (A10 = 1), tRFC after a raw REF and tRP after a raw PRE. It postpones
+its own REF while a bank that a raw ACT opened has not been closed by a
+raw PRE (to that bank, or with A10 = 1 to all banks). A raw command changes
+no bank state, bank timer or exposure of a phase. The rest of its timing (for
+example tRCD, tRAS and tWR between raw commands) is the host's
+responsibility, and so is closing every row that it opens with raw
+commands. Nothing else is needed to keep refresh legal.
 
 Host packets
 ------------
@@ -679,7 +698,7 @@ Conflicts and ordering
    * - Hammer-list write while a phase runs
      - Ignored; ERROR.write_while_busy is set
    * - RAW_CMD write while a phase runs
-     - Ignored; ERROR.raw_while_busy is set
+     - Ignored; ERROR.raw_while_busy is set and the credit returns at once
    * - START while the sequencer is busy
      - Refused and counted in the status word
    * - phase_start while the channel is busy
@@ -687,7 +706,7 @@ Conflicts and ordering
    * - ACT, PRE, RD and WR wanting one phase
      - RD, WR and PRE are decided a cycle ahead and hold their phase; an ACT takes the earliest phase left free
    * - Two banks ready for an ACT in one phase
-     - The earliest eligible phase wins; among banks tied on it, round robin from the bank after the last one picked
+     - The earliest eligible phase wins; among banks tied on it, round robin from the bank after the last one picked. A bank is ready once tRC since its ACT and tRP since its PRE are met, which can be in the PRE's own DFI cycle, and its next row has come from the neighbor finder. It asks for that row after its ACT in the hammer phase and after its PRE in the write and read phases, so it is ready no sooner than the sixth DFI cycle after its ACT's cycle at the port (hammer), or the fourth (write) or fifth (read) after its PRE's cycle, and later while other banks hold the finder.
    * - Flip log full
      - The read pass pauses and its row is closed and reopened later; nothing is dropped
    * - Result buffer full

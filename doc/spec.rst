@@ -12,7 +12,7 @@ merged flip records back from a result buffer. A faster speed grade at
 DDR3-1333 is in preparation on the same layouts (see `Speed grades`_).
 
 The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
-from a report, a review or a failing test. Four have been made since. The
+from a report, a review or a failing test. Five have been made since. The
 assertions wait for the first reset of their domain (commit ``5b526dd``),
 because the gate-level runs from a random start fired them before any reset.
 The neighbor finder's wait bound (see `Pipeline`_) was added as an assertion
@@ -22,6 +22,12 @@ DDR3-1333 timings found two faults (``runs/bench_ddr3_1333.rst``). A
 hammer-phase PRE moved off phase 0 took an ACT's slot and held the rate at
 521 ACTs per 1,000 cycles against 533 (commit ``e5712a2``), and a REF that
 fell due right after another went out inside tRFC (commit ``87ea9d9``).
+The fifth (commit ``d4cc690``) keeps raw commands apart from refresh and
+from each other, since a later RAW_CMD write could replace or double an
+earlier one and a REF could follow a raw command inside its timing. The
+same commit gives each phase_done event a cycle of its own, raises the
+flip credits to four to keep up with the host, loads cfg write data only
+with writes, and turns the assertions off while scan_mode is 1.
 
 We build it in IHP SG13G2 as one channel partition (``rhe_channel``),
 hardened once and placed four times, under a top (``turriff_rhe``) that
@@ -163,6 +169,19 @@ the same cycle updates the four-entry window of ACT times and the picked
 bank's timers. At most one ACT goes out per cycle, since tRRD is at least
 4 nCK.
 
+A bank's ACT is pending once its timers allow it and its next row is
+known. The timers count to the phase, so after a PRE the next ACT can go
+out as soon as tRP allows, even in the PRE's own DFI cycle. The row comes
+from the neighbor finder, which a bank asks only after its ACT in the
+hammer phase and only after its PRE in the write and read phases. A
+bank's hammer ACTs are therefore at least six DFI cycles apart, and in the
+write and read phases its next ACT comes no sooner than the fourth and the
+fifth cycle after the PRE's cycle at the port. For example, with tRAS 24
+and tRP 9 nCK an ACT at phase 0 of cycle c has its PRE at phase 0 of c + 6
+and the bank's next ACT at phase 1 of c + 8, exactly tRP later. With tRAS
+12 and tRP 10 nCK the PRE comes at c + 3 and tRP is met at phase 2 of
+c + 5, but the next row is known only for c + 6.
+
 An ACT that a column command pushes one phase later shifts the whole
 pattern by one clock but keeps the rate, because tFAW is a whole number of
 DFI cycles at the default timing. The arithmetic is under `Throughput`_.
@@ -265,7 +284,7 @@ Flip log
 
 The flip log is a 256-entry FIFO of 64-bit records built from the two 2P
 SRAMs, one for each half of the record. It drains to the top over the
-flip_* credit interface. The partition holds two flip credits. Records
+flip_* credit interface. The partition holds four flip credits. Records
 keep their order, and none is dropped, because a full log closes the row as
 described above.
 
@@ -284,6 +303,14 @@ stopped. Blocking ACTs first is what lets the REF through: with eight banks
 at full rate (ACTs at 0, 6, 12, 18, 28, 34 ... nCK and each row open for at
 least tRAS = 21 nCK), some bank is always open, so a REF that only waited
 for all banks to close would never go out.
+
+Raw commands share the same hold. The activate loop counts down from the
+last REF and holds ACTs, REFs and raw commands until tRFC has passed. A
+raw MRS, ZQCS, ZQCL, REF or PRE loads the same count with the time that it
+needs (tMOD, tZQCS, tZQoper, tRFC or tRP). The channel does not track a
+row that a raw ACT opens and so cannot close it, and its REF waits until a
+raw PRE has closed that row. Up to two raw commands wait in a queue, and
+each keeps its cfg credit until it is decided.
 
 
 Top
@@ -826,20 +853,80 @@ that its RDs follow without a gap, one context still waiting for its last
 beats after its row has been read, and one row closed for the open limit,
 a full flip log or a REF.
 
+Shortest refresh interval
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A due REF stops new ACTs and column commands at once, so a phase moves on
+only between the end of one REF's tRFC and the next REF falling due. When
+tREFI is close to tRFC / 4, REFs go out every tRFC, the rows opened
+between them are closed again before their first column command, and the
+phase never ends. No DDR3 device needs refresh that often (7.8 us is 1,072
+DFI cycles at 7.272 ns, and 3.9 us above 85 C is 536), so we state an
+interval that is always enough instead of the exact limit.
+
+We count in DFI cycles from the cycle w in which the REF falls due, with
+R the read round trip at the DFI ports, and write [x] for an nCK figure x
+divided by 4 and rounded up. The last ACT and column command before the
+REF are decided in cycle w + 1, and the next REF falls due at w + tREFI,
+which stops decisions after w + tREFI + 1. With the flip log draining,
+every phase moves on if one column command (one ACT in the hammer phase)
+is decided in between.
+
+.. list-table:: Parts of a refresh interval
+   :header-rows: 1
+
+   * - Part
+     - Latest decision, DFI cycles after w
+   * - Last PRE. Each open row is precharged after tRAS from its ACT, 4 +
+       CWL + tWR from its last WR, or tRTP from its last RD and once that
+       RD's beat is in, R + 2 cycles after the RD is at the port. PREs go
+       out one a cycle, so a PRE can wait seven cycles behind others (three
+       in the read phase, with its four contexts).
+     - P, the largest of 6 + [tRAS], 8 + [CWL + tWR + 1], 7 + [tRTP + 1]
+       and 9 + R
+   * - REF, once tRP has passed since the last PRE and tRC since the last
+       ACT
+     - The larger of P + [tRP + 3] and [tRC]
+   * - First column command. The first ACT follows the REF by tRFC, or by
+       tFAW or tRRD from the ACTs before it, and its column command
+       follows it by tRCD.
+     - 3 + [max(tRFC, tFAW, tRRD) + tRCD] after the REF
+
+So a phase is sure to end when tREFI is at least the REF's bound plus
+[max(tRFC, tFAW, tRRD) + tRCD] + 2. Each maximum is smaller than a sum,
+and one sum over the ten nCK fields of TIMING0 to TIMING2 covers every
+part with a constant of 16:
+
+  N = [tRCD + tRP + tRAS + tRC + tRRD + tFAW + tWR + tRTP + tRFC + CWL] + R + 16
+
+At the reset timings with R = 8 this is 103 DFI cycles, and with the
+DDR3-1333 registers 116, far below the 1,072 and 1,300 cycles of a 7.8 us
+refresh at the two grades. The exact limit is lower. With the DDR3-1333
+registers and tRFC of 18 nCK (4.5 cycles), for example, a phase sticks up
+to a tREFI of 6.
+
 Flip and cfg credits
 ~~~~~~~~~~~~~~~~~~~~
 
-A credit returns about four cycles after its transfer leaves, since the
-transfer and its credit each pass a register on both sides. With two
-credits a channel sends up to half a flip record per cycle, 68.75 million
-a second. The host reads at most one 32-bit word per host_clk cycle, and a
-record takes two words, so it takes at most 50 million records a second.
-Two flip credits per channel therefore never hold the host back.
+A flip credit returns seven cycles after the log decides to send a record.
+The cycles are the SRAM read, the partition's output register, the top's
+port register, the FIFO, the pop and its registered flip_ready, and the
+partition's port register. Four credits therefore carry four records every
+seven cycles, 0.571 records a cycle, which is 78.6 million a second at
+7.272 ns and 95.2 million at 6.000 ns. The host reads at most one 32-bit
+word per host_clk cycle, and a record takes two words, so it takes at most
+50 million records a second. Four flip credits per channel never hold the
+host back, and the top's FIFO for each channel has four entries, one for
+each credit. Two credits would carry only 0.286 records a cycle, 39.3
+million a second at 7.272 ns.
 
-The cfg path also carries half a request per cycle. A LIST_WRITE payload
-arrives at up to 100 million words a second, so long list loads are paced
-by the credits: 256 entries take about 512 DFI cycles (3.7 us), which is
-negligible beside a hammer phase.
+A cfg credit returns five cycles after its request leaves the sequencer:
+the sequencer's output register, the partition's input register, the
+partition's credit register, the sequencer's input register and its
+credit count. The two cfg credits therefore carry 0.4 requests a cycle. A
+LIST_WRITE payload arrives at up to 100 million words a second, so long
+list loads are paced by the credits: 256 entries take about 640 DFI cycles
+(4.7 us), which is negligible beside a hammer phase.
 
 
 Speed grades
