@@ -131,7 +131,7 @@ dfi_address, ``[3p+2:3p]`` of dfi_bank and bit p of each command strobe.
    * - dfi_rddata_en
      - out
      - 4
-     - All ones in the cycle of each RD command
+     - All ones in the cycle of each RD of a read phase. A RD or WR from RAW_CMD is a bare command, with no rddata_en and no write beat.
    * - dfi_init_start
      - out
      - 1
@@ -139,7 +139,7 @@ dfi_address, ``[3p+2:3p]`` of dfi_bank and bit p of each command strobe.
    * - dfi_rddata, dfi_rddata_valid
      - in
      - 128, 4
-     - One returned burst; valid is all ones for a beat, zero otherwise
+     - One returned burst; valid is all ones for a beat, zero otherwise. The PHY returns one beat for each RD that carries rddata_en and no other, and no beat of an RD sent before a dfi reset comes after it.
    * - dfi_init_complete
      - in
      - 1
@@ -212,7 +212,7 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - cfg_req_ready
      - out
      - 1
-     - Credit return: one pulse for each request served (the partition serves a request in the cycle after it registers it)
+     - Credit return: one pulse for each request served (the partition serves a request in the cycle after it registers it). A RAW_CMD write accepted while idle returns its credit only when its command is decided, two cycles before the command is at the DFI port. Two credits that fall due in one cycle come back in successive cycles.
    * - cfg_rsp_valid, cfg_rsp_data
      - out
      - 1, 32
@@ -232,7 +232,7 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - phase_done
      - out
      - 1
-     - One-cycle pulse when a phase ends, or when a start is refused
+     - One-cycle pulse for each phase end, refused start or refused load. When two fall in one cycle, it is high in that cycle and the next. The last PRE of a hammer or read phase can reach the DFI port one cycle after the pulse.
    * - flip_valid, flip_data
      - out
      - 1, 64
@@ -240,12 +240,16 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - flip_ready
      - in
      - 1
-     - Credit return: one pulse for each record that the top takes out of its two-entry FIFO for this channel
+     - Credit return: one pulse for each record that the top takes out of its four-entry FIFO for this channel
 
-The top holds two cfg credits for each channel and the partition holds two
-flip credits. The top sends phase_start only when both cfg credits of that
-channel are back, so every earlier register write has taken effect. A sender sends only while it holds a credit, so neither FIFO
-can overflow. Credits are restored to two by the reset of the dfi domain.
+The top holds two cfg credits for each channel and the partition holds four
+flip credits. The partition has room for two raw commands, and since a
+RAW_CMD write keeps its credit until its command is decided, the top can
+never have more than two waiting. The top sends phase_start only when both
+cfg credits of that channel are back, so every earlier register write has
+taken effect and every earlier raw command has gone out. A sender sends
+only while it holds a credit, so neither FIFO can overflow. The reset of
+the dfi domain restores both counts in full.
 
 Channel registers
 -----------------
@@ -281,7 +285,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x03
      - REFRESH
      - rw
-     - tREFI in DFI cycles [15:0] (0 disables), refresh_in_hammer [16]
+     - tREFI in DFI cycles [15:0] (0 disables. Below N = (tRCD + tRP + tRAS + tRC + tRRD + tFAW + tWR + tRTP + tRFC + CWL) / 4, rounded up, + R + 16 DFI cycles, with R the read round trip at the DFI ports in DFI cycles, a phase may never end), refresh_in_hammer [16]
      - 0, 0
    * - 0x04
      - OPEN_LIMIT
@@ -326,7 +330,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x0C
      - RAW_CMD
      - w
-     - Issues one command on phase 0 when idle: we_n [0], cas_n [1], ras_n [2], bank [6:4], address [31:16]
+     - Each write is one command on phase 0 when idle, in the order written (see `Refresh and raw commands`_): we_n [0], cas_n [1], ras_n [2], bank [6:4], address [31:16]
      -
    * - 0x0D
      - INIT
@@ -356,7 +360,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x42
      - ACT_COUNT
      - ro
-     - ACTs issued since reset, every phase
+     - ACTs issued since reset, every phase (not those from RAW_CMD)
      - 0
    * - 0x43
      - FLIP_COUNT
@@ -376,7 +380,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x46
      - REWIND_COUNT
      - ro
-     - Read passes rewound (go-back-N) [15:0], saturating at 0xFFFF
+     - Beats that found the mismatch buffer full and rewound their pass [15:0], saturating at 0xFFFF
      - 0
    * - 0x47
      - REOPEN_COUNT
@@ -386,7 +390,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x48
      - REF_COUNT
      - ro
-     - REF commands issued [15:0], saturating at 0xFFFF
+     - REF commands issued (not those from RAW_CMD) [15:0], saturating at 0xFFFF
      - 0
    * - 0x49
      - PARAMS
@@ -396,7 +400,8 @@ given in the last column; timing reset values are those of DDR3-1066 at
 
 ACT_COUNT and FLIP_COUNT wrap at 2**32. Every counter is cleared by a dfi
 reset only. A wrlat
-above 4 acts as 4.
+above 4 acts as 4. RAW_CMD and addresses not in the table read as 0. Writes
+to 0x30 to 0x7F other than ERROR do nothing, also while a phase runs.
 
 The hammer list is written at cfg address 0x100 + entry. An entry is
 {bank [31:29], logical row [28:13], repeat [12:0]}. Reads of the list
@@ -445,11 +450,15 @@ a slot in its bank. If a bank would need more than VICTIMS_PER_BANK slots,
 the start is refused with too_many_victims; phase_done pulses and no
 command is issued (phase_busy is 1 for the length of the load). The table
 is loaded again at each start, and the exposure of a victim that stays
-listed is kept; a victim new to the table starts at 0. A start with
-bad_kind or bad_swizzle is refused at once. LIST.first above LIST.last is
+listed is kept; a victim new to the table starts at 0. A refused load
+leaves the table as loaded: victims no longer listed are dropped, new ones
+that found a slot start at 0, and STATUS victims loaded counts them. A
+start with bad_kind or bad_swizzle is refused at once, and a start of kind
+3 sets bad_kind alone. LIST.first above LIST.last is
 an empty list, and an entry whose ``repeat << repeat_shift`` is 0 is not
-hammered. A phase ends when every bank is closed, every returned beat is
-compared and every record has left for the flip log.
+hammered. A phase ends once every bank's last PRE is decided, every
+returned beat is compared and every record has left for the flip log (see
+phase_done for that PRE).
 
 * **Write phase.** For each entry, in list order within its bank, the
   channel writes the aggressor rows of the victim (nearest first: P-1,
@@ -462,7 +471,8 @@ compared and every record has left for the flip log.
 * **Read phase.** For each entry, the victim row is opened, its exposure
   is copied into a read context and cleared, every burst is read and
   compared with the pattern (inverted when compare_invert is 1), and one
-  flip record is sent for each differing bit.
+  flip record is sent for each differing bit. A victim listed twice is read
+  and logged twice.
 
 Exposure: every ACT that the activate loop issues carries its bank and
 physical row (commands from RAW_CMD are not counted). Each victim of that bank at distance 1 or 2 (within blast_radius, on
@@ -503,7 +513,7 @@ Flip record
    * - 25
      - Expected value
    * - 24:5
-     - Exposure copied when the row was first opened in this read phase
+     - Exposure copied when this entry's read first opened the row
    * - 4:0
      - Flags: saturated exposure [0], row was reopened [1], others 0
 
@@ -516,16 +526,17 @@ Read compare and rewinds
 Each RD pushes a tag into a 16-entry FIFO, and only tag room gates RD
 issue. A beat with differences goes into a two-entry mismatch buffer and
 the serializer sends one record a cycle from it. A beat with differences
-that finds the buffer full rewinds its read pass to its column: the beats
-after it that are in flight are discarded, and RDs restart from that
-column. When the flip log is full, or the row has been open for
+that finds the buffer full rewinds its read pass to its column. The beats
+after it that are in flight, of every context, are discarded, each context
+resumes at its first discarded beat, and RDs restart once the last of them
+has returned. When the flip log is full, or the row has been open for
 OPEN_LIMIT cycles, the row is precharged after its beats in flight and
 opened again later with the same read context. A row paused for a full
 flip log reopens once the log holds fewer than 128 records. No flip is lost
 and none is sent twice.
 
-Refresh
-~~~~~~~
+Refresh and raw commands
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 When REFRESH.tREFI is not zero, a REF falls due every tREFI DFI cycles. It
 is issued while the channel is idle, and during the write and read phases.
@@ -534,13 +545,28 @@ due REF blocks new ACTs, the open banks are precharged (a write row after
 its current burst, a read row after its beats in flight), and once tRP and
 tRC are met in every bank and tRFC has passed since the last REF, the REF
 is issued on phase 0. ACTs resume after tRFC, and the interrupted rows
-reopen at the burst or read context where they stopped. At most one due REF is held; one held back in the hammer
-phase is issued when the phase ends. tRC values below 12 nCK are taken as
-12, so that two ACTs to one bank are never in the exposure update together.
+reopen at the burst or read context where they stopped. At most one due
+REF is held, and one held back in the hammer phase is issued when the
+phase ends. tRC values below 12 nCK are taken as 12, so that two ACTs to
+one bank are never in the exposure update together.
 
-RAW_CMD issues its command only while the channel is idle (after any REF
-in progress and its tRFC). Its timing is the host's responsibility, and it changes no
-bank state, timer or exposure.
+Writing 0 to tREFI stops refresh. A REF already due still goes out, within
+max(tRFC, 256) / 4, rounded up, + 4 DFI cycles of the write at the cfg
+port. It is dropped instead if, when the write takes effect, a raw command
+is still waiting or a row that a raw ACT opened is still open.
+
+Each RAW_CMD write is one command, sent on phase 0 while the channel is
+idle, in the order written, after any REF in progress and its tRFC. The
+channel holds every later command (its own REF and ACTs, and later raw
+commands) for 12 nCK (tMOD) after a raw MRS, 64 nCK (tZQCS) after a raw
+ZQCS (RAS and CAS high, WE low, A10 = 0), 256 nCK (tZQoper) after a raw
+ZQCL (A10 = 1), tRFC after a raw REF and tRP after a raw PRE. It postpones
+its own REF while a bank that a raw ACT opened has not been closed by a
+raw PRE (to that bank, or with A10 = 1 to all banks). A raw command changes
+no bank state, bank timer or exposure of a phase. The rest of its timing (for
+example tRCD, tRAS and tWR between raw commands) is the host's
+responsibility, and so is closing every row that it opens with raw
+commands. Nothing else is needed to keep refresh legal.
 
 Host packets
 ------------
@@ -599,10 +625,13 @@ words. A header word is:
      - The response carries up to address[4:0] records (0 means 31) from the result buffer, as many as it holds
 
 Opcodes 6 and 7 are invalid. REG_READ with not exactly one channel in the
-mask, or with length 0, is invalid too. Payload words of START, STATUS and
+mask, or with length 0, is invalid too. Register address bit 7 is ignored
+(0x80 + r is register r). Payload words of START, STATUS and
 READ_RESULTS are read and ignored. Addresses step by one and wrap at 256.
 Packets are carried out one at a time and answered in order; REG_WRITE,
-LIST_WRITE and START have no response. A START with mask 0 does nothing.
+LIST_WRITE and START have no response. A START with mask 0 starts nothing.
+While the sequencer is busy it is refused and counted like any other
+START, and otherwise it clears last start refused.
 
 A response has a header of the same format (opcode and address echoed,
 mask of the request, length of the response payload) and its payload. A
@@ -618,8 +647,10 @@ its check bits or has an invalid opcode (a resync word too) is dropped,
 counted and starts a hunt. The count is cleared by a host reset only. So no leftover payload word is ever executed.
 
 Status word: channel busy [3:0], sequencer busy [4], last start refused
-[5], records in the result buffer [15:6], dropped headers [23:16]
-(saturating), refused starts [31:24] (saturating).
+[5] (by the sequencer, as busy), records in the result buffer [15:6],
+dropped headers [23:16] (saturating), refused starts [31:24] (saturating).
+A channel's own refusal (kind 3, bad swizzle, too many victims) leaves bit
+5 at 0. The refused-start count and bit 5 are cleared by a dfi reset only.
 
 The sequencer is busy from an accepted START until every channel of its
 mask has pulsed phase_done. It refuses, and counts, a START that comes
@@ -637,7 +668,9 @@ Resets
      - Channels and the top's dfi side return to idle, the DFI command bus
        is deselected, and the result buffer and both crossings are emptied.
        host_in_ready and host_out_valid are 0 until the reset is over in
-       both domains.
+       both domains. The DRAM keeps any row that was open, while the
+       channel takes every bank as closed. Close such rows with a raw PRE
+       all (A10 = 1, after tRAS) before the next start.
    * - host_rst_n
      - Both crossings and the result buffer are emptied, and the decoder
        hunts. A running phase continues. host_in_ready and host_out_valid
@@ -665,7 +698,7 @@ Conflicts and ordering
    * - Hammer-list write while a phase runs
      - Ignored; ERROR.write_while_busy is set
    * - RAW_CMD write while a phase runs
-     - Ignored; ERROR.raw_while_busy is set
+     - Ignored; ERROR.raw_while_busy is set and the credit returns at once
    * - START while the sequencer is busy
      - Refused and counted in the status word
    * - phase_start while the channel is busy
@@ -673,7 +706,7 @@ Conflicts and ordering
    * - ACT, PRE, RD and WR wanting one phase
      - RD, WR and PRE are decided a cycle ahead and hold their phase; an ACT takes the earliest phase left free
    * - Two banks ready for an ACT in one phase
-     - The earliest eligible phase wins; among banks tied on it, round robin from the bank after the last one picked
+     - The earliest eligible phase wins; among banks tied on it, round robin from the bank after the last one picked. A bank is ready once tRC since its ACT and tRP since its PRE are met, which can be in the PRE's own DFI cycle, and its next row has come from the neighbor finder. It asks for that row after its ACT in the hammer phase and after its PRE in the write and read phases, so it is ready no sooner than the sixth DFI cycle after its ACT's cycle at the port (hammer), or the fourth (write) or fifth (read) after its PRE's cycle, and later while other banks hold the finder.
    * - Flip log full
      - The read pass pauses and its row is closed and reopened later; nothing is dropped
    * - Result buffer full
