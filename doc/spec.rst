@@ -22,7 +22,7 @@ DDR3-1333 timings found two faults (``runs/bench_ddr3_1333.rst``). A
 hammer-phase PRE moved off phase 0 took an ACT's slot and held the rate at
 521 ACTs per 1,000 cycles against 533 (commit ``e5712a2``), and a REF that
 fell due right after another went out inside tRFC (commit ``87ea9d9``).
-The fifth (commit ``d4cc690``) keeps raw commands apart from refresh and
+The fifth (commits ``d4cc690`` and ``10c70f4``) keeps raw commands apart from refresh and
 from each other, since a later RAW_CMD write could replace or double an
 earlier one and a REF could follow a raw command inside its timing. The
 same commit gives each phase_done event a cycle of its own, raises the
