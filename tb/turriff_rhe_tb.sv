@@ -637,7 +637,18 @@ module turriff_rhe_tb;
                          u_scoreboard.received_per_channel[ch]));
         end
       end
-      expect_reg(ch, REF_COUNT, 32'(dram_refs(ch)));
+      // With refresh on, a REF counted when the read is served reaches the device up to three cycles later
+      begin
+        longint      refs_before;
+        logic [31:0] ref_count;
+        refs_before = dram_refs(ch);
+        reg_read1(ch, REF_COUNT, ref_count);
+        dfi_cycles(4);
+        if (ref_count < 32'(refs_before) || ref_count > 32'(dram_refs(ch))) begin
+          fail($sformatf("%s: ch%0d REF_COUNT %0d, the device saw %0d before the read and %0d after it", where, ch,
+                         ref_count, refs_before, dram_refs(ch)));
+        end
+      end
     end
   endtask
 
