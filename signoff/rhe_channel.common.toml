@@ -61,3 +61,31 @@ reason = "no byte is ever masked: the write mask is zero by specification (inter
 what = "unread_input"
 names = ["dfi_rddata_valid[1]", "dfi_rddata_valid[2]", "dfi_rddata_valid[3]"]
 reason = "the PHY raises all four valid bits together for a whole beat, so the channel reads bit 0 only (interface, DFI ports)"
+
+# Partition bench on the partition's own ports, for what the top's sequencer never asks of a channel
+[[extra_bench]]
+top = "rhe_channel_tb"
+files = [
+  "rtl/rhe_sram_1p_256x32.sv",
+  "rtl/rhe_sram_2p_256x32.sv",
+  "rtl/rhe_clock_gate.sv",
+  "rtl/rhe_row_remap.sv",
+  "rtl/rhe_neighbor.sv",
+  "rtl/rhe_pattern_random.sv",
+  "rtl/rhe_pattern_gen.sv",
+  "rtl/rhe_compare.sv",
+  "rtl/rhe_flip_serializer.sv",
+  "rtl/rhe_flip_log.sv",
+  "rtl/rhe_hammer_list.sv",
+  "rtl/rhe_victim_table.sv",
+  "rtl/rhe_bank_sched.sv",
+  "rtl/rhe_act_arbiter.sv",
+  "rtl/rhe_dfi_cmd.sv",
+  "rtl/rhe_wr_data.sv",
+  "rtl/rhe_rd_tag.sv",
+  "rtl/rhe_ch_regs.sv",
+  "rtl/rhe_ch_ctrl.sv",
+  "rtl/rhe_channel.sv",
+  "tb/rhe_channel_tb.sv"
+]
+plusargs = ["+test=done", "+test=raw"]
