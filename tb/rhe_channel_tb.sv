@@ -188,8 +188,13 @@ module rhe_channel_tb;
   longint      hold_until = 0;
   string       hold_reason = "";
   logic [7:0]  raw_open = '0;
+  string       case_label = "";
   bit          case_too_soon = 0;
   bit          case_ref_open = 0;
+
+  function automatic string in_case();
+    return case_label == "" ? "" : {case_label, ": "};
+  endfunction
 
   function automatic void hold_after(longint nck, int spacing, string what);
     if (nck + longint'(spacing) > hold_until) begin
@@ -208,7 +213,8 @@ module rhe_channel_tb;
     if (!check_raw) return;
 
     if (nck < hold_until) begin
-      fail($sformatf("%s at nCK %0d comes %0d nCK too soon after %s", name, nck, hold_until - nck, hold_reason));
+      fail($sformatf("%s%s at nCK %0d comes %0d nCK too soon after %s", in_case(), name, nck, hold_until - nck,
+                     hold_reason));
       case_too_soon = 1;
     end
 
@@ -225,7 +231,7 @@ module rhe_channel_tb;
     end
 
     if (code == CMD_REF && raw_open != 0) begin
-      fail($sformatf("REF at nCK %0d while banks %b are open after a raw ACT", nck, raw_open));
+      fail($sformatf("%sREF at nCK %0d while banks %b are open after a raw ACT", in_case(), nck, raw_open));
       case_ref_open = 1;
     end
     if (code == CMD_ACT) raw_open[bank] = 1;
@@ -577,15 +583,17 @@ module rhe_channel_tb;
       due += longint'(2 * T_REFI_SHORT);
       if (cycle > due - offset) fail($sformatf("%s %0d cycles before due: schedule missed", kinds[kind], offset));
       until_cycle(due - offset);
+      case_label = $sformatf("%s at due - %0d", kinds[kind], offset);
       case_too_soon = 0;
       raw_send(word);
-      raw_wait($sformatf("%s %0d cycles before due", kinds[kind], offset));
+      raw_wait(case_label);
       until_cycle(due + longint'(T_REFI_SHORT));
       if (case_too_soon) begin
         too_soon_cases++;
         too_soon[kind]++;
       end
     end
+    case_label = "";
     $display("raw command before a due REF: the next command too soon in %0d of 96 cases (MRS %0d, ZQCS %0d, ZQCL %0d, REF %0d)",
              too_soon_cases, too_soon[0], too_soon[1], too_soon[2], too_soon[3]);
 
@@ -596,17 +604,19 @@ module rhe_channel_tb;
       int bank = i % 8;
       due += longint'(2 * T_REFI_SHORT);
       until_cycle(due - offset);
+      case_label = $sformatf("ACT at due - %0d", offset);
       case_too_soon = 0;
       case_ref_open = 0;
       raw_send(raw_word(CMD_ACT, bank, 16'h1000 + 16'(i)));
-      raw_wait($sformatf("ACT %0d cycles before due", offset));
+      raw_wait(case_label);
       until_cycle(raw_seen_at + longint'((T_RAS + 3) / 4));
       raw_send(raw_word(CMD_PRE, bank, (i % 2 != 0) ? 16'h0400 : 16'h0000));
-      raw_wait($sformatf("PRE after ACT %0d cycles before due", offset));
+      raw_wait(case_label);
       until_cycle(due + longint'(T_REFI_SHORT));
       if (case_ref_open) ref_open_pairs++;
       if (case_too_soon) too_soon_cases++;
     end
+    case_label = "";
     $display("raw ACT and PRE around a due REF: REF between them in %0d of 24 pairs, a command too soon in %0d",
              ref_open_pairs, too_soon_cases);
 
