@@ -550,10 +550,14 @@ REF is held, and one held back in the hammer phase is issued when the
 phase ends. tRC values below 12 nCK are taken as 12, so that two ACTs to
 one bank are never in the exposure update together.
 
-Writing 0 to tREFI stops refresh. A REF already due still goes out, within
-max(tRFC, 256) / 4, rounded up, + 4 DFI cycles of the write at the cfg
-port. It is dropped instead if, when the write takes effect, a raw command
-is still waiting or a row that a raw ACT opened is still open.
+Writing 0 to tREFI stops refresh. REFRESH can only be written while the
+channel is idle. A REF already due still goes out, within max(tRFC, 256) /
+4, rounded up, + 4 DFI cycles of the write at the cfg port, with tRFC the
+value in force when the last REF before it was sent. The REF is dropped
+instead if it had not yet begun when the write took effect, which happens
+only while a raw command was waiting or a row that a raw ACT opened was
+still open. A REF that had begun goes out ahead of any raw command written
+after it.
 
 Each RAW_CMD write is one command, sent on phase 0 while the channel is
 idle, in the order written, after any REF in progress and its tRFC. The
