@@ -28,6 +28,9 @@ switch $stage {
   route {
     check_run -allow {STA-1556 DRT-9890} {placement power_grid routed route_violations antennas clocked timed}
   }
+  eco {
+    check_run -allow {STA-1556 DRT-9890} {placement power_grid routed route_violations antennas clocked timed setup hold limits}
+  }
   finish {
     check_run -allow {STA-1556 DRT-9890} {placement power_grid routed route_violations antennas clocked timed setup hold limits}
   }
