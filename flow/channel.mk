@@ -63,6 +63,7 @@ $(CHANNEL_NETLIST): $(CHANNEL_BUILD)/synth.sums
 # Layout stages: name, the database or netlist that the stage starts from, the database that it saves
 # Scripts that a stage sources besides settings.tcl
 CHANNEL_SOURCES_route := $(CHANNEL_FLOW)/dfi_hold.tcl
+CHANNEL_SOURCES_eco := $(CHANNEL_BUILD)/route.slow.spef
 
 define channel_stage
 $(CHANNEL_BUILD)/$(1).sums: $(2) channel-stamps
@@ -79,7 +80,17 @@ $(eval $(call channel_stage,scan_stitch,$(CHANNEL_BUILD)/global_place.odb,scan_s
 $(eval $(call channel_stage,place,$(CHANNEL_BUILD)/scan_stitch.odb,place))
 $(eval $(call channel_stage,cts,$(CHANNEL_BUILD)/place.odb,cts))
 $(eval $(call channel_stage,route,$(CHANNEL_BUILD)/cts.odb,route))
-$(eval $(call channel_stage,finish,$(CHANNEL_BUILD)/route.odb,final))
+$(eval $(call channel_stage,eco,$(CHANNEL_BUILD)/route.odb,eco))
+$(eval $(call channel_stage,finish,$(CHANNEL_BUILD)/eco.odb,final))
+
+# The ECO stage times setup on the routed layout at sign-off's maximum RC
+$(CHANNEL_BUILD)/eco.sums: $(CHANNEL_BUILD)/route.slow.spef
+
+$(CHANNEL_BUILD)/route.typ.spef $(CHANNEL_BUILD)/route.slow.spef $(CHANNEL_BUILD)/route.fast.spef &: \
+  $(CHANNEL_BUILD)/route.odb flow/corner_spef.tcl
+	CORNER_SPEF_SETTINGS=$(CHANNEL_SETTINGS) CORNER_SPEF_DEF=$(CHANNEL_BUILD)/route.def CORNER_SPEF_PREFIX=$(CHANNEL_BUILD)/route \
+	  openroad -no_splash -threads 4 -exit flow/corner_spef.tcl > $(CHANNEL_BUILD)/corner_spef_route.log 2>&1 \
+	  || { tail -20 $(CHANNEL_BUILD)/corner_spef_route.log; exit 1; }
 
 # The finish stage writes these beside final.odb
 $(CHANNEL_BUILD)/final.def $(CHANNEL_BUILD)/final.v $(CHANNEL_BUILD)/final.spef $(CHANNEL_BUILD)/reports/clock_sinks.tsv: $(CHANNEL_BUILD)/final.odb

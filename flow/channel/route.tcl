@@ -42,7 +42,7 @@ report_worst_slack -min
 # Repair on global routes
 global_route -start_incremental
 repair_design -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 set before [instance_names]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -124,8 +124,18 @@ array set route_adjustment {Metal2 0.05 Metal3 0.05 Metal4 0.05 Metal5 0.0}
 # lengthens some nets past their global routes, so design repair on global routes keeps 15% of each
 # capacitance limit in hand.
 set route_cap_margin 15
+# For the same reason repair on global routes keeps 0.15 ns of setup in hand. With none, a path from
+# the neighbor finder's inverse map into a bank's entry_active had +0.10 ns on global routes and
+# -0.046 ns on the final layout at sign-off's maximum RC. Repair at 1.12 times the capacitance on
+# global routes resized a fifth of the cells and left nine edges a track over.
+set route_setup_margin 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+
+# ECO on the routed layout
+# Setup is repaired by sizing on the routed layout's own parasitics at sign-off's maximum RC, where
+# a flop's net into the neighbor finder had +0.20 ns on nominal RC and -0.033 ns at maximum RC.
+set eco_setup_margin 0.03
 
 # Decoupling
 # Decap goes in before detailed routing, which then keeps Metal1 spacing (M1.b) clean around it. The
@@ -178,7 +188,7 @@ proc open_stage {stage {corners slow}} {
   read_kit $corners
   read_db $build_dir/$stage.odb
   source $platform/setRC.tcl
-  if {$stage in {route final}} {
+  if {$stage in {route eco final}} {
     set ::clock_tree_built 1
     extract_stage $stage
   } elseif {$stage ni {floorplan scan_swap global_place scan_stitch place}} {
