@@ -33,6 +33,9 @@ module rhe_tb_dram
   // A due REF waits for open rows to reach tRAS, tWR or tRTP and then tRP.
   localparam longint REFRESH_SLACK = 40;
 
+  // RDs restart in the fifth cycle after the last discarded beat of a rewind is driven
+  localparam longint RESTART_CYCLES = 5;
+
   // DDR3 waits after a mode register write and after a short and a long ZQ calibration, in nCK
   localparam longint T_MOD    = 12;
   localparam longint T_ZQCS   = 64;
@@ -94,6 +97,15 @@ module rhe_tb_dram
   // pending write beats and read returns, by DFI cycle
   bit [28:0]    write_due [longint];
   logic [127:0] read_due [longint];
+  bit [28:0]    read_key_due [longint];
+
+  // Restarts after the reads have drained. A beat returned before the last one and read again
+  // later in the phase was discarded by a rewind, and then so was the last one.
+  bit [28:0] drain_window [$];
+  int        restart_watch [bit [28:0]];
+  longint    restart_gap [$];
+  longint    last_beat = NEVER;
+  int        restarts_checked = 0;
 
   // statistics
   longint act_total = 0;
@@ -203,6 +215,9 @@ module rhe_tb_dram
     phase_last_act = -1;
     phase_refs.delete();
     write_run_max = 0;
+    drain_window.delete();
+    restart_watch.delete();
+    restart_gap.delete();
     if (kind == PHASE_READ) begin
       read_open_index.delete();
       read_last_open.delete();
@@ -492,6 +507,27 @@ module rhe_tb_dram
       if (phase_first_read < 0) phase_first_read = cycle;
       phase_last_read = cycle;
       if (dfi_rddata_en !== 4'hF) fail("RD without dfi_rddata_en");
+      // An RD sooner after the last beat was decided while beats were still in flight
+      if (read_due.num() == 0 && cycle - last_beat >= RESTART_CYCLES) begin
+        if (phase == PHASE_READ && act_time[bank] < last_beat * 4 && drain_window.size() > 1) begin
+          for (int i = 0; i < drain_window.size() - 1; i++) restart_watch[drain_window[i]] = restart_gap.size();
+          restart_gap.push_back(cycle - last_beat);
+        end
+        drain_window.delete();
+      end
+      if (restart_watch.exists(key)) begin
+        int restart = restart_watch[key];
+        restart_watch.delete(key);
+        if (restart_gap[restart] >= 0) begin
+          restarts_checked++;
+          if (restart_gap[restart] != RESTART_CYCLES) begin
+            fail($sformatf("RDs restarted %0d cycles after the last discarded beat, expected %0d",
+                           restart_gap[restart], RESTART_CYCLES));
+          end
+          restart_gap[restart] = -1;
+        end
+      end
+      read_key_due[cycle + round_trip - 1] = key;
       read_due[cycle + round_trip - 1] = memory.exists(key) ? memory[key] : '0;
       if (phase == PHASE_READ) begin
         read_last_open[key] = read_open_index[key[28:10]];
@@ -657,6 +693,9 @@ module rhe_tb_dram
       dfi_rddata <= read_due[cycle];
       dfi_rddata_valid <= 4'hF;
       read_due.delete(cycle);
+      drain_window.push_back(read_key_due[cycle]);
+      read_key_due.delete(cycle);
+      last_beat = cycle;
     end else begin
       dfi_rddata <= {$urandom, $urandom, $urandom, $urandom};
       dfi_rddata_valid <= 4'h0;

@@ -896,15 +896,24 @@ module turriff_rhe_tb;
     check_counters("drain rate");
   endtask
 
+  // Both runs overrun the mismatch buffer in channel 0, so some restart there must have been timed
+  task automatic report_restarts();
+    $display("restarts after a rewind timed: %0d %0d %0d %0d", u_dram0.restarts_checked, u_dram1.restarts_checked,
+             u_dram2.restarts_checked, u_dram3.restarts_checked);
+    if (u_dram0.restarts_checked == 0) fail("no restart after a rewind was timed in ch0");
+  endtask
+
   task automatic test_flips();
     bring_up();
     run_script("flips");
     flip_drain_rate();
+    report_restarts();
   endtask
 
   task automatic test_invert();
     bring_up();
     run_script("invert");
+    report_restarts();
   endtask
 
   task automatic test_remap();
