@@ -916,10 +916,47 @@ module turriff_rhe_tb;
     report_restarts();
   endtask
 
+  // With row_bits 11, neighbors in the upper half of the rows (bit 10 set) are ordinary rows, and
+  // only those past row 0x7FF are edges. Victim 0x400 of bank 1 has all four neighbors, victim
+  // 0x7FF of bank 2 only the two below it.
+  task automatic odd_row_bits();
+    logic [31:0] entries [$];
+    logic [31:0] values [$];
+    logic [15:0] edge_base [4];
+    int rows [6] = '{'h3FE, 'h3FF, 'h401, 'h402, 'h7FD, 'h7FE};
+    restore_registers();
+    reg_write1(4'hF, GEOMETRY, 32'h0000_010B);
+    entries = '{{3'd1, 16'h0400, 13'd2}, {3'd2, 16'h07FF, 13'd2}};
+    reg_write(4'hF, LIST_BASE, entries);
+    reg_write1(4'hF, LIST, 32'h0000_0100);
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(ch, SKIP_EDGE, 1, values);
+      edge_base[ch] = values.size() == 1 ? values[0][15:0] : 16'd0;
+      `RHE_TB_ON_DRAM(ch, clear_acts())
+    end
+    run_phase(4'hF, PHASE_HAMMER);
+    for (int ch = 0; ch < 4; ch++) begin
+      foreach (rows[i]) begin
+        int bank = i < 4 ? 1 : 2;
+        if (dram_act_count(ch, bank, rows[i]) != 2) begin
+          fail($sformatf("row_bits 11: ch%0d bank %0d row %h activated %0d times, expected 2", ch, bank, rows[i],
+                         dram_act_count(ch, bank, rows[i])));
+        end
+      end
+      if (dram_rows(ch) != 6) fail($sformatf("row_bits 11: ch%0d activated %0d distinct rows, expected 6", ch, dram_rows(ch)));
+      reg_read(ch, SKIP_EDGE, 1, values);
+      if (values.size() == 1 && values[0][15:0] - edge_base[ch] != 16'd2) begin
+        fail($sformatf("row_bits 11: ch%0d skipped %0d edge neighbors, expected 2", ch, values[0][15:0] - edge_base[ch]));
+      end
+    end
+    check_counters("row_bits 11");
+  endtask
+
   task automatic test_remap();
     bring_up();
     run_script("remap");
     run_script("repair");
+    odd_row_bits();
   endtask
 
   task automatic wait_own_ref(output longint at);
