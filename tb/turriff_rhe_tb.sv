@@ -1061,6 +1061,21 @@ module turriff_rhe_tb;
     $display("raw ACT and PRE around a REF: errors in %0d of 24 pairs", pairs_failed);
   endtask
 
+  // Three ZQCLs to channel 1 keep both of its cfg credits for a tZQoper each. A REG_READ of
+  // channel 0 sent behind them waits for no credit of channel 1, so it must be answered while
+  // channel 1 still holds its second ZQCL.
+  task automatic read_beside_raw_queue();
+    logic [31:0] value;
+    for (int i = 0; i < 3; i++) begin
+      dram_expect_raw(1, 3'b110, 0, 16'h0400);
+      reg_write1(4'h2, RAW_CMD, raw_word(3'b110, 0, 16'h0400), 0);
+    end
+    reg_read1(0, PARAMS, value);
+    $display("REG_READ of ch0 answered with %0d of ch1's three ZQCLs still to come", dram_raw_left(1));
+    if (dram_raw_left(1) < 2) fail("a REG_READ of ch0 waited for the RAW_CMD writes queued in ch1");
+    wait_raw_done(4'h2, "three ZQCLs", 600);
+  endtask
+
   task automatic test_refresh();
     bring_up();
     run_script("refresh");
@@ -1068,6 +1083,7 @@ module turriff_rhe_tb;
     raw_commands_near_refresh();
     reg_write1(4'hF, REFRESH, 32'h0);
     dfi_cycles(100);
+    read_beside_raw_queue();
     check_counters("raw commands");
   endtask
 
