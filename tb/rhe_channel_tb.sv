@@ -483,6 +483,51 @@ module rhe_channel_tb;
     if (!coincide_seen) fail($sformatf("%s: no start was refused in the cycle of the first event", what));
   endtask
 
+  // Hammer-list reads during a hammer phase. The loader's two passes and the banks' list scans
+  // read the same SRAM, and a cfg read takes it from them for its cycle. A read goes out every
+  // one to three cycles until the phase ends, 16 entries of one round give 32 ACTs.
+  task automatic list_reads();
+    logic [31:0] entries [16];
+    logic [31:0] expected [$];
+    logic [31:0] actual;
+    int reads = 0;
+    int mismatches = 0;
+
+    for (int i = 0; i < 16; i++) begin
+      entries[i] = {3'(i % 8), 16'h0200 + 16'(i * 16), 13'd1};
+      cfg_write(LIST_BASE + i, entries[i]);
+    end
+    cfg_write(LIST, {16'd0, 8'd15, 8'd0});
+
+    done_at.delete();
+    acts = 0;
+    start_phase(KIND_HAMMER);
+    while (done_at.size() == 0 && reads < 2000) begin
+      cfg_send(0, LIST_BASE + reads % 16, 0);
+      expected.push_back(entries[reads % 16]);
+      reads++;
+      cycles(reads % 3);
+      while (responses.size() > 0) begin
+        actual = responses.pop_front();
+        if (actual !== expected[0]) mismatches++;
+        if (actual !== expected[0] && mismatches <= 4) fail($sformatf("list read gave %h, entry %h", actual, expected[0]));
+        void'(expected.pop_front());
+      end
+    end
+    while (expected.size() > 0) begin
+      collect(actual);
+      if (actual !== expected[0]) mismatches++;
+      if (actual !== expected[0] && mismatches <= 4) fail($sformatf("list read gave %h, entry %h", actual, expected[0]));
+      void'(expected.pop_front());
+    end
+    settle("list reads");
+    $display("%0d list reads during a hammer phase of %0d ACTs", reads, acts);
+
+    if (done_at.size() != 1) fail($sformatf("phase_done high in %0d cycles for one hammer phase", done_at.size()));
+    if (acts != 32) fail($sformatf("%0d ACTs for 16 entries of one round, expected 32", acts));
+    expect_reg(ERROR, 0, "list reads");
+  endtask
+
   task automatic test_done();
     setup(GEOMETRY_RADIUS0);
 
@@ -495,6 +540,8 @@ module rhe_channel_tb;
     cfg_write(LIST, {16'd0, 8'd5, 8'd1});
     for (int i = 1; i <= 5; i++) cfg_write(LIST_BASE + i, {3'd2, 16'(i * 'h100), 13'd1});
     done_sweep("refused load", KIND_WRITE, TOO_MANY_VICTIMS, -1);
+
+    list_reads();
   endtask
 
   // raw commands
