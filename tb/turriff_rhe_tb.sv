@@ -896,21 +896,67 @@ module turriff_rhe_tb;
     check_counters("drain rate");
   endtask
 
+  // Both runs overrun the mismatch buffer in channel 0, so some restart there must have been timed
+  task automatic report_restarts();
+    $display("restarts after a rewind timed: %0d %0d %0d %0d", u_dram0.restarts_checked, u_dram1.restarts_checked,
+             u_dram2.restarts_checked, u_dram3.restarts_checked);
+    if (u_dram0.restarts_checked == 0) fail("no restart after a rewind was timed in ch0");
+  endtask
+
   task automatic test_flips();
     bring_up();
     run_script("flips");
     flip_drain_rate();
+    report_restarts();
   endtask
 
   task automatic test_invert();
     bring_up();
     run_script("invert");
+    report_restarts();
+  endtask
+
+  // With row_bits 11, neighbors in the upper half of the rows (bit 10 set) are ordinary rows, and
+  // only those past row 0x7FF are edges. Victim 0x400 of bank 1 has all four neighbors, victim
+  // 0x7FF of bank 2 only the two below it.
+  task automatic odd_row_bits();
+    logic [31:0] entries [$];
+    logic [31:0] values [$];
+    logic [15:0] edge_base [4];
+    int rows [6] = '{'h3FE, 'h3FF, 'h401, 'h402, 'h7FD, 'h7FE};
+    restore_registers();
+    reg_write1(4'hF, GEOMETRY, 32'h0000_010B);
+    entries = '{{3'd1, 16'h0400, 13'd2}, {3'd2, 16'h07FF, 13'd2}};
+    reg_write(4'hF, LIST_BASE, entries);
+    reg_write1(4'hF, LIST, 32'h0000_0100);
+    for (int ch = 0; ch < 4; ch++) begin
+      reg_read(ch, SKIP_EDGE, 1, values);
+      edge_base[ch] = values.size() == 1 ? values[0][15:0] : 16'd0;
+      `RHE_TB_ON_DRAM(ch, clear_acts())
+    end
+    run_phase(4'hF, PHASE_HAMMER);
+    for (int ch = 0; ch < 4; ch++) begin
+      foreach (rows[i]) begin
+        int bank = i < 4 ? 1 : 2;
+        if (dram_act_count(ch, bank, rows[i]) != 2) begin
+          fail($sformatf("row_bits 11: ch%0d bank %0d row %h activated %0d times, expected 2", ch, bank, rows[i],
+                         dram_act_count(ch, bank, rows[i])));
+        end
+      end
+      if (dram_rows(ch) != 6) fail($sformatf("row_bits 11: ch%0d activated %0d distinct rows, expected 6", ch, dram_rows(ch)));
+      reg_read(ch, SKIP_EDGE, 1, values);
+      if (values.size() == 1 && values[0][15:0] - edge_base[ch] != 16'd2) begin
+        fail($sformatf("row_bits 11: ch%0d skipped %0d edge neighbors, expected 2", ch, values[0][15:0] - edge_base[ch]));
+      end
+    end
+    check_counters("row_bits 11");
   endtask
 
   task automatic test_remap();
     bring_up();
     run_script("remap");
     run_script("repair");
+    odd_row_bits();
   endtask
 
   task automatic wait_own_ref(output longint at);
@@ -1015,6 +1061,21 @@ module turriff_rhe_tb;
     $display("raw ACT and PRE around a REF: errors in %0d of 24 pairs", pairs_failed);
   endtask
 
+  // Three ZQCLs to channel 1 keep both of its cfg credits for a tZQoper each. A REG_READ of
+  // channel 0 sent behind them waits for no credit of channel 1, so it must be answered while
+  // channel 1 still holds its second ZQCL.
+  task automatic read_beside_raw_queue();
+    logic [31:0] value;
+    for (int i = 0; i < 3; i++) begin
+      dram_expect_raw(1, 3'b110, 0, 16'h0400);
+      reg_write1(4'h2, RAW_CMD, raw_word(3'b110, 0, 16'h0400), 0);
+    end
+    reg_read1(0, PARAMS, value);
+    $display("REG_READ of ch0 answered with %0d of ch1's three ZQCLs still to come", dram_raw_left(1));
+    if (dram_raw_left(1) < 2) fail("a REG_READ of ch0 waited for the RAW_CMD writes queued in ch1");
+    wait_raw_done(4'h2, "three ZQCLs", 600);
+  endtask
+
   task automatic test_refresh();
     bring_up();
     run_script("refresh");
@@ -1022,6 +1083,7 @@ module turriff_rhe_tb;
     raw_commands_near_refresh();
     reg_write1(4'hF, REFRESH, 32'h0);
     dfi_cycles(100);
+    read_beside_raw_queue();
     check_counters("raw commands");
   endtask
 
