@@ -164,6 +164,20 @@ foreach root $roots {
   rebuild_fanout $root $prefix
   incr index
 }
+
+# Later repairs take scan_en as a constant, so they sized a tree buffer that drives flops across the
+# die down to the smallest buffer and moved it to one end (a 6.2 ns slew at a trace flop's SCE).
+# The buffers of every tree and the nets that they drive keep their size and place.
+foreach inst [$block getInsts] {
+  if {[regexp {^(scan_enable_tree|reset_tree_[0-9]+)} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+}
 global_connect
 detailed_placement
 
