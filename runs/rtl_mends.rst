@@ -103,7 +103,8 @@ levels from a clean clone and gave the same layouts (``runs/signoff.rst``).
      - Change
      - Result
    * - mends_a
-     - Release 2.0's flow on the mended RTL
+     - Release 2.0's flow on the first mended RTL (``d4cc690``; the later
+       runs have ``10c70f4``)
      - Placement -0.043 ns at the 2P SRAM reads (64 endpoints, as in
        release 2.0), clock tree +0.13 ns. The first global route left five
        gcell edges one or two tracks over the held-back capacity beside the

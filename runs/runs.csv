@@ -149,3 +149,14 @@ release_call7,top,release,1.642,,0.050,,0,267339,,"same make release; SIGNOFF PA
 release_call7,top_1333,release,0.408,,0.050,,0,267339,,"same make release; SIGNOFF PASS, 31 passed"
 handoff_call7,both,handoff,,,,,,,,"make handoff on signoff_call7's build: pass in 903 s; model against flat worst 7.4 ps, delivered SDC against sign-off worst 0.000388 ns"
 ci18,ci,ci,,,,,,,,"clean clone of ab0134b, empty HOME, idle machine; .ci/run passed in 1,138 s"
+mends_a,rhe_channel,place,-0.043,-2.71,,,,,53,"first mended RTL (d4cc690); 2P SRAM reads -0.043 at 64 endpoints as in release 2.0"
+mends_a,rhe_channel,cts,0.13,0.00,0.05,,,,55,"propagated clocks, estimated wires"
+mends_a,rhe_channel,route,,,,5,,,,"first global route: five edges one or two tracks over the held-back capacity beside the register file, each with free tracks"
+mends_b,rhe_channel,final,-0.046,,,0,0,,55,"Metal2 and Metal3 held back 0.05; +0.10 on nominal RC, -0.046 at 3 endpoints at sign-off's maximum RC"
+mends_c,rhe_channel,final,-0.033,,,0,0,,55,"route repair keeps 0.15 ns; +0.20 on nominal RC, -0.033 at 2 endpoints at maximum RC (nb_req_row into the neighbor finder)"
+mends_d,rhe_channel,route,,,,9,,,,"setup repair on global routes at 1.12 times the layer capacitance: 6,891 cells resized, 1,163 buffers, nine edges over after a full route; stopped"
+mends_e,rhe_channel,eco,,,,,,,,"the router's own routed repair with late capacitance raised 12%: nothing repaired, next extraction could not be written"
+mends_f,rhe_channel,eco,,,,,,,,"the router's own routed repair on nominal extraction with 0.25 ns in hand: round taken back for too little gain"
+mends_g,rhe_channel,eco,0.087,0.000,0.060,0,0,,55,"ECO stage: sizing on the route's parasitics at maximum RC, one cell sized, two nets routed again; sign-off slack at 6.000 ns +0.088, hold +0.060"
+top_mends_a,top,final,,,,0,0,,,"release 2.0's top flow: sign-off electrical failed, 6.158 ns slew at a trace flop's SCE behind a scan-enable tree buffer sized to buf_1 and moved 4 mm"
+top_mends_b,top,final,0.039,,0.043,0,0,,,"tree buffers and their nets dont_touch; sign-off slack at 6.000 ns, electrical passed; flat timing at 6.000 ns +0.038"
