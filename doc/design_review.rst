@@ -185,7 +185,7 @@ so where a run covers only part of its case.
        the clear against the setup window and the pointer synchronizers is
        not simulated. Sign-off's crossing check finds the listed scheme's
        structure for every crossing in the netlist (crossings 7 of 7 at the
-       top in signoff_call2, and passed in signoff_call7, run record
+       top in signoff_call2, and passed in signoff_call8, run record
        *Sign-off runs*).
    * - S2
      - Repaired rows had no physical address of their own. A spare above

@@ -1273,10 +1273,9 @@ Measured at each grade
 
 Both levels were closed at 6.000 ns and built once, and all four sign-off
 configurations judged those layouts in one ``make signoff`` call
-(``signoff_call7``, ``runs/signoff.rst``; the call before it,
-``signoff_call6``, gave the same figures). The figures of that call:
+(``signoff_call8``, ``runs/signoff.rst``). The figures of that call:
 
-.. list-table:: Measured at each grade, signoff_call7
+.. list-table:: Measured at each grade, signoff_call8
    :header-rows: 1
 
    * - Figure
@@ -1285,25 +1284,25 @@ configurations judged those layouts in one ``make signoff`` call
      - Top, 1,100 MT/s
      - Top, DDR3-1333
    * - Setup slack, slow corner
-     - +0.937 ns
-     - +0.053 ns
-     - +1.642 ns
-     - +0.408 ns
+     - +0.750 ns
+     - +0.088 ns
+     - +1.273 ns
+     - +0.039 ns
    * - Hold slack, fast corner
-     - +0.054 ns
-     - +0.054 ns
-     - +0.050 ns
-     - +0.050 ns
+     - +0.060 ns
+     - +0.060 ns
+     - +0.043 ns
+     - +0.043 ns
    * - Power, typical corner, workload
-     - 28.32 mW
-     - 33.15 mW
-     - 137.87 mW
-     - 159.90 mW
+     - 28.45 mW
+     - 33.36 mW
+     - 142.18 mW
+     - 165.33 mW
    * - Static IR drop, worst net
-     - 0.076%
-     - 0.092%
-     - 0.659%
-     - 0.766%
+     - 0.060%
+     - 0.072%
+     - 0.663%
+     - 0.772%
    * - Sustained ACTs per 1,000 DFI cycles
      -
      -
@@ -1311,10 +1310,11 @@ configurations judged those layouts in one ``make signoff`` call
      - 533
 
 The clock trees, areas and layout figures are those of the one layout:
-dfi_clk insertion 1.511 ns in the partition and 3.064 ns across the
-hierarchy (4.2 ns allowed at DDR3-1333), skew with SRAM pins 0.407 and
-0.661 ns, hold repair 0.61% and 2.22% of the cell area, and the partition
-at 54.4% utilization with its spares, in release 1.1's outline.
+dfi_clk insertion 1.557 ns in the partition and 3.176 ns across the
+hierarchy (4.2 ns allowed at DDR3-1333), skew with SRAM pins 0.490 ns in
+the partition and 0.866 ns across the hierarchy, over its 0.8 ns, hold
+repair 0.63% and 3.11% of the cell area, and the partition at 55.3%
+utilization with its spares, in release 1.1's outline.
 
 
 Protocol models

@@ -160,3 +160,7 @@ mends_f,rhe_channel,eco,,,,,,,,"the router's own routed repair on nominal extrac
 mends_g,rhe_channel,eco,0.087,0.000,0.060,0,0,,55,"ECO stage: sizing on the route's parasitics at maximum RC, one cell sized, two nets routed again; sign-off slack at 6.000 ns +0.088, hold +0.060"
 top_mends_a,top,final,,,,0,0,,,"release 2.0's top flow: sign-off electrical failed, 6.158 ns slew at a trace flop's SCE behind a scan-enable tree buffer sized to buf_1 and moved 4 mm"
 top_mends_b,top,final,0.039,,0.043,0,0,,,"tree buffers and their nets dont_touch; sign-off slack at 6.000 ns, electrical passed; flat timing at 6.000 ns +0.038"
+signoff_call8,rhe_channel,signoff,0.750,,0.060,,0,661318,55.3,"make signoff THREADS=14 from a clean clone of 1374970; SIGNOFF PASS, 30 passed, at 37 min; final DEF equal byte for byte to the main build's"
+signoff_call8,rhe_channel_1333,signoff,0.088,,0.060,,0,661318,55.3,"same call; SIGNOFF PASS, 30 passed, at 36 min"
+signoff_call8,top,signoff,1.273,,0.043,,0,328773,,"same call; SIGNOFF PASS, 31 passed, at 63 min"
+signoff_call8,top_1333,signoff,0.039,,0.043,,0,328773,,"same call; SIGNOFF PASS, 31 passed, at 64 min; own checks stopped the call at 66.7 min on the top's dfi_clk skew with SRAM pins, 0.866 ns against 0.8; the checks after it passed when run by hand on the call's build"

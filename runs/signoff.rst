@@ -1,6 +1,51 @@
 Sign-off runs
 =============
 
+The RTL mends after release 2.0 (``runs/rtl_mends.rst``) are judged by the
+call ``signoff_call8`` at commit ``1374970``: SIGNOFF PASS on all four
+configurations, and every own check passed but one, the top's dfi_clk skew
+with SRAM pins across the hierarchy (next section). Release 2.0 itself rests
+on ``signoff_call7``, described below.
+
+The RTL mends: signoff_call8
+----------------------------
+
+One ``make signoff THREADS=14`` call from a clean clone of ``1374970`` with
+an empty build folder, started at 02:57 and ended by make at 66.7 minutes
+(4,004 s). Both levels were built again to GDS in it, with the partition's
+ECO stage, and gave the same layouts as the main build's runs mends_g and
+top_mends_b. Before it, the figure checks of all four configurations were
+run with ``--record`` on the main build (bench, size, placement, routing,
+power, slack, constrained, exceptions, sdc; all passed), since the new
+layouts moved the figures of ``runs/signoff.csv`` by more than 2%.
+
+::
+
+    SIGNOFF PASS rhe_channel_1333: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS turriff_rhe_1333: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partitions' runs ended at 37 and 36 minutes, the tops' at 63 and 64.
+The own checks that followed: scan shift of all 5 partition chains and the
+24 chains through the top, the four-state reset check of the top RTL, the
+partition netlist and the top netlist, and the partition's clock, hold-area,
+grid, spares and pin targets passed. The top's clock targets stopped the
+call::
+
+    dfi_clk    fast    21764      1.376  0.180      0.322  0.989-1.281  met (latest u_merge.in_data[204]$_DFF_PP0_/CLK)
+    dfi_clk    slow    21764      3.176  0.535      0.866  2.159-2.972  MISS (latest u_merge.in_data[189]$_DFF_PP0_/CLK)
+    limits: insertion 4.200 ns, skew 0.800 ns
+
+The rest were then run by hand in the call's clone on its build, in the
+call's order: the top's host_clk and trace_clk targets (1.171 / 1.789 ns,
+0.066 / 0.035 ns), hold-repair area (3.11%), grid and spares (pass),
+``make channel-sram-timing channel-sram-timing-spoiled`` (read data +0.219
+ns at 6.000 ns and +1.453 ns at 7.272 ns, worst SRAM input hold +0.140 ns;
+the spoiled run failed as it must, at -0.081 ns), and ``make flat-timing``
+at both grades (pass in all four sessions; dfi_clk setup +0.038 and +1.272
+ns, DFI hold +0.254 ns in and +0.411 ns out).
+
 Release 2.0 signs off both speed grades on one layout of each level, closed
 at 6.000 ns: the call ``signoff_call7`` at commit ``8fe4a50`` ran from
 end to end without a stop and gave SIGNOFF PASS on all four configurations,

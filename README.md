@@ -14,22 +14,29 @@ dfi_clk at 166.67 MHz (6.000 ns).
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: both grades signed off at both levels; release 2.0 is commit
-`8fe4a50`.** Both levels were closed at 6.000 ns and built once to GDS. One
-`make signoff THREADS=14` call from a clean clone of `8fe4a50` with an
-empty build folder, `signoff_call7`, ran all four sign-off configurations on
-those layouts, gave SIGNOFF PASS on each (the partitions at 65 and 71
-minutes, the tops at 126 and 127), passed every own check at both grades
-and ended on its own in 134.4 minutes. On that call's build
-`make handoff` passed in 15 minutes, and `make -j4 release THREADS=3`
-gave SIGNOFF PASS with the release bars on all four configurations in 113
-minutes (`runs/signoff.rst`). Later commits change records and documents only.
-What is still open is listed under [Open items](#open-items).
+**Status: SIGNOFF PASS on both levels at both grades at commit
+`1374970`; one own target is missed, so the design is not signed off in
+full.** Six faults of release 2.0's RTL are mended (see [Known faults of
+release 2.0](#known-faults-of-release-20) and `runs/rtl_mends.rst`), and
+both levels were laid out again at 6.000 ns in release 1.1's outline and
+pins. One `make signoff THREADS=14` call from a clean clone of `1374970`
+with an empty build folder, `signoff_call8`, gave SIGNOFF PASS on all four
+configurations (the partitions at 36 and 37 minutes, the tops at 63 and
+64). Its own checks then passed until the top's dfi_clk skew with SRAM
+pins across the hierarchy, 0.866 ns against 0.8 ns at the slow corner,
+where the call stopped at 66.7 minutes (listed in `signoff/pending`). The
+own checks after it (SRAM pin timing at both grades with its spoiled run,
+flat timing at both grades) were run by hand on the call's build and
+passed (`runs/signoff.rst`). `make release` and `make handoff` were not run
+on this commit, so release 2.0 (commit `8fe4a50`) stays the last release and
+the delivered views described below are release 2.0's. Later commits change
+records and documents only. What is still open is listed under [Open
+items](#open-items).
 
 | Grade | Configuration, partition | Configuration, top | dfi_clk | Status |
 |---|---|---|---|---|
-| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | signed off (`signoff_call7`) |
-| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | signed off (`signoff_call7`) |
+| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | SIGNOFF PASS (`signoff_call8`); top clock skew target missed |
+| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | SIGNOFF PASS (`signoff_call8`); top clock skew target missed |
 
 The integration notes (`doc/integration.rst`, section *Choosing the speed
 grade*) say which delivered constraint files belong to each grade. The
@@ -37,7 +44,7 @@ layouts, views and GDS are the same for both.
 
 ## Targets and measured results
 
-Every figure comes from the call `signoff_call7` (`runs/signoff.rst`): its
+Every figure comes from the call `signoff_call8` (`runs/signoff.rst`): its
 four sign-off runs and the own checks that it ran on the same layouts.
 Where one figure serves both grades (hold, clocks, area, layout rules), it
 stands in both columns.
@@ -45,27 +52,27 @@ stands in both columns.
 | Target (requirements) | Limit | Partition, 1,100 MT/s | Partition, DDR3-1333 | Top, 1,100 MT/s | Top, DDR3-1333 | Source |
 |---|---|---|---|---|---|---|
 | dfi_clk period, setup uncertainty | 7.272 / 6.000 ns, 3% | 7.272 ns, 0.218 ns | 6.000 ns, 0.180 ns | 7.272 ns, 0.218 ns | 6.000 ns, 0.180 ns | grade files |
-| Setup at slow corner, 5% OCV | >= 0 | +0.937 ns | +0.053 ns | +1.642 ns | +0.408 ns | sign-off slack |
-| Hold, every corner, func and shift | >= 0 | +0.054 ns | +0.054 ns | +0.050 ns | +0.050 ns | sign-off slack |
-| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | | pass, 4 sessions: dfi_clk setup +1.284 ns, DFI hold +0.111 ns in, +0.112 ns out | pass, 4 sessions: dfi_clk setup +0.050 ns, DFI hold +0.111 ns in, +0.112 ns out | `make flat-timing` |
+| Setup at slow corner, 5% OCV | >= 0 | +0.750 ns | +0.088 ns | +1.273 ns | +0.039 ns | sign-off slack |
+| Hold, every corner, func and shift | >= 0 | +0.060 ns | +0.060 ns | +0.043 ns | +0.043 ns | sign-off slack |
+| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | | pass, 4 sessions: dfi_clk setup +1.272 ns, DFI hold +0.254 ns in, +0.411 ns out | pass, 4 sessions: dfi_clk setup +0.038 ns, DFI hold +0.254 ns in, +0.411 ns out | `make flat-timing` |
 | DFI budgets 3.3 ns out, 2.9 ns in; host 5.0 ns; pass-through 4.4 ns | as stated | pass | pass | pass | pass | sign-off sdc, slack |
-| SRAM pins: setup slow, hold fast | >= 0 | read data +1.391 ns, hold +0.128 ns | read data +0.157 ns, hold +0.128 ns | | | `make channel-sram-timing` |
-| dfi_clk insertion to every sink | 5.1 / 4.2 ns | 1.511 ns (partition alone) | 1.511 ns | 3.064 ns | 3.064 ns | `flow/report_clock.py` |
-| dfi_clk skew with SRAM pins, partition / hierarchy | 0.6 / 0.8 ns | 0.407 ns | 0.407 ns | 0.661 ns | 0.661 ns | same |
-| host_clk, trace_clk insertion and skew | 3.0, 0.5 ns | | | 1.132 / 1.786 ns, 0.197 / 0.048 ns | the same | same |
-| Hold-repair cells | 10% of cell area | 0.61% | 0.61% | 2.22% | 2.22% | `flow/report_hold_area.py` |
+| SRAM pins: setup slow, hold fast | >= 0 | read data +1.453 ns, hold +0.140 ns | read data +0.219 ns, hold +0.140 ns | | | `make channel-sram-timing` |
+| dfi_clk insertion to every sink | 5.1 / 4.2 ns | 1.557 ns (partition alone) | 1.557 ns | 3.176 ns | 3.176 ns | `flow/report_clock.py` |
+| dfi_clk skew with SRAM pins, partition / hierarchy | 0.6 / 0.8 ns | 0.490 ns | 0.490 ns | **0.866 ns, missed** (signoff/pending) | **0.866 ns, missed** | same |
+| host_clk, trace_clk insertion and skew | 3.0, 0.5 ns | | | 1.171 / 1.789 ns, 0.066 / 0.035 ns | the same | same |
+| Hold-repair cells | 10% of cell area | 0.63% | 0.63% | 3.11% | 3.11% | `flow/report_hold_area.py` |
 | Outline and pins | release 1.1's | equal, 554 pins | equal | 4416.48 x 2003.40 um | the same | `flow/pin_table.py`, `flow/check_floorplan.py` |
 | Outline goals (die area) | 1,660,000 / 8,860,000 um2 | 1,657,520 um2 | 1,657,520 um2 | 8,847,976 um2 | 8,847,976 um2 | sign-off goals |
-| Utilization of the partition core | reported | 54.4% with spares | 54.4% | | | sign-off placement |
+| Utilization of the partition core | reported | 55.3% with spares | 55.3% | | | sign-off placement |
 | Partitions in a row on the south edge, channels | <= 40 um | | | 39.84 um | 39.84 um | `flow/check_floorplan.py` |
-| Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 978 | 5 chains, at most 978 | 4 chains, at most 607, 2 lockup latches | the same | `make scan-shift` |
-| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.076% | 0.092% | 0.644% VDD, 0.659% VSS | 0.751% VDD, 0.766% VSS | sign-off ir |
-| Power, typical corner, bench workload | | 28.32 mW | 33.15 mW | 137.87 mW | 159.90 mW | sign-off power |
+| Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 989 | 5 chains, at most 989 | 4 chains, at most 733, 2 lockup latches | the same | `make scan-shift` |
+| Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.060% | 0.072% | 0.663% | 0.772% | sign-off ir |
+| Power, typical corner, bench workload | | 28.45 mW | 33.36 mW | 142.18 mW | 165.33 mW | sign-off power |
 | Sustained activates per 1,000 DFI cycles | 571 / 533 | | | 571 | 533 | sign-off goals, bench run `workload` |
 | DRC, LVS | clean | pass | pass | pass | pass | sign-off drc, lvs |
-| Cells at synthesis | plan 17,000 / 13,000 | 32,320 (4,888 flops) | 32,320 | 8,083 (2,423 flops) | 8,083 | sign-off size |
-| Line and branch coverage | 90% | 100% / 99.4% | 100% / 99.4% | 99.7% / 98.4% | 99.7% / 98.4% | sign-off coverage |
-| Mutants: all / control | 85% / 70% | 96.7% / 85% | 96.7% / 85% | 93.3% / 85% | 93.3% / 85% | sign-off mutants |
+| Cells at synthesis | plan 17,000 / 13,000 | 32,597 (4,944 flops) | 32,597 | 10,298 (2,931 flops) | 10,298 | sign-off size |
+| Line and branch coverage | 90% | 100% / 99.6% | 100% / 99.6% | 99.7% / 98.6% | 99.7% / 98.6% | sign-off coverage |
+| Mutants: all / control | 85% / 70% | 100% / 95% | 100% / 95% | 96.7% / 90% | 96.7% / 90% | sign-off mutants |
 | Gate-level simulation | every run, four starts | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | Four-state reset check | no control output unknown | pass | | pass | | `make reset-xcheck` |
 
@@ -125,6 +132,31 @@ Delivered:
   design review (`doc/`), the testbench (`tb/`) and the run records
   (`runs/`).
 
+## Known faults of release 2.0
+
+All six were found by running the partition and the top on the RTL, and
+all are mended at `1374970` (commits `d4cc690` and `10c70f4`), each with a test
+that fails on release 2.0's RTL (`runs/rtl_mends.rst`).
+
+- **RAW_CMD writes could be lost or doubled** (serious). A write that came
+  while an earlier raw command waited, for example behind the channel's own
+  REF, replaced it, and one in the cycle of the issue went out twice. A
+  mode-register sequence sent with refresh on came out wrong in 8 to 16 of
+  24 channel sequences. Each write is now one command, in order.
+- **The channel's own REF could follow a raw MRS, ZQCS, ZQCL or REF too
+  soon** (serious), inside tMOD, tZQCS, tZQoper or tRFC, and could go out
+  while a raw ACT held a row open. The channel now holds its own commands
+  for those times and postpones its REF until a raw PRE closes such a row.
+- **A start refused in the cycle in which a phase ended** shared that
+  phase's phase_done pulse. Each event now has a cycle of its own.
+- **One channel's flip records drained at 2 every 7 cycles**, under the
+  host's 50 million a second at 7.272 ns. Four flip credits now carry 4 in 7.
+- **cfg_req_wdata took the command FIFO's unqualified word** on every
+  register read. No function failed, but 32 flops a channel sampled a word
+  that the other clock was writing. It now loads with writes only.
+- **An RTL assertion fired when a scan shift began during a phase.** The
+  assertions now judge nothing while scan_mode is 1.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -154,7 +186,7 @@ outside CI).
 | Command | What it does |
 |---|---|
 | `make -j7 ci` | The test command that CI runs (`.ci/run`) on 15 cores: lock, design and bench of all four configurations (both levels at both grades), coverage at both grades, mutants at 1,100 MT/s, each a sign-off run of its own; the partition through global placement, equivalence of that netlist, early constraint checks of both levels at both grades, floorplan and scan rules |
-| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns, then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call7` ran from end to end in 134.4 minutes (the default is `THREADS=4`) |
+| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns (the partition with an ECO stage on its routed layout), then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call8` gave SIGNOFF PASS on all four in 64 minutes and stopped at the top's clock skew target at 66.7 (the default is `THREADS=4`) |
 | `make signoff-1100`, `make signoff-1333` | The whole runs of one grade on the same layouts, with the partition's power written into that grade's top IR model in between |
 | `make -j4 release THREADS=3` | `signoff run --release` on all four configurations of the build that `make signoff` made, each into `build/release/` |
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with the constraints of each grade and a manifest, checked against the layouts and the sign-off runs (`runs/handoff.rst`, `runs/handoff_sdc.rst`) |
@@ -167,16 +199,26 @@ outside CI).
 
 ## Open items
 
-`signoff/pending` is empty. The items below are limits of what was
-checked or modelled, and weaknesses found along the way.
+`signoff/pending` lists one miss of an own check. The items below it are
+limits of what was checked or modelled, and weaknesses found along the way.
 
-- **Setup margin at DDR3-1333.** The partition passes at 6.000 ns with
-  +0.053 ns (a remap configuration register into a bank's `act_request`,
-  ending in a weak NOR4 with a 0.85 ns slew). The flow's repair times on
-  nominal RC and sign-off's slow corner on 1.12 times the capacitance, and
-  that path lost 0.25 ns between the two (`runs/closure_1333.rst`). Flat
-  timing across the hierarchy shows the same path with about the same
-  margin. The flow does not yet repair at sign-off's RC.
+- **dfi_clk skew with SRAM pins across the hierarchy: 0.866 ns against
+  0.8 ns** at the slow corner (`flow/report_clock.py`, signoff_call8's
+  layout; 0.661 ns at release 2.0). The top's own dfi sinks come at 2.60 to
+  3.18 ns, after the partition registers (2.37 to 2.92 ns), because the
+  tree balances them against the partition views and two DFI hold trims
+  then delay every top branch; the partitions' SRAM read clocks run up to
+  0.49 ns ahead of their registers by design. The top now has 2,931 flops
+  against 2,423, most of them in the four-entry flip FIFOs. Not mended in
+  this layout; setup and hold pass at every corner with this skew.
+- **Setup margin at DDR3-1333.** The top passes at 6.000 ns with
+  +0.039 ns, and flat timing across the hierarchy with +0.038 ns: a command
+  FIFO read pointer into the sequencer, through two delay cells that hold
+  repair placed on a path shared with a short one. The partition has
+  +0.088 ns after its ECO stage, which sizes cells on the routed layout at
+  sign-off's maximum RC (one cell in this layout). The flow's own repairs
+  time wires on nominal RC, and the top has no such ECO stage
+  (`runs/rtl_mends.rst`).
 - **The 4.2 ns insertion limit** at DDR3-1333 is an assumption about the
   PHY's capture window (specification, *Speed grades*), to be confirmed
   against the PHY's timing at 666.67 MHz. The layout has 3.064 ns.
@@ -184,14 +226,12 @@ checked or modelled, and weaknesses found along the way.
   below the partition's own 5.853 ns; both grades clear both, but an
   integrator reading the top's model alone would not see the partition's
   limit (`runs/handoff_sdc.rst`).
-- **New mutant survivors.** The re-pipelining added one survivor in the
-  partition (104, the end of discarding one cycle late after a rewind) and
-  one in the top's draw (14, the neighbor's edge mask), both weaknesses of
-  the testbench, which was locked for this release. Both are listed with
-  their analysis (`runs/channel_mutants.rst`, `runs/top_mutants.rst`); the
-  better tests follow release 2.0. The partition's control score fell from
-  90% to 85% and the top's all-modules score from 96.7% to 93.3%, both
-  above their bars.
+- **Mutant survivors.** Four are left, each with the reason that no
+  interface rule sees it: the partition's neighbor-finder round-robin
+  pointer (106), and at the top a write-data queue register without reset
+  (19), a read context's exposure clear that a later copy always overwrites
+  (94) and a bank start that never meets a context grant (108). Scores:
+  partition 100% / 95%, top 96.7% / 90% (`runs/rtl_mends.rst`).
 - **DDR3-1333 mutants** run in the faster grade's whole runs of `make
   signoff`, not in CI, which has no room for their 72 CPU minutes
   (`runs/ci_time.rst`).
@@ -201,12 +241,26 @@ checked or modelled, and weaknesses found along the way.
   to 7.34 ns it counted 1 to 4 closes, against 16 to 32 for the DDR3-1333
   case. A latency change can make the 1,100 MT/s check fail without a fault
   of the design (`runs/bench_ddr3_1333.rst`).
-- **Bench gaps.** The channel's start_while_busy error (unreachable from
-  the host), the timing side of a one-domain reset (only the function is
-  simulated), and a dfi reset in the middle of a write phase are not
+- **Bench gaps.** The partition bench (`tb/rhe_channel_tb.sv`, runs
+  `done` and `raw`), which covers what the top's sequencer never asks of a
+  channel (refused starts, raw commands cycle by cycle), runs in sign-off's
+  coverage and mutation checks only, not in its bench check and not at a
+  release. The timing side of a one-domain reset (only the function is
+  simulated) and a dfi reset in the middle of a write phase are not
   covered. Exposure saturation is covered by `make bench-saturation`,
   outside sign-off and CI, at 1,100 MT/s only
   (`runs/exposure_saturation.rst`).
+- **Bench checks tighter or looser than the interface.** The device model
+  holds every command after an MRS to tMOD (12 nCK), MRS included, where
+  DDR3 allows tMRD (4 nCK) between two MRS; the design meets the 12. A read
+  restart after discarded beats must come exactly five cycles after the
+  last beat, the design's own latency, where the interface says only that
+  RDs restart once the last beat has returned. The device model lets a
+  REF be up to 40 cycles late after a raw command's hold or a REFRESH
+  write of 0, looser than the interface's bound for the latter. That bound,
+  and the lowest tREFI at which every phase ends, were checked in a
+  simulation of the partition outside the repository (46,506 and 3,336
+  cases), not by the project's benches.
 - **Size.** The partition synthesizes to 32,320 cells (4,888 flops)
   against the planned 17,000, and the top to 8,083 against 13,000. Neither
   was padded or cut. V = 4 is the only value inside the 4,900-flop scan
@@ -230,12 +284,14 @@ checked or modelled, and weaknesses found along the way.
 - **Reset check.** It runs without delays, so reset recovery, removal and
   glitches on the reset tree are left to the timing checks
   (`runs/reset_xcheck_top.rst`).
-- **CI time.** On an otherwise idle machine the clean-clone CI entry
-  (`.ci/run`, `make -j7 ci`) passed in 1,138 s (run `ci18`, commit
-  `ab0134b`, release 2.0 with records only), against 796 s before the
-  closure at 6.000 ns, whose layout stages CI now runs; the CI service
-  reported 901 s on `8fe4a50` (`runs/ci_time.rst`). With other jobs on
-  the machine it takes longer (2,080 s in `ci17`).
+- **CI time.** Not measured again on this commit. At release 2.0 the
+  clean-clone CI entry (`.ci/run`, `make -j7 ci`) passed in 1,138 s on an
+  otherwise idle machine (run `ci18`); this commit adds the partition
+  bench to the coverage and mutation runs and about 1 s of CPU to the
+  main bench (`runs/ci_time.rst`).
+- **Release and hand-off.** `make release` and `make handoff` were not run
+  on this commit; release 2.0's were (`runs/signoff.rst`,
+  `runs/handoff.rst`).
 - **Antennas across the partitions' edges.** The kit's antenna deck with
   its exemption for protection joined only on a higher metal taken out
   found no item in the top's GDS; it was run once outside make, is not a make
@@ -249,5 +305,6 @@ checked or modelled, and weaknesses found along the way.
   grade (`runs/handoff.rst`).
 - **RTL freeze** was declared at commit `42759a6`. Since then the RTL
   changed for the two faults of release 1.1 (`e5712a2`, `87ea9d9`) and for
-  the re-pipelining at 6.000 ns (`0b73a48`, `c108681`, `2f658dc`); two
-  other commits touched only assertion lines (`5b526dd`, `7b5ab3a`).
+  the re-pipelining at 6.000 ns (`0b73a48`, `c108681`, `2f658dc`), and for
+  the six faults of release 2.0 (`d4cc690`, `10c70f4`); two other commits
+  touched only assertion lines (`5b526dd`, `7b5ab3a`).
