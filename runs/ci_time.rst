@@ -459,3 +459,8 @@ minutes with 62 s to spare.
      - ``.ci/run`` (``make -j7 ci``)
      - otherwise idle
      - 1,138 s
+   * - ci19
+     - ``6a4b29c`` (the RTL mends and their records)
+     - ``.ci/run`` (``make -j7 ci``), clean clone, empty HOME
+     - otherwise idle, another machine than ci18's
+     - 678 s

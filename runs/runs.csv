@@ -164,3 +164,4 @@ signoff_call8,rhe_channel,signoff,0.750,,0.060,,0,661318,55.3,"make signoff THRE
 signoff_call8,rhe_channel_1333,signoff,0.088,,0.060,,0,661318,55.3,"same call; SIGNOFF PASS, 30 passed, at 36 min"
 signoff_call8,top,signoff,1.273,,0.043,,0,328773,,"same call; SIGNOFF PASS, 31 passed, at 63 min"
 signoff_call8,top_1333,signoff,0.039,,0.043,,0,328773,,"same call; SIGNOFF PASS, 31 passed, at 64 min; own checks stopped the call at 66.7 min on the top's dfi_clk skew with SRAM pins, 0.866 ns against 0.8; the checks after it passed when run by hand on the call's build"
+ci19,ci,ci,,,,,,,,"clean clone of 6a4b29c, empty HOME, idle machine; .ci/run passed in 678 s"

@@ -284,11 +284,10 @@ limits of what was checked or modelled, and weaknesses found along the way.
 - **Reset check.** It runs without delays, so reset recovery, removal and
   glitches on the reset tree are left to the timing checks
   (`runs/reset_xcheck_top.rst`).
-- **CI time.** Not measured again on this commit. At release 2.0 the
-  clean-clone CI entry (`.ci/run`, `make -j7 ci`) passed in 1,138 s on an
-  otherwise idle machine (run `ci18`); this commit adds the partition
-  bench to the coverage and mutation runs and about 1 s of CPU to the
-  main bench (`runs/ci_time.rst`).
+- **CI time.** The clean-clone CI entry (`.ci/run`, `make -j7 ci`) passed
+  in 678 s with an empty HOME on an otherwise idle machine (run `ci19`,
+  commit `6a4b29c`), against 1,138 s at release 2.0 on another machine
+  (`ci18`); the two machines are not compared further (`runs/ci_time.rst`).
 - **Release and hand-off.** `make release` and `make handoff` were not run
   on this commit; release 2.0's were (`runs/signoff.rst`,
   `runs/handoff.rst`).
