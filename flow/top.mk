@@ -69,7 +69,7 @@ $(eval $(call top_stage,scan_swap,$(TOP_BUILD)/floorplan.odb,scan_swap))
 $(eval $(call top_stage,global_place,$(TOP_BUILD)/scan_swap.odb,global_place))
 $(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb,scan_stitch))
 $(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb,detail_place))
-$(eval $(call top_stage,cts,$(TOP_BUILD)/detail_place.odb,cts,$(TOP_SHIFT_SDC)))
+$(eval $(call top_stage,cts,$(TOP_BUILD)/detail_place.odb,cts,$(TOP_SHIFT_SDC) $(TOP_PARTITION_SINKS)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/cts.odb,route,$(TOP_SHIFT_SDC)))
 $(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb,final,$(TOP_SHIFT_SDC) $(TOP_PARTITION_SINKS)))
 

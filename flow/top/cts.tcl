@@ -199,9 +199,9 @@ set_propagated_clock [all_clocks]
 # slack at the fast corner and move the clocks one buffer at a time: ahead of every branch that
 # carries only top sinks while some channel wants the top later, then behind each partition pin whose
 # channel wants the top earlier.
-proc dfi_offsets {} {
+proc dfi_holds {} {
   global partition_pins
-  set offsets {}
+  set holds {}
   foreach pin $partition_pins {
     set channel [string map {u_channel ch} [[$pin getInst] getName]]
     set output [find_timing_paths -to [get_ports ${channel}_dfi_*] -path_delay min -scenes fast -sort_by_slack]
@@ -209,6 +209,15 @@ proc dfi_offsets {} {
     set output [get_property [lindex $output 0] slack]
     set input [get_property [lindex $input 0] slack]
     puts [format "%s DFI hold at the fast corner: outputs %.3f, inputs %.3f" $channel $output $input]
+    dict set holds $pin [list $output $input]
+  }
+  return $holds
+}
+
+proc dfi_offsets {} {
+  set offsets {}
+  dict for {pin hold} [dfi_holds] {
+    lassign $hold output input
     dict set offsets $pin [expr {($output - $input) / 2}]
   }
   return $offsets
@@ -279,6 +288,74 @@ for {set step 0} {$step < $clock_trim_steps} {incr step} {
       break
     }
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Skew across the hierarchy
+# Centred windows put the top's own dfi sinks about 0.35 ns after the partition registers at the slow
+# corner, and each partition clocks its SRAMs about 0.5 ns before its registers, since their read paths
+# bind. So the earliest SRAM pin can lie further before the latest top sink than the skew target allows.
+# The estimate takes each partition's earliest SRAM pin from its own table behind the arrival at its
+# dfi_clk pin. While it is over the budget, the pin of the channel whose SRAM pin is earliest is delayed
+# a step, as long as that channel's DFI input hold keeps the floor after the step.
+set partition_sinks [read_partition_sinks $env(TOP_PARTITION_SINKS)]
+set inner_sram {}
+foreach sink [dict get $partition_sinks slow] {
+  lassign $sink kind name early late
+  if {$kind eq "macro"} {
+    lappend inner_sram [expr {($early + $late) / 2}]
+  }
+}
+if {![llength $inner_sram]} {
+  error "the partition's clock sinks name no SRAM clock pin"
+}
+set inner_sram [tcl::mathfunc::min {*}$inner_sram]
+set top_sinks {}
+foreach pin [all_registers -clock [get_clocks dfi_clk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] getName] eq $partition_master} {
+    continue
+  }
+  if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} {
+    continue
+  }
+  # A two-port SRAM of the result buffer has its other port on host_clk
+  if {[llength [pin_arrival $pin slow dfi_clk]]} {
+    lappend top_sinks $pin
+  }
+}
+
+proc midpoint {pin} {
+  set arrival [pin_arrival $pin slow dfi_clk]
+  if {![llength $arrival]} {
+    error "no dfi_clk arrival at [get_full_name $pin] at the slow corner"
+  }
+  expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}
+}
+
+for {set step 0} {$step < $clock_trim_steps} {incr step} {
+  set latest [tcl::mathfunc::max {*}[lmap pin $top_sinks {midpoint $pin}]]
+  set earliest {}
+  foreach pin $partition_pins {
+    lappend earliest [list $pin [expr {[midpoint [get_pins [[$pin getInst] getName]/dfi_clk]] + $inner_sram}]]
+  }
+  set earliest [lindex [lsort -real -index 1 $earliest] 0]
+  lassign $earliest pin sram
+  set skew [expr {$latest - $sram}]
+  set channel [[$pin getInst] getName]
+  puts [format "dfi_clk skew with SRAM pins at the slow corner: %.3f ns (latest top sink %.3f, %s SRAM %.3f)" \
+    $skew $latest $channel $sram]
+  if {$skew <= $clock_hierarchy_skew_budget} {
+    break
+  }
+  lassign [dict get [dfi_holds] $pin] output input
+  if {$input - $clock_trim_step < $clock_trim_input_hold_floor} {
+    puts [format "%s keeps its clock: its DFI input hold %.3f ns would fall below %.3f ns" \
+      $channel $input $clock_trim_input_hold_floor]
+    break
+  }
+  delay_clock [list $channel/dfi_clk]
   detailed_placement
   estimate_parasitics -placement
 }

@@ -46,24 +46,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # clock pin of the partition's own table is added to the arrival at that partition's dfi_clk pin,
 # early to early and late to late. The partition's table was taken with a buf_4 driving its clock
 # port, so its latencies hold for that slew at the pin and not for ours exactly.
-proc pin_arrival {pin corner clock} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-    return [list $early $late]
-  }
-  return {}
-}
-
-set partition_sinks {}
-set channel [open $env(TOP_PARTITION_SINKS)]
-gets $channel
-while {[gets $channel line] >= 0} {
-  lassign [split $line \t] clock corner kind pin early late
-  dict lappend partition_sinks $corner [list $kind $pin $early $late]
-}
-close $channel
+set partition_sinks [read_partition_sinks $env(TOP_PARTITION_SINKS)]
 
 set dfi_sinks [open $reports/clock_sinks_dfi.tsv w]
 set other_sinks [open $reports/clock_sinks_host_trace.tsv w]

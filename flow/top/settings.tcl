@@ -105,6 +105,13 @@ set clock_max_skew 0.30
 set clock_trim_buffer sg13g2_buf_4
 set clock_trim_step 0.055
 set clock_trim_steps 6
+# dfi_clk skew across the hierarchy, SRAM clock pins included, is held to 0.8 ns (specification, Clock
+# targets). The tree stage reads it on placement estimates, which gave 0.827 ns where the routed layout
+# of the same tree gave 0.866 ns (run top_mends_b), so it holds the estimate to 0.72 ns. A partition pin
+# is delayed for it only while its channel's DFI input hold at the fast corner stays at 0.06 ns or more
+# on the estimate, which sign-off read about 0.05 ns higher on every window of that layout.
+set clock_hierarchy_skew_budget 0.72
+set clock_trim_input_hold_floor 0.06
 
 # Post-tree repair
 # Hold repair into the SRAMs keeps 0.1 ns more in hand than elsewhere, which IHP SRAM inputs are
@@ -279,6 +286,33 @@ proc set_flow_margins {} {
   puts [format "scan port hold against %s (%.3f ns) and %s (%.3f ns)" [get_full_name $earliest] \
     [lindex $arrivals 0 0] [get_full_name $latest] [lindex $arrivals end 0]]
   set_mode func
+}
+
+# Early and late arrival of a clock's rising edge at a pin in one scene, or an empty list
+proc pin_arrival {pin scene clock} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# The partition's own clock sinks, {kind pin early late} by corner, from its table (flow/report_clock.py)
+proc read_partition_sinks {path} {
+  set sinks {}
+  set channel [open $path]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] clock corner kind pin early late
+    dict lappend sinks $corner [list $kind $pin $early $late]
+  }
+  close $channel
+  if {![dict exists $sinks slow] || ![dict exists $sinks fast]} {
+    error "$path has no sinks at the slow and the fast corner"
+  }
+  return $sinks
 }
 
 # Worst setup and hold slack of every scene, and of every clock in it, appended to a summary.
