@@ -31,7 +31,7 @@ set router {DRT-9890 {ANT-9312:in the LEF (rhe_channel/}}
 proc quiet_noise_cures {args} {
   set_signoff_parts -noise_cures 0
 }
-if {$stage in {cts route finish}} {
+if {$stage in {cts route eco finish}} {
   trace add execution read_db leave quiet_noise_cures
 }
 
@@ -57,6 +57,10 @@ switch $stage {
   }
   route {
     check_run -allow [concat $allowed $behind_tree $router] {placement power_grid routed route_violations antennas clocked}
+  }
+  eco {
+    check_run -allow [concat $allowed $behind_tree $router] \
+      {placement power_grid routed route_violations antennas clocked setup hold limits}
   }
   finish {
     check_run -allow [concat $allowed $behind_tree $router] \
