@@ -33,7 +33,7 @@ TOP_HOLD_SHARE := 0.10
 
 export TOP_BUILD TOP_NETLIST TOP_SDC TOP_PARTITION_VIEWS TOP_PARTITION_SINKS
 
-.PHONY: top-synth top-floorplan top-place top-views top-picture top-stamps top-cts top-route top-final top-targets
+.PHONY: top-synth top-floorplan top-place top-views top-picture top-stamps top-cts top-route top-eco top-final top-targets
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -42,6 +42,7 @@ top-views: $(TOP_VIEWS)
 top-picture: $(TOP_PICTURE)
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_ROUTE_PICTURE) \
   $(foreach corner,typ slow fast,$(TOP_BUILD)/final.$(corner).spef)
 
@@ -71,7 +72,15 @@ $(eval $(call top_stage,scan_stitch,$(TOP_BUILD)/global_place.odb,scan_stitch))
 $(eval $(call top_stage,detail_place,$(TOP_BUILD)/scan_stitch.odb,detail_place))
 $(eval $(call top_stage,cts,$(TOP_BUILD)/detail_place.odb,cts,$(TOP_SHIFT_SDC) $(TOP_PARTITION_SINKS)))
 $(eval $(call top_stage,route,$(TOP_BUILD)/cts.odb,route,$(TOP_SHIFT_SDC)))
-$(eval $(call top_stage,finish,$(TOP_BUILD)/route.odb,final,$(TOP_SHIFT_SDC) $(TOP_PARTITION_SINKS)))
+$(eval $(call top_stage,eco,$(TOP_BUILD)/route.odb,eco,$(TOP_SHIFT_SDC) $(TOP_BUILD)/route.slow.spef))
+$(eval $(call top_stage,finish,$(TOP_BUILD)/eco.odb,final,$(TOP_SHIFT_SDC) $(TOP_PARTITION_SINKS)))
+
+# The ECO stage times setup on the routed layout at sign-off's maximum RC
+$(TOP_BUILD)/route.typ.spef $(TOP_BUILD)/route.slow.spef $(TOP_BUILD)/route.fast.spef &: \
+  $(TOP_BUILD)/route.odb flow/corner_spef.tcl
+	CORNER_SPEF_SETTINGS=$(TOP_SETTINGS) CORNER_SPEF_DEF=$(TOP_BUILD)/route.def CORNER_SPEF_PREFIX=$(TOP_BUILD)/route \
+	  openroad -no_splash -threads $(TOP_THREADS) -exit flow/corner_spef.tcl > $(TOP_BUILD)/corner_spef_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/corner_spef_route.log; exit 1; }
 
 # The finish stage writes these beside final.odb
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \

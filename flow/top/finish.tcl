@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/settings.tcl
 
-open_stage route {slow fast}
+open_stage eco {slow fast}
 set_flow_margins
 set reports $build_dir/reports
 file mkdir $reports

@@ -118,6 +118,8 @@ set clock_trim_input_hold_floor 0.06
 # known to need at sign-off.
 set post_tree_setup_margin 0.05
 set route_setup_margin 0.0
+# The ECO stage on the routed layout sizes cells until setup at sign-off's maximum RC keeps this much.
+set eco_setup_margin 0.03
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set shift_sdc_file constraints/turriff_rhe.shift.sdc
@@ -195,7 +197,7 @@ proc open_stage {stage {corners slow}} {
   } else {
     set ::clock_tree_built 1
     define_modes $corners
-    if {$stage in {route final}} {
+    if {$stage in {route eco final}} {
       extract_stage $stage
     } else {
       estimate_parasitics -placement
