@@ -1273,9 +1273,9 @@ Measured at each grade
 
 Both levels were closed at 6.000 ns and built once, and all four sign-off
 configurations judged those layouts in one ``make signoff`` call
-(``signoff_call8``, ``runs/signoff.rst``). The figures of that call:
+(``signoff_call9``, ``runs/signoff.rst``). The figures of that call:
 
-.. list-table:: Measured at each grade, signoff_call8
+.. list-table:: Measured at each grade, signoff_call9
    :header-rows: 1
 
    * - Figure
@@ -1286,18 +1286,18 @@ configurations judged those layouts in one ``make signoff`` call
    * - Setup slack, slow corner
      - +0.750 ns
      - +0.088 ns
-     - +1.273 ns
-     - +0.039 ns
+     - +1.292 ns
+     - +0.058 ns
    * - Hold slack, fast corner
      - +0.060 ns
      - +0.060 ns
-     - +0.043 ns
-     - +0.043 ns
+     - +0.051 ns
+     - +0.051 ns
    * - Power, typical corner, workload
      - 28.45 mW
      - 33.36 mW
-     - 142.18 mW
-     - 165.33 mW
+     - 142.22 mW
+     - 165.37 mW
    * - Static IR drop, worst net
      - 0.060%
      - 0.072%
@@ -1310,10 +1310,10 @@ configurations judged those layouts in one ``make signoff`` call
      - 533
 
 The clock trees, areas and layout figures are those of the one layout:
-dfi_clk insertion 1.557 ns in the partition and 3.176 ns across the
+dfi_clk insertion 1.557 ns in the partition and 3.167 ns across the
 hierarchy (4.2 ns allowed at DDR3-1333), skew with SRAM pins 0.490 ns in
-the partition and 0.866 ns across the hierarchy, over its 0.8 ns, hold
-repair 0.63% and 3.11% of the cell area, and the partition at 55.3%
+the partition and 0.719 ns across the hierarchy (0.8 ns allowed), hold
+repair 0.63% and 2.90% of the cell area, and the partition at 55.3%
 utilization with its spares, in release 1.1's outline.
 
 

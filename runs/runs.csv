@@ -167,3 +167,7 @@ signoff_call8,top_1333,signoff,0.039,,0.043,,0,328773,,"same call; SIGNOFF PASS,
 ci19,ci,ci,,,,,,,,"clean clone of 6a4b29c, empty HOME, idle machine; .ci/run passed in 678 s"
 top_skew_a,top,final,-0.023,,,0,0,328120,,"skew-bound clock trims at the partition pins (one buffer each); dfi_clk skew with SRAM pins 0.719 ns (was 0.866); sign-off slack at 6.000 ns -0.023 ns at 4 endpoints (command FIFO read pointer into cfg_req_wdata), at 7.272 ns passed; hold repair 2.91%"
 top_skew_b,top,final,0.058,,0.051,0,0,328094,,"ECO stage on the routed top at maximum RC, 6 cells sized, 11 nets routed again; sign-off slack at 6.000 ns +0.058, at 7.272 ns +1.292; skew 0.719 ns; hold repair 2.90%"
+signoff_call9,rhe_channel,signoff,0.750,,0.060,,0,661318,55.3,"clean clone of 9671280, make signoff THREADS=14; SIGNOFF PASS, 30 passed, at 43 min"
+signoff_call9,rhe_channel_1333,signoff,0.088,,0.060,,0,661318,55.3,"same call; SIGNOFF PASS, 30 passed, at 42 min"
+signoff_call9,top,signoff,1.292,,0.051,,0,328094,,"same call; SIGNOFF PASS, 31 passed, at 72 min"
+signoff_call9,top_1333,signoff,0.058,,0.051,,0,328094,,"same call; SIGNOFF PASS, 31 passed, at 73 min; every own check passed (dfi_clk skew with SRAM pins 0.719 ns), make ended with 0 at 76.6 min"

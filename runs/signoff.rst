@@ -1,11 +1,73 @@
 Sign-off runs
 =============
 
-The RTL mends after release 2.0 (``runs/rtl_mends.rst``) are judged by the
-call ``signoff_call8`` at commit ``1374970``: SIGNOFF PASS on all four
-configurations, and every own check passed but one, the top's dfi_clk skew
-with SRAM pins across the hierarchy (next section). Release 2.0 itself rests
-on ``signoff_call7``, described below.
+The design as it stands is judged by the call ``signoff_call9`` at commit
+``9671280``: SIGNOFF PASS on all four configurations and every own check
+passed, the top's dfi_clk skew with SRAM pins across the hierarchy
+included (next section). The call before it, ``signoff_call8`` at
+``1374970``, judged the RTL mends after release 2.0
+(``runs/rtl_mends.rst``) and missed that skew target. Release 2.0 itself
+rests on ``signoff_call7``, described below.
+
+The top's skew mend: signoff_call9
+----------------------------------
+
+One ``make signoff THREADS=14`` call from a clean clone of ``9671280`` with
+an empty build folder, started at 05:42 and ended by make with exit status
+0 at 76.6 minutes (4,597 s). Against ``signoff_call8`` only the top's
+layout changed: the tree stage now holds the skew with SRAM pins, and an
+ECO stage on the routed top repairs setup at sign-off's maximum RC
+(``runs/top_skew.rst``, runs top_skew_a and top_skew_b). Both levels were
+built again to GDS in the call, and its final DEFs equal the main build's
+byte for byte. Before it, the figure checks of both top configurations were
+run with ``--record`` on the main build (bench, size, placement, routing,
+power, slack, constrained, exceptions, sdc; all passed).
+
+::
+
+    SIGNOFF PASS rhe_channel_1333: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rhe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS turriff_rhe: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS turriff_rhe_1333: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partitions' runs ended at 42 and 43 minutes, the tops' at 72 and 73.
+Setup / hold: partition +0.750 / +0.060 ns at 7.272 ns and +0.088 / +0.060
+ns at 6.000 ns, as in ``signoff_call8``; top +1.292 / +0.051 ns and
++0.058 / +0.051 ns. Power at the typical corner with the bench workload
+28.45, 33.36, 142.22 and 165.37 mW; static IR drop 0.060%, 0.072%, 0.663%
+and 0.772%. The own checks, in the call's order, all passed:
+
+- scan shift of all 5 partition chains (at most 989 flops) and of the 24
+  chains through the top (4 top chains of at most 733), 0 mismatches;
+- the four-state reset check of the top RTL, the partition netlist and the
+  top netlist with the partitions' netlists inside (22,707 registers, 0
+  not reset at each release of a reset);
+- the partition's targets: dfi_clk insertion 1.557 ns, skew with SRAM pins
+  0.490 ns, hold repair 0.63%, grid, spares, outline and pins;
+- the top's targets::
+
+      dfi_clk    fast    21764      1.371  0.116      0.258  1.048-1.280  met (latest u_merge.in_data[189]$_DFF_PP0_/CLK)
+      dfi_clk    slow    21764      3.167  0.388      0.719  2.297-2.969  met (latest u_merge.entry[3][1][51]$_DFFE_PP0P_/CLK)
+      limits: insertion 4.200 ns, skew 0.800 ns
+
+  host_clk and trace_clk insertion 1.172 / 1.776 ns and skew 0.068 /
+  0.037 ns at the slow corner, hold repair 2.90% (797 cells, 9,526 um2),
+  grid, spares (200 in 10 clusters), the row of partitions and SRAMs;
+- SRAM pin timing: read data +0.219 ns at 6.000 ns and +1.453 ns at
+  7.272 ns (slow), worst SRAM input hold +0.124 ns (fast); the spoiled run
+  at 5.700 ns failed as it must, at -0.081 ns;
+- flat timing across the hierarchy at both grades, four sessions each
+  (func and shift, slow and fast): dfi_clk setup +0.058 ns at 6.000 ns and
+  +1.292 ns at 7.272 ns; DFI hold at the fast corner +0.054 ns on the
+  inputs (ch2_dfi_rddata[5] into u_channel2) and +0.159 ns on the outputs,
+  against +0.254 and +0.411 ns in ``signoff_call8``. The skew step took
+  that hold from the inputs by design (``runs/top_skew.rst``).
+
+The call left two generated files changed in its clone,
+``signoff/turriff_rhe.partition_power.toml`` and its DDR3-1333 twin: only
+their comment line, which now names the partitions' PASS runs where the
+committed copies named PARTIAL runs; the power values are equal. The
+copies from the call are committed after it.
 
 The RTL mends: signoff_call8
 ----------------------------
@@ -41,8 +103,9 @@ The rest were then run by hand in the call's clone on its build, in the
 call's order: the top's host_clk and trace_clk targets (1.171 / 1.789 ns,
 0.066 / 0.035 ns), hold-repair area (3.11%), grid and spares (pass),
 ``make channel-sram-timing channel-sram-timing-spoiled`` (read data +0.219
-ns at 6.000 ns and +1.453 ns at 7.272 ns, worst SRAM input hold +0.140 ns;
-the spoiled run failed as it must, at -0.081 ns), and ``make flat-timing``
+ns at 6.000 ns and +1.453 ns at 7.272 ns, worst SRAM input hold +0.124 ns
+at the hammer list's write data, where this record first gave +0.140 ns,
+the worst address pin; the spoiled run failed as it must, at -0.081 ns), and ``make flat-timing``
 at both grades (pass in all four sessions; dfi_clk setup +0.038 and +1.272
 ns, DFI hold +0.254 ns in and +0.411 ns out).
 

@@ -14,29 +14,29 @@ dfi_clk at 166.67 MHz (6.000 ns).
 
 ![Routed channel partition](runs/rhe_channel_route.png)
 
-**Status: SIGNOFF PASS on both levels at both grades at commit
-`1374970`; one own target is missed, so the design is not signed off in
-full.** Six faults of release 2.0's RTL are mended (see [Known faults of
-release 2.0](#known-faults-of-release-20) and `runs/rtl_mends.rst`), and
-both levels were laid out again at 6.000 ns in release 1.1's outline and
-pins. One `make signoff THREADS=14` call from a clean clone of `1374970`
-with an empty build folder, `signoff_call8`, gave SIGNOFF PASS on all four
-configurations (the partitions at 36 and 37 minutes, the tops at 63 and
-64). Its own checks then passed until the top's dfi_clk skew with SRAM
-pins across the hierarchy, 0.866 ns against 0.8 ns at the slow corner,
-where the call stopped at 66.7 minutes (listed in `signoff/pending`). The
-own checks after it (SRAM pin timing at both grades with its spoiled run,
-flat timing at both grades) were run by hand on the call's build and
-passed (`runs/signoff.rst`). `make release` and `make handoff` were not run
-on this commit, so release 2.0 (commit `8fe4a50`) stays the last release and
-the delivered views described below are release 2.0's. Later commits change
-records and documents only. What is still open is listed under [Open
-items](#open-items).
+**Status: signed off on both levels at both grades at commit `9671280`:
+SIGNOFF PASS on all four configurations, and every own target met.** Six
+faults of release 2.0's RTL are mended (see [Known faults of release
+2.0](#known-faults-of-release-20) and `runs/rtl_mends.rst`), and both levels
+were laid out again at 6.000 ns in release 1.1's outline and pins. The
+first call on those layouts, `signoff_call8`, missed one own target, the
+top's dfi_clk skew with SRAM pins across the hierarchy (0.866 ns against
+0.8 ns). The top's clock tree stage now holds that skew, and a new ECO stage
+on the routed top repairs setup at sign-off's maximum RC
+(`runs/top_skew.rst`). One `make signoff THREADS=14` call from a clean clone
+of `9671280` with an empty build folder, `signoff_call9`, then gave SIGNOFF
+PASS on all four configurations (the partitions at 42 and 43 minutes, the
+tops at 72 and 73), and all own checks passed; make ended with exit status
+0 at 76.6 minutes (`runs/signoff.rst`). `signoff/pending` is empty. The
+release bars (`make release`) and the hand-off (`make handoff`) on that
+call's build are described under [Release 3.0](#release-30). Later commits
+change records and documents only. What is still open is listed under
+[Open items](#open-items).
 
 | Grade | Configuration, partition | Configuration, top | dfi_clk | Status |
 |---|---|---|---|---|
-| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | SIGNOFF PASS (`signoff_call8`); top clock skew target missed |
-| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | SIGNOFF PASS (`signoff_call8`); top clock skew target missed |
+| 1,100 MT/s | `rhe_channel` | `turriff_rhe` | 7.272 ns | SIGNOFF PASS (`signoff_call9`), own targets met |
+| DDR3-1333 | `rhe_channel_1333` | `turriff_rhe_1333` | 6.000 ns | SIGNOFF PASS (`signoff_call9`), own targets met |
 
 The integration notes (`doc/integration.rst`, section *Choosing the speed
 grade*) say which delivered constraint files belong to each grade. The
@@ -44,7 +44,7 @@ layouts, views and GDS are the same for both.
 
 ## Targets and measured results
 
-Every figure comes from the call `signoff_call8` (`runs/signoff.rst`): its
+Every figure comes from the call `signoff_call9` (`runs/signoff.rst`): its
 four sign-off runs and the own checks that it ran on the same layouts.
 Where one figure serves both grades (hold, clocks, area, layout rules), it
 stands in both columns.
@@ -52,22 +52,22 @@ stands in both columns.
 | Target (requirements) | Limit | Partition, 1,100 MT/s | Partition, DDR3-1333 | Top, 1,100 MT/s | Top, DDR3-1333 | Source |
 |---|---|---|---|---|---|---|
 | dfi_clk period, setup uncertainty | 7.272 / 6.000 ns, 3% | 7.272 ns, 0.218 ns | 6.000 ns, 0.180 ns | 7.272 ns, 0.218 ns | 6.000 ns, 0.180 ns | grade files |
-| Setup at slow corner, 5% OCV | >= 0 | +0.750 ns | +0.088 ns | +1.273 ns | +0.039 ns | sign-off slack |
-| Hold, every corner, func and shift | >= 0 | +0.060 ns | +0.060 ns | +0.043 ns | +0.043 ns | sign-off slack |
-| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | | pass, 4 sessions: dfi_clk setup +1.272 ns, DFI hold +0.254 ns in, +0.411 ns out | pass, 4 sessions: dfi_clk setup +0.038 ns, DFI hold +0.254 ns in, +0.411 ns out | `make flat-timing` |
+| Setup at slow corner, 5% OCV | >= 0 | +0.750 ns | +0.088 ns | +1.292 ns | +0.058 ns | sign-off slack |
+| Hold, every corner, func and shift | >= 0 | +0.060 ns | +0.060 ns | +0.051 ns | +0.051 ns | sign-off slack |
+| Flat timing across the hierarchy, both modes, slow and fast | >= 0 | | | pass, 4 sessions: dfi_clk setup +1.292 ns, DFI hold +0.054 ns in, +0.159 ns out | pass, 4 sessions: dfi_clk setup +0.058 ns, DFI hold +0.054 ns in, +0.159 ns out | `make flat-timing` |
 | DFI budgets 3.3 ns out, 2.9 ns in; host 5.0 ns; pass-through 4.4 ns | as stated | pass | pass | pass | pass | sign-off sdc, slack |
-| SRAM pins: setup slow, hold fast | >= 0 | read data +1.453 ns, hold +0.140 ns | read data +0.219 ns, hold +0.140 ns | | | `make channel-sram-timing` |
-| dfi_clk insertion to every sink | 5.1 / 4.2 ns | 1.557 ns (partition alone) | 1.557 ns | 3.176 ns | 3.176 ns | `flow/report_clock.py` |
-| dfi_clk skew with SRAM pins, partition / hierarchy | 0.6 / 0.8 ns | 0.490 ns | 0.490 ns | **0.866 ns, missed** (signoff/pending) | **0.866 ns, missed** | same |
-| host_clk, trace_clk insertion and skew | 3.0, 0.5 ns | | | 1.171 / 1.789 ns, 0.066 / 0.035 ns | the same | same |
-| Hold-repair cells | 10% of cell area | 0.63% | 0.63% | 3.11% | 3.11% | `flow/report_hold_area.py` |
+| SRAM pins: setup slow, hold fast | >= 0 | read data +1.453 ns, hold +0.124 ns | read data +0.219 ns, hold +0.124 ns | | | `make channel-sram-timing` |
+| dfi_clk insertion to every sink | 5.1 / 4.2 ns | 1.557 ns (partition alone) | 1.557 ns | 3.167 ns | 3.167 ns | `flow/report_clock.py` |
+| dfi_clk skew with SRAM pins, partition / hierarchy | 0.6 / 0.8 ns | 0.490 ns | 0.490 ns | 0.719 ns | 0.719 ns | same |
+| host_clk, trace_clk insertion and skew | 3.0, 0.5 ns | | | 1.172 / 1.776 ns, 0.068 / 0.037 ns | the same | same |
+| Hold-repair cells | 10% of cell area | 0.63% | 0.63% | 2.90% | 2.90% | `flow/report_hold_area.py` |
 | Outline and pins | release 1.1's | equal, 554 pins | equal | 4416.48 x 2003.40 um | the same | `flow/pin_table.py`, `flow/check_floorplan.py` |
 | Outline goals (die area) | 1,660,000 / 8,860,000 um2 | 1,657,520 um2 | 1,657,520 um2 | 8,847,976 um2 | 8,847,976 um2 | sign-off goals |
 | Utilization of the partition core | reported | 55.3% with spares | 55.3% | | | sign-off placement |
 | Partitions in a row on the south edge, channels | <= 40 um | | | 39.84 um | 39.84 um | `flow/check_floorplan.py` |
 | Scan chains | 5 / 4, <= 1,000 flops | 5 chains, at most 989 | 5 chains, at most 989 | 4 chains, at most 733, 2 lockup latches | the same | `make scan-shift` |
 | Static IR drop (typical corner, bench workload) | 1.0% / 1.5% | 0.060% | 0.072% | 0.663% | 0.772% | sign-off ir |
-| Power, typical corner, bench workload | | 28.45 mW | 33.36 mW | 142.18 mW | 165.33 mW | sign-off power |
+| Power, typical corner, bench workload | | 28.45 mW | 33.36 mW | 142.22 mW | 165.37 mW | sign-off power |
 | Sustained activates per 1,000 DFI cycles | 571 / 533 | | | 571 | 533 | sign-off goals, bench run `workload` |
 | DRC, LVS | clean | pass | pass | pass | pass | sign-off drc, lvs |
 | Cells at synthesis | plan 17,000 / 13,000 | 32,597 (4,944 flops) | 32,597 | 10,298 (2,931 flops) | 10,298 | sign-off size |
@@ -186,7 +186,7 @@ outside CI).
 | Command | What it does |
 |---|---|
 | `make -j7 ci` | The test command that CI runs (`.ci/run`) on 15 cores: lock, design and bench of all four configurations (both levels at both grades), coverage at both grades, mutants at 1,100 MT/s, each a sign-off run of its own; the partition through global placement, equivalence of that netlist, early constraint checks of both levels at both grades, floorplan and scan rules |
-| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns (the partition with an ECO stage on its routed layout), then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call8` gave SIGNOFF PASS on all four in 64 minutes and stopped at the top's clock skew target at 66.7 (the default is `THREADS=4`) |
+| `make signoff THREADS=14` | Both levels from a clean checkout to GDS at 6.000 ns (each with an ECO stage on its routed layout), then `signoff run` on all four configurations (each grade's partition and then its top, the two grades side by side on half of `THREADS` each), and the own checks at both grades; `signoff_call9` passed in 76.6 minutes (the default is `THREADS=4`) |
 | `make signoff-1100`, `make signoff-1333` | The whole runs of one grade on the same layouts, with the partition's power written into that grade's top IR model in between |
 | `make -j4 release THREADS=3` | `signoff run --release` on all four configurations of the build that `make signoff` made, each into `build/release/` |
 | `make handoff` | The hand-off views of both levels into `build/handoff/`, with the constraints of each grade and a manifest, checked against the layouts and the sign-off runs (`runs/handoff.rst`, `runs/handoff_sdc.rst`) |
@@ -199,29 +199,28 @@ outside CI).
 
 ## Open items
 
-`signoff/pending` lists one miss of an own check. The items below it are
-limits of what was checked or modelled, and weaknesses found along the way.
+`signoff/pending` is empty. The items below are limits of what was checked
+or modelled, and weaknesses found along the way.
 
-- **dfi_clk skew with SRAM pins across the hierarchy: 0.866 ns against
-  0.8 ns** at the slow corner (`flow/report_clock.py`, signoff_call8's
-  layout; 0.661 ns at release 2.0). The top's own dfi sinks come at 2.60 to
-  3.18 ns, after the partition registers (2.37 to 2.92 ns), because the
-  tree balances them against the partition views and two DFI hold trims
-  then delay every top branch; the partitions' SRAM read clocks run up to
-  0.49 ns ahead of their registers by design. The top now has 2,931 flops
-  against 2,423, most of them in the four-entry flip FIFOs. Not mended in
-  this layout; setup and hold pass at every corner with this skew.
+- **DFI input hold at the fast corner.** The skew target across the
+  hierarchy is met by delaying each partition's clock pin one buffer
+  (`runs/top_skew.rst`), which moves each channel's DFI hold window toward
+  the outputs. The inputs keep +0.077 ns at sign-off and +0.054 ns in flat
+  timing (against +0.144 and +0.254 ns before), the outputs +0.212 and
+  +0.159 ns. Both are met with the 50 ps hold uncertainty included, but
+  this is now the tightest hold of the top. More DFI hold margin inside the
+  partition, or SRAM read clocks less early there, would give it back.
 - **Setup margin at DDR3-1333.** The top passes at 6.000 ns with
-  +0.039 ns, and flat timing across the hierarchy with +0.038 ns: a command
-  FIFO read pointer into the sequencer, through two delay cells that hold
-  repair placed on a path shared with a short one. The partition has
-  +0.088 ns after its ECO stage, which sizes cells on the routed layout at
-  sign-off's maximum RC (one cell in this layout). The flow's own repairs
-  time wires on nominal RC, and the top has no such ECO stage
-  (`runs/rtl_mends.rst`).
+  +0.058 ns, and flat timing across the hierarchy with +0.058 ns: a command
+  FIFO read pointer into the sequencer, whose read word carries a chain of
+  delay cells that hold repair placed for the shift mode on a path shared
+  with the setup path. The flow's repairs time wires on nominal RC; both
+  levels now end with an ECO stage that sizes cells on the routed layout at
+  sign-off's maximum RC (one cell in the partition, six at the top).
 - **The 4.2 ns insertion limit** at DDR3-1333 is an assumption about the
   PHY's capture window (specification, *Speed grades*), to be confirmed
-  against the PHY's timing at 666.67 MHz. The layout has 3.064 ns.
+  against the PHY's timing at 666.67 MHz. The layout has 3.167 ns
+  (`signoff_call9`).
 - **The top's Liberty model** gives dfi_clk a minimum period of 5.480 ns,
   below the partition's own 5.853 ns; both grades clear both, but an
   integrator reading the top's model alone would not see the partition's
