@@ -171,3 +171,5 @@ signoff_call9,rhe_channel,signoff,0.750,,0.060,,0,661318,55.3,"clean clone of 96
 signoff_call9,rhe_channel_1333,signoff,0.088,,0.060,,0,661318,55.3,"same call; SIGNOFF PASS, 30 passed, at 42 min"
 signoff_call9,top,signoff,1.292,,0.051,,0,328094,,"same call; SIGNOFF PASS, 31 passed, at 72 min"
 signoff_call9,top_1333,signoff,0.058,,0.051,,0,328094,,"same call; SIGNOFF PASS, 31 passed, at 73 min; every own check passed (dfi_clk skew with SRAM pins 0.719 ns), make ended with 0 at 76.6 min"
+release3,all,release,,,,,,,,"make -j4 release THREADS=3 on signoff_call9's build at 9671280: SIGNOFF PASS with --release on all four configurations, 3352 s"
+handoff3,all,handoff,,,,,,,,"make handoff on signoff_call9's build: pins, models against flat timing (worst 10.2 ps), delivered SDC against sign-off (0.000156 ns), spoiled inputs failing; 497 s"

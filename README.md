@@ -28,8 +28,8 @@ of `9671280` with an empty build folder, `signoff_call9`, then gave SIGNOFF
 PASS on all four configurations (the partitions at 42 and 43 minutes, the
 tops at 72 and 73), and all own checks passed; make ended with exit status
 0 at 76.6 minutes (`runs/signoff.rst`). `signoff/pending` is empty. The
-release bars (`make release`) and the hand-off (`make handoff`) on that
-call's build are described under [Release 3.0](#release-30). Later commits
+release bars (`make release`) and the hand-off (`make handoff`) passed on
+that call's build: this is [Release 3.0](#release-30). Later commits
 change records and documents only. What is still open is listed under
 [Open items](#open-items).
 
@@ -75,6 +75,35 @@ stands in both columns.
 | Mutants: all / control | 85% / 70% | 100% / 95% | 100% / 95% | 96.7% / 90% | 96.7% / 90% | sign-off mutants |
 | Gate-level simulation | every run, four starts | 24 of 24 | 24 of 24 | 24 of 24 | 24 of 24 | sign-off gatesim |
 | Four-state reset check | no control output unknown | pass | | pass | | `make reset-xcheck` |
+
+## Release 3.0
+
+Release 3.0 is commit `9671280`, the commit of `signoff_call9`. On that
+call's build, with nothing rebuilt, `make -j4 release THREADS=3` gave
+SIGNOFF PASS with `--release` on all four configurations (56 minutes), and
+`make handoff` passed its checks (8 minutes): the abstracts' pins against
+the DEFs (554 and 1,881 pins), the top's models against flat timing at
+every corner (worst difference 10.2 ps, tolerance 20 ps), and the delivered
+SDC files against the call's sign-off runs (largest difference 0.000156 ns,
+tolerance 0.010 ns), each spoiled input failing (`runs/signoff.rst`). Each
+release run notes that the kit's extra DRC rules were not run, as for any
+release of over 10,000 cells. The manifests name `9671280` with uncommitted
+changes: the two partition power tables' comment line, which the call
+rewrote and which is committed in the next commit.
+
+| Change | Release 2.0 (`signoff_call7`) | Release 3.0 (`signoff_call9`) |
+|---|---|---|
+| RTL | release 2.0's | the six faults below mended (`d4cc690`, `10c70f4`) |
+| Partition flops, cells at synthesis | 4,888, 32,320 | 4,944, 32,597 |
+| Top flops, cells at synthesis | 2,423, 8,083 | 2,931, 10,298 |
+| Partition setup at 7.272 ns / 6.000 ns | +0.937 / +0.053 ns | +0.750 / +0.088 ns |
+| Top setup at 7.272 ns / 6.000 ns | +1.642 / +0.408 ns | +1.292 / +0.058 ns |
+| Hold, partition / top | +0.054 / +0.050 ns | +0.060 / +0.051 ns |
+| dfi_clk skew with SRAM pins, partition / hierarchy | 0.407 / 0.661 ns | 0.490 / 0.719 ns |
+| Hold-repair area, partition / top | 0.61% / 2.22% | 0.63% / 2.90% |
+| Partition utilization | 54.4% with spares | 55.3% with spares |
+| Layout flow | | ECO stage on the routed layout of each level (setup at sign-off's maximum RC, by sizing); the top's tree stage holds the skew with SRAM pins |
+| `make signoff` | 134.4 min at `THREADS=14` | 76.6 min at `THREADS=14` |
 
 ## Release 2.0
 
