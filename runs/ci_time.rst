@@ -464,3 +464,8 @@ minutes with 62 s to spare.
      - ``.ci/run`` (``make -j7 ci``), clean clone, empty HOME
      - otherwise idle, another machine than ci18's
      - 678 s
+   * - ci20
+     - ``38658de`` (release 3.0 and records)
+     - ``.ci/run`` (``make -j7 ci``), clean clone, empty HOME
+     - otherwise idle
+     - 673 s

@@ -173,3 +173,4 @@ signoff_call9,top,signoff,1.292,,0.051,,0,328094,,"same call; SIGNOFF PASS, 31 p
 signoff_call9,top_1333,signoff,0.058,,0.051,,0,328094,,"same call; SIGNOFF PASS, 31 passed, at 73 min; every own check passed (dfi_clk skew with SRAM pins 0.719 ns), make ended with 0 at 76.6 min"
 release3,all,release,,,,,,,,"make -j4 release THREADS=3 on signoff_call9's build at 9671280: SIGNOFF PASS with --release on all four configurations, 3352 s"
 handoff3,all,handoff,,,,,,,,"make handoff on signoff_call9's build: pins, models against flat timing (worst 10.2 ps), delivered SDC against sign-off (0.000156 ns), spoiled inputs failing; 497 s"
+ci20,ci,ci,,,,,,,,"clean clone of 38658de, empty HOME, idle machine; .ci/run passed in 673 s"
