@@ -232,7 +232,7 @@ so a request takes two cycles to cross, and the interfaces use credits.
    * - phase_done
      - out
      - 1
-     - One-cycle pulse for each phase end, refused start or refused load. When two fall in one cycle, it is high in that cycle and the next. The last PRE of a hammer or read phase can reach the DFI port one cycle after the pulse.
+     - One-cycle pulse for each phase end, refused start or refused load. When two fall in one cycle, it is high in that cycle and the next. The last PRE of a phase can reach the DFI port one cycle after the pulse.
    * - flip_valid, flip_data
      - out
      - 1, 64

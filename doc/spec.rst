@@ -8,8 +8,8 @@ the block. A channel hammers chosen victim rows as fast as tFAW allows,
 counts every activation of a victim's neighbors, reads the victim back and
 logs every flipped bit together with that count. The host loads lists and
 registers and starts phases through an in-band packet stream, and reads the
-merged flip records back from a result buffer. A faster speed grade at
-DDR3-1333 is in preparation on the same layouts (see `Speed grades`_).
+merged flip records back from a result buffer. A faster speed grade,
+DDR3-1333, runs on the same layouts (see `Speed grades`_).
 
 The RTL is frozen at commit ``42759a6``. Later RTL changes need a reason
 from a report, a review or a failing test. Five have been made since. The
@@ -503,8 +503,10 @@ Flop budget
 ~~~~~~~~~~~
 
 Every flop is a scan flop, and each partition has five chains of at most
-1,000 flops. The partition is kept at or below 4,900 flops, 100 under
-what five chains hold. The estimate by unit is:
+1,000 flops, so the partition's flop budget is the 5,000 that five chains
+hold. The plan kept the partition at or below 4,900 flops, 100 under that;
+the count now is 4,944 (see `Flops and chains`_). The estimate by unit
+is:
 
 .. list-table:: Partition flops, estimate
    :header-rows: 1
@@ -530,13 +532,13 @@ what five chains hold. The estimate by unit is:
    * - Total
      - 3,600 + 296 V
 
-With V = 4 this gives 3,600 + 1,184 = 4,784 flops, 116 under the budget.
-With V = 5 it gives 5,080, which is over both the budget and the chains'
-capacity, so V = 5 is possible only if the fixed part comes in at or below
-4,900 - 1,480 = 3,420 flops, 5% under the estimate. V is therefore planned
-at 4 and raised to 5 only on the measured count. The top keeps at or below
-3,900 flops in four chains, with the 194 trace flops sharing a chain with
-host flops.
+With V = 4 this gives 3,600 + 1,184 = 4,784 flops, 116 under the plan's
+4,900. With V = 5 it gives 5,080, which is over both the plan and the
+chains' capacity, so V = 5 is possible only if the fixed part comes in at
+or below 4,900 - 1,480 = 3,420 flops, 5% under the estimate. V is
+therefore planned at 4 and raised to 5 only on the measured count. The top
+keeps at or below 3,900 flops in four chains, with the 194 trace flops
+sharing a chain with host flops.
 
 The first synthesis (run channel_first_place) came well over this budget
 at V = 4, and the chains did not fit. We restructured the RTL without
@@ -575,16 +577,17 @@ cutting any function:
      - 8,101 and 2,423
      - top_place_views
 
-V = 4 is the only value that fits. The 4,861 flops leave 39 under the
-budget, while each further victim per bank adds 8 x 38 = 304 flops (valid,
-17-bit physical row and 20-bit exposure, one bit more than the estimate
-above counts). V = 5 would need 5,165 flops, more than five chains hold.
+V = 4 is the only value that fits. The restructured 4,861 flops were 39
+under the plan's 4,900, and each further victim per bank adds 8 x 38 = 304
+flops (valid, 17-bit physical row and 20-bit exposure, one bit more than
+the estimate above counts), so V = 5 needed 5,165 flops, more than five
+chains hold.
 
-The cell counts are far from the plan. The partition has about 31,700
-cells against the planned 17,000. It stays under its locked ceiling of
-34,000 cells, and synthesis may reach 1.5 times the ceiling, but it is
-nearly twice the plan. The top has about 8,100 cells of its own against
-the planned 13,000.
+The cell counts are far from the plan. The partition synthesizes to
+32,597 cells against the planned 17,000. It stays under its locked ceiling
+of 34,000 cells, and synthesis may reach 1.5 times the ceiling, but it is
+nearly twice the plan. The top synthesizes to 10,298 cells of its own
+against the planned 13,000.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -1168,12 +1171,8 @@ Flops and chains
 
 Logic paths that miss at 6.000 ns are re-pipelined in the RTL, with every
 port kept cycle-exact where the testbench checks it. Each added stage costs
-flops, and the scan chains bound them. At V = 4 the partition has 4,861
-flops and its five chains of 1,000 hold 5,000, so 139 flops are left, 39 of
-them under the 4,900 of `Flop budget`_. One added stage across a 128-bit
-beat takes 128 of them. Re-pipelining at the faster grade must therefore
-fit in 139 flops, and anything beyond 39 uses the budget's 100-flop
-reserve.
+flops, and the scan chains bound them: five chains of 1,000 hold 5,000
+flops. One added stage across a 128-bit beat takes 128.
 
 The chain count and the partition's scan pins stay, because the outline
 and pins stay. Longer chains would keep the pins but break the limit of
@@ -1181,8 +1180,11 @@ and pins stay. Longer chains would keep the pins but break the limit of
 changes. The added cells raise utilization above 53% inside the same
 outline, and each layout run of the faster grade reports the figure.
 
-The re-pipelining for 6.000 ns took 27 flops (``runs/rtl_1333_paths.rst``),
-so the partition has 4,888 and its chains keep 112 spare places.
+At V = 4 the partition has 4,944 flops (32,597 cells at synthesis), 44
+over the plan's 4,900 of `Flop budget`_ and inside the chains' 5,000: each
+chain holds at most 989 flops, and 56 places are spare. V = 4 rests on
+that budget: V = 5 adds 304 flops (see `Flop budget`_), 5,248 in all, more
+than five chains of 1,000 hold.
 
 Activate rate
 ~~~~~~~~~~~~~

@@ -289,10 +289,12 @@ or modelled, and weaknesses found along the way.
   and the lowest tREFI at which every phase ends, were checked in a
   simulation of the partition outside the repository (46,506 and 3,336
   cases), not by the project's benches.
-- **Size.** The partition synthesizes to 32,320 cells (4,888 flops)
-  against the planned 17,000, and the top to 8,083 against 13,000. Neither
-  was padded or cut. V = 4 is the only value inside the 4,900-flop scan
-  budget, and the five chains of 1,000 keep 112 spare places.
+- **Size.** The partition synthesizes to 32,597 cells (4,944 flops)
+  against the planned 17,000, and the top to 10,298 (2,931 flops) against
+  13,000. Neither was padded or cut. The partition's flop budget is the
+  5,000 that its five chains of 1,000 hold (the plan's 4,900 is passed by
+  44); the chains keep 56 spare places. V = 4 rests on that budget: V = 5
+  adds 304 flops, 5,248 in all.
 - **IR drop feed points** are a model of the chip: the top is fed at both
   ends of its TopMetal2 straps on the die edge, and the partition where the
   top's straps cross its pins (`flow/power_sources.py`). The chip's real
