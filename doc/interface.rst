@@ -290,7 +290,7 @@ given in the last column; timing reset values are those of DDR3-1066 at
    * - 0x04
      - OPEN_LIMIT
      - rw
-     - Longest time a row stays open in the read phase, in DFI cycles [15:0] (0 disables)
+     - Longest time a row stays open in the read phase, in DFI cycles [15:0] (0 disables. Below tRCD / 4, rounded up, a read phase may never end)
      - 9000
    * - 0x05
      - GEOMETRY
